@@ -1,0 +1,416 @@
+tikopia-iq specification
+========================
+
+tikopia-iq is the clustered integer scheduler of one server core. Rename delivers up to four
+micro-ops a cycle on a credit link. Dispatch steers each one to one of four clusters, and each
+cluster holds two 32-entry sub-queues, one per issue port, so up to eight micro-ops issue a cycle.
+When a micro-op reads a register whose value sits in another cluster, dispatch inserts a copy
+micro-op in the producer's cluster, and the copy's tag travels to the consumer's cluster on a
+one-way ring. The block is built in ASAP7 for ``core_clk`` at 900 MHz (1.111 ns) at the SS corner.
+
+This page fixes the cycle-by-cycle behaviour of every unit. The ports and registers are tabulated
+in the interface description, and the floorplan and clocking in the floorplan description. The
+wake-up and select organization follows the task scheduler of "An Architecture for Exploiting
+Coarse-Grain Parallelism on FPGAs" (section III.A), closed here in one cycle instead of
+multi-cycle macro stages.
+
+.. contents::
+   :local:
+
+Levels
+------
+
+================  =========  ============  =====================================================
+Level             Instances  Cells, plan   Contents
+================  =========  ============  =====================================================
+``tiq_top``       1          8,000 own     ring stations, flush and cancel distribution,
+                                           register port, reset synchronizers, port buffers
+``tiq_dispatch``  1          22,000        input buffer, copy table, steering, accounting
+``tiq_cluster``   4          23,000 each   two sub-queues, two payload SRAMs, delay lines,
+                                           ring and cancel logic
+================  =========  ============  =====================================================
+
+The cluster's number arrives on ``cl_id[1:0]``, tied at the top, so one netlist serves all four
+places. Cycle numbers below count rising edges of ``core_clk``. "At the end of cycle t" means the
+rising edge that closes cycle t.
+
+Micro-op format
+---------------
+
+A micro-op from rename has 90 bits. Bits 89 to 78 are reserved. Rename drives them to zero and
+the scheduler ignores them.
+
+=========  =====  ==============================================================================
+Bits       Name   Meaning
+=========  =====  ==============================================================================
+45:0       pay    payload held in the SRAM and driven on the issue port; bits 8:0 are the
+                  reorder-buffer tag (``rob``), bits 45:9 are opcode and immediate, opaque here
+53:46      dst    destination physical register
+54         dst_v  the micro-op writes ``dst``
+62:55      src0   first source register
+63         src0_v the micro-op reads ``src0``
+71:64      src1   second source register
+72         src1_v the micro-op reads ``src1``
+74:73      port   issue-port class: 1 port 0 only, 2 port 1 only, 0 or 3 either port
+75         load   the micro-op is a load
+77:76      lat    result latency class: 0 one cycle, 1 three cycles, 2 or 3 variable
+=========  =====  ==============================================================================
+
+A load always issues on port 0 and ignores ``port`` and ``lat``. A micro-op with ``lat`` = 1 always
+issues on port 1. The effective port rule is therefore: load, port 0; ``lat`` = 1, port 1;
+otherwise as ``port`` says. A variable-latency result is announced by the execution side on the
+``res_`` port of the cluster that issued the micro-op.
+
+There are 256 physical registers and at most 256 micro-ops in flight. A tag T is *younger than* a
+flush point F when (T - F) mod 512 lies from 1 to 256. The window can hold all 256 tags, and an
+older in-flight tag then gives a distance from 257 to 511, so the rule is unambiguous. To flush
+every micro-op in flight, the core sends the tag that precedes the oldest one.
+
+Register state at reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After reset, the value of register r is present only in cluster r mod 4, its home. Dispatch's
+table says the same, and each cluster's ready vector holds exactly the registers whose number mod 4
+is its own number.
+
+Rename link and input buffer
+----------------------------
+
+Rename drives ``rn_valid[3:0]`` and ``rn_uop[359:0]``. Micro-op i occupies ``rn_uop[90i+89:90i]``.
+The valid bits are packed from bit 0 (0000, 0001, 0011, 0111 or 1111), and slot 0 is the oldest.
+Rename sends micro-ops in program order. It sends one micro-op for each credit it holds.
+
+Dispatch returns credits on ``rn_credit[2:0]``, a count of 0 to 7 that leaves from a flop. The
+input buffer (``dp_inbuf``) is a 16-entry FIFO written directly from the pins at the end of the
+cycle in which ``rn_valid`` is high. Dispatch keeps a count of credits owed to rename. Every slot
+that leaves the buffer, by dispatch or by a flush, adds one to the count. Every cycle the count
+gives ``min(count, 7)`` to the ``rn_credit`` flop and keeps the rest.
+
+Reset sets the owed count to 16 and the credit flop to 0, so rename must start with zero credits
+whenever the core domain is reset and gets 7, 7 and 2 in the first three cycles after reset ends.
+During reset dispatch ignores ``rn_valid``. A micro-op sent without room in the buffer is dropped
+and sets the sticky status bit ``OVERFLOW``.
+
+The credit loop is three cycles. A slot written at the end of cycle n can be read by the lookup
+stage at the end of cycle n+1, its credit is on ``rn_credit`` in cycle n+2, and rename can reuse it
+in cycle n+3. Four micro-ops a cycle therefore need 12 credits in flight, and the 16 entries
+leave one cycle of margin.
+
+Dispatch pipeline
+-----------------
+
+Dispatch has two stages after the buffer.
+
+* Lookup (L): a register of up to four micro-ops taken from the buffer head. In every cycle the L
+  stage reads the copy table for its eight sources and captures the results at the end of the
+  cycle, whether or not the group moves on.
+* Steer (S): the group being dispatched, with the presence and home of each source. In cycle x
+  the S stage first corrects the captured lookups with every table write made at the end of
+  cycle x-1 (one-cycle bypass) and with the writes of earlier micro-ops in the same group
+  (in-group bypass). It then steers, loads the ``dq_`` and ``da_`` output flops at the end of
+  cycle x, and writes the table at the end of cycle x.
+
+The group in S moves on only when all of it has been dispatched. L then moves into S and takes
+the next up to four micro-ops from the buffer in the same edge. The output flops are cycle 0 of
+"leaving dispatch". A micro-op written into the buffer at the end of cycle n is in L at n+1, in S
+at n+2, and on ``dq_`` in cycle n+3 at the earliest.
+
+Copy table
+~~~~~~~~~~
+
+The copy table (``dp_ctab``) holds, for each of the 256 registers, a 4-bit presence vector of the
+clusters that hold or will receive its value, and a 2-bit home cluster. Writes at the end of an S
+cycle:
+
+* each dispatched micro-op with ``dst_v``: presence becomes the bit of its cluster alone, home
+  becomes its cluster;
+* each inserted copy of register r to cluster c: presence of r gains bit c;
+* each flushed-copy report from a cluster (see Flush): presence of the reported register loses the
+  reported target bit.
+
+Later writes in the list take effect over earlier ones to the same register only where they
+touch the same bits.
+
+Steering
+~~~~~~~~
+
+The S stage steers micro-ops in age order, from the oldest, and stops at the first one that does
+not fit. That one and every younger micro-op of the group wait in S. For each micro-op:
+
+1. Each valid source has a presence vector P and home H after both bypasses. A source written by
+   an earlier micro-op of the same group has P = its cluster and H = its cluster. A copy inserted
+   earlier in the group adds its target to P.
+2. The allowed sub-queues follow the effective port rule. Sub-queue 0 serves port 0.
+3. A cluster c is a candidate when its enable bit is set in ``CTRL`` and one of its allowed
+   sub-queues has its insertion slot unused this cycle and at least one free entry. A source not
+   present in c needs a copy from its home H. The copy goes to sub-queue 1 of H if that slot is
+   unused and has a free entry, else to sub-queue 0 under the same condition. Both sources of
+   one micro-op that name the same register need one copy. A candidate is feasible when all its
+   copies find slots.
+4. In affinity mode (``CTRL.MODE`` = 0) the micro-op goes to the feasible cluster that needs the
+   fewest copies, then to the one with the most free entries, then to the lowest-numbered one. In
+   balance mode (``MODE`` = 1) the number of copies is ignored.
+5. Where both sub-queues are allowed and free, the one with more free entries is taken, sub-queue
+   0 on a tie.
+6. The free-entry counts used for "most free entries" are those at the start of the cycle. The
+   counts used for feasibility include the insertions made earlier in the same group.
+
+A copy is an insertion with ``copy`` = 1, ``copy_tgt`` = the consumer's cluster, ``src0`` = the
+register, ``src1_v`` = 0, ``dst`` = the register, ``dst_v`` = 0, ``load`` = 0, ``lat`` = 0, and the
+payload of zeros except for bits 8:0, which carry the reorder-buffer tag of the micro-op that
+caused it. One copy per register and target is inserted within a group.
+
+A source is sent with ``pend`` = 1 when an earlier micro-op of the same group writes it. A pending
+source ignores the cluster's ready vector, the recent-broadcast history and the wake-ups of its
+first insertion cycle, and waits for a wake-up from its second insertion cycle on.
+
+With these rules a group of four micro-ops whose sources all live only in C0 dispatches two a
+cycle into C0, and four loads off one base register held only in C1 dispatch two in the first
+cycle (one in C1, one in another cluster with a copy from C1) and the rest in the next. A micro-op
+alone always dispatches once its cluster and its copies' home clusters have room, so dispatch
+always makes progress.
+
+Sub-queue accounting
+~~~~~~~~~~~~~~~~~~~~
+
+Dispatch (``dp_alloc``) keeps a free-entry count for each of the eight sub-queues, 32 at reset. An
+insertion subtracts one at the end of its S cycle. Each cluster returns freed entries on
+``qc_free0`` and ``qc_free1`` (0 to 32 each), which dispatch adds at the end of the cycle they
+arrive. An entry counts as used from its S cycle until the cluster frees it.
+
+Output stage and allocation bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dp_out`` drives two insertion slots to every cluster, slot 0 for sub-queue 0 and slot 1 for
+sub-queue 1. In the same cycle it drives ``da_valid[3:0]`` and ``da_tag[31:0]``, the destination
+registers of the micro-ops that leave in that cycle, to all four clusters. Each cluster clears
+these registers from its ready vector and from its pending remote wake-ups at the end of cycle 1.
+
+Cluster
+-------
+
+Insertion
+~~~~~~~~~
+
+The insertion stage (``cl_ins``) takes a slot in three cycles.
+
+* Cycle 0: the slot is on ``dq_``. It is captured at the end of the cycle unless a flush in the
+  same cycle removes it.
+* Cycle 1: each source that is not pending reads the ready vector ``cl_rdy`` and the
+  recent-broadcast history, and every source compares its tag with the wake-ups of the cycle.
+* Cycle 2: every source compares its tag with the wake-ups of the cycle. At the end of cycle 2
+  the entry is written, with its payload in the SRAM.
+* Cycle 3: the entry can be picked.
+
+Every insertion stage applies the shadow shift and the cancel check below to its sources, as an
+entry does.
+
+Sub-queue entries
+~~~~~~~~~~~~~~~~~
+
+Each sub-queue (``cl_sq``) has ``SQ_ENTRIES`` entries in flops. An entry holds valid, issued, the
+reorder-buffer tag, ``dst``, ``dst_v``, ``load``, ``lat``, ``copy``, ``copy_tgt``, and for each source its
+tag, a used bit, a ready bit and a 12-bit shadow vector. The payload is held in the sub-queue's
+32x46 SRAM at the entry's index.
+
+An entry is ready when it is valid, not issued, and every used source is ready. The picker grants
+the oldest ready entry, by an age matrix that records insertion order.
+
+Wake-up and select
+~~~~~~~~~~~~~~~~~~
+
+Each source compares its tag with six wake-ups a cycle: the two grant broadcasts, the two
+``res_`` tags of this cluster and the two delayed wake-ups. A match sets the ready bit and merges
+the wake-up's shadow vector into the source's.
+
+* Grant broadcast (per sub-queue): in the cycle an entry with ``dst_v``, ``lat`` = 0, ``load`` = 0
+  and ``copy`` = 0 is granted, its ``dst`` is broadcast with the OR of its sources' shadow vectors.
+  A consumer can then be picked in the next cycle.
+* Delayed wake-up 0 carries a load's destination in cycle t+3 for a load picked in cycle t, with
+  the load's own shadow bit. When no load wake-up is due it carries a pending remote wake-up of an
+  even register.
+* Delayed wake-up 1 carries the destination of a three-cycle micro-op in cycle t+2 for a pick in
+  cycle t. When none is due it carries a pending remote wake-up of an odd register.
+* ``res_`` tags are not speculative and carry an empty shadow vector.
+
+The grant, the destination-tag read and the broadcast to both sub-queues close in one cycle.
+
+A picked micro-op leaves its entry at the end of the pick cycle when its sources' shadow vectors
+are empty. Otherwise the entry is marked issued and stays until the vectors are empty, so that a
+cancel can make it ready again. A variable-latency micro-op broadcasts nothing; its consumers
+wait for its tag on ``res_``.
+
+Issue
+~~~~~
+
+For a pick in cycle t the SRAM read address is taken at the end of cycle t, and the issue port
+drives in cycle t+1 the SRAM read data as ``iss_payload`` and, from flops, ``valid``, ``dst``,
+``src0``, ``src1`` (zero when unused), ``copy`` and ``copy_tgt``. A load also drives ``ld_grant`` and
+``ld_grant_tag`` (its ``dst``) from a flop in cycle t+1. A load issues on port 0 only, so a cluster
+grants at most one load a cycle.
+
+Loads, shadows and cancels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a load picked in cycle t, consumers can be picked from cycle t+4 (load-hit latency 4), and the
+execution side may cancel the load on ``ld_cancel`` in cycle t+6 only, five cycles after
+``ld_grant``. The top passes a cancel on as ``lc_cancel[k]`` only when ``ld_cK_cancel_tag`` equals
+the tag granted on that cluster five cycles earlier; any other cancel is ignored and sets the
+sticky status bit ``BADCANCEL``.
+
+A shadow vector has a bit ``[k][j]`` for each cluster k and j = 0, 1, 2. It means "this value rests
+on a load of cluster k that can still be cancelled j cycles from now". Every stored vector shifts
+by one position at the end of every cycle, and bits at j = 0 drop off. A load's wake-up in cycle
+t+3 carries its bit at j = 2 as stored after that edge, so that bit reaches j = 0 in cycle t+6.
+
+In every cycle, in every source of every entry and insertion stage, and in every ring lane and
+delay-line entry that carries a vector, the vector merged in that cycle is checked: when a bit
+``[k][0]`` is set and ``lc_cancel[k]`` is high, the holder is cancelled. A cancelled source loses
+its ready bit and its vector and waits for a new wake-up; its entry, if marked issued, becomes
+unissued. A cancelled lane or delay-line entry is dropped. A cancelled broadcast wakes nothing.
+
+The neighbor keeps a missed load and announces its data with the load's ``dst`` on ``res_`` of the
+load's cluster. The load's own cancel never makes the load itself ready again. A micro-op that was
+issued in the shadow of a cancelled load is issued again later, and the execution side must
+discard its first issue and never return a ``res_`` tag for that issue.
+
+Ready vector and history
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cl_rdy`` holds one bit per register: the value is in this cluster and can no longer be
+cancelled. A wake-up whose vector is empty after the cancel check sets its register's bit at the
+end of the cycle. A speculative wake-up, one whose vector still holds a bit at j = 1 or 2, enters
+the recent-broadcast history instead, with its vector. The history holds every speculative
+wake-up of the last three cycles (at most four a cycle: two grants and two delayed wake-ups). Its
+entries shift and are checked like any vector, a cancelled entry is dropped, and an entry whose
+vector empties sets its register's bit in ``cl_rdy``.
+
+A source that is not pending reads ``cl_rdy`` and the history in its first insertion cycle. A
+history match makes it ready and merges the entry's vector. A consumer inserted after a
+speculative wake-up is therefore cancelled with its producer.
+
+``da_`` clears registers in ``cl_rdy`` and in the pending remote wake-ups at the end of cycle 1.
+A clear and a set of one register in the same cycle leave it clear.
+
+Copies and the ring
+~~~~~~~~~~~~~~~~~~~
+
+A copy waits in the producer's home cluster for its register like any micro-op, and issues on
+either port with ``copy`` = 1. The execution side reads the register in this cluster and writes it
+into the target cluster's register file, where consumers may use it from cycle t+8 for a copy
+picked in cycle t. An issued copy always completes, even when a flush later removes the micro-op
+that caused it.
+
+The ring logic (``cl_ring``) loads the copy's register, target and shadow vector into the
+cluster's ``rg_out`` lane of its port at the end of the pick cycle, unless a cancel hits the copy
+in that cycle. The top's ring (``top_ring``) has one station under each cluster, with one flop
+stage per hop, on the one-way ring C0, C1, C2, C3, C0. A copy picked in cycle t of cluster K is in
+``rg_out`` at t+1, in station K at t+2, in station K+1 at t+3, and in the ``rg_in`` flops of
+cluster K+d at t+3+d for d = 1, 2, 3 (at t+6 for the cluster three hops away). A lane leaves the
+ring at the station before its origin, so each hop carries six lanes. A lane is owned by one
+issue port, so lanes never contend.
+
+Station K checks the lanes of its own cluster against the cancels when it takes them from
+``rg_out`` (vector positions j = 0 and 1 there) and when it passes them on (j = 0). A copy can be
+picked at most two cycles before the cancel that concerns it, so a lane beyond its first station
+carries an empty vector, and the later stations and ``rg_in`` carry none.
+
+Each cluster takes from ``rg_in`` only lanes whose target is itself. A lane from distance d waits
+3-d cycles, so every copy's wake-up becomes pending at its target at the end of cycle t+6, and is
+broadcast from cycle t+7 on as a delayed wake-up. The pending wake-ups are a 256-bit vector, so
+they never overflow and two copies of one register merge. Even registers are served on delayed
+wake-up 0 and odd ones on delayed wake-up 1, each in rotating order of register number when the
+cluster's own delayed wake-ups leave the lane free. A late wake-up only delays its consumers.
+
+Flush
+-----
+
+``fl_valid`` and ``fl_rob`` are registered once in the top and reach dispatch and all four clusters
+in the next cycle, called the flush cycle f. In cycle f:
+
+* dispatch removes every micro-op younger than ``fl_rob`` from the buffer, L and S, and returns
+  their credits;
+* each cluster frees every entry younger than ``fl_rob``, drops such slots from its insertion
+  stages and from ``dq_`` in that cycle, and returns all of them on ``qc_free``. A copy that is
+  marked issued is the exception: it is marked flushed and stays until its shadow closes, since
+  its lane may still be cancelled. It then leaves as a landed copy, or, if a cancel hits it first,
+  as a flushed copy;
+* an entry picked in cycle f may still issue in cycle f+1; the execution side discards issued
+  micro-ops younger than the flush.
+
+Copies that a flush removes without their having issued report their register and target, one
+a cycle per cluster, on ``qc_fc_valid``, ``qc_fc_tag`` and ``qc_fc_tgt``, from cycle f+1 on, with
+``qc_fc_busy`` high while more remain or a copy marked flushed is still waiting on its shadow. Dispatch clears those presence bits. Dispatch inserts nothing (no ``dq_`` and no
+``da_``) in cycles f to f+5, nor until two cycles after the last report has arrived. In every
+cycle of that hold the L stage still reads the table, so the S stage resumes with current
+presence vectors.
+
+The hold makes a register freed by the flush safe to reallocate. A copy of it picked up to cycle
+f becomes pending at its target by the end of cycle f+6, a load or three-cycle wake-up by f+3, and
+a history entry closes by f+6, while the first new ``da_`` clear lands at the end of cycle f+8.
+The execution side must not present a ``res_`` tag for a micro-op removed by a flush later than
+five cycles after ``fl_valid`` on the pins (cycle f+4). The copy table keeps the presence of copies
+that were already issued, because an issued copy always completes, and drops those of flushed
+copies that never issued, so the table never claims a value that will not arrive.
+
+Presence is exact: a presence bit is set only while a copy is live or landed, so at most one copy
+of a register to a cluster is outstanding, and the consumer that caused it is woken by that copy
+alone. A register is therefore freed by rename only after its copies have landed.
+
+Register port
+-------------
+
+The register port (``top_regs``) has a flop on every ``cfg_`` pin in ``cfg_clk``. A transfer is a
+four-phase handshake. The requester raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata`` stable and holds them until ``cfg_ack`` is high. It then drops ``cfg_req``, and the
+port drops ``cfg_ack`` once the drop has crossed both ways. ``cfg_rdata`` is valid while
+``cfg_ack`` is high after a read.
+
+The request crosses into ``core_clk`` through a two-flop synchronizer, and address and data are
+taken with it. The core side performs the access once per request and raises its acknowledge,
+which crosses back through a two-flop synchronizer. The read data is held in a register in
+``core_clk`` that no reset clears, and is captured into the ``cfg_rdata`` flop when the
+acknowledge arrives.
+
+Resets
+~~~~~~
+
+``rst_n`` (core) and ``cfg_rst_n`` (register port) are asserted asynchronously and released through
+two-flop synchronizers in the top. The partitions take the synchronized core reset as a
+synchronous ``rst_n``.
+
+* Core reset alone: every scheduler state, the control register, the status bits and the
+  counters return to their reset values, the credit flop drives 0, and all ``rn_``, ``fl_``,
+  ``res_`` and ``ld_`` inputs are ignored. The ``cfg_clk`` side is not touched. A request that is in
+  flight is not acknowledged during the reset and is served again after it ends.
+* Register-port reset alone: the ``cfg_clk`` flops clear and ``cfg_ack`` stays low. The core side
+  sees the request drop and returns to idle. The scheduler keeps running.
+
+While either domain is in reset the port acknowledges nothing new.
+
+Scan
+----
+
+Every flop except the synchronizers' first stages is on a scan chain. Each partition has eight
+chains on ``core_clk``. Top chain k (0 to 7) runs through C0, C1, dispatch, C2 and C3 and returns
+to the west edge, and top chain 8 holds the ``cfg_clk`` flops. In shift mode ``scan_en`` is 1 and
+``core_clk`` runs at 10 ns.
+
+Timing figures
+--------------
+
+================================================  =======================================
+Figure                                            Cycles
+================================================  =======================================
+rename to ``dq_`` (buffer, L, S)                  3
+``dq_`` (cycle 0) to pickable                     3, within the 4 the timers assume
+pick to issue port                                1
+pick to consumer pick: one-cycle micro-op         1
+pick to consumer pick: three-cycle micro-op       3
+pick to consumer pick: load hit                   4
+load pick to cancel                               6
+copy pick to ``rg_in`` at distance d              3 + d, at most 6 of the 7 assumed
+copy pick to consumer pick at the target          8
+flush at the pins to flush cycle                  1
+flush cycle to first new ``dq_``                  at least 7
+================================================  =======================================
