@@ -10,7 +10,7 @@ partition input reaches flops within the cycle. No top-level path adds a flop to
 Partition ports
 ---------------
 
-Shadow vectors are laid out with bit ``4j + k`` for cluster k and position j.
+Shadow vectors have bit j for position j (0, 1, 2), and belong to the cluster that holds them.
 
 Dispatch, ``tiq_dispatch``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -56,13 +56,13 @@ Port                                        Dir   Width  Meaning
 ``qc_fc_valid``, ``qc_fc_tag``, ``qc_fc_tgt``  out  1/8/2  flushed-copy report
 ``qc_fc_busy``                              out   1
 ``fl_valid``, ``fl_rob``                    in    1/9    registered flush
-``lc_cancel``                               in    4      qualified cancels of the four clusters
+``lc_cancel``                               in    1      this cluster's qualified load cancel
 ``iss_pP_valid``, ``_payload``, ``_dst``,      out   1/46/8 issue port P
 ``_src0``, ``_src1``, ``_copy``, ``_copy_tgt``       8/8/1/2
 ``res_valid``, ``res_tag``                  in    2/16   result tags
 ``ld_grant``, ``ld_grant_tag``              out   1/8    load grant
 ``rg_out_valid``, ``rg_out_tag``            out   2/16   copy lanes, one per port
-``rg_out_tgt``, ``rg_out_shadow``           out   4/16   target; shadow j = 0, 1 (8 bits a lane)
+``rg_out_tgt``, ``rg_out_shadow``           out   4/4    target; shadow bits 0 and 1 (2 a lane)
 ``rg_in_valid``, ``rg_in_tag``, ``rg_in_tgt``  in   6/48/12  delivered lanes: 0-1 from one hop,
                                                          2-3 from two, 4-5 from three
 ``pe_issue``                                out   2      micro-ops issued this cycle
@@ -72,16 +72,16 @@ Top units
 ---------
 
 ``top_ring`` holds station K under cluster K. Its flop takes the two ``rg_out`` lanes of cluster
-K (lanes 0 and 1, with their j = 0 and 1 shadow bits checked against ``lc_cancel``) and six lanes
-from station K-1: K-1's own two (their j = 0 bits checked), and the two lanes from each of K-2 and
-K-3 that K-1 took in. Its own lanes keep their j = 0 bits only, shifted down; the others carry no
-vector. Station K drives cluster K's ``rg_in`` with the six lanes from other origins: lanes 0 and 1
+K (lanes 0 and 1, their shadow bit 0 checked against cluster K's cancel, bit 1 kept) and six lanes from
+station K-1: K-1's own two (their remaining bit checked against cluster K-1's cancel), and the two
+lanes from each of K-2 and K-3 that K-1 took in. Its own lanes keep one shadow bit, the old bit 1;
+the others carry none. Station K drives cluster K's ``rg_in`` with the six lanes from other origins: lanes 0 and 1
 from K-1, 2 and 3 from K-2, 4 and 5 from K-3. It passes to station K+1 its own lanes and those
 from K-1 and K-2.
 
 ``top_cancel`` keeps, for each cluster, the ``ld_grant`` and ``ld_grant_tag`` of the last five
-cycles, and drives ``lc_cancel[K]`` = ``ld_cK_cancel`` and a grant five cycles earlier with an equal
-tag, without a flop, to every cluster and station.
+cycles, and drives cluster K's cancel = ``ld_cK_cancel`` and a grant five cycles earlier with an
+equal tag, without a flop, to cluster K's ``lc_cancel`` and to stations K and K+1.
 
 ``top_flush`` registers ``fl_valid`` and ``fl_rob`` once and drives all five partitions.
 

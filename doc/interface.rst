@@ -100,7 +100,8 @@ Flush
 ``fl_valid`` with ``fl_rob`` = F removes every micro-op whose tag T gives (T - F) mod 512 from 1 to
 256. Micro-ops sent on ``rn_`` in the same cycle as ``fl_valid`` or earlier are subject to it; later
 ones are not. A micro-op younger than F can still appear on an issue port up to two cycles after
-``fl_valid``, and the execution side discards it.
+``fl_valid``, and the execution side discards it, unless it is a copy. Every issued copy is
+completed, since the cluster already counts on its value landing.
 
 Register port
 -------------
@@ -110,11 +111,11 @@ and ``cfg_wdata``, hold them until ``cfg_ack`` rises, drop ``cfg_req``, and wait
 fall before the next request. ``cfg_rdata`` is valid while ``cfg_ack`` is high after a read and
 reads 0 after a write. An access takes about six ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``.
 
-While either domain is in reset no request is acknowledged. A request raised during a core reset,
-or in flight when it begins, is served once the reset ends. If a core reset hits after the access
-was performed but before ``cfg_ack`` rose, the access is performed again after the reset, so a
-write lands in the register after the reset and a read returns the register's value after the
-reset.
+While either domain is in reset no new request is acknowledged. A request raised during a core
+reset, or in flight and not yet performed when it begins, is performed once the reset ends. A
+request already performed when a core reset begins is not repeated: its acknowledge rises or
+stays high as usual, a read returns the data taken before the reset, and a written register holds
+its reset value afterwards.
 
 Registers
 ~~~~~~~~~

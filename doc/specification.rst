@@ -160,7 +160,9 @@ register, ``src1_v`` = 0, ``dst`` = the register, ``dst_v`` = 0, ``load`` = 0, `
 payload of zeros except for bits 8:0, which carry the reorder-buffer tag of the micro-op that
 caused it. One copy per register and target is inserted within a group.
 
-A source is sent with ``pend`` = 1 when an earlier micro-op of the same group writes it. A pending
+A source is sent with ``pend`` = 1 when a micro-op that leaves dispatch in the same cycle writes
+it. A producer that left a cycle or more earlier has had its ``da_`` clear applied by the
+consumer's first insertion cycle, so the consumer reads the ready vector as usual. A pending
 source ignores the cluster's ready vector, the recent-broadcast history and the wake-ups of its
 first insertion cycle, and waits for a wake-up from its second insertion cycle on.
 
@@ -175,8 +177,8 @@ Sub-queue accounting
 
 Dispatch (``dp_alloc``) keeps a free-entry count for each of the eight sub-queues, 32 at reset. An
 insertion subtracts one at the end of its S cycle. Each cluster returns freed entries on
-``qc_free0`` and ``qc_free1`` (0 to 32 each), which dispatch adds at the end of the cycle they
-arrive. An entry counts as used from its S cycle until the cluster frees it.
+``qc_free0`` and ``qc_free1`` (0 to 32 each) two cycles after it frees them, and dispatch adds
+them at the end of the cycle they arrive. An entry counts as used from its S cycle until the cluster frees it.
 
 Output stage and allocation bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,7 +212,7 @@ Sub-queue entries
 
 Each sub-queue (``cl_sq``) has ``SQ_ENTRIES`` entries in flops. An entry holds valid, issued, the
 reorder-buffer tag, ``dst``, ``dst_v``, ``load``, ``lat``, ``copy``, ``copy_tgt``, and for each source its
-tag, a used bit, a ready bit and a 12-bit shadow vector. The payload is held in the sub-queue's
+tag, a used bit, a ready bit and a 3-bit shadow vector. The payload is held in the sub-queue's
 32x46 SRAM at the entry's index.
 
 An entry is ready when it is valid, not issued, and every used source is ready. The picker grants
@@ -227,10 +229,10 @@ the wake-up's shadow vector into the source's.
   and ``copy`` = 0 is granted, its ``dst`` is broadcast with the OR of its sources' shadow vectors.
   A consumer can then be picked in the next cycle.
 * Delayed wake-up 0 carries a load's destination in cycle t+3 for a load picked in cycle t, with
-  the load's own shadow bit. When no load wake-up is due it carries a pending remote wake-up of an
+  the OR of the load's source vectors and the load's own shadow bit. When no load wake-up is due it carries a pending remote wake-up of an
   even register.
 * Delayed wake-up 1 carries the destination of a three-cycle micro-op in cycle t+2 for a pick in
-  cycle t. When none is due it carries a pending remote wake-up of an odd register.
+  cycle t, with the OR of its source vectors. When none is due it carries a pending remote wake-up of an odd register.
 * ``res_`` tags are not speculative and carry an empty shadow vector.
 
 The grant, the destination-tag read and the broadcast to both sub-queues close in one cycle.
@@ -254,23 +256,35 @@ Loads, shadows and cancels
 
 For a load picked in cycle t, consumers can be picked from cycle t+4 (load-hit latency 4), and the
 execution side may cancel the load on ``ld_cancel`` in cycle t+6 only, five cycles after
-``ld_grant``. The top passes a cancel on as ``lc_cancel[k]`` only when ``ld_cK_cancel_tag`` equals
+``ld_grant``. The top passes cluster K's cancel on as ``lc_cancel`` of cluster K and of station K only
+when ``ld_cK_cancel_tag`` equals
 the tag granted on that cluster five cycles earlier; any other cancel is ignored and sets the
 sticky status bit ``BADCANCEL``.
 
-A shadow vector has a bit ``[k][j]`` for each cluster k and j = 0, 1, 2. It means "this value rests
-on a load of cluster k that can still be cancelled j cycles from now". Every stored vector shifts
-by one position at the end of every cycle, and bits at j = 0 drop off. A load's wake-up in cycle
-t+3 carries its bit at j = 2 as stored after that edge, so that bit reaches j = 0 in cycle t+6.
+A shadow vector has three bits, j = 0, 1, 2. Bit j means "this value rests on a load of this
+cluster that can still be cancelled j cycles from now". Every stored vector shifts by one position
+at the end of every cycle, and bit 0 drops off. A load's wake-up in cycle t+3 carries its bit at
+j = 2 as stored after that edge, so that bit reaches j = 0 in cycle t+6.
 
-In every cycle, in every source of every entry and insertion stage, and in every ring lane and
-delay-line entry that carries a vector, the vector merged in that cycle is checked: when a bit
-``[k][0]`` is set and ``lc_cancel[k]`` is high, the holder is cancelled. A cancelled source loses
+A vector needs no cluster field, because no cluster ever holds a value that rests on another
+cluster's load. Values leave a cluster only by copies, and a copy's wake-up becomes pending at its
+target at t+6 for a pick at t, after every shadow it was picked under has closed (at most at
+t+2). ``res_`` tags are not speculative. Each cluster therefore takes only its own qualified
+cancel, ``lc_cancel``, and station K takes cluster K's.
+
+A delay-line entry carries the OR of its micro-op's source vectors, shifted and checked every
+cycle like an entry's, so a load or three-cycle wake-up of a micro-op that a cancel made void is
+dropped with it.
+
+In every cycle, in every source of every entry and insertion stage, and in every ring lane,
+delay-line entry and history entry, the vector merged in that cycle is checked: when bit 0 is set
+and ``lc_cancel`` is high, the holder is cancelled. A cancelled source loses
 its ready bit and its vector and waits for a new wake-up; its entry, if marked issued, becomes
 unissued. A cancelled lane or delay-line entry is dropped. A cancelled broadcast wakes nothing.
 
 The neighbor keeps a missed load and announces its data with the load's ``dst`` on ``res_`` of the
-load's cluster. The load's own cancel never makes the load itself ready again. A micro-op that was
+load's cluster, unless a flush has removed the load, in which case the flush rule for ``res_``
+applies. The load's own cancel never makes the load itself ready again. A micro-op that was
 issued in the shadow of a cancelled load is issued again later, and the execution side must
 discard its first issue and never return a ``res_`` tag for that issue.
 
@@ -279,7 +293,7 @@ Ready vector and history
 
 ``cl_rdy`` holds one bit per register: the value is in this cluster and can no longer be
 cancelled. A wake-up whose vector is empty after the cancel check sets its register's bit at the
-end of the cycle. A speculative wake-up, one whose vector still holds a bit at j = 1 or 2, enters
+end of the cycle. A speculative wake-up, one whose vector still holds bit 1 or 2, enters
 the recent-broadcast history instead, with its vector. The history holds every speculative
 wake-up of the last three cycles (at most four a cycle: two grants and two delayed wake-ups). Its
 entries shift and are checked like any vector, a cancelled entry is dropped, and an entry whose
@@ -311,7 +325,7 @@ ring at the station before its origin, so each hop carries six lanes. A lane is 
 issue port, so lanes never contend.
 
 Station K checks the lanes of its own cluster against the cancels when it takes them from
-``rg_out`` (vector positions j = 0 and 1 there) and when it passes them on (j = 0). A copy can be
+``rg_out`` (bits 0 and 1 there) and when it passes them on (bit 0). A copy can be
 picked at most two cycles before the cancel that concerns it, so a lane beyond its first station
 carries an empty vector, and the later stations and ``rg_in`` carry none.
 
@@ -320,7 +334,10 @@ Each cluster takes from ``rg_in`` only lanes whose target is itself. A lane from
 broadcast from cycle t+7 on as a delayed wake-up. The pending wake-ups are a 256-bit vector, so
 they never overflow and two copies of one register merge. Even registers are served on delayed
 wake-up 0 and odd ones on delayed wake-up 1, each in rotating order of register number when the
-cluster's own delayed wake-ups leave the lane free. A late wake-up only delays its consumers.
+cluster's own delayed wake-ups leave the lane free. A late wake-up only delays its consumers, so eight cycles from a copy's pick to its consumer's
+pick is the earliest, not a fixed figure: three copies of even registers picked together for one
+cluster wake their consumers at t+8, t+9 and t+10, and a load wake-up in the same cycle comes
+first.
 
 Flush
 -----
@@ -328,8 +345,9 @@ Flush
 ``fl_valid`` and ``fl_rob`` are registered once in the top and reach dispatch and all four clusters
 in the next cycle, called the flush cycle f. In cycle f:
 
-* dispatch removes every micro-op younger than ``fl_rob`` from the buffer, L and S, and returns
-  their credits;
+* dispatch removes every micro-op younger than ``fl_rob`` from the buffer, L and S. Only the
+  buffer slots freed this way return credits, since a micro-op in L or S returned its credit
+  when it left the buffer;
 * each cluster frees every entry younger than ``fl_rob``, drops such slots from its insertion
   stages and from ``dq_`` in that cycle, and returns all of them on ``qc_free``. A copy that is
   marked issued is the exception: it is marked flushed and stays until its shadow closes, since
@@ -339,11 +357,14 @@ in the next cycle, called the flush cycle f. In cycle f:
   micro-ops younger than the flush.
 
 Copies that a flush removes without their having issued report their register and target, one
-a cycle per cluster, on ``qc_fc_valid``, ``qc_fc_tag`` and ``qc_fc_tgt``, from cycle f+1 on, with
-``qc_fc_busy`` high while more remain or a copy marked flushed is still waiting on its shadow. Dispatch clears those presence bits. Dispatch inserts nothing (no ``dq_`` and no
-``da_``) in cycles f to f+5, nor until two cycles after the last report has arrived. In every
-cycle of that hold the L stage still reads the table, so the S stage resumes with current
-presence vectors.
+a cycle per cluster, on ``qc_fc_valid``, ``qc_fc_tag`` and ``qc_fc_tgt``, from cycle f+2 on.
+``qc_fc_busy`` is high from cycle f+1 while more remain or a copy marked flushed is still waiting
+on its shadow. A copy picked in cycle f counts as issued: it lands and is not reported. Dispatch clears those presence bits. The S stage steers nothing in cycles f to f+5, nor until two cycles after the last report has
+arrived, so ``dq_`` and ``da_`` are empty from cycle f+1 until the hold ends. During the hold the L
+stage does not move into S, and it reads the table in every cycle, so the group that enters S
+after the hold has current presence vectors. A group that stays in S through the hold is older
+than the flush point, so every micro-op dispatched before it is older too, no dispatched copy
+can be flushed, no report arrives, and its presence vectors stay exact.
 
 The hold makes a register freed by the flush safe to reallocate. A copy of it picked up to cycle
 f becomes pending at its target by the end of cycle f+6, a load or three-cycle wake-up by f+3, and
@@ -368,7 +389,11 @@ port drops ``cfg_ack`` once the drop has crossed both ways. ``cfg_rdata`` is val
 
 The request crosses into ``core_clk`` through a two-flop synchronizer, and address and data are
 taken with it. The core side performs the access once per request and raises its acknowledge,
-which crosses back through a two-flop synchronizer. The read data is held in a register in
+which crosses back through a two-flop synchronizer. The core-side acknowledge flop follows the
+handshake, not the core reset: it rises only outside reset, when the synchronized request is high
+and the access has been performed, and it falls, in or out of reset, when the synchronized request
+is low. The core-side request synchronizer has no reset. A core reset in the middle of a transfer
+therefore never drops an acknowledge early, and never raises one that belongs to no request. The read data is held in a register in
 ``core_clk`` that no reset clears, and is captured into the ``cfg_rdata`` flop when the
 acknowledge arrives.
 
@@ -381,8 +406,10 @@ synchronous ``rst_n``.
 
 * Core reset alone: every scheduler state, the control register, the status bits and the
   counters return to their reset values, the credit flop drives 0, and all ``rn_``, ``fl_``,
-  ``res_`` and ``ld_`` inputs are ignored. The ``cfg_clk`` side is not touched. A request that is in
-  flight is not acknowledged during the reset and is served again after it ends.
+  ``res_`` and ``ld_`` inputs are ignored. The ``cfg_clk`` side is not touched. A request whose
+  access was not yet performed when the reset began is performed after the reset ends. One
+  already performed is not repeated; its acknowledge completes normally, and a write performed
+  just before the reset is overwritten by the reset.
 * Register-port reset alone: the ``cfg_clk`` flops clear and ``cfg_ack`` stays low. The core side
   sees the request drop and returns to idle. The scheduler keeps running.
 
@@ -392,8 +419,9 @@ Scan
 ----
 
 Every flop except the synchronizers' first stages is on a scan chain. Each partition has eight
-chains on ``core_clk``. Top chain k (0 to 7) runs through C0, C1, dispatch, C2 and C3 and returns
-to the west edge, and top chain 8 holds the ``cfg_clk`` flops. In shift mode ``scan_en`` is 1 and
+chains on ``core_clk``. Top chain k (0 to 7) runs through C0, C1, dispatch, C2 and C3, then
+through segment k of the top's own ``core_clk`` flops, and returns to the west edge. Top chain 8
+holds the ``cfg_clk`` flops. In shift mode ``scan_en`` is 1 and
 ``core_clk`` runs at 10 ns.
 
 Timing figures
@@ -410,7 +438,7 @@ pick to consumer pick: three-cycle micro-op       3
 pick to consumer pick: load hit                   4
 load pick to cancel                               6
 copy pick to ``rg_in`` at distance d              3 + d, at most 6 of the 7 assumed
-copy pick to consumer pick at the target          8
+copy pick to consumer pick at the target          8 at the earliest
 flush at the pins to flush cycle                  1
 flush cycle to first new ``dq_``                  at least 7
 ================================================  =======================================

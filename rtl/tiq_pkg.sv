@@ -13,9 +13,14 @@ package tiq_pkg;
   localparam int UOP_W = 90;
   localparam int INBUF_DEPTH = 16;
 
-  // shadow: one bit per cluster for each of the three cycles before a cancel
+  // shadow: one bit for each of the three cycles before a cancel
   localparam int SHADOW_CYCLES = 3;
-  localparam int SHADOW_W = CLUSTERS * SHADOW_CYCLES;
+
+  // cluster wake-up bus: two grant broadcasts, two result tags, two delayed wake-ups
+  localparam int WAKEUPS = 6;
+  localparam int WAKE_GRANT = 0;
+  localparam int WAKE_RESULT = 2;
+  localparam int WAKE_DELAYED = 4;
 
   // load timing, in cycles after the pick
   localparam int LOAD_WAKE = 3;
@@ -39,6 +44,9 @@ package tiq_pkg;
   localparam int U_PORT = 73;
   localparam int U_LOAD = 75;
   localparam int U_LAT = 76;
+
+  // micro-op bits kept by dispatch; 89:78 are reserved
+  localparam int UOP_KEPT = U_LAT + 2;
 
   // latency classes
   localparam logic [1:0] LAT_ONE = 2'd0;
