@@ -81,7 +81,9 @@ asks the execution side to move register ``dst`` from cluster K to cluster ``cop
 must be usable eight cycles after the copy's pick, that is seven cycles after it appears.
 
 The execution side announces each variable-latency result, and each missed load's data, with
-``res_cK_valid[i]`` and its tag on the ``res_`` port of the cluster that issued it. A consumer can
+``res_cK_valid[i]`` and its tag on the ``res_`` port of the cluster that issued it, no earlier
+than two cycles after the micro-op appeared on its issue port, and for a missed load no earlier
+than the cycle after its cancel. A consumer can
 then be picked in the next cycle. It sends no ``res_`` tag for an issue that a cancel or a flush
 made void: not for a micro-op reissued after a cancel, and not for a flushed micro-op later than
 five cycles after ``fl_valid``.

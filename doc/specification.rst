@@ -110,7 +110,9 @@ Dispatch has two stages after the buffer.
   (in-group bypass). It then steers, loads the ``dq_`` and ``da_`` output flops at the end of
   cycle x, and writes the table at the end of cycle x.
 
-The group in S moves on only when all of it has been dispatched. L then moves into S and takes
+In every cycle in which the group stays in S, the S stage writes its corrected lookups back into
+its register, so that a group waiting two or more cycles never loses a table write. The group in
+S moves on only when all of it has been dispatched. L then moves into S and takes
 the next up to four micro-ops from the buffer in the same edge. The output flops are cycle 0 of
 "leaving dispatch". A micro-op written into the buffer at the end of cycle n is in L at n+1, in S
 at n+2, and on ``dq_`` in cycle n+3 at the earliest.
@@ -233,7 +235,9 @@ the wake-up's shadow vector into the source's.
   even register.
 * Delayed wake-up 1 carries the destination of a three-cycle micro-op in cycle t+2 for a pick in
   cycle t, with the OR of its source vectors. When none is due it carries a pending remote wake-up of an odd register.
-* ``res_`` tags are not speculative and carry an empty shadow vector.
+* ``res_`` tags are not speculative and carry an empty shadow vector. The execution side
+  returns a ``res_`` tag no earlier than two cycles after the micro-op appears on its issue port,
+  by which time every shadow it was picked under has closed.
 
 The grant, the destination-tag read and the broadcast to both sub-queues close in one cycle.
 
@@ -283,7 +287,7 @@ its ready bit and its vector and waits for a new wake-up; its entry, if marked i
 unissued. A cancelled lane or delay-line entry is dropped. A cancelled broadcast wakes nothing.
 
 The neighbor keeps a missed load and announces its data with the load's ``dst`` on ``res_`` of the
-load's cluster, unless a flush has removed the load, in which case the flush rule for ``res_``
+load's cluster, no earlier than the cycle after the cancel, unless a flush has removed the load, in which case the flush rule for ``res_``
 applies. The load's own cancel never makes the load itself ready again. A micro-op that was
 issued in the shadow of a cancelled load is issued again later, and the execution side must
 discard its first issue and never return a ``res_`` tag for that issue.
