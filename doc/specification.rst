@@ -3,7 +3,7 @@ tikopia-iq specification
 
 tikopia-iq is the clustered integer scheduler of one server core. Rename delivers up to four
 micro-ops a cycle on a credit link. Dispatch steers each one to one of four clusters, and each
-cluster holds two 32-entry sub-queues, one per issue port, so up to eight micro-ops issue a cycle.
+cluster holds two sub-queues, one per issue port, so up to eight micro-ops issue a cycle.
 When a micro-op reads a register whose value sits in another cluster, dispatch inserts a copy
 micro-op in the producer's cluster, and the copy's tag travels to the consumer's cluster on a
 one-way ring. The block is built in ASAP7 for ``core_clk`` at 900 MHz (1.111 ns) at the SS corner.
@@ -177,9 +177,10 @@ always makes progress.
 Sub-queue accounting
 ~~~~~~~~~~~~~~~~~~~~
 
-Dispatch (``dp_alloc``) keeps a free-entry count for each of the eight sub-queues, 32 at reset. An
+Dispatch (``dp_alloc``) keeps a free-entry count for each of the eight sub-queues, ``SQ_ENTRIES``
+at reset. An
 insertion subtracts one at the end of its S cycle. Each cluster returns freed entries on
-``qc_free0`` and ``qc_free1`` (0 to 32 each) two cycles after it frees them, and dispatch adds
+``qc_free0`` and ``qc_free1`` (0 to ``SQ_ENTRIES`` each) two cycles after it frees them, and dispatch adds
 them at the end of the cycle they arrive. An entry counts as used from its S cycle until the cluster frees it.
 
 Output stage and allocation bus
@@ -212,7 +213,10 @@ entry does.
 Sub-queue entries
 ~~~~~~~~~~~~~~~~~
 
-Each sub-queue (``cl_sq``) has ``SQ_ENTRIES`` entries in flops. An entry holds valid, issued, the
+Each sub-queue (``cl_sq``) has ``SQ_ENTRIES`` entries in flops. ``SQ_ENTRIES`` may be set from 24 to
+32 in the shared package. It is set to 24, the value that brings the cluster nearest its planned
+size (see the runs record of the first synthesis); the SRAM keeps its 32 words, of which the
+first ``SQ_ENTRIES`` are used. An entry holds valid, issued, the
 reorder-buffer tag, ``dst``, ``dst_v``, ``load``, ``lat``, ``copy``, ``copy_tgt``, and for each source its
 tag, a used bit, a ready bit and a 3-bit shadow vector. The payload is held in the sub-queue's
 32x46 SRAM at the entry's index.
@@ -363,7 +367,8 @@ in the next cycle, called the flush cycle f. In cycle f:
 Copies that a flush removes without their having issued report their register and target, one
 a cycle per cluster, on ``qc_fc_valid``, ``qc_fc_tag`` and ``qc_fc_tgt``, from cycle f+2 on.
 ``qc_fc_busy`` is high from cycle f+1 while more remain or a copy marked flushed is still waiting
-on its shadow. A copy picked in cycle f counts as issued: it lands and is not reported. Dispatch clears those presence bits. The S stage steers nothing in cycles f to f+5, nor until two cycles after the last report has
+on its shadow, and is already low in the cycle of the last report, so dispatch counts a report as
+busy too. A copy picked in cycle f counts as issued: it lands and is not reported. Dispatch clears those presence bits. The S stage steers nothing in cycles f to f+5, nor until two cycles after the last report has
 arrived, so ``dq_`` and ``da_`` are empty from cycle f+1 until the hold ends. During the hold the L
 stage does not move into S, and it reads the table in every cycle, so the group that enters S
 after the hold has current presence vectors. A group that stays in S through the hold is older

@@ -3,7 +3,7 @@
 package tiq_pkg;
 
   // sizes
-  localparam int SQ_ENTRIES = 32;
+  localparam int SQ_ENTRIES = 24;
   localparam int SQ_IDX_W = $clog2(SQ_ENTRIES);
   localparam int CLUSTERS = 4;
   localparam int GROUP = 4;
