@@ -14,7 +14,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=basic", "+test=ring", "+test=cancel", "+test=flush", "+test=credits", "+test=regs",
+                 "+test=reset", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/tiq_ref.sv",

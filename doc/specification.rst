@@ -83,7 +83,7 @@ Rename sends micro-ops in program order. It sends one micro-op for each credit i
 Dispatch returns credits on ``rn_credit[2:0]``, a count of 0 to 7 that leaves from a flop. The
 input buffer (``dp_inbuf``) is a 16-entry FIFO written directly from the pins at the end of the
 cycle in which ``rn_valid`` is high. Dispatch keeps a count of credits owed to rename. Every slot
-that leaves the buffer, by dispatch or by a flush, adds one to the count. Every cycle the count
+that leaves the buffer, into the S stage or by a flush, adds one to the count. Every cycle the count
 gives ``min(count, 7)`` to the ``rn_credit`` flop and keeps the rest.
 
 Reset sets the owed count to 16 and the credit flop to 0, so rename must start with zero credits
@@ -91,19 +91,19 @@ whenever the core domain is reset and gets 7, 7 and 2 in the first three cycles 
 During reset dispatch ignores ``rn_valid``. A micro-op sent without room in the buffer is dropped
 and sets the sticky status bit ``OVERFLOW``.
 
-The credit loop is three cycles. A slot written at the end of cycle n can be read by the lookup
-stage at the end of cycle n+1, its credit is on ``rn_credit`` in cycle n+2, and rename can reuse it
+The credit loop is three cycles. A slot written at the end of cycle n can move into the S stage
+at the end of cycle n+1, its credit is on ``rn_credit`` in cycle n+2, and rename can reuse it
 in cycle n+3. Four micro-ops a cycle therefore need 12 credits in flight, and the 16 entries
 leave one cycle of margin.
 
 Dispatch pipeline
 -----------------
 
-Dispatch has two stages after the buffer.
+Dispatch has two stages, and the first is the head of the buffer itself.
 
-* Lookup (L): a register of up to four micro-ops taken from the buffer head. In every cycle the L
-  stage reads the copy table for its eight sources and captures the results at the end of the
-  cycle, whether or not the group moves on.
+* Lookup (L): the up to four oldest micro-ops in the buffer. In every cycle the copy table is read
+  for their eight sources, and the results are captured into S at the end of the cycle if the
+  group moves on.
 * Steer (S): the group being dispatched, with the presence and home of each source. In cycle x
   the S stage first corrects the captured lookups with every table write made at the end of
   cycle x-1 (one-cycle bypass) and with the writes of earlier micro-ops in the same group
@@ -112,8 +112,9 @@ Dispatch has two stages after the buffer.
 
 In every cycle in which the group stays in S, the S stage writes its corrected lookups back into
 its register, so that a group waiting two or more cycles never loses a table write. The group in
-S moves on only when all of it has been dispatched. L then moves into S and takes
-the next up to four micro-ops from the buffer in the same edge. The output flops are cycle 0 of
+S moves on only when all of it has been dispatched. The up to four micro-ops at the buffer head
+then move into S in the same edge, and their slots are freed. Dispatch therefore holds at most 20
+micro-ops: 16 in the buffer and 4 in S. The output flops are cycle 0 of
 "leaving dispatch". A micro-op written into the buffer at the end of cycle n is in L at n+1, in S
 at n+2, and on ``dq_`` in cycle n+3 at the earliest.
 
@@ -353,9 +354,9 @@ Flush
 ``fl_valid`` and ``fl_rob`` are registered once in the top and reach dispatch and all four clusters
 in the next cycle, called the flush cycle f. In cycle f:
 
-* dispatch removes every micro-op younger than ``fl_rob`` from the buffer, L and S. Only the
-  buffer slots freed this way return credits, since a micro-op in L or S returned its credit
-  when it left the buffer;
+* dispatch removes every micro-op younger than ``fl_rob`` from the buffer and S. Only the
+  buffer slots freed this way return credits, since a micro-op in S returned its credit when it
+  left the buffer;
 * each cluster frees every entry younger than ``fl_rob``, drops such slots from its insertion
   stages and from ``dq_`` in that cycle, and returns all of them on ``qc_free``. A copy that is
   marked issued is the exception: it is marked flushed and stays until its shadow closes, since
