@@ -1,0 +1,150 @@
+# tikopia-iq build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+B := build
+
+PARTITIONS := tiq_cluster tiq_dispatch
+LEVELS := $(PARTITIONS) tiq_top
+STAGES := synth floorplan place cts route final
+
+.PHONY: all model ci ci-place macro-views clean FORCE \
+  $(foreach L,$(LEVELS),$(foreach S,$(STAGES) early check report,$(L)-$(S)))
+
+all: $(foreach L,$(PARTITIONS),$(L)-place)
+
+# sources of each level
+RTL_COMMON := rtl/tiq_pkg.sv $(sort $(wildcard rtl/common/*.sv))
+RTL_tiq_cluster := $(RTL_COMMON) $(sort $(wildcard rtl/cluster/*.sv))
+RTL_tiq_dispatch := $(RTL_COMMON) $(sort $(wildcard rtl/dispatch/*.sv))
+RTL_tiq_top := $(RTL_COMMON) $(sort $(wildcard rtl/dispatch/*.sv rtl/cluster/*.sv rtl/top/*.sv))
+
+# The platform's config overwrites DONT_USE_CELLS, so it goes on make's command
+# line. DFFHQx4 has no scan twin and must never be mapped.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/$(B)/$(1) \
+  NUM_CORES=$(NUM_CORES) \
+  'DONT_USE_CELLS=$(DONT_USE)'
+
+results = $(B)/$(1)/results/asap7/$(1)/base
+logs = $(B)/$(1)/logs/asap7/$(1)/base
+
+# A key holds the hash of its stage's inputs and is rewritten only when that
+# hash changes, so a stage reruns on new content and never on a new date.
+define write_key
+	@mkdir -p $(dir $@)
+	@{ cat $(sort $(filter-out FORCE,$^)); echo '$(DONT_USE)'; } | sha256sum | cut -c1-16 > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "key: $@ changed"; fi
+endef
+
+# stage rules of one level
+define level_rules
+$(B)/$(1)/synth.key: $(RTL_$(1)) flow/lib/synth.tcl flow/$(1)/config.mk constraints/$(1).func.sdc FORCE
+	$$(write_key)
+
+$(B)/$(1)/synth.done: $(B)/$(1)/synth.key
+	@echo "== $(1): synthesis"
+	$$(call orfs,$(1)) do-yosys-canonicalize
+	$$(call orfs,$(1)) do-yosys
+	$$(call orfs,$(1)) do-1_synth
+	@touch $$@
+
+$(B)/$(1)/floorplan.key: $(B)/$(1)/synth.key flow/$(1)/layout.mk $(wildcard flow/$(1)/pins.tcl flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl) \
+    flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/tapcell.tcl flow/lib/pdn.tcl FORCE
+	$$(write_key)
+
+$(B)/$(1)/floorplan.done: $(B)/$(1)/floorplan.key $(B)/$(1)/synth.done
+	@echo "== $(1): floorplan"
+	$$(call orfs,$(1)) do-floorplan
+	@touch $$@
+
+$(B)/$(1)/gplace.key: $(B)/$(1)/floorplan.key $(wildcard flow/$(1)/place.tcl) flow/lib/repair.tcl FORCE
+	$$(write_key)
+
+$(B)/$(1)/gplace.done: $(B)/$(1)/gplace.key $(B)/$(1)/floorplan.done
+	@echo "== $(1): global placement"
+	$$(call orfs,$(1)) do-3_1_place_gp_skip_io
+	$$(call orfs,$(1)) do-3_2_place_iop
+	$$(call orfs,$(1)) do-3_3_place_gp
+	@touch $$@
+
+$(B)/$(1)/place.done: $(B)/$(1)/gplace.done
+	@echo "== $(1): repair and detailed placement"
+	$$(call orfs,$(1)) do-3_4_place_resized
+	$$(call orfs,$(1)) do-3_5_place_dp
+	$$(call orfs,$(1)) do-3_place do-3_place.sdc
+	@touch $$@
+
+$(B)/$(1)/cts.key: $(B)/$(1)/gplace.key $(wildcard flow/$(1)/clock.tcl) FORCE
+	$$(write_key)
+
+$(B)/$(1)/cts.done: $(B)/$(1)/cts.key $(B)/$(1)/place.done
+	@echo "== $(1): clock tree"
+	$$(call orfs,$(1)) do-cts
+	@touch $$@
+
+$(B)/$(1)/route.done: $(B)/$(1)/cts.done
+	@echo "== $(1): routing"
+	$$(call orfs,$(1)) do-route
+	@touch $$@
+
+$(B)/$(1)/final.done: $(B)/$(1)/route.done
+	@echo "== $(1): final"
+	$$(call orfs,$(1)) do-finish
+	@touch $$@
+
+$(1)-synth: $(B)/$(1)/synth.done
+$(1)-floorplan: $(B)/$(1)/floorplan.done
+$(1)-place: $(B)/$(1)/place.done $(1)-report
+$(1)-cts: $(B)/$(1)/cts.done
+$(1)-route: $(B)/$(1)/route.done
+$(1)-final: $(B)/$(1)/final.done
+
+# worst paths and picture of the placed level
+$(1)-report: $(B)/$(1)/place.done
+	@echo "== $(1): placement report"
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report_place
+
+# floorplan and scan targets on the globally placed level
+$(1)-check: $(B)/$(1)/gplace.done
+	@echo "== $(1): floorplan and scan targets"
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# sign-off's early checks on the placed level
+$(1)-early: $(B)/$(1)/place.done macro-views
+	signoff run signoff/$(1).toml --early $(call results,$(1))/3_place.odb --out $(B)/signoff/$(1).early
+endef
+
+$(foreach L,$(LEVELS),$(eval $(call level_rules,$(L))))
+
+# CI: the cluster through global placement, held to its targets and to
+# sign-off's early checks; dispatch checked on its netlist; the top's bench
+ci-place: $(B)/tiq_cluster/gplace.done tiq_cluster-check macro-views
+	signoff run signoff/tiq_cluster.toml --early $(call results,tiq_cluster)/3_3_place_gp.odb \
+	  --out $(B)/signoff/tiq_cluster.ci
+
+ci: ci-place $(B)/tiq_dispatch/synth.done
+	signoff run signoff/tiq_dispatch.toml --early $(call results,tiq_dispatch)/1_2_yosys.v \
+	  --out $(B)/signoff/tiq_dispatch.ci
+	signoff run signoff/tiq_top.toml --only lock,design,bench --out $(B)/signoff/tiq_top.ci
+
+# Payload macro counted at exactly 1.2 mW in sign-off: its Liberty's internal
+# power is zeroed in a copy, and power.macro_mw adds the 1.2 mW.
+MACRO_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
+macro-views: $(B)/views/fakeregfile_32x46_nopower.lib
+
+$(B)/views/fakeregfile_32x46_nopower.lib: $(MACRO_LIB)
+	@mkdir -p $(dir $@)
+	sed -E '/(rise|fall)_power\(/,/\)$$/ s/values \(".*"\)/values ("0, 0")/' $< > $@
+	@grep -q 'values ("0, 0")' $@ || { echo "macro-views: no internal power found to zero"; exit 1; }
+	@if grep -A3 '_power(' $@ | grep 'values' | grep -qv '"0, 0"'; then echo "macro-views: internal power left"; exit 1; fi
+
+# protocol models, outside CI
+model:
+	bash model/run_models.sh
+
+clean:
+	rm -rf $(foreach L,$(LEVELS),$(B)/$(L)) $(B)/views

@@ -1,0 +1,215 @@
+tikopia-iq floorplan
+====================
+
+The die is one row of partitions between two strips that the top owns. From west to east you
+find a top column, clusters C0 and C1, dispatch, and clusters C2 and C3. The north strip carries
+the dispatch buses, and the south strip holds the ring stations, the cancel logic and the port
+buffers. Every size on this page follows from the first synthesis of each partition at the SS
+corner and from the wire counts at the worst cut of each strip.
+
+Partition outlines
+------------------
+
+Each partition outline is sized so that its synthesized cells, with scan flops in place of plain
+ones, and its macros fill the target share of the core. The height is common to all partitions, so
+the width follows from the area.
+
+================  =========  ==========  ========  ===========  ===============  ==============
+Partition         Cells      Cell area   Scan      Target       Core             Outline
+                             (um2)       (um2)     utilization  (um2)            (um)
+================  =========  ==========  ========  ===========  ===============  ==============
+``tiq_cluster``   37,829     5,110       +316      48%          11,304           79.002 x 143.1
+``tiq_dispatch``  57,178     6,481       +303      52%          13,046           91.152 x 143.1
+================  =========  ==========  ========  ===========  ===============  ==============
+
+The cell area of the cluster includes its two payload macros (82.4 um2 each). A scan flop
+(``SDFHx1``, 0.365 um2) is 0.073 um2 larger than the flop it replaces (``DFFHQNx1``), and the
+cluster holds 4,338 flops (``SQ_ENTRIES`` = 24) and dispatch 4,161. Widths are whole placement sites (0.054 um) and
+the height is 530 rows of 0.27 um.
+
+Both partitions are well above their planned cell counts of 23,000 and 22,000. The copy table
+alone is 37,946 cells in dispatch, and the two sub-queues are 11,637 and 11,598 cells in the
+cluster. The outlines above are sized from these figures. They change with any later
+resynthesis, and you must size them again from the new figures.
+
+Die
+---
+
+The die is 446.2 um by 179.1 um, about 2.5:1. The partition height of 143.1 um was set while the
+cluster held 32 entries a sub-queue. With 24 entries, a partition height of 128.25 um gives the
+intended 3:1 (493 um by 164 um, with the cluster 88.1 um and dispatch 101.7 um wide), and the next
+floorplan of both partitions takes that height.
+
+==============  ==========  =====================================================================
+Region          Size (um)   Contents
+==============  ==========  =====================================================================
+north strip     24 high     dispatch slots, allocation bus, flush stage, ``qc_``, ``cs_``, ``pe_``
+partition row   143.1 high  top column (15 wide), C0, C1, dispatch, C2, C3
+south strip     12 high     ring stations, ``top_cancel``, issue and load port buffers
+channels        4 wide      scan links between neighbours, one at each partition edge
+==============  ==========  =====================================================================
+
+The row is 15 + 4 x 79.002 + 91.152 + 6 x 4 = 446.2 um wide, with the last channel at the east
+edge. The channels carry only the eight scan links between neighbouring partitions and their hold
+buffers, so 4 um is enough and well inside the 12 um that the specification allows.
+
+Strip wire counts
+~~~~~~~~~~~~~~~~~
+
+A strip's height comes from the horizontal wires at its worst cut. The counts below use the port
+widths of the integration notes.
+
+North strip, cut between C1 and dispatch:
+
+====================================================  =====
+Signals                                               Wires
+====================================================  =====
+``dq_`` slots of C0 and C1 (2 clusters x 2 x 82)      328
+``da_valid``, ``da_tag``                              36
+``qc_`` returns of C0 and C1 (2 x 24)                 48
+``fl_valid``, ``fl_rob`` from the flush stage         10
+``cs_enable``, ``cs_mode`` to dispatch                5
+``pe_`` of dispatch to the counters                   8
+``pe_issue`` of C2 and C3 to the counters             4
+``rst_n`` and ``scan_en``                             2
+total                                                 441
+====================================================  =====
+
+The cut between dispatch and C2 carries 428 wires, the same buses less the ``cs_`` and dispatch
+``pe_`` wires. Horizontal tracks are M4 (0.048 um pitch, 20.8 a micron) and M6 (0.064 um pitch,
+15.6 a micron). With 60% of each usable after the global-route derate, and 14% of M6 given to the
+power straps, the strip holds about 20.5 wires a micron, so 441 wires need 21.5 um. The strip is
+24 um high, which leaves rows for the flush stage near dispatch.
+
+South strip, cut between C1 and dispatch:
+
+====================================================  =====
+Signals                                               Wires
+====================================================  =====
+forward ring hop, C1 to C2: 6 lanes x 11 + 8 shadow   74
+wrap hop, C3 to C0, running back west                 74
+``ld_`` cancel and grant of C0 and C1 to
+``top_cancel`` (2 x 18)                               36
+``lc_cancel`` back to C0, C1 and their stations       4
+cancel events to the counters                         2
+total                                                 190
+====================================================  =====
+
+A lane carries its valid bit, 8-bit tag and 2-bit target. Only a station's own two lanes keep
+their four j = 0 shadow bits. At 20.5 wires a micron the 190 wires need 9.3 um, and the strip is
+12 um high so that the stations and the port buffers have rows beneath the wires.
+
+Pin sides
+---------
+
+Partition pins are on M5 on the north and south edges and on M4 on the west and east edges. Pins
+stand on routing tracks and are placed by query from the port names, in the order listed.
+
+Cluster:
+
+=====  ==========================================================================================
+Edge   Pins, west to east or south to north
+=====  ==========================================================================================
+north  ``qc_free0``, slot 0 (``dq_s0_``), then ``da_``, ``fl_``, ``core_clk``, ``rst_n`` and
+       ``qc_fc_`` in the middle, then slot 1 (``dq_s1_``) and ``qc_free1``
+south  issue port 0 and the load grant beside macro 0, then ``res_``, ``lc_``, ``rg_out_``,
+       ``rg_in_``, ``pe_issue`` and ``cl_id`` above the station, then issue port 1 beside macro 1
+west   ``scan_en`` and ``scan_in``, above the macros
+east   ``scan_out``, above the macros
+=====  ==========================================================================================
+
+Dispatch has about 1,180 pins on its north edge, so they alternate between M5 and M3 at one
+step across the whole edge (0.077 um at this width).
+
+=====  ==========================================================================================
+Edge   Pins
+=====  ==========================================================================================
+north  west corner: ``qc_`` and ``dq_`` of C0 and C1; middle: ``da_``, ``pe_``, ``cs_``, ``fl_``,
+       ``core_clk``, ``rst_n`` and the rename link under its die pins; east corner: ``dq_`` and
+       ``qc_`` of C2 and C3
+west   ``scan_en`` and ``scan_in``
+east   ``scan_out``
+=====  ==========================================================================================
+
+Inside the cluster
+------------------
+
+The two payload macros sit in the south corners, each under its sub-queue. Macro 0 (issue port 0)
+is mirrored (``MY``) in the south-west corner and macro 1 sits unmirrored (``R0``) in the
+south-east corner, so that both pin edges face the middle of the cluster. The issue ports leave
+from the south edge right beside them, and the read data travels a few microns to its pins. The
+macros are found by the issue port that their read data drives. Rows end 2 um from each macro,
+and end caps tap the short rows beside them.
+
+Power grid
+----------
+
+Every level has M1 and M2 rails (0.018 um wide on the 0.54 um row pitch) and M5 and M6 straps
+(0.12 um and 0.288 um wide, a VDD and VSS pair every 5.4 um). The partitions end their grid on M6,
+where their supply pins are. The top joins them from M7 and adds M8 and M9 straps (1.6 um wide).
+The macros' M4 supply bars meet the M5 straps that cross them.
+
+Power comes in through bumps of 16 um on a 50 um pitch for each rail, with the VDD and VSS rows
+offset by half a pitch. M9 straps run under every bump row and are fed along their length under
+the pad. Static IR drop is at most 2% on each rail, shared out as 0.5% inside a partition (3.5 mV
+at 0.7 V) and 1.5% in the top's grid. Each payload macro counts at exactly 1.2 mW: the flow writes
+a copy of the macro's Liberty with its internal power set to zero, and sign-off adds 1.2 mW for
+each instance.
+
+Clocking
+--------
+
+``core_clk`` enters the die at the centre of the north edge and reaches each partition at the
+``core_clk`` pin in the middle of its north edge. Each partition builds its own tree from that
+pin. The top's tree is balanced, corner by corner, to the insertion delays of the partitions'
+routed views, and aims at 30 ps of skew across both levels. The payload macros' clock pins are
+taken off the tree while it is built and joined to the register tree afterwards, so that the
+macros are clocked with their flops. ``cfg_clk`` enters on the west edge and clocks only the
+register port in the top column.
+
+Partition budgets
+-----------------
+
+Each port budget is the delay outside the partition, counted from the mean clock arrival at the
+partition's registers. A path between two partitions is split as the driving partition's share
+(clock to its pin), the top's share (wire and buffers), and the receiving partition's share (its
+pin to the capturing register), which add up to the period of 1,111 ps. The output budget of the
+driver is then the top's share plus the receiver's, and the input budget of the receiver is the
+driver's share plus the top's. Each partition also takes the 33 ps setup uncertainty inside its
+own share.
+
+A bus through the north strip runs up to about 200 um, from dispatch's corner to the far edge of
+C0 or C3. Buffered M4 and M6 wire of that length takes about 150 ps at SS, so the top's share is
+250 ps. The driver leaves from a flop and gets 300 ps, and the receiver gets the remaining 561 ps.
+The flush stage and the control register are flops in the top, 200 um or less from any partition,
+so they arrive by 350 ps. A load cancel comes from its die pin at 330 ps and passes the tag compare
+in ``top_cancel`` and its spread to all four clusters without a flop, so it arrives by 700 ps.
+Paths to and from the die's south pins take the die's budget plus 60 ps for the port buffer and
+its wire.
+
+================================  =====  =====  ============================================
+Ports                             In     Out    Derivation (ps)
+================================  =====  =====  ============================================
+cluster ``dq_``, ``da_``          550                300 dispatch + 250 top
+cluster ``qc_``, ``pe_``                 811    250 top + 561 dispatch or counters
+cluster ``fl_``                   350           flop in the top + 200 um
+cluster ``lc_``                   700           330 die + compare and spread 370
+cluster ``iss_``                         505    445 die + 60 port buffer
+cluster ``res_``                  505           445 die + 60 port buffer
+cluster ``ld_``                          450    390 die + 60 port buffer
+cluster ``rg_out_``                      500    station's cancel check and flop below
+cluster ``rg_in_``                300           station flop right below
+dispatch ``rn_valid``, ``rn_uop`` 560           500 die + 60 port buffer
+dispatch ``rn_credit``                   560    500 die + 60 port buffer
+dispatch ``fl_``, ``cs_``         350           flop in the top + 200 um
+dispatch ``dq_``, ``da_``, ``pe_``       811    250 top + 561 cluster or counters
+dispatch ``qc_``                  550           300 cluster + 250 top
+``rst_n``, ``cl_id``              400           synchronizer or tie in the top column
+``scan_en``, ``scan_in``          550           as a partition crossing
+``scan_out``                             811    as a partition crossing
+every port in shift mode          4000   4000   the specification's shift budget
+================================  =====  =====  ============================================
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF at every level, and
+the minimum delays are 0. The cluster's budgets hold for all four places, because the longest
+north-strip bus, to C0 or C3, sets the top's share.

@@ -1,0 +1,149 @@
+# Scan insertion by database edits
+
+# Swap every plain flop for its scan twin and join test enables to scan_en.
+# DFFHQN and SDFH share drive and QN, so the function with scan_en low is unchanged.
+# A flop whose name matches skip (a synchronizer's first stage) stays plain.
+proc scan_swap {{skip {}}} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm scan_en] getNet]
+  set swapped 0
+  set kept 0
+
+  # Replace flops, keeping names, nets and places
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} continue
+    set name [$inst getName]
+    if {$skip ne "" && [string match $skip $name]} {
+      incr kept
+      continue
+    }
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    set location [$inst getLocation]
+    set status [$inst getPlacementStatus]
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$flop findITerm $pin] connect $net
+      }
+    }
+    [$flop findITerm SE] connect $enable
+    $flop setLocation {*}$location
+    $flop setPlacementStatus $status
+    incr swapped
+  }
+
+  # Join clock gates' test enables, tied low in synthesis
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test [$inst findITerm SE]
+    if {[$test getNet] eq $enable} continue
+    $test disconnect
+    $test connect $enable
+    incr gates
+  }
+
+  # Remove tie cells left without loads
+  set ties 0
+  foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set net [[lindex [$inst getITerms] 0] getNet]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr ties
+  }
+
+  puts "scan: $swapped flops swapped, $kept kept plain, $gates clock gates joined to scan_en, $ties idle tie cells removed"
+}
+
+# Stitch the scan flops into chains by location.
+# Chain k takes the k-th horizontal band of equal flop count, counted from the
+# south, and walks it from west to east in columns of alternating direction.
+# Its input and output pins sit at the band's height on the west and east edges.
+proc scan_stitch {chains {column_um 5.0}} {
+  set block [ord::get_db_block]
+  set column [expr {round($column_um * [$block getDbUnitsPerMicron])}]
+
+  # Collect scan flops by place
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+  set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
+  set count [llength $flops]
+  if {$count < $chains} {
+    error "scan: $count scan flops for $chains chains"
+  }
+
+  for {set k 0} {$k < $chains} {incr k} {
+    set band [lrange $flops [expr {$k * $count / $chains}] [expr {($k + 1) * $count / $chains - 1}]]
+
+    # Order the band in serpentine columns
+    set keyed {}
+    foreach flop $band {
+      lassign $flop inst x y
+      set slice [expr {$x / $column}]
+      set rank [expr {$slice % 2 ? -$y : $y}]
+      lappend keyed [list $inst $slice $rank]
+    }
+    set ordered [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+
+    # Connect scan_in, each flop to the next, and scan_out
+    set previous [[$block findBTerm "scan_in\[$k\]"] getNet]
+    foreach flop $ordered {
+      set inst [lindex $flop 0]
+      set input [$inst findITerm SI]
+      $input disconnect
+      $input connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_chain${k}_[$inst getName]"]
+        $output connect $previous
+      }
+    }
+    set port [$block findBTerm "scan_out\[$k\]"]
+    set old [$port getNet]
+    $port disconnect
+    $port connect $previous
+    scan_drop_dead_driver $old
+    puts "scan: chain $k holds [llength $ordered] flops"
+  }
+}
+
+# Remove the tie cell that drove a scan output in the RTL
+proc scan_drop_dead_driver {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} return
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0} return
+  foreach inst $drivers {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbNet_destroy $net
+}

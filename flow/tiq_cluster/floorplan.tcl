@@ -1,0 +1,6 @@
+# tiq_cluster scan flops
+
+source $::env(PROJECT_ROOT)/flow/lib/scan.tcl
+
+# Swap flops after the floorplan's repair, before any placement
+scan_swap

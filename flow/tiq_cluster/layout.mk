@@ -1,0 +1,26 @@
+# tiq_cluster layout settings
+
+# Floorplan: outline, pins, macros, scan flops, taps and grid
+export DIE_AREA = 0 0 79.002 143.1
+export CORE_AREA = 0 0 79.002 143.1
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/tiq_cluster/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/tiq_cluster/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/tiq_cluster/macros.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/lib/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/lib/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/tiq_cluster/place.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/lib/repair.tcl
+export SCAN_CHAINS = 8
+
+# Repair once, in placement, where wires are known. The floorplan's own repair is
+# skipped (the synthesis buffers go instead), and repair stops after the worst 20%
+# of endpoints to keep a run near half an hour.
+export REMOVE_ABC_BUFFERS = 1
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 20

@@ -1,0 +1,25 @@
+# tiq_dispatch layout settings
+
+# Floorplan: outline, pins, macros, scan flops, taps and grid
+export DIE_AREA = 0 0 114.696 143.1
+export CORE_AREA = 0 0 114.696 143.1
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/tiq_dispatch/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/tiq_dispatch/floorplan.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/lib/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/lib/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.64
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/tiq_dispatch/place.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/lib/repair.tcl
+export SCAN_CHAINS = 8
+
+# Repair once, in placement, where wires are known. The floorplan's own repair is
+# skipped (the synthesis buffers go instead), and repair works on the worst path
+# alone, since the long paths in the RTL exceed what sizing can recover.
+export REMOVE_ABC_BUFFERS = 1
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 0

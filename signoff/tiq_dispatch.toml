@@ -1,0 +1,92 @@
+include = "signoff/tiq_dispatch.limits.toml"
+design = "designs/tiq_dispatch.json"
+
+[files]
+synth = "build/tiq_dispatch/results/asap7/tiq_dispatch/base/1_2_yosys.v"
+odb = "build/tiq_dispatch/results/asap7/tiq_dispatch/base/6_final.odb"
+gds = "build/tiq_dispatch/results/asap7/tiq_dispatch/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tiq_dispatch.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tiq_dispatch.shift.sdc"]
+
+# rename link from the die (north)
+[[timing.port]]
+name = ["rn_valid*", "rn_uop*"]
+modes = ["func"]
+input_ns = [0.0, 0.560]
+
+# credits to the die (north)
+[[timing.port]]
+name = ["rn_credit*"]
+modes = ["func"]
+output_ns = [0.0, 0.560]
+
+# flush and control bits, registered in the top
+[[timing.port]]
+name = ["fl_*", "cs_*"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+
+# cluster slots and allocation bus (north strip)
+[[timing.port]]
+name = ["dq_*", "da_*"]
+modes = ["func"]
+output_ns = [0.0, 0.811]
+
+# freed entries and flushed copies from the clusters (north strip)
+[[timing.port]]
+name = ["qc_*"]
+modes = ["func"]
+input_ns = [0.0, 0.550]
+
+# event pulses to the counters
+[[timing.port]]
+name = ["pe_*"]
+modes = ["func"]
+output_ns = [0.0, 0.811]
+
+# synchronized reset
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+# scan between neighbouring partitions
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.811]
+
+# every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# drive and load of every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# The clusters in the top's bench hold the payload macro.
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["model/fakeregfile_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones after the floorplan, chains are stitched after global placement, and clock gates' test enables join scan_en then"
