@@ -96,11 +96,14 @@ R-1     A consumer steered a cycle after its producer, in the same    high  ``pe
 R-2     A load reading a cancelled load keeps its delay-line entry    high  Delay-line entries carry the OR of      bench ``test=loads``
         and wakes consumers on data the execution side discards.            their sources' vectors and are checked
                                                                             every cycle.
-R-3     During the flush hold a new group in S keeps a presence       high  L does not move into S during the       dispatch pipeline model; bench
-        vector that a flushed-copy report has since cleared, goes           hold.                                   ``test=flush``
-        to C2 with no copy and never wakes.
-R-4     Four serial steering decisions do not fit 1.111 ns at SS.     high  Steering work that does not depend on   placed timing of ``tiq_dispatch``
-                                                                            the same cycle moves into L.
+R-3     During the flush hold a new group in S keeps a presence       high  S applies every table write to its     dispatch pipeline model; bench
+        vector that a flushed-copy report has since cleared, goes           lookups in every cycle it waits, the    ``test=flush``
+        to C2 with no copy and never wakes.                                 flushed-copy clears included.
+R-4     Four serial steering decisions do not fit 1.111 ns at SS.     high  Open. Each micro-op is steered for      placed timing of ``tiq_dispatch``;
+                                                                            every choice of the older ones and      still missed, see the runs record
+                                                                            selected late; this took the placed
+                                                                            slack from -2.1 to -0.9 ns, which is
+                                                                            not enough.                             
 R-5     The interface both requires and forbids a ``res_`` for a      med.  A flushed missed load is governed by    bench ``test=flush``
         flushed missed load.                                                the flush rule.
 R-6     A flush returns credits twice for micro-ops in L and S.       med.  Only buffer slots return credits at a   bench ``test=flush``

@@ -370,11 +370,10 @@ a cycle per cluster, on ``qc_fc_valid``, ``qc_fc_tag`` and ``qc_fc_tgt``, from c
 ``qc_fc_busy`` is high from cycle f+1 while more remain or a copy marked flushed is still waiting
 on its shadow, and is already low in the cycle of the last report, so dispatch counts a report as
 busy too. A copy picked in cycle f counts as issued: it lands and is not reported. Dispatch clears those presence bits. The S stage steers nothing in cycles f to f+5, nor until two cycles after the last report has
-arrived, so ``dq_`` and ``da_`` are empty from cycle f+1 until the hold ends. During the hold the L
-stage does not move into S, and it reads the table in every cycle, so the group that enters S
-after the hold has current presence vectors. A group that stays in S through the hold is older
-than the flush point, so every micro-op dispatched before it is older too, no dispatched copy
-can be flushed, no report arrives, and its presence vectors stay exact.
+arrived, so ``dq_`` and ``da_`` are empty from cycle f+1 until the hold ends. When S is empty
+during the hold, the group at the buffer head moves into S as usual. The S stage corrects its
+lookups with every table write in every cycle it waits, the flushed-copy clears included, so it
+steers with current presence vectors when the hold ends.
 
 The hold makes a register freed by the flush safe to reallocate. A copy of it picked up to cycle
 f becomes pending at its target by the end of cycle f+6, a load or three-cycle wake-up by f+3, and
