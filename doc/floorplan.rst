@@ -19,26 +19,26 @@ Partition         Cells      Cell area   Scan      Target       Core            
                              (um2)       (um2)     utilization  (um2)            (um)
 ================  =========  ==========  ========  ===========  ===============  ==============
 ``tiq_cluster``   37,829     5,110       +316      48%          11,304           79.002 x 143.1
-``tiq_dispatch``  57,178     6,481       +303      52%          13,046           91.152 x 143.1
+``tiq_dispatch``  70,942     8,223       +310      52%          16,410           114.696 x 143.1
 ================  =========  ==========  ========  ===========  ===============  ==============
 
 The cell area of the cluster includes its two payload macros (82.4 um2 each). A scan flop
 (``SDFHx1``, 0.365 um2) is 0.073 um2 larger than the flop it replaces (``DFFHQNx1``), and the
-cluster holds 4,338 flops (``SQ_ENTRIES`` = 24) and dispatch 4,161. Widths are whole placement sites (0.054 um) and
+cluster holds 4,338 flops (``SQ_ENTRIES`` = 24) and dispatch 4,259. Widths are whole placement sites (0.054 um) and
 the height is 530 rows of 0.27 um.
 
 Both partitions are well above their planned cell counts of 23,000 and 22,000. The copy table
-alone is 37,946 cells in dispatch, and the two sub-queues are 11,637 and 11,598 cells in the
-cluster. The outlines above are sized from these figures. They change with any later
+alone is 37,122 cells and the steering 21,418 cells in dispatch, and the two sub-queues are
+11,637 and 11,598 cells in the cluster. The outlines above are sized from these figures. They change with any later
 resynthesis, and you must size them again from the new figures.
 
 Die
 ---
 
-The die is 446.2 um by 179.1 um, about 2.5:1. The partition height of 143.1 um was set while the
-cluster held 32 entries a sub-queue. With 24 entries, a partition height of 128.25 um gives the
-intended 3:1 (493 um by 164 um, with the cluster 88.1 um and dispatch 101.7 um wide), and the next
-floorplan of both partitions takes that height.
+The die is 469.7 um by 179.1 um, about 2.6:1. The partition height of 143.1 um was set while the
+cluster held 32 entries a sub-queue. For the present areas a partition height of 132.3 um gives
+the intended 3:1 (505 um by 168 um, with the cluster 85.4 um and dispatch 124.0 um wide), and the
+next floorplan of both partitions takes that height.
 
 ==============  ==========  =====================================================================
 Region          Size (um)   Contents
@@ -49,7 +49,7 @@ south strip     12 high     ring stations, ``top_cancel``, issue and load port b
 channels        4 wide      scan links between neighbours, one at each partition edge
 ==============  ==========  =====================================================================
 
-The row is 15 + 4 x 79.002 + 91.152 + 6 x 4 = 446.2 um wide, with the last channel at the east
+The row is 15 + 4 x 79.002 + 114.696 + 6 x 4 = 469.7 um wide, with the last channel at the east
 edge. The channels carry only the eight scan links between neighbouring partitions and their hold
 buffers, so 4 um is enough and well inside the 12 um that the specification allows.
 
@@ -119,7 +119,7 @@ east   ``scan_out``, above the macros
 =====  ==========================================================================================
 
 Dispatch has about 1,180 pins on its north edge, so they alternate between M5 and M3 at one
-step across the whole edge (0.077 um at this width).
+step across the whole edge (0.097 um at this width).
 
 =====  ==========================================================================================
 Edge   Pins

@@ -40,21 +40,21 @@ Micro-op format
 A micro-op from rename has 90 bits. Bits 89 to 78 are reserved. Rename drives them to zero and
 the scheduler ignores them.
 
-=========  =====  ==============================================================================
-Bits       Name   Meaning
-=========  =====  ==============================================================================
-45:0       pay    payload held in the SRAM and driven on the issue port; bits 8:0 are the
-                  reorder-buffer tag (``rob``), bits 45:9 are opcode and immediate, opaque here
-53:46      dst    destination physical register
-54         dst_v  the micro-op writes ``dst``
-62:55      src0   first source register
-63         src0_v the micro-op reads ``src0``
-71:64      src1   second source register
-72         src1_v the micro-op reads ``src1``
-74:73      port   issue-port class: 1 port 0 only, 2 port 1 only, 0 or 3 either port
-75         load   the micro-op is a load
-77:76      lat    result latency class: 0 one cycle, 1 three cycles, 2 or 3 variable
-=========  =====  ==============================================================================
+=========  ======  ==============================================================================
+Bits       Name    Meaning
+=========  ======  ==============================================================================
+45:0       pay     payload held in the SRAM and driven on the issue port; bits 8:0 are the
+                   reorder-buffer tag (``rob``), bits 45:9 are opcode and immediate, opaque here
+53:46      dst     destination physical register
+54         dst_v   the micro-op writes ``dst``
+62:55      src0    first source register
+63         src0_v  the micro-op reads ``src0``
+71:64      src1    second source register
+72         src1_v  the micro-op reads ``src1``
+74:73      port    issue-port class: 1 port 0 only, 2 port 1 only, 0 or 3 either port
+75         load    the micro-op is a load
+77:76      lat     result latency class: 0 one cycle, 1 three cycles, 2 or 3 variable
+=========  ======  ==============================================================================
 
 A load always issues on port 0 and ignores ``port`` and ``lat``. A micro-op with ``lat`` = 1 always
 issues on port 1. The effective port rule is therefore: load, port 0; ``lat`` = 1, port 1;
