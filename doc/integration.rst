@@ -133,7 +133,7 @@ Cluster, ``tiq_cluster``
      - cluster number, tied
    * - ``dq_sS_*``
      - in
-     - fields as at dispatch
+     - 82
      - slot S, fields as at dispatch
    * - ``da_valid``, ``da_tag``
      - in
