@@ -19,7 +19,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/tiq_ref.sv",
-  "macros": ["fakeregfile_32x46"],
+  "macros": ["fakeregfile_32x46", "tiq_cluster", "tiq_dispatch"],
   "platform": "asap7",
   "flow": {"config": "flow/tiq_top/config.mk", "sdc": ["constraints/tiq_top.func.sdc"]},
   "goal": {"figure": "bench_dispatch_per_cycle", "claimed": null},
