@@ -148,3 +148,42 @@ model:
 
 clean:
 	rm -rf $(foreach L,$(LEVELS),$(B)/$(L)) $(B)/views
+
+# Partition views for the top: an abstract of each partition and a timing
+# model for each corner. Each corner is written in an OpenROAD session of its
+# own, since with several corners loaded every model takes the slow
+# clock-to-output. They come from the newest placed database, the repaired
+# one (3_place) or else the globally placed one (3_3_place_gp), unless
+# VIEW_STAGE names another.
+VIEW_STAGE ?=
+VIEW_CORNERS := slow typical fast
+PARTITION_VIEWS := $(foreach P,$(PARTITIONS),$(B)/views/$(P).lef $(foreach C,$(VIEW_CORNERS),$(B)/views/$(P)_$(C).lib))
+view_stage = $(or $(VIEW_STAGE),$(if $(wildcard $(call results,$(1))/3_place.odb),3_place,3_3_place_gp))
+
+define view_rules
+$(B)/views/$(1)_$(2).lib: $(call results,$(1))/$(call view_stage,$(1)).odb flow/lib/views.tcl constraints/$(1).func.sdc
+	@echo "== $(1): $(2) timing model from $(call view_stage,$(1))"
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=$(1)_$(2) \
+	  LOG_DIR=$(CURDIR)/$(B)/views/logs VIEW_CORNER=$(2) VIEW_STAGE=$(call view_stage,$(1)) \
+	  VIEW_DIR=$(CURDIR)/$(B)/views
+	@test -s $$@
+endef
+
+$(foreach P,$(PARTITIONS),$(foreach C,$(VIEW_CORNERS),$(eval $(call view_rules,$(P),$(C)))))
+
+# The abstract is written in the slow session.
+$(B)/views/%.lef: $(B)/views/%_slow.lib
+	@test -s $@
+
+.PHONY: partition-views tiq_top-crossings
+partition-views: $(PARTITION_VIEWS)
+
+# The top reads the partitions by their views, and its floorplan, grid and
+# scan scripts beyond those that level_rules lists.
+$(B)/tiq_top/synth.key: $(PARTITION_VIEWS)
+$(B)/tiq_top/floorplan.key: flow/tiq_top/scan.tcl flow/tiq_top/pdn.tcl
+
+# Worst path of each crossing between partitions in the placed top
+tiq_top-crossings: $(B)/tiq_top/place.done
+	@echo "== tiq_top: crossings between partitions"
+	$(call orfs,tiq_top) run RUN_SCRIPT=$(CURDIR)/flow/tiq_top/report.tcl RUN_LOG_NAME_STEM=report_crossings

@@ -28,6 +28,11 @@ if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# Hold bit 5 of the clusters' free counts at 0. A count never exceeds
+# SQ_ENTRIES = 24, so the cluster ties the bit low and its timing model gives
+# the pin no arc, which would leave dispatch's pin without a launching clock.
+set_case_analysis 0 [get_pins {u_cluster*/qc_free0[5] u_cluster*/qc_free1[5]}]
+
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -213,3 +213,82 @@ every port in shift mode          4000   4000   the specification's shift budget
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF at every level, and
 the minimum delays are 0. The cluster's budgets hold for all four places, because the longest
 north-strip bus, to C0 or C3, sets the top's share.
+
+Top level
+---------
+
+The top places the five partitions as hardened blocks, by the abstracts and timing models that
+``make partition-views`` writes into ``build/views`` from each partition's newest placed
+database. The die follows from the partition outlines. Each partition origin is rounded up to a
+multiple of 0.432 um in x and of 2.16 um in y, so that the partitions' M3, M4 and M5 pins stand on
+the top's tracks, and each channel is therefore 4.0 to 4.4 um wide:
+
+=================  ===============  ==================
+Instance           Origin (um)      Outline (um)
+=================  ===============  ==================
+``u_cluster0``     19.008, 12.96    79.002 x 143.1
+``u_cluster1``     102.384, 12.96   79.002 x 143.1
+``u_dispatch``     185.760, 12.96   114.696 x 143.1
+``u_cluster2``     304.560, 12.96   79.002 x 143.1
+``u_cluster3``     387.936, 12.96   79.002 x 143.1
+=================  ===============  ==================
+
+The row ends 466.938 um from the west edge, and a last channel of 4.374 um makes the die
+471.312 um wide. The south strip is 12.96 um high, the first multiple of 2.16 um above the 12 um
+given under "Die", and the north strip takes the rest of a height of 180.36 um (668 rows), 24.30
+um. The die is 471.312 um by 180.36 um, 2.6:1. It reaches 3:1 only when the partitions
+take the lower height given under "Die".
+
+The top's rows start one row pair inside the die, because pdngen drops the vias of a rail that
+lies half outside it, and they stop 2.5 um short of every partition. The channels therefore hold
+no cells and carry only wires, and the top's own cells sit in the 16.5 um of the top column and
+in the two strips. The floorplan script checks that the row fits the die and that the north
+strip is at least 24 um high, and stops otherwise.
+
+Top pins
+~~~~~~~~
+
+Most top pins stand straight across the strip from the partition pin that their net reaches, on
+the nearest free track of their layer, so that the wire through the strip is one vertical run.
+The others are spread evenly over a stretch of their edge.
+
+=====  ======  ==============================================================================
+Edge   Layer   Pins
+=====  ======  ==============================================================================
+north  M5      rename link above dispatch's ``rn_`` pins; ``fl_``, ``core_clk`` and ``rst_n``
+               above dispatch's pins of the same names, near the centre of the edge
+south  M5      each cluster's ``iss_``, ``res_`` and ``ld_cK_grant`` below its own pins;
+               ``ld_cK_cancel`` and its tag below the cluster's ``lc_cancel``
+west   M4      ``scan_en`` and ``scan_in[7:0]`` level with C0's scan pins; the register port
+               from 2 to 34 um; ``scan_in[8]`` and ``scan_out`` from 156 to 178 um
+=====  ======  ==============================================================================
+
+Top power grid
+~~~~~~~~~~~~~~
+
+The top's rows get the partitions' rails and M5 and M6 straps. M7 straps cross the whole die
+and meet the partitions' M6 supply pins through a macro grid that holds only the M6 to M7
+connection. M8 and M9 carry the supply from the bumps, with one M9 strap under each bump column.
+
+=====  ==========  ============  =========================================================
+Layer  Width (um)  Pitch (um)    Use
+=====  ==========  ============  =========================================================
+M1/M2  0.018       0.54          rails of the top's rows
+M5     0.12        5.4, a pair   straps in the column and the strips
+M6     0.288       5.4, a pair   straps in the column and the strips
+M7     0.544       10.8, a pair  straps over everything, joined to the partitions' M6 pins
+M8     1.6         21.6, a pair  straps between the M9 straps
+M9     1.6         50 a rail     one strap under each bump column, VDD and VSS 25 um apart
+=====  ==========  ============  =========================================================
+
+The V6 cuts stand at a pitch of 0.078 um and the V8 cuts at 0.114 um, because pdngen's own
+pitches break the kit's via spacing rules.
+
+Top scan segments
+~~~~~~~~~~~~~~~~~
+
+The top's own ``core_clk`` flops are split into eight bands of equal count from the south.
+Chain k leaves C3 on its east edge, walks band k from east to west and ends at ``scan_out[k]``
+on the west edge. Chain 8 takes the ``cfg_clk`` flops of the register port from south to north.
+The synchronizers' first stages and the reset synchronizers, whose flops have an asynchronous
+clear, stay plain.

@@ -8,10 +8,21 @@ the SS corner with ideal clocks before the tree, in ps. Placement rows report th
 =========================  ===================  ===========  ========  ==========  =======  ========  =====  ==========  ================================
 Run                        Level                Stage        WNS       TNS (ns)    Hold     Overflow  DRC    Area (um2)  Record
 =========================  ===================  ===========  ========  ==========  =======  ========  =====  ==========  ================================
-first synthesis            both, 32 entries     synthesis                                                    6,389       ``synthesis.rst``
-LVT synthesis              both, 32 entries     synthesis                                                    6,388       ``synthesis.rst``
+first synthesis            cluster, 32 entries  synthesis                                                    6,489       ``synthesis.rst``
+LVT synthesis              cluster, 32 entries  synthesis                                                    6,388       ``synthesis.rst``
+LVT synthesis              cluster, 24 entries  synthesis                                                    5,110       ``synthesis.rst``
+LVT synthesis              dispatch, first      synthesis                                                    6,481       ``synthesis.rst``
+LVT synthesis              dispatch, second     synthesis                                                    8,223       ``synthesis.rst``
 place, 32 entries          ``tiq_cluster``      placement    -190.3    -104.2      -13.6                     7,008       ``tiq_cluster-place-32.rst``
-place, earlier RTL         ``tiq_dispatch``     repair       -795                                                        ``tiq_dispatch-place-early.rst``
+place, earlier RTL         ``tiq_dispatch``     repair       -791      -207.8                                    ``tiq_dispatch-place-early.rst``
+place, 24 entries          ``tiq_cluster``      placement    -163.6    -39.0       -14.6                     5,605       ``tiq_cluster-place.rst``
+place, restructured RTL    ``tiq_dispatch``     repair       -493      -146.3                                    ``tiq_dispatch-place.rst``
+place, first views         ``tiq_top``          placement    -489.8    -4.2        0.3                       62,488      ``tiq_top-place.rst``
+place, zeroed insertion    ``tiq_top``          placement    -32.2     -0.2        0.2                       62,476      ``tiq_top-place.rst``
 =========================  ===================  ===========  ========  ==========  =======  ========  =====  ==========  ================================
 
-Overflow and DRC counts come from routing, which no run has reached yet.
+Overflow and DRC counts come from routing, which no run has reached yet. The two dispatch rows
+were stopped during setup repair and give the worst slack and TNS that repair had reached. The
+area of a synthesis row is the cell area with macros, and that of a placement row includes taps
+and repair buffers. The top's rows time the partitions by their timing models, in functional
+mode with ``scan_en`` held low, and their area includes the five partitions (61,634 um2).

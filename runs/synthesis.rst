@@ -31,23 +31,28 @@ flops               5,628           4,338
 clock gates         70              54
 ==================  ==============  ==============  ==========================================
 
-Dispatch, against a plan of 22,000:
+Dispatch, against a plan of 22,000, first RTL and the RTL of the second placement:
 
-==================  ======  ===================================================
-Unit                Cells   Notes
-==================  ======  ===================================================
-``u_ctab``          37,946  copy table, 256 x 6 bits in flops, eight read ports
-``u_inbuf``         7,358   16-entry input buffer
-``u_out``           6,014   output flops of the eight slots
-``u_steer``         4,457
-``u_alloc``         1,394
-total               57,178  6,481 um2, 4,161 flops, 18 clock gates
-==================  ======  ===================================================
+==================  ===========  ===========  ==============================================
+Unit                First        Second       Notes
+==================  ===========  ===========  ==============================================
+``u_ctab``          37,946       37,122       copy table, 256 x 6 bits in flops, eight
+                                              read ports
+``u_steer``         4,457        21,418       steering, both outcomes formed ahead
+``u_inbuf``         7,358        7,426        16-entry input buffer
+``u_out``           6,014        3,652        output flops of the eight slots
+``u_alloc``         1,394        1,315
+total               57,178       70,942
+area (um2)          6,481        8,223
+flops               4,161        4,259
+clock gates         18           18
+==================  ===========  ===========  ==============================================
 
 Each entry of both sub-queues costs about 1,200 cells, so no value of ``SQ_ENTRIES`` from 24 to
 32 comes near 23,000, and 24 is the nearest. A netlist may hold 1.5 times the locked cell count,
-buffers and ties aside: the cluster (37,829) is within 69,000 and dispatch (57,178) within
-66,000.
+buffers and ties aside: the cluster (37,829) is within 69,000. Dispatch, at 70,942 cells of
+which 8,809 are buffers, is within 66,000 only with the buffers set aside, and the steering now
+costs more than the whole partition's plan.
 
 Threshold flavours
 ------------------

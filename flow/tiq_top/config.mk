@@ -13,11 +13,16 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/tiq_pkg.sv \
   $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/tiq_top.func.sdc
 
-# Libraries: the payload macro by its kit views, the cells fastest first
+# Partitions as hardened blocks. Synthesis keeps only their ports, and later
+# stages read the abstracts and timing models that partition-views writes.
+export SYNTH_BLACKBOXES = tiq_cluster tiq_dispatch
+VIEWS = $(PROJECT_ROOT)/build/views
+export ADDITIONAL_LEFS = $(VIEWS)/tiq_cluster.lef $(VIEWS)/tiq_dispatch.lef
+
+# Libraries: the cells fastest first. The payload macro's Liberty is read only
+# so that the constraints' derate on it names a library cell, as in sign-off.
 export ASAP7_USE_VT = LVT RVT SLVT
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
-export GDS_ALLOW_EMPTY = fakeregfile_32x46
 
 # Synthesis at the slow corner
 export CORNER = WC
@@ -32,11 +37,12 @@ export CLKGATE_CELL = ICGx1_ASAP7_75t_L
 export CLKGATE_MIN_FLOPS = 4
 export SYNTH_DONT_USE = *_ASAP7_75t_R *_ASAP7_75t_SL
 
-# Timing at both corners in every later stage
+# Timing at both corners in every later stage, the partitions by their models
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+  $(VIEWS)/tiq_cluster_slow.lib $(VIEWS)/tiq_dispatch_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+  $(VIEWS)/tiq_cluster_fast.lib $(VIEWS)/tiq_dispatch_fast.lib
 
-# Layers: signals to M7, supplies to M9
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# Floorplan, placement and repair, kept apart so that they rerun without synthesis
+include $(PROJECT_ROOT)/flow/tiq_top/layout.mk

@@ -21,22 +21,35 @@ module dp_alloc
   // Sub-queue s of cluster c is index 2c + s
   logic [COUNT_W-1:0] free [2*CLUSTERS];
   logic [SUM_W-1:0]   sum [2*CLUSTERS];
+  logic [COUNT_W-1:0] free_kept [2*CLUSTERS];
+  logic [COUNT_W-1:0] free_taken [2*CLUSTERS];
   logic [TOTAL_W-1:0] total [CLUSTERS];
-  logic [1:0]         inserted [CLUSTERS];
+  logic [2:0]         inserted [CLUSTERS];
 
   logic [2*CLUSTERS-1:0] has_room_next;
   logic [CLUSTERS-1:0]   prefer1_next;
   logic [5:0]            roomier_next;
 
   // Add the returns first, so that only the insertions come late
+  // Both next counts and both room flags are formed ahead of the insertion, which selects.
   always_comb begin
     for (int q = 0; q < 2 * CLUSTERS; q++) begin
       sum[q] = SUM_W'(free[q]) + SUM_W'(returned[q]);
-      has_room_next[q] = sum[q] > SUM_W'(insert[q]);
+      free_kept[q] = COUNT_W'(sum[q]);
+      free_taken[q] = COUNT_W'(sum[q] - SUM_W'(1));
+      has_room_next[q] = insert[q] ? sum[q] > SUM_W'(1) : sum[q] != '0;
     end
     for (int c = 0; c < CLUSTERS; c++) begin
       total[c] = TOTAL_W'(sum[2 * c]) + TOTAL_W'(sum[2 * c + 1]);
-      inserted[c] = 2'(insert[2 * c]) + 2'(insert[2 * c + 1]);
+    end
+  end
+
+  // Decode the insertions of each cluster as none, one or two
+  always_comb begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      inserted[c][0] = !insert[2 * c] && !insert[2 * c + 1];
+      inserted[c][1] = insert[2 * c] != insert[2 * c + 1];
+      inserted[c][2] = insert[2 * c] && insert[2 * c + 1];
     end
   end
 
@@ -50,11 +63,16 @@ module dp_alloc
       for (int n = 0; n < 3; n++) begin
         at_least[n] = gap >= (SUM_W + 1)'(n);
       end
-      prefer1_next[c] = at_least[2'd1 + 2'(insert[2 * c + 1]) - 2'(insert[2 * c])];
+      case ({insert[2 * c + 1], insert[2 * c]})
+        2'b01: prefer1_next[c] = at_least[0];
+        2'b10: prefer1_next[c] = at_least[2];
+        default: prefer1_next[c] = at_least[1];
+      endcase
     end
   end
 
   // Rank each pair of clusters by free entries, the lower number winning a tie
+  // Each pair of insertion counts selects its comparison in one AND-OR level.
   always_comb begin
     int pair;
     pair = 0;
@@ -66,7 +84,12 @@ module dp_alloc
         for (int n = 0; n < 5; n++) begin
           at_least[n] = gap >= $signed((TOTAL_W + 1)'(n - 2));
         end
-        roomier_next[pair] = at_least[3'd2 + 3'(inserted[c]) - 3'(inserted[d])];
+        roomier_next[pair] = 1'b0;
+        for (int a = 0; a < 3; a++) begin
+          for (int b = 0; b < 3; b++) begin
+            roomier_next[pair] |= inserted[c][a] && inserted[d][b] && at_least[2 + a - b];
+          end
+        end
         pair++;
       end
     end
@@ -82,7 +105,7 @@ module dp_alloc
       roomier <= '1;
     end else begin
       for (int q = 0; q < 2 * CLUSTERS; q++) begin
-        free[q] <= COUNT_W'(sum[q] - SUM_W'(insert[q]));
+        free[q] <= insert[q] ? free_taken[q] : free_kept[q];
       end
       has_room <= has_room_next;
       prefer1 <= prefer1_next;

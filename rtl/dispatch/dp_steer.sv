@@ -83,6 +83,10 @@ module dp_steer
   logic [GROUP-1:0]      s_writer [2*GROUP];
   logic [GROUP-1:0]      s_link [2*GROUP];
   logic [GROUP-1:0]      s_same;
+  logic [CLUSTERS-1:0]   entering_pres [2*GROUP];
+  logic [CLUSTERS-1:0]   entering_home [2*GROUP];
+  logic [CLUSTERS-1:0]   waiting_pres [2*GROUP];
+  logic [CLUSTERS-1:0]   waiting_home [2*GROUP];
   logic [CLUSTERS-1:0]   s_pres [2*GROUP];
   logic [CLUSTERS-1:0]   s_home [2*GROUP];
   logic                  advanced;
@@ -105,7 +109,7 @@ module dp_steer
   logic [CLUSTERS-1:0]   version_need [GROUP][VERSIONS][2];
   logic [CLUSTERS-1:0]   version_home [GROUP][VERSIONS][2];
   logic [CLUSTERS-1:0]   version_avail [GROUP][VERSIONS][2];
-  logic [CLUSTERS-1:0]   version_count [GROUP][VERSIONS][3];
+  logic [CLUSTERS-1:0]   version_count [GROUP][VERSIONS][2];
   logic [CLUSTERS-1:0]   version_first1 [GROUP][VERSIONS];
   logic [CLUSTERS-1:0]   room [2];
   logic [CLUSTERS-1:0]   first_take1 [GROUP];
@@ -323,17 +327,19 @@ module dp_steer
   end
 
   // Keep the lookups current while the group waits
+  // Both the entering and the waiting lookups are registered, and the registered advance
+  // picks one, so that the late advance selects no lookup flop.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2 * GROUP; k++) begin
-      if (advance) begin
-        s_pres[k] <= lookup_pres[k];
-        s_home[k] <= CLUSTERS'(1) << lookup_home[k];
-      end else begin
-        s_pres[k] <= fresh_pres[k];
-        s_home[k] <= fresh_home[k];
-      end
+      entering_pres[k] <= lookup_pres[k];
+      entering_home[k] <= CLUSTERS'(1) << lookup_home[k];
+      waiting_pres[k] <= fresh_pres[k];
+      waiting_home[k] <= fresh_home[k];
     end
   end
+
+  assign s_pres = advanced ? entering_pres : waiting_pres;
+  assign s_home = advanced ? entering_home : waiting_home;
 
   // Expand the pairwise ranking
   always_comb begin
@@ -409,37 +415,35 @@ module dp_steer
         end
 
         // Count the insertions that the assumed older choices make in each cluster
-        // With two slots a cluster, the state after them is the count (none, one, two) and
-        // the slot the first one took, which depends only on the free entries.
-        if (i == 0) begin
-          version_count[i][v][0] = '1;
-          version_count[i][v][1] = '0;
-          version_count[i][v][2] = '0;
-          version_first1[i][v] = '0;
-        end else begin
-          int                  older;
-          logic [2*GROUP-3:0]  parent;
-          logic [CLUSTERS-1:0] target;
-          logic [CLUSTERS-1:0] from [2];
-          logic [CLUSTERS-1:0] one;
-          logic [CLUSTERS-1:0] two;
-          logic [CLUSTERS-1:0] slot1;
-          logic [CLUSTERS-1:0] count [3];
-          older = i - 1;
-          parent = (2 * GROUP - 2)'(v % (1 << (2 * older)));
-          count = version_count[older][parent];
-          target = {CLUSTERS{s_valid[older]}} & (CLUSTERS'(1) << (v >> (2 * older)));
-          from[0] = version_home[older][parent][0]
-                    & {CLUSTERS{(target & version_need[older][parent][0]) != '0}};
-          from[1] = version_home[older][parent][1]
-                    & {CLUSTERS{(target & version_need[older][parent][1]) != '0}};
-          one = target | (from[0] ^ from[1]);
-          two = from[0] & from[1];
-          slot1 = (target & first_take1[older]) | (~target & room[1]);
-          version_count[i][v][0] = count[0] & ~one & ~two;
-          version_count[i][v][1] = (count[1] & ~one & ~two) | (count[0] & one);
-          version_count[i][v][2] = count[2] | (count[1] & (one | two)) | (count[0] & two);
-          version_first1[i][v] = (count[0] & slot1) | (~count[0] & version_first1[older][parent]);
+        // With two slots a cluster, the state after them is none, one or two insertions, and
+        // the slot the oldest of them took, which depends only on the free entries. Each
+        // older micro-op adds its own terms, so the count does not wait for the older counts.
+        begin
+          logic [CLUSTERS-1:0] taken;
+          logic [CLUSTERS-1:0] many;
+          logic [CLUSTERS-1:0] first1;
+          taken = '0;
+          many = '0;
+          first1 = '0;
+          for (int j = 0; j < i; j++) begin
+            logic [2*GROUP-3:0]  parent;
+            logic [CLUSTERS-1:0] target;
+            logic [CLUSTERS-1:0] from [2];
+            logic [CLUSTERS-1:0] inserts;
+            logic [CLUSTERS-1:0] slot1;
+            parent = (2 * GROUP - 2)'(v % (1 << (2 * j)));
+            target = {CLUSTERS{s_valid[j]}} & (CLUSTERS'(1) << ((v >> (2 * j)) % CLUSTERS));
+            from[0] = version_home[j][parent][0] & {CLUSTERS{(target & version_need[j][parent][0]) != '0}};
+            from[1] = version_home[j][parent][1] & {CLUSTERS{(target & version_need[j][parent][1]) != '0}};
+            inserts = target | from[0] | from[1];
+            slot1 = (target & first_take1[j]) | (~target & room[1]);
+            many |= (taken & inserts) | (from[0] & from[1]);
+            first1 |= ~taken & inserts & slot1;
+            taken |= inserts;
+          end
+          version_count[i][v][0] = ~taken;
+          version_count[i][v][1] = taken & ~many;
+          version_first1[i][v] = first1;
         end
         version_avail[i][v][0] = room[0] & (version_count[i][v][0] | (version_count[i][v][1] & version_first1[i][v]));
         version_avail[i][v][1] = room[1] & (version_count[i][v][0] | (version_count[i][v][1] & ~version_first1[i][v]));

@@ -1,0 +1,34 @@
+# tiq_top layout settings
+
+# Floorplan: the die follows from the partition outlines, the 15 um top
+# column, 4 um channels and the strips (doc/floorplan.rst, section "Top level").
+# Rows start one row pair inside the die, because pdngen drops the vias of a
+# rail that lies half outside it.
+export DIE_AREA = 0 0 471.312 180.36
+export CORE_AREA = 0 0.54 471.312 179.82
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/tiq_top/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/tiq_top/scan.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/lib/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/tiq_top/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Rows stop 2.5 um from every partition, so the channels keep no rows and
+# carry wires only
+export MACRO_ROWS_HALO_X = 2.5
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Placement. Timing-driven placement is off because its trial buffering stops
+# on the reset net to the five partitions (RSZ-2008), and the repair after it
+# buffers the long nets anyway.
+export PLACE_DENSITY = 0.40
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/tiq_top/place.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/lib/repair.tcl
+export SCAN_CHAINS = 8
+
+# Repair once, in placement, over every failing endpoint
+export REMOVE_ABC_BUFFERS = 1
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100

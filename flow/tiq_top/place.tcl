@@ -1,0 +1,115 @@
+# tiq_top scan segments
+
+source $::env(PROJECT_ROOT)/flow/lib/scan.tcl
+
+set block [ord::get_db_block]
+
+# Clock port of a flop, followed back through clock gates and buffers
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} {
+      error "scan: the clock of [$inst getName] has no driver"
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [$driver findITerm A] }
+    set net [$input getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Net that a chain takes from an input port: its port buffer's output, else the port's own
+proc chain_start {port} {
+  set block [ord::get_db_block]
+  set term [$block findBTerm $port]
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port]
+    $term connect $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# Pin that a chain drives at an output port: its port buffer's input, else the port.
+# The buffer was placed beside C3's scan_out pin, so move it beside its port.
+proc chain_end {port} {
+  set term [[ord::get_db_block] findBTerm $port]
+  foreach iterm [[$term getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set pin [$term getBBox]
+      $inst setLocation [$pin xMin] [$pin yMin]
+      return [$inst findITerm A]
+    }
+  }
+  return $term
+}
+
+# Thread a list of flops from a net to a pin
+proc thread_segment {from flops sink} {
+  set block [ord::get_db_block]
+  set previous $from
+  foreach inst $flops {
+    set input [$inst findITerm SI]
+    $input disconnect
+    $input connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_segment_[$inst getName]"]
+      $output connect $previous
+    }
+  }
+  set old [$sink getNet]
+  $sink disconnect
+  $sink connect $previous
+  if {$old ne $from} {
+    scan_drop_dead_driver $old
+  }
+}
+
+# Sort the top's scan flops by clock
+set core {}
+set register_port {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  switch [clock_port $inst] {
+    core_clk { lappend core [list $inst $x $y] }
+    cfg_clk  { lappend register_port [list $inst $x $y] }
+    default  { error "scan: [$inst getName] is clocked by neither core_clk nor cfg_clk" }
+  }
+}
+puts "scan: [llength $core] core_clk flops, [llength $register_port] cfg_clk flops in the top"
+
+# Append segment k of the core_clk flops to chain k after C3. Segment k is the
+# k-th band of equal count from the south, walked from east to west, since
+# the chain arrives on C3's east edge and leaves on the die's west edge.
+set chains $::env(SCAN_CHAINS)
+set core [lsort -integer -index 2 $core]
+set count [llength $core]
+for {set k 0} {$k < $chains} {incr k} {
+  set band [lrange $core [expr {$k * $count / $chains}] [expr {($k + 1) * $count / $chains - 1}]]
+  set flops [lmap flop [lsort -integer -decreasing -index 1 $band] {lindex $flop 0}]
+  set sink [chain_end "scan_out\[$k\]"]
+  thread_segment [$sink getNet] $flops $sink
+  puts "scan: chain $k takes [llength $flops] top flops after C3"
+}
+
+# Chain 8 holds the cfg_clk flops, from south to north
+set flops [lmap flop [lsort -integer -index 2 $register_port] {lindex $flop 0}]
+thread_segment [chain_start "scan_in\[8\]"] $flops [chain_end "scan_out\[8\]"]
+puts "scan: chain 8 holds [llength $flops] cfg_clk flops"
+
+# Connect supplies of the port buffers placed since the grid
+global_connect

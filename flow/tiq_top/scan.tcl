@@ -1,0 +1,6 @@
+# tiq_top scan flops
+
+source $::env(PROJECT_ROOT)/flow/lib/scan.tcl
+
+# Swap the top's own flops, keeping the synchronizers' first stages plain
+scan_swap *first_stage*
