@@ -126,10 +126,23 @@ ci-place: $(B)/tiq_cluster/gplace.done tiq_cluster-check macro-views
 	signoff run signoff/tiq_cluster.toml --early $(call results,tiq_cluster)/3_3_place_gp.odb \
 	  --out $(B)/signoff/tiq_cluster.ci
 
-ci: ci-place $(B)/tiq_dispatch/synth.done
+ci: ci-place $(B)/tiq_dispatch/synth.done $(B)/tiq_top/netlist.done
 	signoff run signoff/tiq_dispatch.toml --early $(call results,tiq_dispatch)/1_2_yosys.v \
 	  --out $(B)/signoff/tiq_dispatch.ci
-	signoff run signoff/tiq_top.toml --only lock,design,bench --out $(B)/signoff/tiq_top.ci
+	signoff run signoff/tiq_top.toml --early $(call results,tiq_top)/1_2_yosys.v \
+	  --out $(B)/signoff/tiq_top.ci-early
+	signoff run signoff/tiq_top.toml --only lock,design,bench,mutants --out $(B)/signoff/tiq_top.ci
+
+# The top's netlist alone, which needs no partition views, for CI's early
+# check of the top's constraints.
+$(B)/tiq_top/netlist.key: $(RTL_tiq_top) flow/lib/synth.tcl flow/tiq_top/config.mk constraints/tiq_top.func.sdc FORCE
+	$(write_key)
+
+$(B)/tiq_top/netlist.done: $(B)/tiq_top/netlist.key
+	@echo "== tiq_top: netlist"
+	$(call orfs,tiq_top) do-yosys-canonicalize
+	$(call orfs,tiq_top) do-yosys
+	@touch $@
 
 # Payload macro counted at exactly 1.2 mW in sign-off: its Liberty's internal
 # power is zeroed in a copy, and power.macro_mw adds the 1.2 mW.
