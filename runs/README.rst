@@ -14,11 +14,12 @@ LVT synthesis              cluster, 24 entries  synthesis                       
 LVT synthesis              dispatch, first      synthesis                                                    6,481       ``synthesis.rst``
 LVT synthesis              dispatch, second     synthesis                                                    8,223       ``synthesis.rst``
 place, 32 entries          ``tiq_cluster``      placement    -190.3    -104.2      -13.6                     7,008       ``tiq_cluster-place-32.rst``
-place, earlier RTL         ``tiq_dispatch``     repair       -791      -207.8                                    ``tiq_dispatch-place-early.rst``
+place, earlier RTL         ``tiq_dispatch``     repair       -791      -207.8                                              ``tiq_dispatch-place-early.rst``
 place, 24 entries          ``tiq_cluster``      placement    -163.6    -39.0       -14.6                     5,605       ``tiq_cluster-place.rst``
-place, restructured RTL    ``tiq_dispatch``     repair       -493      -146.3                                    ``tiq_dispatch-place.rst``
+place, restructured RTL    ``tiq_dispatch``     repair       -493      -146.3                                              ``tiq_dispatch-place.rst``
 place, first views         ``tiq_top``          placement    -489.8    -4.2        0.3                       62,488      ``tiq_top-place.rst``
 place, zeroed insertion    ``tiq_top``          placement    -32.2     -0.2        0.2                       62,476      ``tiq_top-place.rst``
+place, steering versions   ``tiq_dispatch``     placement    -532.3    -620.4      -9.1                      10,383      ``tiq_dispatch-place-steer.rst``
 =========================  ===================  ===========  ========  ==========  =======  ========  =====  ==========  ================================
 
 Overflow and DRC counts come from routing, which no run has reached yet. The two dispatch rows

@@ -61,7 +61,15 @@ foreach name $::env(CORNERS) {
 report_design_area
 report_cell_usage
 
-# Save the layout picture
+# Save the layout picture. The supply straps are dropped from this session's
+# copy of the database, because the batch renderer draws them over the cells.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
