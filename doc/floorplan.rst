@@ -10,17 +10,41 @@ corner and from the wire counts at the worst cut of each strip.
 Partition outlines
 ------------------
 
+The cluster's outline is now 86.832 by 143.1 um. Its RTL was changed to close the late cancel and
+flush paths, which computes each source's next state with and without a cancel, and its
+synthesized area grew from 5,110 to 5,959 um2. At 143.1 um the cluster needs 86.832 um (1,608
+sites) to stay at 48%, and the die grows to 505.44 um, about 2.8:1. The figures below, and the
+top's origins further down, are those of the placement runs before that change.
+
 Each partition outline is sized so that its synthesized cells, with scan flops in place of plain
 ones, and its macros fill the target share of the core. The height is common to all partitions, so
 the width follows from the area.
 
-================  =========  ==========  ========  ===========  ===============  ==============
-Partition         Cells      Cell area   Scan      Target       Core             Outline
-                             (um2)       (um2)     utilization  (um2)            (um)
-================  =========  ==========  ========  ===========  ===============  ==============
-``tiq_cluster``   37,829     5,110       +316      48%          11,304           79.002 x 143.1
-``tiq_dispatch``  70,942     8,223       +310      52%          16,410           114.696 x 143.1
-================  =========  ==========  ========  ===========  ===============  ==============
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 10 8 11 15 14
+
+   * - Partition
+     - Cells
+     - Cell area (um2)
+     - Scan (um2)
+     - Target utilization
+     - Core (um2)
+     - Outline (um)
+   * - ``tiq_cluster``
+     - 37,829
+     - 5,110
+     - +316
+     - 48%
+     - 11,304
+     - 79.002 x 143.1
+   * - ``tiq_dispatch``
+     - 70,942
+     - 8,223
+     - +310
+     - 52%
+     - 16,410
+     - 114.696 x 143.1
 
 The cell area of the cluster includes its two payload macros (82.4 um2 each). A scan flop
 (``SDFHx1``, 0.365 um2) is 0.073 um2 larger than the flop it replaces (``DFFHQNx1``), and the
@@ -40,14 +64,25 @@ cluster held 32 entries a sub-queue. For the present areas a partition height of
 the intended 3:1 (505 um by 168 um, with the cluster 85.4 um and dispatch 124.0 um wide), and the
 next floorplan of both partitions takes that height.
 
-==============  ==========  =====================================================================
-Region          Size (um)   Contents
-==============  ==========  =====================================================================
-north strip     24 high     dispatch slots, allocation bus, flush stage, ``qc_``, ``cs_``, ``pe_``
-partition row   143.1 high  top column (15 wide), C0, C1, dispatch, C2, C3
-south strip     12 high     ring stations, ``top_cancel``, issue and load port buffers
-channels        4 wide      scan links between neighbours, one at each partition edge
-==============  ==========  =====================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 69
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - north strip
+     - 24 high
+     - dispatch slots, allocation bus, flush stage, ``qc_``, ``cs_``, ``pe_``
+   * - partition row
+     - 143.1 high
+     - top column (15 wide), C0, C1, dispatch, C2, C3
+   * - south strip
+     - 12 high
+     - ring stations, ``top_cancel``, issue and load port buffers
+   * - channels
+     - 4 wide
+     - scan links between neighbours, one at each partition edge
 
 The row is 15 + 4 x 79.002 + 114.696 + 6 x 4 = 469.7 um wide, with the last channel at the east
 edge. The channels carry only the eight scan links between neighbouring partitions and their hold
@@ -61,19 +96,30 @@ widths of the integration notes.
 
 North strip, cut between C1 and dispatch:
 
-====================================================  =====
-Signals                                               Wires
-====================================================  =====
-``dq_`` slots of C0 and C1 (2 clusters x 2 x 82)      328
-``da_valid``, ``da_tag``                              36
-``qc_`` returns of C0 and C1 (2 x 24)                 48
-``fl_valid``, ``fl_rob`` from the flush stage         10
-``cs_enable``, ``cs_mode`` to dispatch                5
-``pe_`` of dispatch to the counters                   8
-``pe_issue`` of C2 and C3 to the counters             4
-``rst_n`` and ``scan_en``                             2
-total                                                 441
-====================================================  =====
+.. list-table::
+   :header-rows: 1
+   :widths: 52 5
+
+   * - Signals
+     - Wires
+   * - ``dq_`` slots of C0 and C1 (2 clusters x 2 x 82)
+     - 328
+   * - ``da_valid``, ``da_tag``
+     - 36
+   * - ``qc_`` returns of C0 and C1 (2 x 24)
+     - 48
+   * - ``fl_valid``, ``fl_rob`` from the flush stage
+     - 10
+   * - ``cs_enable``, ``cs_mode`` to dispatch
+     - 5
+   * - ``pe_`` of dispatch to the counters
+     - 8
+   * - ``pe_issue`` of C2 and C3 to the counters
+     - 4
+   * - ``rst_n`` and ``scan_en``
+     - 2
+   * - total
+     - 441
 
 The cut between dispatch and C2 carries 428 wires, the same buses less the ``cs_`` and dispatch
 ``pe_`` wires. Horizontal tracks are M4 (0.048 um pitch, 20.8 a micron) and M6 (0.064 um pitch,
@@ -83,17 +129,26 @@ power straps, the strip holds about 20.5 wires a micron, so 441 wires need 21.5 
 
 South strip, cut between C1 and dispatch:
 
-====================================================  =====
-Signals                                               Wires
-====================================================  =====
-forward ring hop, C1 to C2: 6 lanes x 11 + 8 shadow   74
-wrap hop, C3 to C0, running back west                 74
-``ld_`` cancel and grant of C0 and C1 to
-``top_cancel`` (2 x 18)                               36
-``lc_cancel`` back to C0, C1 and their stations       4
-cancel events to the counters                         2
-total                                                 190
-====================================================  =====
+.. list-table::
+   :header-rows: 1
+   :widths: 52 5
+
+   * - Signals
+     - Wires
+   * - forward ring hop, C1 to C2: 6 lanes x 11 + 8 shadow
+     - 74
+   * - wrap hop, C3 to C0, running back west
+     - 74
+   * - ``ld_`` cancel and grant of C0 and C1 to
+     - 
+   * - ``top_cancel`` (2 x 18)
+     - 36
+   * - ``lc_cancel`` back to C0, C1 and their stations
+     - 4
+   * - cancel events to the counters
+     - 2
+   * - total
+     - 190
 
 A lane carries its valid bit, 8-bit tag and 2-bit target. Only a station's own two lanes keep
 their four j = 0 shadow bits. At 20.5 wires a micron the 190 wires need 9.3 um, and the strip is
@@ -107,29 +162,36 @@ stand on routing tracks and are placed by query from the port names, in the orde
 
 Cluster:
 
-=====  ==========================================================================================
-Edge   Pins, west to east or south to north
-=====  ==========================================================================================
-north  ``qc_free0``, slot 0 (``dq_s0_``), then ``da_``, ``fl_``, ``core_clk``, ``rst_n`` and
-       ``qc_fc_`` in the middle, then slot 1 (``dq_s1_``) and ``qc_free1``
-south  issue port 0 and the load grant beside macro 0, then ``res_``, ``lc_``, ``rg_out_``,
-       ``rg_in_``, ``pe_issue`` and ``cl_id`` above the station, then issue port 1 beside macro 1
-west   ``scan_en`` and ``scan_in``, above the macros
-east   ``scan_out``, above the macros
-=====  ==========================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 90
+
+   * - Edge
+     - Pins, west to east or south to north
+   * - north
+     - ``qc_free0``, slot 0 (``dq_s0_``), then ``da_``, ``fl_``, ``core_clk``, ``rst_n`` and ``qc_fc_`` in the middle, then slot 1 (``dq_s1_``) and ``qc_free1``
+   * - south
+     - issue port 0 and the load grant beside macro 0, then ``res_``, ``lc_``, ``rg_out_``, ``rg_in_``, ``pe_issue`` and ``cl_id`` above the station, then issue port 1 beside macro 1
+   * - west
+     - ``scan_en`` and ``scan_in``, above the macros
+   * - east
+     - ``scan_out``, above the macros
 
 Dispatch has about 1,180 pins on its north edge, so they alternate between M5 and M3 at one
 step across the whole edge (0.097 um at this width).
 
-=====  ==========================================================================================
-Edge   Pins
-=====  ==========================================================================================
-north  west corner: ``qc_`` and ``dq_`` of C0 and C1; middle: ``da_``, ``pe_``, ``cs_``, ``fl_``,
-       ``core_clk``, ``rst_n`` and the rename link under its die pins; east corner: ``dq_`` and
-       ``qc_`` of C2 and C3
-west   ``scan_en`` and ``scan_in``
-east   ``scan_out``
-=====  ==========================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 90
+
+   * - Edge
+     - Pins
+   * - north
+     - west corner: ``qc_`` and ``dq_`` of C0 and C1; middle: ``da_``, ``pe_``, ``cs_``, ``fl_``, ``core_clk``, ``rst_n`` and the rename link under its die pins; east corner: ``dq_`` and ``qc_`` of C2 and C3
+   * - west
+     - ``scan_en`` and ``scan_in``
+   * - east
+     - ``scan_out``
 
 Inside the cluster
 ------------------
@@ -187,28 +249,86 @@ in ``top_cancel`` and its spread to all four clusters without a flop, so it arri
 Paths to and from the die's south pins take the die's budget plus 60 ps for the port buffer and
 its wire.
 
-================================  =====  =====  ============================================
-Ports                             In     Out    Derivation (ps)
-================================  =====  =====  ============================================
-cluster ``dq_``, ``da_``          550                300 dispatch + 250 top
-cluster ``qc_``, ``pe_``                 811    250 top + 561 dispatch or counters
-cluster ``fl_``                   350           flop in the top + 200 um
-cluster ``lc_``                   700           330 die + compare and spread 370
-cluster ``iss_``                         505    445 die + 60 port buffer
-cluster ``res_``                  505           445 die + 60 port buffer
-cluster ``ld_``                          450    390 die + 60 port buffer
-cluster ``rg_out_``                      500    station's cancel check and flop below
-cluster ``rg_in_``                300           station flop right below
-dispatch ``rn_valid``, ``rn_uop`` 560           500 die + 60 port buffer
-dispatch ``rn_credit``                   560    500 die + 60 port buffer
-dispatch ``fl_``, ``cs_``         350           flop in the top + 200 um
-dispatch ``dq_``, ``da_``, ``pe_``       811    250 top + 561 cluster or counters
-dispatch ``qc_``                  550           300 cluster + 250 top
-``rst_n``, ``cl_id``              400           synchronizer or tie in the top column
-``scan_en``, ``scan_in``          550           as a partition crossing
-``scan_out``                             811    as a partition crossing
-every port in shift mode          4000   4000   the specification's shift budget
-================================  =====  =====  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 32 5 5 44
+
+   * - Ports
+     - In
+     - Out
+     - Derivation (ps)
+   * - cluster ``dq_``, ``da_``
+     - 550
+     - 
+     - 300 dispatch + 250 top
+   * - cluster ``qc_``, ``pe_``
+     - 
+     - 811
+     - 250 top + 561 dispatch or counters
+   * - cluster ``fl_``
+     - 350
+     - 
+     - flop in the top + 200 um
+   * - cluster ``lc_``
+     - 700
+     - 
+     - 330 die + compare and spread 370
+   * - cluster ``iss_``
+     - 
+     - 505
+     - 445 die + 60 port buffer
+   * - cluster ``res_``
+     - 505
+     - 
+     - 445 die + 60 port buffer
+   * - cluster ``ld_``
+     - 
+     - 450
+     - 390 die + 60 port buffer
+   * - cluster ``rg_out_``
+     - 
+     - 500
+     - station's cancel check and flop below
+   * - cluster ``rg_in_``
+     - 300
+     - 
+     - station flop right below
+   * - dispatch ``rn_valid``, ``rn_uop``
+     - 560
+     - 
+     - 500 die + 60 port buffer
+   * - dispatch ``rn_credit``
+     - 
+     - 560
+     - 500 die + 60 port buffer
+   * - dispatch ``fl_``, ``cs_``
+     - 350
+     - 
+     - flop in the top + 200 um
+   * - dispatch ``dq_``, ``da_``, ``pe_``
+     - 
+     - 811
+     - 250 top + 561 cluster or counters
+   * - dispatch ``qc_``
+     - 550
+     - 
+     - 300 cluster + 250 top
+   * - ``rst_n``, ``cl_id``
+     - 400
+     - 
+     - synchronizer or tie in the top column
+   * - ``scan_en``, ``scan_in``
+     - 550
+     - 
+     - as a partition crossing
+   * - ``scan_out``
+     - 
+     - 811
+     - as a partition crossing
+   * - every port in shift mode
+     - 4000
+     - 4000
+     - the specification's shift budget
 
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF at every level, and
 the minimum delays are 0. The cluster's budgets hold for all four places, because the longest
@@ -223,15 +343,28 @@ database. The die follows from the partition outlines. Each partition origin is 
 multiple of 0.432 um in x and of 2.16 um in y, so that the partitions' M3, M4 and M5 pins stand on
 the top's tracks, and each channel is therefore 4.0 to 4.4 um wide:
 
-=================  ===============  ==================
-Instance           Origin (um)      Outline (um)
-=================  ===============  ==================
-``u_cluster0``     19.008, 12.96    79.002 x 143.1
-``u_cluster1``     102.384, 12.96   79.002 x 143.1
-``u_dispatch``     185.760, 12.96   114.696 x 143.1
-``u_cluster2``     304.560, 12.96   79.002 x 143.1
-``u_cluster3``     387.936, 12.96   79.002 x 143.1
-=================  ===============  ==================
+.. list-table::
+   :header-rows: 1
+   :widths: 17 15 18
+
+   * - Instance
+     - Origin (um)
+     - Outline (um)
+   * - ``u_cluster0``
+     - 19.008, 12.96
+     - 79.002 x 143.1
+   * - ``u_cluster1``
+     - 102.384, 12.96
+     - 79.002 x 143.1
+   * - ``u_dispatch``
+     - 185.760, 12.96
+     - 114.696 x 143.1
+   * - ``u_cluster2``
+     - 304.560, 12.96
+     - 79.002 x 143.1
+   * - ``u_cluster3``
+     - 387.936, 12.96
+     - 79.002 x 143.1
 
 The row ends 466.938 um from the west edge, and a last channel of 4.374 um makes the die
 471.312 um wide. The south strip is 12.96 um high, the first multiple of 2.16 um above the 12 um
@@ -252,16 +385,22 @@ Most top pins stand straight across the strip from the partition pin that their 
 the nearest free track of their layer, so that the wire through the strip is one vertical run.
 The others are spread evenly over a stretch of their edge.
 
-=====  ======  ==============================================================================
-Edge   Layer   Pins
-=====  ======  ==============================================================================
-north  M5      rename link above dispatch's ``rn_`` pins; ``fl_``, ``core_clk`` and ``rst_n``
-               above dispatch's pins of the same names, near the centre of the edge
-south  M5      each cluster's ``iss_``, ``res_`` and ``ld_cK_grant`` below its own pins;
-               ``ld_cK_cancel`` and its tag below the cluster's ``lc_cancel``
-west   M4      ``scan_en`` and ``scan_in[7:0]`` level with C0's scan pins; the register port
-               from 2 to 34 um; ``scan_in[8]`` and ``scan_out`` from 156 to 178 um
-=====  ======  ==============================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 78
+
+   * - Edge
+     - Layer
+     - Pins
+   * - north
+     - M5
+     - rename link above dispatch's ``rn_`` pins; ``fl_``, ``core_clk`` and ``rst_n`` above dispatch's pins of the same names, near the centre of the edge
+   * - south
+     - M5
+     - each cluster's ``iss_``, ``res_`` and ``ld_cK_grant`` below its own pins; ``ld_cK_cancel`` and its tag below the cluster's ``lc_cancel``
+   * - west
+     - M4
+     - ``scan_en`` and ``scan_in[7:0]`` level with C0's scan pins; the register port from 2 to 34 um; ``scan_in[8]`` and ``scan_out`` from 156 to 178 um
 
 Top power grid
 ~~~~~~~~~~~~~~
@@ -270,16 +409,38 @@ The top's rows get the partitions' rails and M5 and M6 straps. M7 straps cross t
 and meet the partitions' M6 supply pins through a macro grid that holds only the M6 to M7
 connection. M8 and M9 carry the supply from the bumps, with one M9 strap under each bump column.
 
-=====  ==========  ============  =========================================================
-Layer  Width (um)  Pitch (um)    Use
-=====  ==========  ============  =========================================================
-M1/M2  0.018       0.54          rails of the top's rows
-M5     0.12        5.4, a pair   straps in the column and the strips
-M6     0.288       5.4, a pair   straps in the column and the strips
-M7     0.544       10.8, a pair  straps over everything, joined to the partitions' M6 pins
-M8     1.6         21.6, a pair  straps between the M9 straps
-M9     1.6         50 a rail     one strap under each bump column, VDD and VSS 25 um apart
-=====  ==========  ============  =========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 12 57
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1/M2
+     - 0.018
+     - 0.54
+     - rails of the top's rows
+   * - M5
+     - 0.12
+     - 5.4, a pair
+     - straps in the column and the strips
+   * - M6
+     - 0.288
+     - 5.4, a pair
+     - straps in the column and the strips
+   * - M7
+     - 0.544
+     - 10.8, a pair
+     - straps over everything, joined to the partitions' M6 pins
+   * - M8
+     - 1.6
+     - 21.6, a pair
+     - straps between the M9 straps
+   * - M9
+     - 1.6
+     - 50 a rail
+     - one strap under each bump column, VDD and VSS 25 um apart
 
 The V6 cuts stand at a pitch of 0.078 um and the V8 cuts at 0.114 um, because pdngen's own
 pitches break the kit's via spacing rules.

@@ -20,6 +20,7 @@ place, restructured RTL    ``tiq_dispatch``     repair       -493      -146.3   
 place, first views         ``tiq_top``          placement    -489.8    -4.2        0.3                       62,488      ``tiq_top-place.rst``
 place, zeroed insertion    ``tiq_top``          placement    -32.2     -0.2        0.2                       62,476      ``tiq_top-place.rst``
 place, steering versions   ``tiq_dispatch``     placement    -532.3    -620.4      -9.1                      10,383      ``tiq_dispatch-place-steer.rst``
+place, late inputs last    ``tiq_cluster``      placement    -6.4      -0.04       -14.3                     6,838       ``tiq_cluster-place-late.rst``
 =========================  ===================  ===========  ========  ==========  =======  ========  =====  ==========  ================================
 
 Overflow and DRC counts come from routing, which no run has reached yet. The two dispatch rows

@@ -17,7 +17,7 @@ module cl_cancel
   output logic [1:0]                       pick_kill,
   output logic [WAKEUPS-1:0]               wake_valid,
   output logic [WAKEUPS*TAG_W-1:0]         wake_tag,
-  output logic [WAKEUPS-1:0]               wake_kill,
+  output logic [WAKEUPS-1:0]               wake_exposed,
   output logic [WAKEUPS*SHADOW_CYCLES-1:0] wake_shadow
 );
 
@@ -33,29 +33,31 @@ module cl_cancel
 
   // Each wake-up carries the vector as it stands after this edge, so a
   // source merges it without a shift. The load's own bit enters at j = 2.
+  // A wake-up is exposed when this cycle's cancel would void it. Every
+  // receiver applies the cancel itself, as its last gate.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       wake_valid[WAKE_GRANT+p] = broadcast_valid[p];
       wake_tag[(WAKE_GRANT+p)*TAG_W +: TAG_W] = pick_dst[p*TAG_W +: TAG_W];
-      wake_kill[WAKE_GRANT+p] = pick_kill[p];
+      wake_exposed[WAKE_GRANT+p] = pick_shadow[p*SHADOW_CYCLES];
       wake_shadow[(WAKE_GRANT+p)*SHADOW_CYCLES +: SHADOW_CYCLES] = pick_shadow[p*SHADOW_CYCLES +: SHADOW_CYCLES] >> 1;
     end
 
     for (int i = 0; i < 2; i++) begin
       wake_valid[WAKE_RESULT+i] = res_valid[i];
       wake_tag[(WAKE_RESULT+i)*TAG_W +: TAG_W] = res_tag[i*TAG_W +: TAG_W];
-      wake_kill[WAKE_RESULT+i] = 1'b0;
+      wake_exposed[WAKE_RESULT+i] = 1'b0;
       wake_shadow[(WAKE_RESULT+i)*SHADOW_CYCLES +: SHADOW_CYCLES] = '0;
     end
 
     wake_valid[WAKE_DELAYED] = delayed_valid[0];
     wake_tag[WAKE_DELAYED*TAG_W +: TAG_W] = delayed_tag[TAG_W-1:0];
-    wake_kill[WAKE_DELAYED] = 1'b0;
+    wake_exposed[WAKE_DELAYED] = 1'b0;
     wake_shadow[WAKE_DELAYED*SHADOW_CYCLES +: SHADOW_CYCLES] = {delayed_load, {(SHADOW_CYCLES-1){1'b0}}};
 
     wake_valid[WAKE_DELAYED+1] = delayed_valid[1];
     wake_tag[(WAKE_DELAYED+1)*TAG_W +: TAG_W] = delayed_tag[TAG_W +: TAG_W];
-    wake_kill[WAKE_DELAYED+1] = delayed_shadow & cancel;
+    wake_exposed[WAKE_DELAYED+1] = delayed_shadow;
     wake_shadow[(WAKE_DELAYED+1)*SHADOW_CYCLES +: SHADOW_CYCLES] = '0;
   end
 

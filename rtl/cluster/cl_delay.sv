@@ -199,11 +199,13 @@ module cl_delay
     end
   end
 
+  // Select the tags by the full line, not by the cancel, because a line that
+  // the cancel drops leaves its wake-up invalid and no lane is served then.
   always_ff @(posedge clk) begin
-    delayed_tag[TAG_W-1:0] <= load_due ? load_second_tag_q : {remote_index[0], 1'b0};
-    delayed_tag[TAG_W +: TAG_W] <= three_due ? three_first_tag_q : {remote_index[1], 1'b1};
-    delayed_load <= load_due;
-    delayed_shadow <= three_due & three_first_shadow_q[1];
+    delayed_tag[TAG_W-1:0] <= load_second_valid_q ? load_second_tag_q : {remote_index[0], 1'b0};
+    delayed_tag[TAG_W +: TAG_W] <= three_first_valid_q ? three_first_tag_q : {remote_index[1], 1'b1};
+    delayed_load <= load_second_valid_q;
+    delayed_shadow <= three_first_valid_q & three_first_shadow_q[1];
   end
 
 endmodule

@@ -11,7 +11,7 @@ module cl_ins
   input  logic                             cancel,
   input  logic [WAKEUPS-1:0]               wake_valid,
   input  logic [WAKEUPS*TAG_W-1:0]         wake_tag,
-  input  logic [WAKEUPS-1:0]               wake_kill,
+  input  logic [WAKEUPS-1:0]               wake_exposed,
   input  logic [WAKEUPS*SHADOW_CYCLES-1:0] wake_shadow,
   output logic [4*TAG_W-1:0]               lookup_tag,
   input  logic [3:0]                       lookup_ready,
@@ -28,6 +28,8 @@ module cl_ins
   output logic [4*TAG_W-1:0]               write_src_tag,
   output logic [3:0]                       write_src_ready,
   output logic [4*SHADOW_CYCLES-1:0]       write_src_shadow,
+  output logic [1:0]                       write_held,
+  output logic [1:0]                       write_busy,
   output logic [3:0]                       dropped,
   output logic                             report_busy
 );
@@ -102,7 +104,11 @@ module cl_ins
     end
   end
 
-  assign report_busy = |{first_report_next, second_report_next};
+  // Busy takes the flush without its compare, so it counts every copy in
+  // the flush cycle. Dispatch holds in the cycle that sees it anyway.
+  assign report_busy = (|first_report_q) | (fl_valid & (|{slot[1].valid & slot[1].copy, slot[0].valid & slot[0].copy, first_valid_q & first_copy_q}));
+  assign write_held = second_valid_q;
+  assign write_busy = second_report_q | ({2{fl_valid}} & second_valid_q & second_copy_q);
 
   // capture the slots
   always_ff @(posedge clk) begin
@@ -155,7 +161,6 @@ module cl_ins
   for (genvar q = 0; q < 4; q++) begin : g_first
     logic                     ready_next;
     logic [SHADOW_CYCLES-1:0] shadow_next;
-    logic                     unused_cancelled;
 
     cl_source u_source (
       .tag(first_src_tag_q[q]),
@@ -164,11 +169,10 @@ module cl_ins
       .cancel(cancel),
       .wake_valid(wake_valid),
       .wake_tag(wake_tag),
-      .wake_kill(wake_kill),
+      .wake_exposed(wake_exposed),
       .wake_shadow(wake_shadow),
       .ready_next(ready_next),
-      .shadow_next(shadow_next),
-      .cancelled(unused_cancelled)
+      .shadow_next(shadow_next)
     );
 
     assign first_ready_next[q] = ready_next & ~first_src_pend_q[q];
@@ -195,8 +199,6 @@ module cl_ins
 
   // wake the second-cycle sources
   for (genvar q = 0; q < 4; q++) begin : g_second
-    logic unused_cancelled;
-
     cl_source u_source (
       .tag(second_src_tag_q[q]),
       .ready(second_src_ready_q[q]),
@@ -204,11 +206,10 @@ module cl_ins
       .cancel(cancel),
       .wake_valid(wake_valid),
       .wake_tag(wake_tag),
-      .wake_kill(wake_kill),
+      .wake_exposed(wake_exposed),
       .wake_shadow(wake_shadow),
       .ready_next(second_ready_next[q]),
-      .shadow_next(second_shadow_next[q]),
-      .cancelled(unused_cancelled)
+      .shadow_next(second_shadow_next[q])
     );
   end
 

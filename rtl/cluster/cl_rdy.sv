@@ -9,7 +9,7 @@ module cl_rdy
   input  logic                             cancel,
   input  logic [WAKEUPS-1:0]               wake_valid,
   input  logic [WAKEUPS*TAG_W-1:0]         wake_tag,
-  input  logic [WAKEUPS-1:0]               wake_kill,
+  input  logic [WAKEUPS-1:0]               wake_exposed,
   input  logic [WAKEUPS*SHADOW_CYCLES-1:0] wake_shadow,
   input  logic [GROUP-1:0]                 da_valid,
   input  logic [GROUP*TAG_W-1:0]           da_tag,
@@ -26,6 +26,8 @@ module cl_rdy
   logic [GROUP*TAG_W-1:0]   da_tag_q;
   logic [REGISTERS-1:0]     ready_q;
   logic [REGISTERS-1:0]     set_mask;
+  logic [REGISTERS-1:0]     exposed_mask;
+  logic [REGISTERS-1:0]     ready_next;
   logic [WAKEUPS-1:0]       live;
 
   logic [1:0]               grant_first_valid_q;
@@ -77,15 +79,15 @@ module cl_rdy
     end
   end
 
-  assign live = wake_valid & ~wake_kill;
+  assign live = wake_valid & ~(wake_exposed & {WAKEUPS{cancel}});
 
   // Every grant broadcast passes through the history for two cycles and sets
   // its bit on leaving it. A lookup finds it in the history meanwhile, and an
   // allocation clear drops it there, so the result is the same as an early set.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      grant_first_valid_next[p] = live[WAKE_GRANT+p] & ~cleared(wake_tag[(WAKE_GRANT+p)*TAG_W +: TAG_W], da_valid_q, da_tag_q);
-      grant_second_valid_next[p] = grant_first_valid_q[p] & ~(grant_first_shadow_q[p][0] & cancel) & ~cleared(grant_first_tag_q[p], da_valid_q, da_tag_q);
+      grant_first_valid_next[p] = wake_valid[WAKE_GRANT+p] & ~cleared(wake_tag[(WAKE_GRANT+p)*TAG_W +: TAG_W], da_valid_q, da_tag_q) & ~(wake_exposed[WAKE_GRANT+p] & cancel);
+      grant_second_valid_next[p] = grant_first_valid_q[p] & ~cleared(grant_first_tag_q[p], da_valid_q, da_tag_q) & ~(grant_first_shadow_q[p][0] & cancel);
     end
   end
 
@@ -122,23 +124,43 @@ module cl_rdy
     end
   end
 
-  // collect the sets of this edge
+  // Collect the sets of this edge in two masks, those that stand and those
+  // that this cycle's cancel would void, so that the cancel selects last.
   always_comb begin
     set_mask = '0;
+    exposed_mask = '0;
     for (int i = WAKE_RESULT; i < WAKEUPS; i++) begin
-      if (live[i] && wake_shadow[i*SHADOW_CYCLES +: SHADOW_CYCLES] == '0) begin
-        set_mask[wake_tag[i*TAG_W +: TAG_W]] = 1'b1;
+      if (wake_valid[i] && wake_shadow[i*SHADOW_CYCLES +: SHADOW_CYCLES] == '0) begin
+        if (wake_exposed[i]) begin
+          exposed_mask[wake_tag[i*TAG_W +: TAG_W]] = 1'b1;
+        end else begin
+          set_mask[wake_tag[i*TAG_W +: TAG_W]] = 1'b1;
+        end
       end
     end
     for (int p = 0; p < 2; p++) begin
-      if (grant_second_valid_q[p] && !(grant_second_shadow_q[p] && cancel)) begin
-        set_mask[grant_second_tag_q[p]] = 1'b1;
+      if (grant_second_valid_q[p]) begin
+        if (grant_second_shadow_q[p]) begin
+          exposed_mask[grant_second_tag_q[p]] = 1'b1;
+        end else begin
+          set_mask[grant_second_tag_q[p]] = 1'b1;
+        end
       end
     end
-    if (load_valid_q[LOAD_ROWS-1] && !cancel) begin
-      set_mask[load_tag_q[LOAD_ROWS-1]] = 1'b1;
+    if (load_valid_q[LOAD_ROWS-1]) begin
+      exposed_mask[load_tag_q[LOAD_ROWS-1]] = 1'b1;
     end
   end
+
+  // let the late cancel pick the next ready vector
+  cl_late #(
+    .WIDTH(REGISTERS)
+  ) u_late (
+    .cancel(cancel),
+    .quiet((ready_q | set_mask | exposed_mask) & ~clear_mask),
+    .hit((ready_q | set_mask) & ~clear_mask),
+    .result(ready_next)
+  );
 
   // Reset leaves exactly the registers homed here, those whose number mod 4 is cl_id.
   always_ff @(posedge clk) begin
@@ -147,7 +169,7 @@ module cl_rdy
         ready_q[r] <= (2'(r) == cl_id);
       end
     end else begin
-      ready_q <= (ready_q | set_mask) & ~clear_mask;
+      ready_q <= ready_next;
     end
   end
 

@@ -9,21 +9,21 @@ module cl_source
   input  logic                             cancel,
   input  logic [WAKEUPS-1:0]               wake_valid,
   input  logic [WAKEUPS*TAG_W-1:0]         wake_tag,
-  input  logic [WAKEUPS-1:0]               wake_kill,
+  input  logic [WAKEUPS-1:0]               wake_exposed,
   input  logic [WAKEUPS*SHADOW_CYCLES-1:0] wake_shadow,
   output logic                             ready_next,
-  output logic [SHADOW_CYCLES-1:0]         shadow_next,
-  output logic                             cancelled
+  output logic [SHADOW_CYCLES-1:0]         shadow_next
 );
 
-  logic                     keep;
   logic [WAKEUPS-1:0]       match;
-  logic [WAKEUPS-1:0]       live;
+  logic [WAKEUPS-1:0]       safe;
   logic [SHADOW_CYCLES-1:0] merged;
-
-  // check the held vector against this cycle's cancel
-  assign cancelled = shadow[0] & cancel;
-  assign keep = ready & ~cancelled;
+  logic [SHADOW_CYCLES-1:0] merged_safe;
+  logic                     kept;
+  logic                     quiet_ready;
+  logic [SHADOW_CYCLES-1:0] quiet_shadow;
+  logic                     hit_ready;
+  logic [SHADOW_CYCLES-1:0] hit_shadow;
 
   // compare the tag with every wake-up
   always_comb begin
@@ -32,19 +32,35 @@ module cl_source
     end
   end
 
-  // The kills come from the late cancel, so they gate the matches last.
-  assign live = match & ~wake_kill;
+  assign safe = match & ~wake_exposed;
 
-  // merge the vectors of the live wake-ups
+  // merge the vectors of all matches and of the safe ones
   always_comb begin
     merged = '0;
+    merged_safe = '0;
     for (int i = 0; i < WAKEUPS; i++) begin
-      merged = merged | (wake_shadow[i*SHADOW_CYCLES +: SHADOW_CYCLES] & {SHADOW_CYCLES{live[i]}});
+      merged = merged | (wake_shadow[i*SHADOW_CYCLES +: SHADOW_CYCLES] & {SHADOW_CYCLES{match[i]}});
+      merged_safe = merged_safe | (wake_shadow[i*SHADOW_CYCLES +: SHADOW_CYCLES] & {SHADOW_CYCLES{safe[i]}});
     end
   end
 
-  // A ready source ignores wake-ups unless its own value is cancelled now.
-  assign ready_next = keep | (|live);
-  assign shadow_next = keep ? (shadow >> 1) : merged;
+  // next state without a cancel
+  assign quiet_ready = ready | (|match);
+  assign quiet_shadow = ready ? (shadow >> 1) : merged;
+
+  // next state under a cancel, which voids the held value and exposed wake-ups
+  assign kept = ready & ~shadow[0];
+  assign hit_ready = kept | (|safe);
+  assign hit_shadow = kept ? (shadow >> 1) : merged_safe;
+
+  // let the late cancel pick one of the two
+  cl_late #(
+    .WIDTH(1 + SHADOW_CYCLES)
+  ) u_late (
+    .cancel(cancel),
+    .quiet({quiet_ready, quiet_shadow}),
+    .hit({hit_ready, hit_shadow}),
+    .result({ready_next, shadow_next})
+  );
 
 endmodule

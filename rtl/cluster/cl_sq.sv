@@ -13,7 +13,7 @@ module cl_sq
   input  logic                             cancel,
   input  logic [WAKEUPS-1:0]               wake_valid,
   input  logic [WAKEUPS*TAG_W-1:0]         wake_tag,
-  input  logic [WAKEUPS-1:0]               wake_kill,
+  input  logic [WAKEUPS-1:0]               wake_exposed,
   input  logic [WAKEUPS*SHADOW_CYCLES-1:0] wake_shadow,
   input  logic                             write_valid,
   input  logic                             write_report,
@@ -27,6 +27,8 @@ module cl_sq
   input  logic [2*TAG_W-1:0]               write_src_tag,
   input  logic [1:0]                       write_src_ready,
   input  logic [2*SHADOW_CYCLES-1:0]       write_src_shadow,
+  input  logic                             write_held,
+  input  logic                             write_busy,
   input  logic [1:0]                       dropped,
   input  logic                             report_take,
   output logic                             pick_valid,
@@ -74,7 +76,6 @@ module cl_sq
 
   logic [1:0]               src_ready_next [N];
   logic [SHADOW_CYCLES-1:0] src_shadow_next [N][2];
-  logic [1:0]               src_cancelled [N];
 
   logic [N-1:0]             request;
   logic [N-1:0]             blocked;
@@ -84,24 +85,37 @@ module cl_sq
   logic [SQ_IDX_W-1:0]      pick_index;
 
   logic [N-1:0]             flush_hit;
-  logic [N-1:0]             cancelled;
+  logic [N-1:0]             exposed;
   logic [N-1:0]             open;
-  logic [N-1:0]             closes;
   logic [N-1:0]             issued_now;
   logic [N-1:0]             flushed_copy;
+  logic [N-1:0]             quiet_leave;
+  logic [N-1:0]             hit_leave;
   logic [N-1:0]             leave;
-  logic [N-1:0]             lost_copy;
+  logic [N-1:0]             quiet_lost;
+  logic [N-1:0]             hit_lost;
+  logic [N-1:0]             waiting;
+  logic [N-1:0]             stale;
 
   logic                     free_found;
   logic [SQ_IDX_W-1:0]      free_index;
+  logic [N-1:0]             free_slot;
+  logic [N-1:0]             fill;
   logic [N-1:0]             insert;
   logic                     report_found;
   logic [SQ_IDX_W-1:0]      report_index;
   logic [N-1:0]             report_select;
   logic [N-1:0]             take;
 
+  logic [N-1:0]             quiet_valid;
+  logic [N-1:0]             hit_valid;
+  logic [N-1:0]             quiet_report;
+  logic [N-1:0]             hit_report;
+  logic [N-1:0]             quiet_issued;
+  logic [N-1:0]             hit_issued;
   logic [N-1:0]             valid_next;
   logic [N-1:0]             report_next;
+  logic [N-1:0]             issued_next;
   logic [SQ_IDX_W:0]        freed_total;
 
   function automatic int age_bit(input int older, input int newer);
@@ -118,11 +132,10 @@ module cl_sq
         .cancel(cancel),
         .wake_valid(wake_valid),
         .wake_tag(wake_tag),
-        .wake_kill(wake_kill),
+        .wake_exposed(wake_exposed),
         .wake_shadow(wake_shadow),
         .ready_next(src_ready_next[e][n]),
-        .shadow_next(src_shadow_next[e][n]),
-        .cancelled(src_cancelled[e][n])
+        .shadow_next(src_shadow_next[e][n])
       );
     end
   end
@@ -185,13 +198,21 @@ module cl_sq
   always_comb begin
     for (int e = 0; e < N; e++) begin
       flush_hit[e] = fl_valid & younger(rob_q[e], fl_rob);
-      cancelled[e] = |src_cancelled[e];
+      exposed[e] = src_shadow_q[e][0][0] | src_shadow_q[e][1][0];
       open[e] = |src_shadow_q[e][0][SHADOW_CYCLES-1:1] | |src_shadow_q[e][1][SHADOW_CYCLES-1:1];
-      closes[e] = ~open[e] & ~cancelled[e];
       issued_now[e] = issued_q[e] | grant[e];
       flushed_copy[e] = issued_now[e] & copy_q[e] & (flushed_q[e] | flush_hit[e]);
-      leave[e] = valid_q[e] & ((flush_hit[e] & ~flushed_copy[e]) | (flushed_copy[e] & cancelled[e]) | (issued_now[e] & closes[e]));
-      lost_copy[e] = valid_q[e] & copy_q[e] & ((flush_hit[e] & ~flushed_copy[e]) | (flushed_copy[e] & cancelled[e]));
+    end
+  end
+
+  // Work out the departures with and without a cancel. A cancel voids an
+  // exposed entry's shadow instead of closing it.
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      quiet_leave[e] = valid_q[e] & ((flush_hit[e] & ~flushed_copy[e]) | (issued_now[e] & ~open[e]));
+      hit_leave[e] = valid_q[e] & ((flush_hit[e] & ~flushed_copy[e]) | (flushed_copy[e] & exposed[e]) | (issued_now[e] & ~open[e] & ~exposed[e]));
+      quiet_lost[e] = valid_q[e] & copy_q[e] & flush_hit[e] & ~flushed_copy[e];
+      hit_lost[e] = valid_q[e] & copy_q[e] & ((flush_hit[e] & ~flushed_copy[e]) | (flushed_copy[e] & exposed[e]));
     end
   end
 
@@ -206,7 +227,9 @@ module cl_sq
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      insert[e] = (write_valid | write_report) & free_found & (free_index == SQ_IDX_W'(e));
+      free_slot[e] = free_found & (free_index == SQ_IDX_W'(e));
+      fill[e] = (write_held | write_busy) & free_slot[e];
+      insert[e] = (write_valid | write_report) & free_slot[e];
     end
   end
 
@@ -238,16 +261,32 @@ module cl_sq
   always_comb begin
     for (int e = 0; e < N; e++) begin
       if (insert[e]) begin
-        valid_next[e] = write_valid;
-        report_next[e] = write_report;
+        quiet_valid[e] = write_valid;
+        hit_valid[e] = write_valid;
+        quiet_report[e] = write_report;
+        hit_report[e] = write_report;
+        quiet_issued[e] = 1'b0;
+        hit_issued[e] = 1'b0;
       end else begin
-        valid_next[e] = valid_q[e] & ~leave[e];
-        report_next[e] = (report_q[e] & ~take[e]) | lost_copy[e];
+        quiet_valid[e] = valid_q[e] & ~quiet_leave[e];
+        hit_valid[e] = valid_q[e] & ~hit_leave[e];
+        quiet_report[e] = (report_q[e] & ~take[e]) | quiet_lost[e];
+        hit_report[e] = (report_q[e] & ~take[e]) | hit_lost[e];
+        quiet_issued[e] = issued_now[e];
+        hit_issued[e] = issued_now[e] & ~exposed[e];
       end
     end
   end
 
-  assign flush_busy = |report_next | |(valid_next & flushed_copy);
+  // let the late cancel pick the flags
+  cl_late #(
+    .WIDTH(4 * N)
+  ) u_late (
+    .cancel(cancel),
+    .quiet({quiet_valid, quiet_report, quiet_issued, quiet_leave}),
+    .hit({hit_valid, hit_report, hit_issued, hit_leave}),
+    .result({valid_next, report_next, issued_next, leave})
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -259,26 +298,54 @@ module cl_sq
     end
   end
 
-  // write or update the entry fields
+  always_ff @(posedge clk) begin
+    issued_q <= issued_next;
+  end
+
+  // Busy is taken from registered state and the flush valid only, to keep
+  // the cancel and the flush compare off its flop. In the flush cycle every
+  // copy counts, which dispatch cannot see, because it holds in the next
+  // cycle anyway. A flushed copy counts while any shadow bit is set, and an
+  // insertion counts while its slot's stale flags show a flushed copy.
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      waiting[e] = (report_q[e] & ~take[e]) | (valid_q[e] & copy_q[e] & ((flushed_q[e] & (open[e] | exposed[e])) | fl_valid));
+      stale[e] = free_slot[e] & issued_q[e] & copy_q[e] & flushed_q[e];
+    end
+  end
+
+  assign flush_busy = (|waiting) | (write_busy & free_found) | (write_held & (|stale));
+
+  // Fill the fields that a free entry never uses before the flush check, to
+  // keep the flush compare off their enables. The flags, the reorder tag and
+  // the sources wait for the checked insertion.
   always_ff @(posedge clk) begin
     for (int e = 0; e < N; e++) begin
-      if (insert[e]) begin
-        issued_q[e] <= 1'b0;
-        flushed_q[e] <= 1'b0;
-        rob_q[e] <= write_payload[ROB_W-1:0];
+      if (fill[e]) begin
         dst_q[e] <= write_dst;
         dst_v_q[e] <= write_dst_v;
         load_q[e] <= write_load;
         lat_q[e] <= write_lat;
-        copy_q[e] <= write_copy;
         copy_tgt_q[e] <= write_copy_tgt;
         for (int n = 0; n < 2; n++) begin
           src_tag_q[e][n] <= write_src_tag[n*TAG_W +: TAG_W];
+        end
+      end
+    end
+  end
+
+  // write or update the entry state
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++) begin
+      if (insert[e]) begin
+        flushed_q[e] <= 1'b0;
+        rob_q[e] <= write_payload[ROB_W-1:0];
+        copy_q[e] <= write_copy;
+        for (int n = 0; n < 2; n++) begin
           src_ready_q[e][n] <= write_src_ready[n];
           src_shadow_q[e][n] <= write_src_shadow[n*SHADOW_CYCLES +: SHADOW_CYCLES];
         end
       end else begin
-        issued_q[e] <= issued_now[e] & ~cancelled[e];
         flushed_q[e] <= flushed_copy[e];
         for (int n = 0; n < 2; n++) begin
           src_ready_q[e][n] <= src_ready_next[e][n];
@@ -292,9 +359,9 @@ module cl_sq
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) begin
       for (int j = i + 1; j < N; j++) begin
-        if (insert[j]) begin
+        if (fill[j]) begin
           age_q[age_bit(i, j)] <= 1'b1;
-        end else if (insert[i]) begin
+        end else if (fill[i]) begin
           age_q[age_bit(i, j)] <= 1'b0;
         end
       end
@@ -325,7 +392,7 @@ module cl_sq
   tiq_sram_32x46 u_sram (
     .clk(clk),
     .test_enable(scan_en),
-    .write_enable(write_valid & free_found),
+    .write_enable(write_held & free_found),
     .write_addr(free_index),
     .write_data(write_payload),
     .read_enable(pick_valid),

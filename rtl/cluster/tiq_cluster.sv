@@ -82,7 +82,7 @@ module tiq_cluster
   logic [1:0]                       pick_kill;
   logic [WAKEUPS-1:0]               wake_valid;
   logic [WAKEUPS*TAG_W-1:0]         wake_tag;
-  logic [WAKEUPS-1:0]               wake_kill;
+  logic [WAKEUPS-1:0]               wake_exposed;
   logic [WAKEUPS*SHADOW_CYCLES-1:0] wake_shadow;
 
   logic [4*TAG_W-1:0]               lookup_tag;
@@ -103,6 +103,8 @@ module tiq_cluster
   logic [3:0]                       write_src_ready;
   logic [4*SHADOW_CYCLES-1:0]       write_src_shadow;
   logic [3:0]                       dropped;
+  logic [1:0]                       write_held;
+  logic [1:0]                       write_busy;
   logic                             report_busy;
 
   logic [1:0]                       pick_valid;
@@ -187,7 +189,7 @@ module tiq_cluster
     .pick_kill(pick_kill),
     .wake_valid(wake_valid),
     .wake_tag(wake_tag),
-    .wake_kill(wake_kill),
+    .wake_exposed(wake_exposed),
     .wake_shadow(wake_shadow)
   );
 
@@ -201,7 +203,7 @@ module tiq_cluster
     .cancel(cancel),
     .wake_valid(wake_valid),
     .wake_tag(wake_tag),
-    .wake_kill(wake_kill),
+    .wake_exposed(wake_exposed),
     .wake_shadow(wake_shadow),
     .lookup_tag(lookup_tag),
     .lookup_ready(lookup_ready),
@@ -218,6 +220,8 @@ module tiq_cluster
     .write_src_tag(write_src_tag),
     .write_src_ready(write_src_ready),
     .write_src_shadow(write_src_shadow),
+    .write_held(write_held),
+    .write_busy(write_busy),
     .dropped(dropped),
     .report_busy(report_busy)
   );
@@ -230,7 +234,7 @@ module tiq_cluster
     .cancel(cancel),
     .wake_valid(wake_valid),
     .wake_tag(wake_tag),
-    .wake_kill(wake_kill),
+    .wake_exposed(wake_exposed),
     .wake_shadow(wake_shadow),
     .da_valid(da_valid),
     .da_tag(da_tag),
@@ -252,7 +256,7 @@ module tiq_cluster
     .cancel(cancel),
     .wake_valid(wake_valid),
     .wake_tag(wake_tag),
-    .wake_kill(wake_kill),
+    .wake_exposed(wake_exposed),
     .wake_shadow(wake_shadow),
     .write_valid(write_valid[0]),
     .write_report(write_report[0]),
@@ -266,6 +270,8 @@ module tiq_cluster
     .write_src_tag(write_src_tag[2*0*TAG_W +: 2*TAG_W]),
     .write_src_ready(write_src_ready[2*0 +: 2]),
     .write_src_shadow(write_src_shadow[2*0*SHADOW_CYCLES +: 2*SHADOW_CYCLES]),
+    .write_held(write_held[0]),
+    .write_busy(write_busy[0]),
     .dropped(dropped[2*0 +: 2]),
     .report_take(report_take[0]),
     .pick_valid(pick_valid[0]),
@@ -298,7 +304,7 @@ module tiq_cluster
     .cancel(cancel),
     .wake_valid(wake_valid),
     .wake_tag(wake_tag),
-    .wake_kill(wake_kill),
+    .wake_exposed(wake_exposed),
     .wake_shadow(wake_shadow),
     .write_valid(write_valid[1]),
     .write_report(write_report[1]),
@@ -312,6 +318,8 @@ module tiq_cluster
     .write_src_tag(write_src_tag[2*1*TAG_W +: 2*TAG_W]),
     .write_src_ready(write_src_ready[2*1 +: 2]),
     .write_src_shadow(write_src_shadow[2*1*SHADOW_CYCLES +: 2*SHADOW_CYCLES]),
+    .write_held(write_held[1]),
+    .write_busy(write_busy[1]),
     .dropped(dropped[2*1 +: 2]),
     .report_take(report_take[1]),
     .pick_valid(pick_valid[1]),
