@@ -27,15 +27,15 @@ after placement. They rest on the kit's typical-only SRAM view, derated 10%, and
 | Bench runs | all pass | 10 of 10 | the same run |
 | Mutants caught | 85% of 30, 70% of 20 in control | 80% and 45% | `signoff run --only mutants`, commit 6cfa86d; open |
 | Protocol models | no error | both pass | `make model`, doc/protocol_models.rst |
-| Cluster cells | 23,000 planned | 37,829 at `SQ_ENTRIES` = 24 | runs/synthesis.rst |
+| Cluster cells | 23,000 planned | 37,829 at `SQ_ENTRIES` = 24 before the late-input change, 5,959 um2 after it | runs/synthesis.rst, runs/tiq_cluster-place-late.rst |
 | Dispatch cells | 22,000 planned | 70,530 | runs/tiq_dispatch-place-steer.rst |
 | Top own cells | 8,000 planned | about 2,300 before port and hold buffers | yosys estimate of the top RTL |
-| Cluster setup slack | -55 ps for this pass | -163.6 ps | runs/tiq_cluster-place.rst, commit 541e0a4 |
+| Cluster setup slack | -55 ps for this pass | -6.4 ps | runs/tiq_cluster-place-late.rst, RTL of commit 911cb53 on the earlier 79 um outline |
 | Dispatch setup slack | -55 ps for this pass | -532.3 ps | runs/tiq_dispatch-place-steer.rst, commit 0edbdad |
 | Top setup slack | -55 ps for this pass | -32.2 ps, with dispatch's model from global placement | runs/tiq_top-place.rst |
 | SLVT share | at most 28% of cells | 4.0% in the placed cluster | runs/tiq_cluster-place.rst |
-| Utilization | cluster 48%, dispatch 52% | 49.5% and 63% after repair | runs/ |
-| Outline | about 3:1 | 471.3 x 180.4 um, 2.6:1 | doc/floorplan.rst |
+| Utilization | cluster 48%, dispatch 52% | cluster 48% by outline, 60% after repair on the earlier outline; dispatch 63% after repair | runs/ |
+| Outline | about 3:1 | 505.4 x 180.4 um, 2.8:1 | doc/floorplan.rst |
 | Channels | at most 12 um | 4.0 to 4.4 um | doc/floorplan.rst |
 | Routing, DRC, LVS, IR drop, skew, flat timing | the specification's | not run | |
 
@@ -52,14 +52,20 @@ Open, with the cause:
   one after the other, within one cycle. Forming each choice for every choice of the older
   micro-ops halved the miss, and closing it needs a change of the steering rule, which must be
   reviewed before it is built (runs/tiq_dispatch-place-steer.rst).
-- The cluster misses by 164 ps on paths from its late inputs, the flush tag into the flushed-copy
-  busy flag and the load cancel into the ready vector. Its worst path between registers misses by
-  13 ps.
+- The cluster now places at -6.4 ps, but on its earlier outline; the widened outline and the top
+  placed around it have not been run again, so the top's -32.2 ps is from the earlier cluster.
+  Computing each source's next state with and without a cancel cost 17% more area.
 - Both partitions are well above their planned cell counts. The cluster at 24 entries a
   sub-queue, the smallest the plan allows, has 37,829 cells against 23,000, and dispatch's copy
   table alone, eight read ports over 256 registers in flops, takes about 37,000.
 - The mutants show that the bench does not fill the sub-queues with mixed micro-ops long enough to
   read back every entry field. Both bars are missed and listed in `signoff/pending`.
+- A probe beyond the bench's two random seeds found failures at seeds 3, 6, 7 and 16 of the
+  random run, on the RTL before and after the cluster change: a micro-op picked before its source
+  was usable after a flush, and a copy issued from a cluster that does not hold the value. The
+  one case traced had the copy table crediting a register to the cluster of a flushed writer; it
+  is not settled yet whether the bench's rename or dispatch's table is wrong. These seeds are not
+  in the bench, since a failing run would also stop the mutant check.
 - Three protocol-model counterexamples and one review finding have no bench case yet
   (doc/design_review.rst, rows R-1 and M-1 to M-3).
 - Clock trees, routing, GDS, flat timing, IR drop, coverage, gate simulation, equivalence and the
