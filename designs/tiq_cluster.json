@@ -1,25 +1,60 @@
 {
   "top": "tiq_cluster",
-  "files": ["rtl/tiq_pkg.sv", "rtl/common/*.sv", "model/fakeregfile_32x46.v", "rtl/cluster/*.sv"],
+  "files": [
+    "rtl/tiq_pkg.sv",
+    "rtl/common/*.sv",
+    "model/fakeregfile_32x46.v",
+    "rtl/cluster/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tiq_tb",
-    "files": ["rtl/dispatch/*.sv", "rtl/top/*.sv", "tb/tiq_tb_pkg.sv", "tb/*.sv"],
+    "files": [
+      "rtl/dispatch/*.sv",
+      "rtl/top/*.sv",
+      "tb/tiq_tb_pkg.sv",
+      "tb/*.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": [
+      "+test=workload"
+    ],
     "instance": "dut.u_cluster0"
   },
   "spec": "doc/specification.rst",
   "model": null,
-  "macros": ["fakeregfile_32x46"],
+  "macros": [
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/tiq_cluster/config.mk", "sdc": ["constraints/tiq_cluster.func.sdc"]},
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["An Architecture for Exploiting Coarse-Grain Parallelism on FPGAs"]}
+  "flow": {
+    "config": "flow/tiq_cluster/config.mk",
+    "sdc": [
+      "constraints/tiq_cluster.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "An Architecture for Exploiting Coarse-Grain Parallelism on FPGAs"
+    ]
+  }
 }

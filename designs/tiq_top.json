@@ -12,7 +12,7 @@
     "top": "tiq_tb",
     "files": ["tb/tiq_tb_pkg.sv", "tb/*.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=basic", "+test=ring", "+test=cancel", "+test=flush", "+test=credits", "+test=regs",
                  "+test=reset", "+test=random +seed=1", "+test=random +seed=2"]
