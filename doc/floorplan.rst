@@ -10,11 +10,14 @@ corner and from the wire counts at the worst cut of each strip.
 Partition outlines
 ------------------
 
-The cluster's outline is now 86.832 by 143.1 um. Its RTL was changed to close the late cancel and
+The cluster's outline is now 98.928 by 143.1 um. Its RTL was changed to close the late cancel and
 flush paths, which computes each source's next state with and without a cancel, and its
-synthesized area grew from 5,110 to 5,959 um2. At 143.1 um the cluster needs 86.832 um (1,608
-sites) to stay at 48%, and the die grows to 505.44 um, about 2.8:1. The figures below, and the
-top's origins further down, are those of the placement runs before that change.
+synthesized area grew from 5,110 to 5,959 um2, and to 6,792 um2 after scan and global placement.
+The floorplan check holds the globally placed cluster to 48% within 3 points, so the outline is
+sized from the placed area: 6,792 / 0.48 / 143.1 gives 98.9 um (1,832 sites). A first try at
+86.832 um, sized from the synthesized area, read 54.7% after global placement and failed the
+check. The die grows to 551.232 um, about 3.1:1. The figures below, and the top's origins further
+down, are those of the placement runs before that change.
 
 Each partition outline is sized so that its synthesized cells, with scan flops in place of plain
 ones, and its macros fill the target share of the core. The height is common to all partitions, so

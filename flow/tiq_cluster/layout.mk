@@ -1,8 +1,8 @@
 # tiq_cluster layout settings
 
 # Floorplan: outline, pins, macros, scan flops, taps and grid
-export DIE_AREA = 0 0 86.832 143.1
-export CORE_AREA = 0 0 86.832 143.1
+export DIE_AREA = 0 0 98.928 143.1
+export CORE_AREA = 0 0 98.928 143.1
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/tiq_cluster/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/tiq_cluster/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/tiq_cluster/macros.tcl
