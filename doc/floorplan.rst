@@ -16,7 +16,8 @@ synthesized area grew from 5,110 to 5,959 um2, and to 6,792 um2 after scan and g
 The floorplan check holds the globally placed cluster to 48% within 3 points, so the outline is
 sized from the placed area: 6,792 / 0.48 / 143.1 gives 98.9 um (1,832 sites). A first try at
 86.832 um, sized from the synthesized area, read 54.7% after global placement and failed the
-check. The die grows to 551.232 um, about 3.1:1. The figures below, and the top's origins further
+check. The die grows to 552.96 um (row 549.4 um, each origin rounded up to the 0.432 um track), about
+3.1:1. The figures below, and the top's origins further
 down, are those of the placement runs before that change.
 
 Each partition outline is sized so that its synthesized cells, with scan flops in place of plain

@@ -34,8 +34,8 @@ after placement. They rest on the kit's typical-only SRAM view, derated 10%, and
 | Dispatch setup slack | -55 ps for this pass | -532.3 ps | runs/tiq_dispatch-place-steer.rst, commit 0edbdad |
 | Top setup slack | -55 ps for this pass | -32.2 ps, with dispatch's model from global placement | runs/tiq_top-place.rst |
 | SLVT share | at most 28% of cells | 4.0% in the placed cluster | runs/tiq_cluster-place.rst |
-| Utilization | cluster 48%, dispatch 52% | cluster 48% by outline, 60% after repair on the earlier outline; dispatch 63% after repair | runs/ |
-| Outline | about 3:1 | 505.4 x 180.4 um, 2.8:1 | doc/floorplan.rst |
+| Utilization | cluster 48%, dispatch 52% | cluster 48% after global placement by outline (run of 3c61e15 pending), 60% after repair on the earlier outline; dispatch 63% after repair | runs/ |
+| Outline | about 3:1 | 553.0 x 180.4 um, 3.1:1, not placed at this size yet | doc/floorplan.rst |
 | Channels | at most 12 um | 4.0 to 4.4 um | doc/floorplan.rst |
 | Routing, DRC, LVS, IR drop, skew, flat timing | the specification's | not run | |
 
