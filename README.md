@@ -25,7 +25,7 @@ after placement. They rest on the kit's typical-only SRAM view, derated 10%, and
 | Dispatch throughput | 4.0 a cycle | 4.00 | bench `test=workload` in `signoff run --only bench`, commit 0edbdad |
 | Issue throughput | 8.0 in a burst | 8.00 | the same run |
 | Bench runs | all pass | 10 of 10 | the same run |
-| Mutants caught | 85% of 30, 70% of 20 in control | 80% and 45% | `signoff run --only mutants`, commit 6cfa86d; open |
+| Mutants caught | 85% of 30, 70% of 20 in control | 70% and 50% | `signoff run --only lock,design,bench,mutants` on commit 911cb53; open |
 | Protocol models | no error | both pass | `make model`, doc/protocol_models.rst |
 | Cluster cells | 23,000 planned | 37,829 at `SQ_ENTRIES` = 24 before the late-input change, 5,959 um2 after it | runs/synthesis.rst, runs/tiq_cluster-place-late.rst |
 | Dispatch cells | 22,000 planned | 70,530 | runs/tiq_dispatch-place-steer.rst |
