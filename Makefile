@@ -42,7 +42,7 @@ endef
 
 # stage rules of one level
 define level_rules
-$(B)/$(1)/synth.key: $(RTL_$(1)) flow/lib/synth.tcl flow/$(1)/config.mk constraints/$(1).func.sdc FORCE
+$(B)/$(1)/synth.key: $(RTL_$(1)) flow/lib/synth.tcl flow/lib/synth.mk flow/$(1)/config.mk constraints/$(1).func.sdc FORCE
 	$$(write_key)
 
 $(B)/$(1)/synth.done: $(B)/$(1)/synth.key
@@ -135,7 +135,7 @@ ci: ci-place $(B)/tiq_dispatch/synth.done $(B)/tiq_top/netlist.done
 
 # The top's netlist alone, which needs no partition views, for CI's early
 # check of the top's constraints.
-$(B)/tiq_top/netlist.key: $(RTL_tiq_top) flow/lib/synth.tcl flow/tiq_top/config.mk constraints/tiq_top.func.sdc FORCE
+$(B)/tiq_top/netlist.key: $(RTL_tiq_top) flow/lib/synth.tcl flow/lib/synth.mk flow/tiq_top/config.mk constraints/tiq_top.func.sdc FORCE
 	$(write_key)
 
 $(B)/tiq_top/netlist.done: $(B)/tiq_top/netlist.key

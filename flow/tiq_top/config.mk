@@ -24,21 +24,10 @@ export ADDITIONAL_LEFS = $(VIEWS)/tiq_cluster.lef $(VIEWS)/tiq_dispatch.lef
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
 
-# Synthesis at the slow corner
-export CORNER = WC
-export SYNTH_HDL_FRONTEND = slang
-export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/lib/synth.tcl
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
-export SYNTH_ARGS = -noabc
-export ADDER_MAP_FILE =
-export ABC_CLOCK_PERIOD_IN_PS = 1111
-export CLKGATE_CELL = ICGx1_ASAP7_75t_L
-export CLKGATE_MIN_FLOPS = 4
-export SYNTH_DONT_USE = *_ASAP7_75t_R *_ASAP7_75t_SL
+# Synthesis and corners
+include $(PROJECT_ROOT)/flow/lib/synth.mk
 
-# Timing at both corners in every later stage, the partitions by their models
-export CORNERS = slow fast
+# Libraries of both corners, the partitions by their models
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
   $(VIEWS)/tiq_cluster_slow.lib $(VIEWS)/tiq_dispatch_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
