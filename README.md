@@ -29,7 +29,7 @@ after placement. They rest on the kit's typical-only SRAM view, derated 10%, and
 | Protocol models | no error | both pass | `make model`, doc/protocol_models.rst |
 | Cluster cells | 23,000 planned | 37,829 at `SQ_ENTRIES` = 24 before the late-input change, 5,959 um2 after it | runs/synthesis.rst, runs/tiq_cluster-place-late.rst |
 | Dispatch cells | 22,000 planned | 70,530 | runs/tiq_dispatch-place-steer.rst |
-| Top own cells | 8,000 planned | about 2,300 before port and hold buffers | yosys estimate of the top RTL |
+| Top own cells | 8,000 planned, with about 1,300 hold buffers | 2,986 synthesized, 4,808 placed with port and repair buffers, no tree or hold repair yet; below the plan and not padded | runs/tiq_top-place.rst |
 | Cluster setup slack | -55 ps for this pass | -6.4 ps | runs/tiq_cluster-place-late.rst, RTL of commit 911cb53 on the earlier 79 um outline |
 | Dispatch setup slack | -55 ps for this pass | -532.3 ps | runs/tiq_dispatch-place-steer.rst, commit 0edbdad |
 | Top setup slack | -55 ps for this pass | -32.2 ps, with dispatch's model from global placement | runs/tiq_top-place.rst |
