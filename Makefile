@@ -40,6 +40,8 @@ define write_key
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "key: $@ changed"; fi
 endef
 
+include flow/lib/clock.mk
+
 # stage rules of one level
 define level_rules
 $(B)/$(1)/synth.key: $(RTL_$(1)) flow/lib/synth.tcl flow/lib/synth.mk flow/$(1)/config.mk constraints/$(1).func.sdc FORCE
@@ -78,12 +80,12 @@ $(B)/$(1)/place.done: $(B)/$(1)/gplace.done
 	$$(call orfs,$(1)) do-3_place do-3_place.sdc
 	@touch $$@
 
-$(B)/$(1)/cts.key: $(B)/$(1)/gplace.key $(wildcard flow/$(1)/clock.tcl) FORCE
+$(B)/$(1)/cts.key: $(B)/$(1)/gplace.key flow/lib/clock.mk flow/lib/clock_pre.tcl flow/lib/clock.tcl FORCE
 	$$(write_key)
 
 $(B)/$(1)/cts.done: $(B)/$(1)/cts.key $(B)/$(1)/place.done
 	@echo "== $(1): clock tree"
-	$$(call orfs,$(1)) do-cts
+	$$(call orfs,$(1)) do-cts $$(call cts_settings,$(1))
 	@touch $$@
 
 $(B)/$(1)/route.done: $(B)/$(1)/cts.done

@@ -187,6 +187,118 @@ Review of the changed plan
      - Stated as S steering nothing in f to f+5.
      - bench ``test=flush``: issue at least 12 cycles after a flush, checked as a bound
 
+Review of the parallel steering rule
+------------------------------------
+
+The steering rule was changed so that the micro-ops of a group choose in parallel and an
+age-ordered grant resolves their collisions, because the serial rule missed the clock by 0.53 ns
+at placement. The changed plan and rule were reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 6 30 30
+
+   * - Id
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - P-1
+     - The parallel rule still holds serial steps in the S cycle (second option, follow, grant, ranking after the grant); estimated at 36 to 48 gate levels against about 28.
+     - high
+     - The ranking is formed from the counts at the start of the cycle, a cycle stale, and the follow rule is stated by leaders. Lookup corrections are matched a cycle early in the RTL. The grant stays unregistered.
+     - dispatch synthesis and placement at SS (runs/)
+   * - P-2
+     - A disabled cluster that alone holds a register leaves its consumers without an option.
+     - high
+     - Enable bits apply to the micro-op's own slot only; a copy may be inserted in a disabled home, as the register interface already states.
+     - bench ``test=regs``: steering changes under traffic
+   * - P-3
+     - A flushed-copy report written after the hold leaves a presence bit for a copy that never arrives.
+     - high
+     - No change. The hold ends two cycles after the last report, so every report is written before S steers again.
+     - copy protocol model; bench ``test=flush``
+   * - P-4
+     - A micro-op younger than a flush is granted in the flush cycle.
+     - medium
+     - No change. S steers nothing from the flush cycle f to f+5.
+     - bench ``test=flush``: flushes at offsets 0 to 4 after an insertion
+   * - P-5
+     - A group whose younger end is flushed never leaves S.
+     - medium
+     - S moves on once none of it is waiting, and a flushed micro-op is not waiting.
+     - bench ``test=flush``
+   * - P-6
+     - Two copies from one home share a slot, so a load whose two sources live only in a home with a full sub-queue 0 waits.
+     - medium
+     - Kept: the fixed slot is what keeps one copy per register within a group. The wait is bounded by the home's drain and is stated in the specification.
+     - dispatch pipeline model (progress)
+   * - P-7
+     - A presence vector that misses its home makes a copy from the home to itself.
+     - medium
+     - No change. Every write keeps the home bit: a destination sets it, a copy's target is never its home, and no report arrives after the hold.
+     - dispatch pipeline model (data)
+   * - P-8
+     - Disabled clusters stay in the ranking, so with two clusters enabled dispatch runs at two a cycle.
+     - medium
+     - The ranking puts the enabled clusters first, and micro-op p starts at rank (k mod E).
+     - bench ``test=regs``: two clusters enabled
+   * - P-9
+     - In affinity mode a register that every micro-op reads, held in one cluster, keeps dispatch at two a cycle.
+     - medium
+     - No change; stated as the behaviour of affinity mode. Balance mode spreads such micro-ops.
+     - not measured
+   * - P-10
+     - A follower of a micro-op granted its second option waits although the slot beside it is free.
+     - low
+     - No change, to keep the grant short.
+     - bench ``test=basic``: dependent groups
+   * - P-11
+     - Slot positions are not renumbered after older micro-ops leave.
+     - low
+     - The rotation counts only the older waiting micro-ops (P-8).
+     - bench ``test=basic``
+   * - P-12
+     - S refills only when empty, so groups with a chain of three dispatch two a cycle.
+     - low
+     - No change; not measured.
+     - not measured
+   * - P-13
+     - Copies come only from the home, even when the home is full and another cluster holds the value.
+     - low
+     - No change. The wait is bounded by the home's drain.
+     - none
+   * - P-14
+     - The opening grant sentence contradicted the grant paragraph.
+     - low
+     - Reworded.
+     - none needed
+   * - P-15
+     - Which micro-ops move from the buffer into S at the edge was not exact.
+     - low
+     - Exactly those that were in L move.
+     - bench ``test=credits``
+   * - P-16
+     - The follow rule did not require ``dst_v`` and was undefined for a producer without an option.
+     - low
+     - Restated by leaders, with ``dst_v`` and the case of a leader without a first option.
+     - bench ``test=basic``: dependent groups
+   * - P-17
+     - Reset values of the ranking register were not given.
+     - low
+     - C0 to C3 with sub-queue 0 preferred; the copy table's reset value was already given.
+     - bench ``test=reset``
+   * - P-18
+     - The progress sentence, the plan's affinity wording and the pending state of a copy's source were loose.
+     - low
+     - Reworded; a copy's source is never pending.
+     - dispatch pipeline model
+   * - P-19
+     - The area of the parallel steering was not estimated.
+     - low
+     - Measured at the first synthesis of the new steering.
+     - dispatch synthesis (runs/)
+
 Protocol model counterexamples
 ------------------------------
 

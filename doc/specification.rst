@@ -106,14 +106,15 @@ Dispatch has two stages, and the first is the head of the buffer itself.
   group moves on.
 * Steer (S): the group being dispatched, with the presence and home of each source. In cycle x
   the S stage first corrects the captured lookups with every table write made at the end of
-  cycle x-1 (one-cycle bypass) and with the writes of earlier micro-ops in the same group
-  (in-group bypass). It then steers, loads the ``dq_`` and ``da_`` output flops at the end of
-  cycle x, and writes the table at the end of cycle x.
+  cycle x-1 (one-cycle bypass). It then steers, loads the ``dq_`` and ``da_`` output flops at the
+  end of cycle x, and writes the table at the end of cycle x.
 
 In every cycle in which the group stays in S, the S stage writes its corrected lookups back into
 its register, so that a group waiting two or more cycles never loses a table write. The group in
-S moves on only when all of it has been dispatched. The up to four micro-ops at the buffer head
-then move into S in the same edge, and their slots are freed. Dispatch therefore holds at most 20
+S moves on at the end of the first cycle in which none of it is waiting. A micro-op removed by a
+flush is not waiting. Exactly the micro-ops that were in L during that cycle then move into S at
+the same edge, and their buffer slots are freed. A micro-op written into the buffer at that edge
+stays in the buffer. Dispatch therefore holds at most 20
 micro-ops: 16 in the buffer and 4 in S. The output flops are cycle 0 of
 "leaving dispatch". A micro-op written into the buffer at the end of cycle n is in L at n+1, in S
 at n+2, and on ``dq_`` in cycle n+3 at the earliest.
@@ -137,26 +138,61 @@ touch the same bits.
 Steering
 ~~~~~~~~
 
-The S stage steers micro-ops in age order, from the oldest, and stops at the first one that does
-not fit. That one and every younger micro-op of the group wait in S. For each micro-op:
+Every micro-op in S makes its choice at the same time, against the state at the start of the
+cycle: the corrected lookups, the free-entry counts and the cluster ranking. A grant then takes
+the micro-ops in age order, as given below. A micro-op that is not granted waits in S with every
+younger one of the group, and they choose again in the next cycle. Micro-op p sits in slot p of S, from 0 for the oldest, and keeps its slot until the whole
+group has left.
 
-1. Each valid source has a presence vector P and home H after both bypasses. A source written by
-   an earlier micro-op of the same group has P = its cluster and H = its cluster. A copy inserted
-   earlier in the group adds its target to P.
-2. The allowed sub-queues follow the effective port rule. Sub-queue 0 serves port 0.
-3. A cluster c is a candidate when its enable bit is set in ``CTRL`` and one of its allowed
-   sub-queues has its insertion slot unused this cycle and at least one free entry. A source not
-   present in c needs a copy from its home H. The copy goes to sub-queue 1 of H if that slot is
-   unused and has a free entry, else to sub-queue 0 under the same condition. Both sources of
-   one micro-op that name the same register need one copy. A candidate is feasible when all its
-   copies find slots.
-4. In affinity mode (``CTRL.MODE`` = 0) the micro-op goes to the feasible cluster that needs the
-   fewest copies, then to the one with the most free entries, then to the lowest-numbered one. In
-   balance mode (``MODE`` = 1) the number of copies is ignored.
-5. Where both sub-queues are allowed and free, the one with more free entries is taken, sub-queue
-   0 on a tie.
-6. The free-entry counts used for "most free entries" are those at the start of the cycle. The
-   counts used for feasibility include the insertions made earlier in the same group.
+An *option* of a micro-op is a cluster c, a sub-queue s of c, and the copies that the micro-op
+needs there. It exists when all of the following hold:
+
+1. c is enabled in ``CTRL``, s is allowed by the effective port rule (sub-queue 0 serves port 0),
+   and s has at least one free entry. The enable bits apply to the micro-op's own slot only, so a
+   copy may be inserted in a disabled home.
+2. Each valid source with presence vector P and home H that is not present in c needs a copy from
+   H. Both sources of one micro-op that name the same register need one copy. A copy of register
+   r goes to sub-queue 1 of H when that has a free entry, else to sub-queue 0 when that has one.
+3. The option's insertion slots, its own one and one for each copy, are all different. Each
+   sub-queue takes one insertion a cycle, so a free entry at the start of the cycle is enough.
+
+Options are ranked as follows. In affinity mode (``CTRL.MODE`` = 0) fewer copies rank first; in
+balance mode (``MODE`` = 1) the number of copies is ignored. Then the cluster order decides. The
+ranking register orders the E enabled clusters by free entries, the most first and the
+lower-numbered first on a tie, and the disabled clusters after them. With k waiting micro-ops of
+the group older than p, micro-op p takes the enabled clusters from rank (k mod E) on, that is
+ranks k, k+1 and so on modulo E. Then, where both sub-queues of the cluster are allowed, the one
+with more free entries ranks first, sub-queue 0 on a tie. The micro-op's *first option* is its
+best option. Its *second option* is its best option that uses none of the first option's slots.
+Either may be missing.
+
+A micro-op *follows* q when one of its valid sources names the destination of q, q has ``dst_v``
+= 1, and q is an older micro-op still waiting in S at the start of the cycle. The *leaders* of a
+micro-op are the micro-ops that it follows, directly or through other followers, that follow no
+one. A follower needs no copy for a source written by a micro-op that it follows, and its options
+are restricted to the cluster of its leaders' first options. It has no option when a leader has
+no first option, or when its leaders' first options lie in different clusters.
+
+The grant works from the oldest waiting micro-op. Micro-op p is granted its first option when
+every older waiting micro-op was granted, every micro-op that it follows was granted its first option, and the first option's
+slots are all different from the slots of the options granted in this cycle to the older
+micro-ops. Failing
+that, it is granted its second option under the same conditions. Failing both, micro-op p and
+every younger micro-op of the group wait.
+
+The ranking register holds the order of the clusters by the sum of their two sub-queues' free
+entries, and each cluster's preferred sub-queue. Both are formed from the free-entry counts and
+the enable bits at the start of the cycle and loaded at the end of it, so the order used in cycle
+x reflects the counts at the start of cycle x-1. The order only ranks options, whose existence
+always follows the exact counts. At reset the register holds C0, C1, C2, C3 with sub-queue 0
+preferred in each cluster.
+
+Because a copy of a register always uses the same slot in a cycle, one copy per register and
+target, and indeed per register, is inserted within a group. A copy inserted in the group does
+not change the choices of younger micro-ops of the group: a younger micro-op that would need the
+same copy collides and waits, and in the next cycle it finds the copy's target in the presence
+vector through the one-cycle bypass. No copy is made of a value written in the same group, so a
+copy's source is never sent pending.
 
 A copy is an insertion with ``copy`` = 1, ``copy_tgt`` = the consumer's cluster, ``src0`` = the
 register, ``src1_v`` = 0, ``dst`` = the register, ``dst_v`` = 0, ``load`` = 0, ``lat`` = 0, and the
@@ -169,11 +205,20 @@ consumer's first insertion cycle, so the consumer reads the ready vector as usua
 source ignores the cluster's ready vector, the recent-broadcast history and the wake-ups of its
 first insertion cycle, and waits for a wake-up from its second insertion cycle on.
 
-With these rules a group of four micro-ops whose sources all live only in C0 dispatches two a
-cycle into C0, and four loads off one base register held only in C1 dispatch two in the first
-cycle (one in C1, one in another cluster with a copy from C1) and the rest in the next. A micro-op
-alone always dispatches once its cluster and its copies' home clusters have room, so dispatch
-always makes progress.
+With these rules independent micro-ops go to four different clusters, four a cycle, and to the
+enabled clusters in turn when fewer are enabled. A group of four micro-ops whose sources all live
+only in C0 dispatches two a cycle into C0 (the first option of micro-op 1 collides with micro-op
+0, and its second option takes the other sub-queue), and four loads off one base register held
+only in C1 dispatch two in the first cycle (one in C1, one in another cluster with a copy from C1)
+and the rest in the next. In affinity mode a register that every micro-op reads and that lives in
+one cluster only keeps those micro-ops in that cluster, two a cycle, until it fills; balance mode
+spreads them.
+
+Outside the flush hold, the oldest waiting micro-op is granted whenever it has an option, so
+dispatch always makes progress. A micro-op alone has an option once an enabled cluster has room
+for it and each of its copies has room in its home. Two copies from one home take the same slot,
+so a micro-op whose two sources live only in one cluster, which has no room for the micro-op
+itself, waits until that cluster's sub-queue drains.
 
 Sub-queue accounting
 ~~~~~~~~~~~~~~~~~~~~
