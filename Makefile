@@ -167,13 +167,13 @@ clean:
 # Partition views for the top: an abstract of each partition and a timing
 # model for each corner. Each corner is written in an OpenROAD session of its
 # own, since with several corners loaded every model takes the slow
-# clock-to-output. They come from the newest placed database, the repaired
-# one (3_place) or else the globally placed one (3_3_place_gp), unless
-# VIEW_STAGE names another.
+# clock-to-output. They come from the routed database (6_final) with its
+# extracted wires, or else the newest placed one, unless VIEW_STAGE names
+# another.
 VIEW_STAGE ?=
 VIEW_CORNERS := slow typical fast
 PARTITION_VIEWS := $(foreach P,$(PARTITIONS),$(B)/views/$(P).lef $(foreach C,$(VIEW_CORNERS),$(B)/views/$(P)_$(C).lib))
-view_stage = $(or $(VIEW_STAGE),$(if $(wildcard $(call results,$(1))/3_place.odb),3_place,3_3_place_gp))
+view_stage = $(or $(VIEW_STAGE),$(if $(wildcard $(call results,$(1))/6_final.odb),6_final,$(if $(wildcard $(call results,$(1))/3_place.odb),3_place,3_3_place_gp)))
 
 define view_rules
 $(B)/views/$(1)_$(2).lib: $(call results,$(1))/$(call view_stage,$(1)).odb flow/lib/views.tcl constraints/$(1).func.sdc
@@ -202,3 +202,6 @@ $(B)/tiq_top/floorplan.key: flow/tiq_top/scan.tcl flow/tiq_top/pdn.tcl
 tiq_top-crossings: $(B)/tiq_top/place.done
 	@echo "== tiq_top: crossings between partitions"
 	$(call orfs,tiq_top) run RUN_SCRIPT=$(CURDIR)/flow/tiq_top/report.tcl RUN_LOG_NAME_STEM=report_crossings
+
+# project checks on the final databases
+include flow/lib/checks.mk

@@ -1,9 +1,9 @@
 Protocol models
 ===============
 
-The copy, ring, cancel and flush rules of the specification are checked in two small Murphi
-models before their RTL is written. Each model advances one clock edge per rule, so every
-figure of the specification appears in it as a cycle count. Both are run by rumur, whose
+The copy, ring, cancel, flush and steering rules of the specification are checked in two small
+Murphi models before their RTL is written. Each model advances the clock one edge at a time, so
+every figure of the specification appears in it as a cycle count. Both are run by rumur, whose
 verifier explores every reachable state, and both are far smaller than the block: they keep
 only the sizes at which two requests can meet on one register, one sub-queue or one ring lane.
 
@@ -29,16 +29,33 @@ The environment chooses when L and X are picked, whether L is cancelled, when ``
 when the pending wake-up wins its lane, when the flush comes and where N goes.
 
 ``model/murphi/dispatch_pipeline.m`` holds the dispatch pipeline cycle by cycle with two
-clusters of two sub-queues. It contains the L stage that reads the copy table every cycle,
-the S stage with its one-cycle bypass and in-group bypass, steering in age order that stops at
-the first micro-op that does not fit, one copy per register and target within a group, the
-``pend`` flag, the free-entry counts with the one-cycle ``qc_free`` return, the table writes,
-the ``da_`` clear at the end of cycle 1, and in each cluster the three insertion cycles, the
-ready vector, the grant broadcast, the ring delay and the pending remote wake-ups on the two
-delayed wake-up lanes. Rename sends any program of three one-cycle micro-ops, each with up to
-one source and one destination, and may free a register once its readers have issued and its
-copies have landed, so a register can be reallocated while it is still present elsewhere. The steering choice
-of each micro-op is left free, which covers both modes and every ``CTRL.ENABLE`` setting.
+clusters of two sub-queues. It contains the L stage that reads the copy table every cycle, the
+S stage with its one-cycle bypass and the write-back of its corrected lookups, parallel steering
+with its age-ordered grant, the ``pend`` flag, the free-entry counts with the one-cycle
+``qc_free`` return, the table writes, the ``da_`` clear at the end of cycle 1, and in each
+cluster the three insertion cycles, the ready vector, the grant broadcast, the ring delay and the
+pending remote wake-ups on the two delayed wake-up lanes. Rename sends any program of three
+one-cycle micro-ops, each with up to one destination and one source, the last one with up to two
+sources. It reuses a register once the register's readers have issued and its copies have
+landed, so a register can be reallocated while it is still present elsewhere.
+
+The model is exact where steering decides correctness and leaves free what configuration
+decides. For each micro-op in S it works out the options against the state at the start of the
+cycle: a free entry in the sub-queue, a copy from the home cluster for every source that is not
+present, the one slot that every copy of a register takes in that cycle, different slots within
+the option, and the follow rule for a source that an older micro-op still in S writes. The
+environment ranks the options of every micro-op freely, so any option can come first and any
+option that shares no slot with it can come second, which covers both values of ``CTRL.MODE``
+and the cluster order of every position. The environment also sets ``CTRL.ENABLE`` in every
+cycle, with every cluster disabled as one of the settings. The grant is exact. A micro-op takes
+its first option when no older grant of the cycle uses one of its slots and every producer that
+it follows took its first option, otherwise its second option on the same terms, and otherwise
+it and every younger micro-op of the group wait.
+
+Within a cycle the model takes the micro-ops of S one rule firing at a time, from the oldest,
+and the last firing of the cycle applies the clock edge. No firing changes the state that the
+options rest on before that edge, so the result is that of a choice made by all micro-ops at
+once.
 
 =====================  ==================================================================
 Model                  Size
@@ -47,8 +64,15 @@ Model                  Size
                        N and copy X2 after the flush, 1 flush, 1 cancel, ring of 2 hops
 ``dispatch_pipeline``  2 clusters, 2 sub-queues of 1 entry each, 3 registers (r0 in C0 and
                        r1 in C1 at reset, r2 free), 3 micro-ops and their copies, groups
-                       of 2
+                       of 3, two sources on the last micro-op only
 =====================  ==================================================================
+
+A group of three is the smallest at which the grant can stop at a collision after an older
+micro-op took its second option, and at which a micro-op can follow two producers. With three
+micro-ops and their copies a group can ask for more than the four insertion slots of two
+clusters, so collisions happen without a fourth micro-op. A second source is given only to the
+last micro-op, which is enough for it to follow two producers and to need two copies from one
+home cluster. Two sources on every micro-op take the run past five minutes.
 
 Checks
 ------
@@ -68,20 +92,40 @@ ownership                        A presence bit is set only where the value is, 
 order                            A micro-op that picked a value resting on a load does not
                                  leave its entry before the load's shadow closes, and a
                                  reissued copy never finds its first lane still on the ring.
+                                 In ``dispatch_pipeline`` no micro-op leaves dispatch ahead
+                                 of an older one, so a consumer never leaves before its
+                                 producer.
 deadlock                         In ``copy_protocol``, from every state a state in which
                                  every micro-op has issued, and dispatch has resumed after
                                  a flush, can still be reached (a rumur ``liveness``
                                  property). In ``dispatch_pipeline`` every source that
-                                 waits in a cluster has a wake-up on its way: a producer or
+                                 waits in a cluster has a wake-up on its way (a producer or
                                  a copy that will broadcast it there, a pending remote
-                                 wake-up, or a ready bit it has yet to read.
+                                 wake-up, or a ready bit it has yet to read), every
+                                 sub-queue entry is free, on its way back or in use, the
+                                 oldest waiting micro-op is granted whenever it has an
+                                 option, and it has one whenever every sub-queue has room.
+                                 Together they make the case that a group does not wait
+                                 in S for ever while its clusters are enabled. A liveness
+                                 search checks this directly but is not part of
+                                 ``make model`` (see below).
 messages                         Each of these is an error: a second copy of a register to
-                                 one cluster while the first is live, an insertion beyond a
-                                 sub-queue's entries, a flushed-copy report for a presence
-                                 bit that is clear, a copy landing where the table shows no
-                                 presence, a ``da_`` clear while a copy of the register is
-                                 still on the ring, and a stale copy landing after the new
-                                 producer has written the register.
+                                 one cluster while the first is live, two insertions in one
+                                 slot, insertions other than the slots the grant took, an
+                                 insertion without a free entry, a flushed-copy report for a
+                                 presence bit that is clear, a copy landing where the table
+                                 shows no presence, a ``da_`` clear while a copy of the
+                                 register is still on the ring, and a stale copy landing
+                                 after the new producer has written the register.
+coverage                         In ``dispatch_pipeline`` each of these must occur, or the
+                                 run fails: a micro-op granted its second option, a
+                                 micro-op with an option held by a collision, a follower
+                                 held because its producer took its second option, a
+                                 micro-op that follows two producers in different
+                                 clusters, an option lost because two copies need one
+                                 slot, three micro-ops leaving in one cycle, a consumer
+                                 leaving with its producer, and one copy serving both
+                                 sources.
 ===============================  ========================================================
 
 What the models leave out
@@ -92,15 +136,29 @@ order inside a sub-queue and the picker's age matrix are not exercised. Only one
 modelled, in ``copy_protocol``, so shadow vectors hold a single bit and two cancels never
 meet. ``dispatch_pipeline`` has no loads, flushes or cancels, and ``copy_protocol`` has no
 input buffer, L stage or sub-queue accounting, because each model would otherwise pass five
-minutes. The liveness search of rumur does not finish within the limit on
-``dispatch_pipeline``, which therefore checks deadlock by the invariant above. Its steering
-choice is free, so a micro-op may also wait in S when another cluster has room, as it does
-when ``CTRL.ENABLE`` changes. Three-cycle and variable-latency micro-ops, the counters and
-the register port are not modelled, and neither is the rule for a ``res_`` tag of a
+minutes. On ``dispatch_pipeline`` the liveness search of rumur, with the property that a state
+in which every micro-op sent has left dispatch and issued can be reached from every state,
+passes but takes 665 s. ``make model`` therefore leaves it out and checks deadlock by the
+invariants and assertions above. After a change to the steering rule you should run the search
+by hand, on a copy of the model with the ``liveness`` property added and no time limit. The
+environment may disable every cluster in any cycle, so a group can wait in
+S for as long as the environment likes, and progress is shown only for cycles in which the
+clusters are enabled. Three-cycle and variable-latency micro-ops, the
+counters and the register port are not modelled, and neither is the rule for a ``res_`` tag of a
 variable-latency micro-op that was issued in a load's shadow. The ring has two clusters, so every lane travels one hop, which the
 specification shows is the same for timing as two or three hops because the target waits
 3-d cycles. The pending wake-ups in ``dispatch_pipeline`` are served lowest register first
 instead of in rotating order.
+
+With two clusters every option of ``dispatch_pipeline`` needs at most one copy, and a register
+has only one cluster to be copied to, so two copies of one register to different targets never
+compete for the register's slot. The ranking register and its cluster order are not modelled,
+because the free ranking covers every order they can give. The port rule is not modelled
+either, and every micro-op may use both sub-queues. A sub-queue has one entry, so the ranking
+of sub-queues by free entries is never exercised. A group of three is never followed by
+another group, and only the last micro-op reads two registers. A follower of a producer that
+took its second option is given no option, where the specification gives it the options in the
+cluster of the producer's first option. The grant holds it in both cases.
 
 Results
 -------
@@ -148,13 +206,29 @@ With these fixes both models pass. ``copy_protocol`` also passes with a hold of 
 instead of six, and with ``res_`` tags for a flushed load up to cycle f+5, so both figures have
 one cycle of margin. It fails with a hold of three cycles and with ``res_`` tags up to f+6.
 
-===================  ========  =========  ======  ===================================
-Model                States    Rules      Time    Result
-===================  ========  =========  ======  ===================================
-copy_protocol        1,128     3,464      < 1 s   pass
-dispatch_pipeline    692,335   3,212,974  80 s    pass
-===================  ========  =========  ======  ===================================
+===================  =========  =========  ======  ===================================
+Model                States     Rules      Time    Result
+===================  =========  =========  ======  ===================================
+copy_protocol        1,128      3,464      < 1 s   pass
+dispatch_pipeline    2,360,896  3,900,042  196 s   pass
+===================  =========  =========  ======  ===================================
 
-The times are for two threads. The same models with the rules as first written fail: the
-stale lookup after 8,564 states, the ``pend`` rule after 77,739 states and the flush-cycle copy
-after 675 states.
+The times are for two threads on a shared machine. With its load the time of
+``dispatch_pipeline`` ranged from 157 s to 224 s over several runs.
+``copy_protocol`` with the flush-cycle copy as first written fails after 675 states. To show
+that the checks of ``dispatch_pipeline`` can fail, each change below was run once on a copy of
+the model with one thread, and each run fails on the check named.
+
+==========================================  ==========================================  =======
+Change to the rule                          Failing check                               States
+==========================================  ==========================================  =======
+grant without the collision test            two insertions in one slot                  12,939
+no follow rule                              every waiting source has a wake-up on its   12,941
+                                            way
+grant that goes on past a held micro-op     micro-op dispatched ahead of an older one   212,701
+copy slot set by the consumer's position    second copy of a register to one cluster    13,183
+``pend`` never set                          source used before its value landed         648,398
+corrected lookups not written back          every waiting source has a wake-up on its   69,130
+                                            way
+==========================================  ==========================================  =======
+

@@ -64,7 +64,9 @@ otherwise as ``port`` says. A variable-latency result is announced by the execut
 There are 256 physical registers and at most 256 micro-ops in flight. A tag T is *younger than* a
 flush point F when (T - F) mod 512 lies from 1 to 256. The window can hold all 256 tags, and an
 older in-flight tag then gives a distance from 257 to 511, so the rule is unambiguous. To flush
-every micro-op in flight, the core sends the tag that precedes the oldest one.
+every micro-op in flight, the core sends the tag that precedes the oldest one. The flush point is
+always the tag of a micro-op in flight or that one, so a flush never names a retired micro-op,
+and the core retires nothing younger than a flush point that it has chosen but not yet sent.
 
 Register state at reset
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -4,112 +4,22 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "3_3_place_gp.odb"}]
 load_design $odb 2_floorplan.sdc
 set block [ord::get_db_block]
-set unit [$block getDbUnitsPerMicron]
 set level $::env(DESIGN_NAME)
-set failures 0
 puts "check: $level from $odb"
 
-proc fail {message} {
-  global failures
-  incr failures
-  puts "check: FAIL $message"
-}
-
-proc pass {message} {
-  puts "check: pass $message"
-}
-
-# Targets of each level: utilization in percent, pin sides by port pattern
-set targets {
-  tiq_cluster {
-    utilization 48
-    pins {
-      north {dq_* da_* qc_* fl_* core_clk rst_n}
-      south {iss_* res_* ld_* lc_* rg_* pe_* cl_id*}
-      west {scan_en scan_in*}
-      east {scan_out*}
-    }
-    macros {iss_p0 {MY west} iss_p1 {R0 east}}
-  }
-  tiq_dispatch {
-    utilization 52
-    pins {
-      north {dq_* da_* qc_* rn_* fl_* cs_* pe_* core_clk rst_n}
-      west {scan_en scan_in*}
-      east {scan_out*}
-    }
-    macros {}
-  }
-}
-if {![dict exists $targets $level]} {
-  fail "no targets for $level"
+# Read the targets
+set check_tag check
+source [file join [file dirname [file normalize [info script]]] layout_targets.tcl]
+if {$level ni {tiq_cluster tiq_dispatch}} {
+  fail "no floorplan targets for $level"
   exit 1
 }
 set target [dict get $targets $level]
-
-# Check utilization of the core by cells, taps and macros
 set core [$block getCoreArea]
-set core_area [expr {[$core dx] * double([$core dy]) / $unit / $unit}]
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER}} continue
-  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $unit / $unit}]
-}
-set utilization [expr {100.0 * $cell_area / $core_area}]
-set wanted [dict get $target utilization]
-if {abs($utilization - $wanted) > 3.0} {
-  fail [format "utilization %.1f%%, target %d%% within 3 points" $utilization $wanted]
-} else {
-  pass [format "utilization %.1f%% for a target of %d%%" $utilization $wanted]
-}
-
-# Check that every port sits on its edge and layer
 set die [$block getDieArea]
-set misplaced 0
-set counted 0
-dict for {edge patterns} [dict get $target pins] {
-  set layer [expr {$edge in {north south} ? "M5" : "M4"}]
-  foreach term [$block getBTerms] {
-    set name [$term getName]
-    if {[$term getSigType] in {POWER GROUND}} continue
-    set matched 0
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set matched 1
-      }
-    }
-    if {!$matched} continue
-    incr counted
-    foreach pin [$term getBPins] {
-      foreach box [$pin getBoxes] {
-        set side [switch $edge {
-          north { expr {[$box yMax] == [$die yMax]} }
-          south { expr {[$box yMin] == [$die yMin]} }
-          west  { expr {[$box xMin] == [$die xMin]} }
-          east  { expr {[$box xMax] == [$die xMax]} }
-        }]
-        if {!$side || [[$box getTechLayer] getName] ne $layer} {
-          incr misplaced
-          if {$misplaced <= 5} {
-            fail "$name is not on the $edge edge on $layer"
-          }
-        }
-      }
-    }
-  }
-}
-set signals 0
-foreach term [$block getBTerms] {
-  if {[$term getSigType] ni {POWER GROUND}} {
-    incr signals
-  }
-}
-if {$counted != $signals} {
-  fail "[expr {$signals - $counted}] ports have no side in the targets"
-} elseif {$misplaced == 0} {
-  pass "all $counted ports on their edges"
-}
+
+check_utilization $block $target
+check_pin_edges $block $target
 
 # Issue port that a net reaches, through port buffers
 proc driven_port {net} {

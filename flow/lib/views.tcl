@@ -32,8 +32,14 @@ close $channel
 read_sdc $sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Estimate wires, propagate a built tree
-estimate_parasitics -placement
+# Read the extracted wires of a routed level, or estimate them
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# Propagate a built tree
 if {[regexp {^[456]_} $stage]} {
   set_propagated_clock [all_clocks]
 }

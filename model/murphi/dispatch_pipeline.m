@@ -4,46 +4,68 @@ const
   CLUSTERS: 2;
   REGS: 3;
   UOPS: 3;
-  OPS: 6;
-  GROUP: 2;
+  SOURCES: 2;
+  OPS: 9;
+  GROUP: 3;
   ENTRIES: 1;
   RING_WAIT: 5;
   COPY_ARRIVAL: 7;
+  OPTIONS: 4;
+  MASKS: 4;
 
 type
   cluster_t: 0..CLUSTERS - 1;
   queue_t: 0..1;
   reg_t: 0..REGS - 1;
   uop_t: 0..UOPS - 1;
+  uop_choice_t: 0..UOPS;
+  source_t: 0..SOURCES - 1;
   op_index_t: 0..OPS - 1;
   reg_choice_t: 0..REGS;
+  option_t: 0..OPTIONS - 1;
+  choice_t: 0..OPTIONS;
+  mask_t: 0..MASKS - 1;
   count_t: 0..ENTRIES;
   kind_t: enum { ALU, COPY };
   place_t: enum { UNSENT, BUFFER, LOOKUP, STEER, INSERT, QUEUE, FLIGHT, DONE };
+  verdict_t: enum { OPEN, FIRST, SECOND, HELD };
   presence_t: array [cluster_t] of boolean;
+  slots_t: array [cluster_t] of array [queue_t] of boolean;
 
-  -- Micro-ops take indexes 0 to UOPS-1 in program order, and the copy caused by
-  -- micro-op u takes index UOPS+u.
+  -- Micro-ops take indexes 0 to UOPS-1 in program order, and the copy for
+  -- source j of micro-op u takes index UOPS+SOURCES*u+j. A copy reads its
+  -- register as source 0. Option o of a micro-op is cluster o/2, sub-queue
+  -- o%2, and the choice OPTIONS stands for no option.
   op_t: record
     place: place_t;
     kind: kind_t;
     has_dst: boolean;
     dst: reg_t;
-    has_src: boolean;
-    src: reg_t;
-    look_presence: presence_t;
-    look_home: cluster_t;
+    has_src: array [source_t] of boolean;
+    src: array [source_t] of reg_t;
+    look_presence: array [source_t] of presence_t;
+    look_home: array [source_t] of cluster_t;
+    verdict: verdict_t;
     cluster: cluster_t;
     queue: queue_t;
     target: cluster_t;
     stage: 0..2;
-    pend: boolean;
-    ready: boolean;
+    pend: array [source_t] of boolean;
+    ready: array [source_t] of boolean;
     timer: 0..RING_WAIT;
   end;
 
 var
   op: array [op_index_t] of op_t;
+
+  -- grant of the cycle in progress, with the micro-op whose turn it is, its
+  -- options with every cluster enabled and their slots
+  steering: boolean;
+  enable: mask_t;
+  granted_slots: slots_t;
+  turn: uop_choice_t;
+  offered: array [option_t] of boolean;
+  offered_slots: array [option_t] of slots_t;
 
   -- copy table and its one-cycle bypass
   presence: array [reg_t] of presence_t;
@@ -76,34 +98,45 @@ begin
   entry.place := place;
 end;
 
-function in_cluster(entry: op_t): boolean;
+function in_cluster(i: op_index_t): boolean;
 begin
-  return entry.place = INSERT | entry.place = QUEUE;
+  return op[i].place = INSERT | op[i].place = QUEUE;
 end;
 
-function waiting(entry: op_t): boolean;
+function waiting(i: op_index_t): boolean;
 begin
-  return entry.place = BUFFER | entry.place = LOOKUP | entry.place = STEER
-         | in_cluster(entry);
+  return op[i].place = BUFFER | op[i].place = LOOKUP | op[i].place = STEER
+         | in_cluster(i);
 end;
 
-function picks(entry: op_t; c: cluster_t; q: queue_t): boolean;
+function reads(i: op_index_t; r: reg_t): boolean;
 begin
-  return entry.place = QUEUE & entry.cluster = c & entry.queue = q
-         & (!entry.has_src | entry.ready);
+  return exists j: source_t do op[i].has_src[j] & op[i].src[j] = r endexists;
 end;
 
-function used(k: cluster_t; y: queue_t): 0..OPS;
+function picks(i: op_index_t): boolean;
+begin
+  return op[i].place = QUEUE
+         & forall j: source_t do !op[i].has_src[j] | op[i].ready[j] endforall;
+end;
+
+function entries_kept(): boolean;
 var
-  count: 0..OPS;
+  count: array [cluster_t] of array [queue_t] of 0..OPS + 2;
 begin
-  count := 0;
+  for k: cluster_t do
+    for y: queue_t do
+      count[k][y] := free[k][y] + returned[k][y];
+    endfor;
+  endfor;
   for i: op_index_t do
-    if in_cluster(op[i]) & op[i].cluster = k & op[i].queue = y then
-      count := count + 1;
+    if op[i].place = INSERT | op[i].place = QUEUE then
+      count[op[i].cluster][op[i].queue] := count[op[i].cluster][op[i].queue] + 1;
     endif;
   endfor;
-  return count;
+  return forall k: cluster_t do
+           forall y: queue_t do count[k][y] = ENTRIES endforall
+         endforall;
 end;
 
 function next_unsent(): uop_t;
@@ -116,12 +149,251 @@ begin
   return UOPS - 1;
 end;
 
--- Rename sends the next micro-op on a free destination
-ruleset d: reg_choice_t; s: reg_choice_t do
+function enabled(mask: mask_t; k: cluster_t): boolean;
+var
+  rest: 0..MASKS - 1;
+begin
+  rest := mask;
+  for c: cluster_t do
+    if c = k then
+      return rest % 2 = 1;
+    endif;
+    rest := rest / 2;
+  endfor;
+  return false;
+end;
+
+function granted(u: uop_t): boolean;
+begin
+  return op[u].place = STEER
+         & (op[u].verdict = FIRST | op[u].verdict = SECOND);
+end;
+
+function oldest_in_steer(u: uop_t): boolean;
+begin
+  return forall v: uop_t do v < u -> op[v].place != STEER endforall;
+end;
+
+function youngest_in_steer(u: uop_t): boolean;
+begin
+  return forall v: uop_t do v > u -> op[v].place != STEER endforall;
+end;
+
+function next_open(): uop_choice_t;
+begin
+  for u: uop_t do
+    if op[u].place = STEER & op[u].verdict = OPEN then
+      return u;
+    endif;
+  endfor;
+  return UOPS;
+end;
+
+-- Older micro-op waiting in S that writes source j of u, UOPS when none
+function producer(u: uop_t; j: source_t): uop_choice_t;
+begin
+  for v: uop_t do
+    if v < u & op[v].place = STEER & op[v].has_dst & op[v].dst = op[u].src[j] then
+      return v;
+    endif;
+  endfor;
+  return UOPS;
+end;
+
+-- Corrected lookup of source j of u in S
+function present(u: uop_t; j: source_t; k: cluster_t): boolean;
+var
+  r: reg_t;
+begin
+  r := op[u].src[j];
+  if wrote_presence[r][k] then
+    return presence[r][k];
+  endif;
+  return op[u].look_presence[j][k];
+end;
+
+function source_home(u: uop_t; j: source_t): cluster_t;
+var
+  r: reg_t;
+begin
+  r := op[u].src[j];
+  if wrote_home[r] then
+    return home[r];
+  endif;
+  return op[u].look_home[j];
+end;
+
+-- A copy for source j of u placed in cluster c. A register read by both
+-- sources is copied once, for the first of them.
+function needs_copy(u: uop_t; j: source_t; c: cluster_t): boolean;
+begin
+  if !op[u].has_src[j] | producer(u, j) < UOPS then
+    return false;
+  endif;
+  for i: source_t do
+    if i < j & op[u].has_src[i] & op[u].src[i] = op[u].src[j] then
+      return false;
+    endif;
+  endfor;
+  return !present(u, j, c);
+end;
+
+-- A copy from cluster h always takes the same slot in a cycle
+function copy_queue(h: cluster_t): queue_t;
+begin
+  return (free[h][1] > 0 ? 1 : 0);
+end;
+
+-- Insertion slots of option o of u and of its copies
+function slots(u: uop_t; o: option_t): slots_t;
+var
+  taken: slots_t;
+  c: cluster_t;
+  h: cluster_t;
+begin
+  for k: cluster_t do
+    for y: queue_t do
+      taken[k][y] := false;
+    endfor;
+  endfor;
+  c := o / 2;
+  taken[c][o % 2] := true;
+  for j: source_t do
+    if needs_copy(u, j, c) then
+      h := source_home(u, j);
+      taken[h][copy_queue(h)] := true;
+    endif;
+  endfor;
+  return taken;
+end;
+
+function overlap(mine: slots_t; theirs: slots_t): boolean;
+begin
+  return exists k: cluster_t do
+           exists y: queue_t do mine[k][y] & theirs[k][y] endexists
+         endexists;
+end;
+
+-- Option o of u against the state at the start of the cycle, with every
+-- cluster enabled. A follower is kept to the cluster of its producer's first
+-- option, which is the granted cluster when the producer was granted its
+-- first option. A follower of a producer granted its second option is given
+-- no option, because the grant holds it whatever it chooses.
+function is_option(u: uop_t; o: option_t): boolean;
+var
+  c: cluster_t;
+  h: cluster_t;
+  v: uop_choice_t;
+begin
+  c := o / 2;
+  if free[c][o % 2] = 0 then
+    return false;
+  endif;
+
+  -- Follow older producers
+  for j: source_t do
+    if op[u].has_src[j] then
+      v := producer(u, j);
+      if v < UOPS then
+        if op[v].verdict != FIRST | op[v].cluster != c then
+          return false;
+        endif;
+      endif;
+    endif;
+  endfor;
+
+  -- Find a free slot for every copy, apart from the others
+  for j: source_t do
+    if needs_copy(u, j, c) then
+      h := source_home(u, j);
+      if free[h][0] = 0 & free[h][1] = 0 then
+        return false;
+      endif;
+      if h = c & copy_queue(h) = o % 2 then
+        return false;
+      endif;
+      for i: source_t do
+        if i < j & needs_copy(u, i, c) & source_home(u, i) = h then
+          return false;
+        endif;
+      endfor;
+    endif;
+  endfor;
+  return true;
+end;
+
+function copies_meet(u: uop_t; o: option_t): boolean;
+begin
+  return needs_copy(u, 0, o / 2) & needs_copy(u, 1, o / 2)
+         & source_home(u, 0) = source_home(u, 1);
+end;
+
+-- Options of the micro-op whose turn it is, for the guard of the steering rule
+procedure next_turn();
+begin
+  turn := next_open();
+  for o: option_t do
+    if turn < UOPS & is_option(turn, o) then
+      offered[o] := true;
+      offered_slots[o] := slots(turn, o);
+    else
+      offered[o] := false;
+      undefine offered_slots[o];
+    endif;
+  endfor;
+end;
+
+function open_to(mask: mask_t; o: option_t): boolean;
+begin
+  return enabled(mask, o / 2) & offered[o];
+end;
+
+-- The environment ranks the options, so any option may come first, and any
+-- option apart from it second. The second option is left out when the first
+-- is granted, since it then changes nothing.
+function valid_choice(mask: mask_t; first: choice_t; second: choice_t): boolean;
+begin
+  if first = OPTIONS then
+    return second = OPTIONS & !exists o: option_t do open_to(mask, o) endexists;
+  endif;
+  if !open_to(mask, first) then
+    return false;
+  endif;
+  if !overlap(offered_slots[first], granted_slots) then
+    return second = OPTIONS;
+  endif;
+  if second < OPTIONS then
+    return open_to(mask, second) & !overlap(offered_slots[first], offered_slots[second]);
+  endif;
+  return !exists o: option_t do
+            open_to(mask, o) & !overlap(offered_slots[first], offered_slots[o])
+          endexists;
+end;
+
+-- Rename frees a register once no reader is left and its copies have landed.
+-- Free it only when it is reused, because no other rule can tell the
+-- difference and idle frees would only add states.
+function reusable(r: reg_t): boolean;
+begin
+  return forall i: op_index_t do
+           !(waiting(i) & reads(i, r))
+           & !(waiting(i) & op[i].has_dst & op[i].dst = r)
+           & !(op[i].place = FLIGHT & op[i].kind = COPY & op[i].src[0] = r)
+         endforall
+         & forall c: cluster_t do arriving[c][r] = 0 endforall;
+end;
+
+-- Rename sends the next micro-op on a free destination. The sources are
+-- symmetric, so a second source comes only with a first, in register order.
+-- Only the last micro-op may read two registers, which is enough for it to
+-- follow two producers and keeps the run within its time limit.
+ruleset d: reg_choice_t; a: reg_choice_t; b: reg_choice_t do
 rule "rename"
-  op[UOPS - 1].place = UNSENT
-  & (d < REGS -> !allocated[d])
-  & (s < REGS -> allocated[s])
+  !steering
+  & op[UOPS - 1].place = UNSENT
+  & (a < REGS -> (allocated[a] & a != d))
+  & (b < REGS -> (a <= b & allocated[b] & b != d & next_unsent() = UOPS - 1))
+  & (d < REGS -> (!allocated[d] | reusable(d)))
 ==>
 var
   u: uop_t;
@@ -134,34 +406,19 @@ begin
     op[u].dst := d;
     allocated[d] := true;
   endif;
-  op[u].has_src := (s < REGS);
-  if s < REGS then
-    op[u].src := s;
+  op[u].has_src[0] := (a < REGS);
+  if a < REGS then
+    op[u].src[0] := a;
+  endif;
+  op[u].has_src[1] := (b < REGS);
+  if b < REGS then
+    op[u].src[1] := b;
   endif;
 end;
 endruleset;
 
--- Rename frees a register once no reader is left and its copies have landed
-ruleset r: reg_t do
-rule "free register"
-  allocated[r]
-  & forall i: op_index_t do
-      !(waiting(op[i]) & op[i].has_src & op[i].src = r)
-      & !(waiting(op[i]) & op[i].has_dst & op[i].dst = r)
-      & !(op[i].place = FLIGHT & op[i].kind = COPY & op[i].src = r)
-    endforall
-  & forall c: cluster_t do arriving[c][r] = 0 endforall
-==>
-begin
-  allocated[r] := false;
-end;
-endruleset;
-
--- Every clock edge, with the steering choice of the first two micro-ops in S
-ruleset first: cluster_t; second: cluster_t do
-rule "clock"
-  true
-==>
+-- Clock edge at the end of the cycle, with the grant of S complete
+procedure edge();
 var
   wake: array [cluster_t] of array [reg_t] of boolean;
   served: boolean;
@@ -174,86 +431,82 @@ var
   group_writes: array [reg_t] of boolean;
   group_cluster: array [reg_t] of cluster_t;
   group_copies: array [reg_t] of presence_t;
-  source_presence: presence_t;
-  source_home: cluster_t;
-  corrected_presence: array [uop_t] of presence_t;
-  corrected_home: array [uop_t] of cluster_t;
-  position: 0..UOPS;
-  stopped: boolean;
+  goes: array [uop_t] of boolean;
+  copy_needed: array [uop_t] of array [source_t] of boolean;
+  copy_home: array [uop_t] of array [source_t] of cluster_t;
+  copy_slot: array [uop_t] of array [source_t] of queue_t;
+  same_cycle: array [uop_t] of array [source_t] of boolean;
+  follows: array [uop_t] of array [source_t] of boolean;
   c: cluster_t;
+  h: cluster_t;
   q: queue_t;
-  copy_queue: queue_t;
-  copy_fits: boolean;
-  fits: boolean;
-  needs_copy: boolean;
-  producer_pend: boolean;
+  x: op_index_t;
   r: reg_t;
   steer_empty: boolean;
   lookup_empty: boolean;
   taken: 0..GROUP;
 begin
   for k: cluster_t do
-    for x: reg_t do
-      wake[k][x] := false;
-      lands[k][x] := false;
-      arrival[k][x] := 0;
+    for y: reg_t do
+      wake[k][y] := false;
+      lands[k][y] := false;
+      arrival[k][y] := 0;
     endfor;
     for y: queue_t do
       picked[k][y] := false;
       slot[k][y] := false;
     endfor;
   endfor;
-  for x: reg_t do
-    new_alloc[x] := false;
-    group_writes[x] := false;
-    undefine group_cluster[x];
+  for y: reg_t do
+    new_alloc[y] := false;
+    group_writes[y] := false;
+    undefine group_cluster[y];
     for k: cluster_t do
-      group_copies[x][k] := false;
+      group_copies[y][k] := false;
     endfor;
   endfor;
 
-  -- Pick, one entry per sub-queue
+  -- Pick every ready entry, at most one per sub-queue with one entry each
   for i: op_index_t do
     fresh[i] := false;
-    for k: cluster_t do
-      for y: queue_t do
-        if picks(op[i], k, y) then
-          if op[i].has_src then
-            assert landed[k][op[i].src] "source used before its value landed";
-          endif;
-          picked[k][y] := true;
-          if op[i].kind = ALU then
-            if op[i].has_dst then
-              wake[k][op[i].dst] := true;
-              lands[k][op[i].dst] := true;
-            endif;
-            retire(op[i], DONE);
-          else
-            arrival[op[i].target][op[i].src] := COPY_ARRIVAL;
-            fresh[i] := true;
-            op[i].place := FLIGHT;
-            op[i].timer := RING_WAIT;
-          endif;
+    if picks(i) then
+      c := op[i].cluster;
+      for j: source_t do
+        if op[i].has_src[j] then
+          assert landed[c][op[i].src[j]] "source used before its value landed";
         endif;
       endfor;
-    endfor;
+      picked[c][op[i].queue] := true;
+      if op[i].kind = ALU then
+        if op[i].has_dst then
+          wake[c][op[i].dst] := true;
+          lands[c][op[i].dst] := true;
+        endif;
+        retire(op[i], DONE);
+      else
+        arrival[op[i].target][op[i].src[0]] := COPY_ARRIVAL;
+        fresh[i] := true;
+        op[i].place := FLIGHT;
+        op[i].timer := RING_WAIT;
+      endif;
+    endif;
   endfor;
 
   -- Pending remote wake-ups, even registers on lane 0 and odd on lane 1
   for k: cluster_t do
     served := false;
-    for x: reg_t do
-      if x % 2 = 0 & pending[k][x] & !served then
-        wake[k][x] := true;
-        pending[k][x] := false;
+    for y: reg_t do
+      if y % 2 = 0 & pending[k][y] & !served then
+        wake[k][y] := true;
+        pending[k][y] := false;
         served := true;
       endif;
     endfor;
     served := false;
-    for x: reg_t do
-      if x % 2 = 1 & pending[k][x] & !served then
-        wake[k][x] := true;
-        pending[k][x] := false;
+    for y: reg_t do
+      if y % 2 = 1 & pending[k][y] & !served then
+        wake[k][y] := true;
+        pending[k][y] := false;
         served := true;
       endif;
     endfor;
@@ -261,17 +514,21 @@ begin
 
   -- Match sources in the insertion stage and in the entries
   for i: op_index_t do
-    if in_cluster(op[i]) & op[i].has_src then
-      if op[i].place = QUEUE | op[i].stage > 0 then
-        if wake[op[i].cluster][op[i].src]
-           & !(op[i].place = INSERT & op[i].stage = 1 & op[i].pend) then
-          op[i].ready := true;
+    if in_cluster(i) then
+      for j: source_t do
+        if op[i].has_src[j] then
+          if op[i].place = QUEUE | op[i].stage > 0 then
+            if wake[op[i].cluster][op[i].src[j]]
+               & !(op[i].place = INSERT & op[i].stage = 1 & op[i].pend[j]) then
+              op[i].ready[j] := true;
+            endif;
+          endif;
+          if op[i].place = INSERT & op[i].stage = 1 & !op[i].pend[j]
+             & ready_vector[op[i].cluster][op[i].src[j]] then
+            op[i].ready[j] := true;
+          endif;
         endif;
-      endif;
-      if op[i].place = INSERT & op[i].stage = 1 & !op[i].pend
-         & ready_vector[op[i].cluster][op[i].src] then
-        op[i].ready := true;
-      endif;
+      endfor;
     endif;
   endfor;
 
@@ -287,150 +544,176 @@ begin
       if op[i].timer > 0 then
         op[i].timer := op[i].timer - 1;
       else
-        pending[op[i].target][op[i].src] := true;
+        pending[op[i].target][op[i].src[0]] := true;
         retire(op[i], DONE);
       endif;
     endif;
   endfor;
 
-  -- Correct the captured lookups with last cycle's table writes
+  -- Work out the copies and pending sources of the grant before S changes
   for u: uop_t do
-    if op[u].place = STEER & op[u].has_src then
-      r := op[u].src;
-      for k: cluster_t do
-        corrected_presence[u][k] := (wrote_presence[r][k]
-                                     ? presence[r][k]
-                                     : op[u].look_presence[k]);
+    goes[u] := granted(u);
+    for j: source_t do
+      copy_needed[u][j] := false;
+      same_cycle[u][j] := false;
+      follows[u][j] := op[u].place = STEER & op[u].has_src[j] & producer(u, j) < UOPS;
+      undefine copy_home[u][j];
+      undefine copy_slot[u][j];
+    endfor;
+  endfor;
+  for u: uop_t do
+    if goes[u] then
+      for j: source_t do
+        if needs_copy(u, j, op[u].cluster) then
+          copy_needed[u][j] := true;
+          copy_home[u][j] := source_home(u, j);
+          copy_slot[u][j] := copy_queue(source_home(u, j));
+        endif;
+        if op[u].has_src[j] then
+          same_cycle[u][j] := exists v: uop_t do
+                                goes[v] & op[v].has_dst & op[v].dst = op[u].src[j]
+                              endexists;
+        endif;
       endfor;
-      corrected_home[u] := (wrote_home[r] ? home[r] : op[u].look_home);
-    else
-      undefine corrected_presence[u];
-      undefine corrected_home[u];
     endif;
   endfor;
 
-  -- Steer in age order and stop at the first micro-op that does not fit
-  position := 0;
-  stopped := false;
+  -- Dispatch the granted micro-ops and their copies
   for u: uop_t do
-    if op[u].place = STEER & !stopped then
-      c := (position = 0 ? first : second);
-      position := position + 1;
+    if goes[u] then
+      assert forall v: uop_t do
+               v < u -> (op[v].place != BUFFER & op[v].place != LOOKUP
+                         & (op[v].place = STEER -> goes[v]))
+             endforall
+             "micro-op dispatched ahead of an older one";
+      c := op[u].cluster;
+      q := op[u].queue;
+      assert !slot[c][q] "two insertions in one slot";
+      slot[c][q] := true;
 
-      -- Apply the in-group bypass
-      needs_copy := false;
-      if op[u].has_src then
-        r := op[u].src;
-        if group_writes[r] then
-          for k: cluster_t do
-            source_presence[k] := (k = group_cluster[r]) | group_copies[r][k];
-          endfor;
-          source_home := group_cluster[r];
-        else
-          for k: cluster_t do
-            source_presence[k] := corrected_presence[u][k] | group_copies[r][k];
-          endfor;
-          source_home := corrected_home[u];
+      op[u].place := INSERT;
+      op[u].stage := 0;
+      undefine op[u].verdict;
+      undefine op[u].look_presence;
+      undefine op[u].look_home;
+      for j: source_t do
+        if op[u].has_src[j] then
+          op[u].ready[j] := false;
+          op[u].pend[j] := same_cycle[u][j];
         endif;
-        needs_copy := !source_presence[c];
+      endfor;
+
+      if op[u].has_dst then
+        new_alloc[op[u].dst] := true;
+        group_writes[op[u].dst] := true;
+        group_cluster[op[u].dst] := c;
+        for k: cluster_t do
+          group_copies[op[u].dst][k] := false;
+        endfor;
       endif;
 
-      -- Find a sub-queue for the micro-op
-      fits := false;
-      if !slot[c][0] & free[c][0] > 0 then
-        fits := true;
-        q := 0;
-      endif;
-      if !slot[c][1] & free[c][1] > 0 then
-        if !fits | free[c][1] > free[c][0] then
-          q := 1;
+      for j: source_t do
+        if copy_needed[u][j] then
+          r := op[u].src[j];
+          h := copy_home[u][j];
+          assert forall i: op_index_t do
+                   !((in_cluster(i) | op[i].place = FLIGHT) & op[i].kind = COPY
+                     & op[i].src[0] = r & op[i].target = c)
+                 endforall
+                 "second copy of a register to one cluster";
+          assert !slot[h][copy_slot[u][j]] "two insertions in one slot";
+          slot[h][copy_slot[u][j]] := true;
+
+          x := UOPS + SOURCES * u + j;
+          op[x].place := INSERT;
+          op[x].kind := COPY;
+          op[x].has_dst := false;
+          op[x].has_src[0] := true;
+          op[x].src[0] := r;
+          op[x].has_src[1] := false;
+          op[x].cluster := h;
+          op[x].queue := copy_slot[u][j];
+          op[x].target := c;
+          op[x].stage := 0;
+          op[x].ready[0] := false;
+          op[x].pend[0] := same_cycle[u][j];
+          group_copies[r][c] := true;
         endif;
-        fits := true;
-      endif;
-
-      -- Find a slot for the copy in the home cluster
-      copy_fits := true;
-      if needs_copy then
-        if !slot[source_home][1] & free[source_home][1] > 0 then
-          copy_queue := 1;
-        elsif !slot[source_home][0] & free[source_home][0] > 0 then
-          copy_queue := 0;
-        else
-          copy_fits := false;
-        endif;
-      endif;
-
-      if needs_copy then
-        assert forall i: op_index_t do
-                 !((in_cluster(op[i]) | op[i].place = FLIGHT) & op[i].kind = COPY
-                   & op[i].src = op[u].src & op[i].target = c)
-               endforall
-               "second copy of a register to one cluster";
-      endif;
-
-      if !fits | !copy_fits then
-        stopped := true;
-      else
-        producer_pend := op[u].has_src & group_writes[op[u].src];
-
-        op[u].place := INSERT;
-        op[u].cluster := c;
-        op[u].queue := q;
-        op[u].stage := 0;
-        op[u].ready := false;
-        op[u].pend := producer_pend;
-        undefine op[u].look_presence;
-        undefine op[u].look_home;
-        slot[c][q] := true;
-        free[c][q] := free[c][q] - 1;
-
-        if op[u].has_dst then
-          new_alloc[op[u].dst] := true;
-          group_writes[op[u].dst] := true;
-          group_cluster[op[u].dst] := c;
-          for k: cluster_t do
-            group_copies[op[u].dst][k] := false;
-          endfor;
-        endif;
-
-        if needs_copy then
-          op[UOPS + u].place := INSERT;
-          op[UOPS + u].kind := COPY;
-          op[UOPS + u].has_dst := false;
-          op[UOPS + u].has_src := true;
-          op[UOPS + u].src := op[u].src;
-          op[UOPS + u].cluster := source_home;
-          op[UOPS + u].queue := copy_queue;
-          op[UOPS + u].target := c;
-          op[UOPS + u].stage := 0;
-          op[UOPS + u].ready := false;
-          op[UOPS + u].pend := producer_pend;
-          slot[source_home][copy_queue] := true;
-          free[source_home][copy_queue] := free[source_home][copy_queue] - 1;
-          group_copies[op[u].src][c] := true;
-        endif;
-      endif;
+      endfor;
     endif;
+  endfor;
+
+  cover forall u: uop_t do goes[u] endforall "three micro-ops leave in one cycle";
+  cover exists u: uop_t do
+          exists j: source_t do goes[u] & same_cycle[u][j] endexists
+        endexists
+        "a consumer leaves with its producer";
+  cover exists u: uop_t do
+          goes[u] & copy_needed[u][0] & op[u].has_src[1] & op[u].src[1] = op[u].src[0]
+        endexists
+        "one copy serves both sources";
+
+  -- Take the inserted entries off the free counts
+  assert slot = granted_slots "insertions differ from the granted slots";
+  for k: cluster_t do
+    for y: queue_t do
+      if slot[k][y] then
+        assert free[k][y] > 0 "insertion without a free entry";
+        free[k][y] := free[k][y] - 1;
+      endif;
+    endfor;
+  endfor;
+
+  -- Keep the corrected lookups of the micro-ops left in S. The lookup of a
+  -- source that follows a producer is never read, because the producer's
+  -- table write replaces all of it.
+  for u: uop_t do
+    if op[u].place = STEER then
+      op[u].verdict := OPEN;
+      for j: source_t do
+        if follows[u][j] then
+          undefine op[u].look_presence[j];
+          undefine op[u].look_home[j];
+        elsif op[u].has_src[j] then
+          for k: cluster_t do
+            op[u].look_presence[j][k] := present(u, j, k);
+          endfor;
+          op[u].look_home[j] := source_home(u, j);
+        endif;
+      endfor;
+    endif;
+  endfor;
+  steering := false;
+  undefine enable;
+  for k: cluster_t do
+    for y: queue_t do
+      granted_slots[k][y] := false;
+    endfor;
   endfor;
 
   -- Move L into S once S is empty, and refill L from the buffer
   steer_empty := forall u: uop_t do op[u].place != STEER endforall;
   lookup_empty := forall u: uop_t do op[u].place != LOOKUP endforall;
-  for u: uop_t do
-    if op[u].place = STEER & op[u].has_src then
-      op[u].look_presence := corrected_presence[u];
-      op[u].look_home := corrected_home[u];
-    endif;
-  endfor;
   if steer_empty then
     for u: uop_t do
       if op[u].place = LOOKUP then
         op[u].place := STEER;
-        if op[u].has_src then
-          op[u].look_presence := presence[op[u].src];
-          op[u].look_home := home[op[u].src];
-        endif;
+        op[u].verdict := OPEN;
+        for j: source_t do
+          if op[u].has_src[j] then
+            op[u].look_presence[j] := presence[op[u].src[j]];
+            op[u].look_home[j] := home[op[u].src[j]];
+          endif;
+        endfor;
       endif;
+    endfor;
+    for u: uop_t do
+      for j: source_t do
+        if op[u].place = STEER & op[u].has_src[j] & producer(u, j) < UOPS then
+          undefine op[u].look_presence[j];
+          undefine op[u].look_home[j];
+        endif;
+      endfor;
     endfor;
   endif;
   if steer_empty | lookup_empty then
@@ -445,13 +728,13 @@ begin
 
   -- Clear reallocated registers at the end of cycle 1
   for k: cluster_t do
-    for x: reg_t do
-      if wake[k][x] then
-        ready_vector[k][x] := true;
+    for y: reg_t do
+      if wake[k][y] then
+        ready_vector[k][y] := true;
       endif;
-      if alloc1[x] then
-        ready_vector[k][x] := false;
-        pending[k][x] := false;
+      if alloc1[y] then
+        ready_vector[k][y] := false;
+        pending[k][y] := false;
       endif;
     endfor;
   endfor;
@@ -467,110 +750,236 @@ begin
   endfor;
 
   -- Write the copy table
-  for x: reg_t do
-    wrote_home[x] := group_writes[x];
+  for y: reg_t do
+    wrote_home[y] := group_writes[y];
     for k: cluster_t do
-      wrote_presence[x][k] := group_writes[x] | group_copies[x][k];
-      if group_writes[x] then
-        presence[x][k] := (k = group_cluster[x]) | group_copies[x][k];
-      elsif group_copies[x][k] then
-        presence[x][k] := true;
+      wrote_presence[y][k] := group_writes[y] | group_copies[y][k];
+      if group_writes[y] then
+        presence[y][k] := (k = group_cluster[y]) | group_copies[y][k];
+      elsif group_copies[y][k] then
+        presence[y][k] := true;
       endif;
     endfor;
-    if group_writes[x] then
-      home[x] := group_cluster[x];
+    if group_writes[y] then
+      home[y] := group_cluster[y];
+    endif;
+  endfor;
+
+  -- Drop the lookup bits that the next correction replaces, and forget the
+  -- writes that no lookup in S will be corrected with
+  for u: uop_t do
+    for j: source_t do
+      if op[u].place = STEER & op[u].has_src[j] & producer(u, j) = UOPS then
+        for k: cluster_t do
+          if wrote_presence[op[u].src[j]][k] then
+            undefine op[u].look_presence[j][k];
+          endif;
+        endfor;
+        if wrote_home[op[u].src[j]] then
+          undefine op[u].look_home[j];
+        endif;
+      endif;
+    endfor;
+  endfor;
+  for y: reg_t do
+    if !exists u: uop_t do
+         exists j: source_t do
+           op[u].place = STEER & op[u].has_src[j] & op[u].src[j] = y
+           & producer(u, j) = UOPS
+         endexists
+       endexists then
+      wrote_home[y] := false;
+      for k: cluster_t do
+        wrote_presence[y][k] := false;
+      endfor;
     endif;
   endfor;
 
   -- Move values into the register files
   for k: cluster_t do
-    for x: reg_t do
-      if arriving[k][x] > 0 then
-        arriving[k][x] := arriving[k][x] - 1;
-        if arriving[k][x] = 0 then
-          landed[k][x] := true;
+    for y: reg_t do
+      if arriving[k][y] > 0 then
+        arriving[k][y] := arriving[k][y] - 1;
+        if arriving[k][y] = 0 then
+          landed[k][y] := true;
         endif;
       endif;
-      if arrival[k][x] > 0 & arriving[k][x] = 0 & !landed[k][x] then
-        arriving[k][x] := arrival[k][x];
+      if arrival[k][y] > 0 & arriving[k][y] = 0 & !landed[k][y] then
+        arriving[k][y] := arrival[k][y];
       endif;
-      if lands[k][x] then
-        landed[k][x] := true;
+      if lands[k][y] then
+        landed[k][y] := true;
       endif;
-      if new_alloc[x] then
-        landed[k][x] := false;
-        arriving[k][x] := 0;
+      if new_alloc[y] then
+        landed[k][y] := false;
+        arriving[k][y] := 0;
       endif;
     endfor;
   endfor;
+
+  next_turn();
+end;
+
+
+-- Each micro-op in S in turn, from the oldest, with its first and second
+-- option. The choices all rest on the state at the start of the cycle, which
+-- no rule changes until the clock edge. The environment also sets CTRL.ENABLE
+-- for the cycle with the first choice. Where the setting cannot change the
+-- outcome, only one setting is tried: none for a micro-op without a choice,
+-- and all clusters for a lone micro-op's first choice.
+ruleset mask: mask_t; first: choice_t; second: choice_t do
+rule "steer"
+  turn < UOPS
+  & (steering -> mask = enable)
+  & (first = OPTIONS -> second = OPTIONS)
+  & (!steering & first = OPTIONS -> mask = 0)
+  & (!steering & first < OPTIONS & youngest_in_steer(turn) -> mask = MASKS - 1)
+  & valid_choice(mask, first, second)
+==>
+var
+  u: uop_t;
+  blocked: boolean;
+  room: boolean;
+begin
+  u := turn;
+  steering := true;
+  enable := mask;
+
+  -- Grant the first option whose slots no older grant of the cycle uses
+  blocked := exists j: source_t do
+               op[u].has_src[j] & producer(u, j) < UOPS
+               & op[producer(u, j)].verdict != FIRST
+             endexists;
+  if !blocked & first < OPTIONS & !overlap(offered_slots[first], granted_slots) then
+    op[u].verdict := FIRST;
+    op[u].cluster := first / 2;
+    op[u].queue := first % 2;
+  elsif !blocked & second < OPTIONS & !overlap(offered_slots[second], granted_slots) then
+    op[u].verdict := SECOND;
+    op[u].cluster := second / 2;
+    op[u].queue := second % 2;
+  else
+    op[u].verdict := HELD;
+  endif;
+
+  -- Show that the cases of the rule occur
+  cover op[u].verdict = SECOND "a micro-op is granted its second option";
+  cover op[u].verdict = HELD & first < OPTIONS "a micro-op with an option is held by a collision";
+  cover blocked "a follower is held because its producer took its second option";
+  cover exists i: source_t do
+          exists j: source_t do
+            op[u].has_src[i] & op[u].has_src[j]
+            & producer(u, i) < UOPS & producer(u, j) < UOPS
+            & op[producer(u, i)].verdict = FIRST & op[producer(u, j)].verdict = FIRST
+            & op[producer(u, i)].cluster != op[producer(u, j)].cluster
+          endexists
+        endexists
+        "a micro-op follows two producers in different clusters";
+  cover op[u].has_src[1] & exists o: option_t do copies_meet(u, o) endexists
+        "an option is lost because two copies need one slot";
+
+  -- Check progress for the oldest waiting micro-op
+  room := forall k: cluster_t do
+            forall y: queue_t do free[k][y] > 0 endforall
+          endforall;
+  assert !(oldest_in_steer(u) & first < OPTIONS & op[u].verdict = HELD)
+         "the oldest waiting micro-op is held although it has an option";
+  assert !(oldest_in_steer(u) & room & !exists o: option_t do offered[o] endexists)
+         "the oldest waiting micro-op has no option although every sub-queue has room";
+
+  -- End the cycle at the first held micro-op or after the youngest
+  if op[u].verdict = HELD then
+    edge();
+  else
+    for k: cluster_t do
+      for y: queue_t do
+        granted_slots[k][y] := granted_slots[k][y]
+                               | offered_slots[2 * op[u].cluster + op[u].queue][k][y];
+      endfor;
+    endfor;
+    next_turn();
+    if turn = UOPS then
+      edge();
+    endif;
+  endif;
 end;
 endruleset;
+
+-- Clock edge with nothing in S
+rule "clock"
+  turn = UOPS
+==>
+begin
+  edge();
+end;
 
 startstate "reset"
 begin
   for i: op_index_t do
     retire(op[i], UNSENT);
   endfor;
+  steering := false;
+  undefine enable;
 
-  for x: reg_t do
+  for y: reg_t do
     for k: cluster_t do
-      presence[x][k] := (x % CLUSTERS = k);
-      wrote_presence[x][k] := false;
-      ready_vector[k][x] := (x % CLUSTERS = k);
-      landed[k][x] := (x % CLUSTERS = k);
-      arriving[k][x] := 0;
-      pending[k][x] := false;
+      presence[y][k] := (y % CLUSTERS = k);
+      wrote_presence[y][k] := false;
+      ready_vector[k][y] := (y % CLUSTERS = k);
+      landed[k][y] := (y % CLUSTERS = k);
+      arriving[k][y] := 0;
+      pending[k][y] := false;
     endfor;
-    home[x] := x % CLUSTERS;
-    wrote_home[x] := false;
-    alloc0[x] := false;
-    alloc1[x] := false;
-    allocated[x] := (x < CLUSTERS);
+    home[y] := y % CLUSTERS;
+    wrote_home[y] := false;
+    alloc0[y] := false;
+    alloc1[y] := false;
+    allocated[y] := (y < CLUSTERS);
   endfor;
 
   for k: cluster_t do
     for y: queue_t do
       free[k][y] := ENTRIES;
       returned[k][y] := 0;
+      granted_slots[k][y] := false;
     endfor;
   endfor;
+  next_turn();
 end;
 
-invariant "a sub-queue takes no insertion beyond its entries"
-  forall k: cluster_t do
-    forall y: queue_t do
-      free[k][y] + returned[k][y] + used(k, y) <= ENTRIES
-    endforall
-  endforall;
+invariant "every entry is free, on its way back or in use, and no more"
+  entries_kept();
 
 invariant "presence only where the value is or will be"
-  forall x: reg_t do
+  forall y: reg_t do
     forall k: cluster_t do
-      presence[x][k] ->
-        (landed[k][x] | arriving[k][x] > 0
+      presence[y][k] ->
+        (landed[k][y] | arriving[k][y] > 0
          | exists i: op_index_t do
-             (in_cluster(op[i]) | op[i].place = FLIGHT)
-             & ((op[i].kind != COPY & op[i].has_dst & op[i].dst = x & op[i].cluster = k)
-                | (op[i].kind = COPY & op[i].src = x & op[i].target = k))
+             (in_cluster(i) | op[i].place = FLIGHT)
+             & ((op[i].kind != COPY & op[i].has_dst & op[i].dst = y & op[i].cluster = k)
+                | (op[i].kind = COPY & op[i].src[0] = y & op[i].target = k))
            endexists)
     endforall
   endforall;
 
 invariant "the home cluster is present"
-  forall x: reg_t do
-    presence[x][home[x]]
+  forall y: reg_t do
+    presence[y][home[y]]
   endforall;
 
 invariant "every waiting source has a wake-up on its way"
   forall i: op_index_t do
-    (in_cluster(op[i]) & op[i].has_src & !op[i].ready) ->
-      (pending[op[i].cluster][op[i].src]
-       | (op[i].place = INSERT & op[i].stage < 2 & !op[i].pend
-          & ready_vector[op[i].cluster][op[i].src])
-       | exists j: op_index_t do
-           (in_cluster(op[j]) & op[j].kind = ALU & op[j].has_dst
-            & op[j].dst = op[i].src & op[j].cluster = op[i].cluster)
-           | ((in_cluster(op[j]) | op[j].place = FLIGHT) & op[j].kind = COPY
-              & op[j].src = op[i].src & op[j].target = op[i].cluster)
-         endexists)
+    forall j: source_t do
+      (in_cluster(i) & op[i].has_src[j] & !op[i].ready[j]) ->
+        (pending[op[i].cluster][op[i].src[j]]
+         | (op[i].place = INSERT & op[i].stage < 2 & !op[i].pend[j]
+            & ready_vector[op[i].cluster][op[i].src[j]])
+         | exists v: op_index_t do
+             (in_cluster(v) & op[v].kind = ALU & op[v].has_dst
+              & op[v].dst = op[i].src[j] & op[v].cluster = op[i].cluster)
+             | ((in_cluster(v) | op[v].place = FLIGHT) & op[v].kind = COPY
+                & op[v].src[0] = op[i].src[j] & op[v].target = op[i].cluster)
+           endexists)
+    endforall
   endforall;
