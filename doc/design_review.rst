@@ -135,7 +135,7 @@ Review of the changed plan
      - A consumer steered a cycle after its producer, from the same group, is marked pending, ignores ``cl_rdy`` and misses the producer's only wake-up.
      - high
      - ``pend`` only for a producer that leaves dispatch in the same cycle.
-     - dispatch pipeline model (M-2). No bench case yet.
+     - dispatch pipeline model (M-2); bench ``test=basic``: a consumer waits in S while its producer leaves, and must wake
    * - R-2
      - A load reading a cancelled load keeps its delay-line entry and wakes consumers on data the execution side discards.
      - high
@@ -212,7 +212,7 @@ at placement. The changed plan and rule were reviewed again in the same way.
      - A disabled cluster that alone holds a register leaves its consumers without an option.
      - high
      - Enable bits apply to the micro-op's own slot only; a copy may be inserted in a disabled home, as the register interface already states.
-     - bench ``test=regs``: steering changes under traffic
+     - no bench case yet
    * - P-3
      - A flushed-copy report written after the hold leaves a presence bit for a copy that never arrives.
      - high
@@ -227,7 +227,7 @@ at placement. The changed plan and rule were reviewed again in the same way.
      - A group whose younger end is flushed never leaves S.
      - medium
      - S moves on once none of it is waiting, and a flushed micro-op is not waiting.
-     - bench ``test=flush``
+     - bench ``test=flush``: the two youngest of a waiting group flushed in S
    * - P-6
      - Two copies from one home share a slot, so a load whose two sources live only in a home with a full sub-queue 0 waits.
      - medium
@@ -242,7 +242,7 @@ at placement. The changed plan and rule were reviewed again in the same way.
      - Disabled clusters stay in the ranking, so with two clusters enabled dispatch runs at two a cycle.
      - medium
      - The ranking puts the enabled clusters first, and micro-op p starts at rank (k mod E).
-     - bench ``test=regs``: two clusters enabled
+     - bench ``test=workload``: C0 and C2 enabled, four a cycle
    * - P-9
      - In affinity mode a register that every micro-op reads, held in one cluster, keeps dispatch at two a cycle.
      - medium
@@ -252,7 +252,7 @@ at placement. The changed plan and rule were reviewed again in the same way.
      - A follower of a micro-op granted its second option waits although the slot beside it is free.
      - low
      - No change, to keep the grant short.
-     - bench ``test=basic``: dependent groups
+     - bench ``test=basic`` and ``test=steer``: followers checked against the rule
    * - P-11
      - Slot positions are not renumbered after older micro-ops leave.
      - low
@@ -287,7 +287,7 @@ at placement. The changed plan and rule were reviewed again in the same way.
      - Reset values of the ranking register were not given.
      - low
      - C0 to C3 with sub-queue 0 preferred; the copy table's reset value was already given.
-     - bench ``test=reset``
+     - bench ``test=reset``: the first group after a core reset goes to C0 to C3
    * - P-18
      - The progress sentence, the plan's affinity wording and the pending state of a copy's source were loose.
      - low
@@ -298,6 +298,11 @@ at placement. The changed plan and rule were reviewed again in the same way.
      - low
      - Measured at the first synthesis of the new steering.
      - dispatch synthesis (runs/)
+   * - P-20
+     - A micro-op whose two sources live only in a disabled home never has an option, because both copies take the home's sub-queue 1 and collide.
+     - high
+     - The copy of ``src1`` takes the home's other sub-queue when both sources need copies from one home, and the grant refuses a second copy of a register to one target.
+     - no bench case yet; found while the testbench was written
 
 Protocol model counterexamples
 ------------------------------
@@ -315,14 +320,14 @@ Protocol model counterexamples
      - A group that waits two cycles in S loses the table writes of the group ahead and inserts a second copy of r0 to C1 while the first is live.
      - high
      - S writes its corrected lookups back every cycle it waits.
-     - dispatch pipeline model. No bench case yet.
+     - dispatch pipeline model; bench ``test=ring``: the last micro-op of a group waits three cycles in S and makes no copy
    * - M-2
      - A consumer split from its producer's group is marked pending and never wakes.
      - high
      - The same fix as R-1.
-     - dispatch pipeline model. No bench case yet.
+     - dispatch pipeline model; bench ``test=basic``: the split consumer of R-1
    * - M-3
      - A copy picked in the flush cycle is freed and reported, yet its lane still lands, so the table under-claims.
      - high
      - A copy picked in cycle f counts as issued.
-     - copy protocol model. No bench case yet.
+     - copy protocol model; bench ``test=flush``: a copy picked one cycle before, in and after the flush cycle

@@ -155,6 +155,8 @@ needs there. It exists when all of the following hold:
 2. Each valid source with presence vector P and home H that is not present in c needs a copy from
    H. Both sources of one micro-op that name the same register need one copy. A copy of register
    r goes to sub-queue 1 of H when that has a free entry, else to sub-queue 0 when that has one.
+   Where both sources need copies from one home, the copy of ``src1`` goes to the other
+   sub-queue of the home instead, when that has a free entry.
 3. The option's insertion slots, its own one and one for each copy, are all different. Each
    sub-queue takes one insertion a cycle, so a free entry at the start of the cycle is enough.
 
@@ -176,11 +178,11 @@ are restricted to the cluster of its leaders' first options. It has no option wh
 no first option, or when its leaders' first options lie in different clusters.
 
 The grant works from the oldest waiting micro-op. Micro-op p is granted its first option when
-every older waiting micro-op was granted, every micro-op that it follows was granted its first option, and the first option's
-slots are all different from the slots of the options granted in this cycle to the older
-micro-ops. Failing
-that, it is granted its second option under the same conditions. Failing both, micro-op p and
-every younger micro-op of the group wait.
+every older waiting micro-op was granted, every micro-op that it follows was granted its first
+option, the first option's slots are all different from the slots of the options granted in this
+cycle to the older micro-ops, and none of its copies takes a register to a cluster to which an
+option granted in this cycle already takes it. Failing that, it is granted its second option
+under the same conditions. Failing both, micro-op p and every younger micro-op of the group wait.
 
 The ranking register holds the order of the clusters by the sum of their two sub-queues' free
 entries, and each cluster's preferred sub-queue. Both are formed from the free-entry counts and
@@ -189,10 +191,11 @@ x reflects the counts at the start of cycle x-1. The order only ranks options, w
 always follows the exact counts. At reset the register holds C0, C1, C2, C3 with sub-queue 0
 preferred in each cluster.
 
-Because a copy of a register always uses the same slot in a cycle, one copy per register and
-target, and indeed per register, is inserted within a group. A copy inserted in the group does
-not change the choices of younger micro-ops of the group: a younger micro-op that would need the
-same copy collides and waits, and in the next cycle it finds the copy's target in the presence
+A copy of a register uses the same slot throughout a cycle, except as the second of two copies
+from one home, and the grant never takes a register to one target twice, so one copy per register
+and target is inserted within a group. A copy inserted in the group does not change the choices
+of younger micro-ops of the group: a younger micro-op that would need the same copy collides and
+waits, and in the next cycle it finds the copy's target in the presence
 vector through the one-cycle bypass. No copy is made of a value written in the same group, so a
 copy's source is never sent pending.
 
@@ -218,9 +221,8 @@ spreads them.
 
 Outside the flush hold, the oldest waiting micro-op is granted whenever it has an option, so
 dispatch always makes progress. A micro-op alone has an option once an enabled cluster has room
-for it and each of its copies has room in its home. Two copies from one home take the same slot,
-so a micro-op whose two sources live only in one cluster, which has no room for the micro-op
-itself, waits until that cluster's sub-queue drains.
+for it and each of its copies has room in its home, the two copies from one home in its two
+sub-queues. A disabled home still issues and drains, so this holds for a disabled home too.
 
 Sub-queue accounting
 ~~~~~~~~~~~~~~~~~~~~
