@@ -15,7 +15,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=basic", "+test=ring", "+test=cancel", "+test=flush", "+test=credits", "+test=regs",
-                 "+test=reset", "+test=random +seed=1", "+test=random +seed=2"]
+                 "+test=reset", "+test=random +seed=1", "+test=random +seed=2", "+test=steer", "+test=fill"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/tiq_ref.sv",

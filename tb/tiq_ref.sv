@@ -49,6 +49,7 @@ module tiq_ref
   bit in_reset;
   int reset_cycles;
   int release_cycle;
+  int rise_cycle;
   int last_flush;
   int last_sent_rob;
 
@@ -103,12 +104,16 @@ module tiq_ref
     enable_masks.delete();
     enable_cycles.push_back(0);
     enable_masks.push_back(4'hF);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      for (int q = 0; q < PORTS; q++) steer_held[c][q] = 0;
+    end
     last_flush = -1000;
     last_sent_rob = 0;
   endfunction
 
   initial begin
     errors = 0;
+    rise_cycle = -100;
     next_issue_id = 1;
     in_reset = 1'b1;
     clear_state();
@@ -167,7 +172,7 @@ module tiq_ref
         if (appearance.res_cycle >= 0 && pick > appearance.res_cycle) begin
           usable = 1'b1;
         end else if (producer.op.load) begin
-          if (pick >= appearance.pick + LOAD_USE && pick <= appearance.pick + LOAD_CANCEL) begin
+          if (pick >= appearance.pick + LOAD_USE && pick <= appearance.pick + LOAD_CANCEL && !known_void(appearance, pick)) begin
             usable = 1'b1;
             scratch_shadow.push_back(appearance.id);
             inherit_shadow(appearance, pick);
@@ -676,6 +681,9 @@ module tiq_ref
   task automatic take_credits();
     credits_held += int'(rn_credit);
     if (credit_sequence_open && rn_credit != 3'd0) begin
+      if (credit_sequence.size() == 0 && cycle != rise_cycle + RESET_TO_CREDIT) begin
+        fail($sformatf("first credit %0d cycles after rst_n rose, expected %0d through the two-flop synchronizer", cycle - rise_cycle, RESET_TO_CREDIT));
+      end
       credit_sequence.push_back(int'(rn_credit));
       if (credit_sequence.size() == 3) begin
         credit_sequence_open = 1'b0;
@@ -690,6 +698,9 @@ module tiq_ref
     if (credits_held + dropped > INBUF_SLOTS) fail($sformatf("rename holds %0d credits, more than the %0d buffer slots", credits_held + dropped, INBUF_SLOTS));
   endtask
 
+  // cycle in which the core reset pin is released
+  always @(posedge rst_n) rise_cycle = cycle;
+
   // sample the pins in the middle of every cycle
   always @(negedge core_clk) begin
     if (!rst_n) begin
@@ -700,8 +711,8 @@ module tiq_ref
       end
       reset_cycles++;
 
-      // exact: outputs quiet once the reset has reached the flops
-      if (reset_cycles > 2) begin
+      // exact: outputs quiet from the first edge after the asynchronous assertion
+      if (reset_cycles >= 2) begin
         if (iss_valid != '0) fail("issue port valid during core reset");
         if (ld_grant != '0) fail("ld_grant during core reset");
         if (rn_credit != '0) fail("credits during core reset");
@@ -712,6 +723,13 @@ module tiq_ref
         release_cycle = cycle;
         credit_sequence.delete();
         credit_sequence_open = 1'b1;
+      end
+
+      // exact: the partitions stay in reset until the second synchronizer stage releases them
+      if (cycle < rise_cycle + RESET_TO_CREDIT) begin
+        if (iss_valid != '0) fail($sformatf("issue port valid %0d cycles after rst_n rose", cycle - rise_cycle));
+        if (ld_grant != '0) fail($sformatf("ld_grant %0d cycles after rst_n rose", cycle - rise_cycle));
+        if (rn_credit != '0) fail($sformatf("credits %0d cycles after rst_n rose", cycle - rise_cycle));
       end
       take_cancels();
       take_results();
@@ -725,6 +743,313 @@ module tiq_ref
     cancel_history[cycle] = total_cancel;
     flush_history[cycle] = total_flush;
   end
+
+  // Steering rule, for groups sent into an idle S stage. The tests tell the model which entries
+  // stay occupied; the copy table comes from where the model has seen values issue and land.
+
+  int steer_free[CLUSTERS][PORTS];
+  int steer_rank_free[CLUSTERS][PORTS];
+  int steer_held[CLUSTERS][PORTS];
+  int steer_presence[REGISTERS];
+  int steer_home[REGISTERS];
+  bit steer_written[REGISTERS];
+  int steer_arriving[REGISTERS];
+
+  // clusters that hold a value or will receive it
+  function automatic int value_presence(int version);
+    int bits;
+    bits = 0;
+    if (home_of(version) >= 0) bits |= 1 << home_of(version);
+    if (versions.exists(version)) begin
+      foreach (versions[version].copy_ids[i]) bits |= 1 << issues[versions[version].copy_ids[i]].target;
+    end
+    return bits;
+  endfunction
+
+  // free counts alone, keeping the table that earlier plans have written
+  function automatic void steer_counts();
+    for (int c = 0; c < CLUSTERS; c++) begin
+      for (int q = 0; q < PORTS; q++) begin
+        steer_free[c][q] = SQ_ENTRIES - steer_held[c][q];
+        steer_rank_free[c][q] = steer_free[c][q];
+      end
+    end
+  endfunction
+
+  // load the table and the free counts at a quiet point
+  function automatic void steer_sync();
+    steer_counts();
+    for (int r = 0; r < REGISTERS; r++) begin
+      steer_presence[r] = value_presence(register_version[r]);
+      steer_home[r] = home_of(register_version[r]);
+      steer_written[r] = 1'b0;
+      steer_arriving[r] = 0;
+    end
+  endfunction
+
+  // a value that is not ready anywhere yet, such as a held result
+  function automatic void steer_unready(int register_number);
+    steer_written[register_number] = 1'b1;
+  endfunction
+
+  // entries that a group leaves occupied until the test releases them
+  function automatic void steer_hold(steer_result results[$]);
+    foreach (results[p]) begin
+      if (results[p].cycle < 0) continue;
+      steer_held[results[p].cluster][results[p].sub_queue]++;
+      foreach (results[p].copy_home[i]) steer_held[results[p].copy_home[i]][results[p].copy_queue[i]]++;
+    end
+  endfunction
+
+  function automatic void steer_release();
+    for (int c = 0; c < CLUSTERS; c++) begin
+      for (int q = 0; q < PORTS; q++) steer_held[c][q] = 0;
+    end
+  endfunction
+
+  // S cycle by S cycle: parallel first and second options, then the grant in age order. The
+  // counts are the group's first S cycle's; the ranking register uses them a cycle late.
+  function automatic void steer_group(uop_t ops[$], int enable, bit balance, ref steer_result results[$]);
+    int count;
+    int enabled[$];
+    bit waiting[STEER_SLOTS];
+    count = ops.size();
+    results.delete();
+    for (int c = 0; c < CLUSTERS; c++) if (enable[c]) enabled.push_back(c);
+    for (int p = 0; p < STEER_SLOTS; p++) begin
+      steer_result result;
+      waiting[p] = p < count;
+      if (p < count) begin
+        result = new();
+        results.push_back(result);
+      end
+    end
+
+    for (int step = 0; step < 16; step++) begin
+      int order[$];
+      int preferred[CLUSTERS];
+      int start_free[CLUSTERS][PORTS];
+      int follows[STEER_SLOTS][2];
+      int leader_cluster[STEER_SLOTS];
+      bit leader_missing[STEER_SLOTS];
+      steer_option_t first[STEER_SLOTS];
+      steer_option_t second[STEER_SLOTS];
+      bit granted[STEER_SLOTS];
+      bit granted_first[STEER_SLOTS];
+      logic [7:0] granted_slots;
+      bit stopped;
+      bit any;
+      int older_waiting;
+
+      any = 1'b0;
+      for (int p = 0; p < count; p++) any |= waiting[p];
+      if (!any) break;
+
+      // ranking register: enabled clusters by free entries, the most first, the lower on a tie
+      order = enabled;
+      for (int i = 1; i < order.size(); i++) begin
+        for (int j = i; j > 0; j--) begin
+          int a;
+          int b;
+          a = order[j - 1];
+          b = order[j];
+          if (steer_rank_free[b][0] + steer_rank_free[b][1] > steer_rank_free[a][0] + steer_rank_free[a][1]) begin
+            order[j - 1] = b;
+            order[j] = a;
+          end
+        end
+      end
+      for (int c = 0; c < CLUSTERS; c++) begin
+        preferred[c] = steer_rank_free[c][1] > steer_rank_free[c][0] ? 1 : 0;
+        for (int q = 0; q < PORTS; q++) start_free[c][q] = steer_free[c][q];
+      end
+
+      // options of every waiting micro-op, oldest first since a follower needs its leaders'
+      older_waiting = 0;
+      for (int p = 0; p < count; p++) begin
+        steer_option_t options[$];
+        bit blocked;
+        int restrict_cluster;
+        first[p] = '0;
+        second[p] = '0;
+        follows[p][0] = -1;
+        follows[p][1] = -1;
+        leader_cluster[p] = -1;
+        leader_missing[p] = 1'b0;
+        if (!waiting[p]) continue;
+
+        // follow older waiting writers; the leaders are the ones that follow no one
+        restrict_cluster = -1;
+        blocked = 1'b0;
+        for (int s = 0; s < 2; s++) begin
+          bit valid;
+          int register_number;
+          int producer;
+          valid = s == 0 ? ops[p].src0_v : ops[p].src1_v;
+          register_number = s == 0 ? int'(ops[p].src0) : int'(ops[p].src1);
+          if (!valid) continue;
+          producer = -1;
+          for (int q = p - 1; q >= 0 && producer < 0; q--) begin
+            if (ops[q].dst_v && int'(ops[q].dst) == register_number) producer = q;
+          end
+          if (producer < 0 || !waiting[producer]) continue;
+          follows[p][s] = producer;
+          if (follows[producer][0] < 0 && follows[producer][1] < 0) begin
+            if (!first[producer].valid) blocked = 1'b1;
+            else if (restrict_cluster >= 0 && restrict_cluster != int'(first[producer].cluster)) blocked = 1'b1;
+            else restrict_cluster = int'(first[producer].cluster);
+          end else begin
+            if (leader_missing[producer]) blocked = 1'b1;
+            else if (restrict_cluster >= 0 && restrict_cluster != leader_cluster[producer]) blocked = 1'b1;
+            else restrict_cluster = leader_cluster[producer];
+          end
+        end
+        leader_cluster[p] = restrict_cluster;
+        leader_missing[p] = blocked;
+
+        // every enabled cluster and sub-queue with room, with the copies it needs
+        if (!blocked) begin
+          for (int i = 0; i < order.size(); i++) begin
+            int c;
+            c = order[(older_waiting + i) % order.size()];
+            if (restrict_cluster >= 0 && c != restrict_cluster) continue;
+            for (int q = 0; q < PORTS; q++) begin
+              steer_option_t option;
+              bit fits;
+              if (!queue_allowed(ops[p], q) || steer_free[c][q] < 1) continue;
+              option = '0;
+              option.valid = 1'b1;
+              option.cluster = 2'(c);
+              option.sub_queue = 1'(q);
+              option.slots[2 * c + q] = 1'b1;
+              fits = 1'b1;
+              for (int s = 0; s < 2; s++) begin
+                bit valid;
+                int register_number;
+                int home;
+                int home_queue;
+                valid = s == 0 ? ops[p].src0_v : ops[p].src1_v;
+                register_number = s == 0 ? int'(ops[p].src0) : int'(ops[p].src1);
+                if (!valid || follows[p][s] >= 0) continue;
+                if (s == 1 && ops[p].src0_v && ops[p].src0 == ops[p].src1) continue;
+                if (steer_presence[register_number][c]) continue;
+                home = steer_home[register_number];
+                if (home < 0) begin
+                  fits = 1'b0;
+                  continue;
+                end
+                home_queue = steer_free[home][1] >= 1 ? 1 : (steer_free[home][0] >= 1 ? 0 : -1);
+                if (home_queue < 0 || option.slots[2 * home + home_queue]) begin
+                  fits = 1'b0;
+                  continue;
+                end
+                option.slots[2 * home + home_queue] = 1'b1;
+                option.copy_register[option.copies] = 8'(register_number);
+                option.copy_home[option.copies] = 2'(home);
+                option.copy_queue[option.copies] = 1'(home_queue);
+                option.copies++;
+              end
+              if (!fits) continue;
+              option.rank = 16'((balance ? 0 : int'(option.copies)) * 64 + i * 4);
+              if (effective_port(ops[p]) < 0 && q != preferred[c]) option.rank += 1;
+              options.push_back(option);
+            end
+          end
+        end
+
+        // best option, then the best that uses none of its slots
+        foreach (options[i]) if (!first[p].valid || options[i].rank < first[p].rank) first[p] = options[i];
+        foreach (options[i]) begin
+          if ((options[i].slots & first[p].slots) != '0) continue;
+          if (!second[p].valid || options[i].rank < second[p].rank) second[p] = options[i];
+        end
+        older_waiting++;
+      end
+
+      // grant from the oldest, stopping at the first that fits neither way
+      granted_slots = '0;
+      stopped = 1'b0;
+      for (int p = 0; p < count; p++) begin
+        bit allowed;
+        steer_option_t taken;
+        granted[p] = 1'b0;
+        granted_first[p] = 1'b0;
+        if (!waiting[p] || stopped) continue;
+        allowed = 1'b1;
+        for (int s = 0; s < 2; s++) if (follows[p][s] >= 0 && !granted_first[follows[p][s]]) allowed = 1'b0;
+        taken = '0;
+        if (allowed && first[p].valid && (first[p].slots & granted_slots) == '0) begin
+          taken = first[p];
+          granted_first[p] = 1'b1;
+        end else if (allowed && second[p].valid && (second[p].slots & granted_slots) == '0) begin
+          taken = second[p];
+          results[p].second = 1'b1;
+        end
+        if (!taken.valid) begin
+          stopped = 1'b1;
+          continue;
+        end
+        granted[p] = 1'b1;
+        granted_slots |= taken.slots;
+        results[p].cycle = step;
+        results[p].cluster = int'(taken.cluster);
+        results[p].sub_queue = int'(taken.sub_queue);
+        for (int s = 0; s < 2; s++) begin
+          bit valid;
+          int register_number;
+          valid = s == 0 ? ops[p].src0_v : ops[p].src1_v;
+          register_number = s == 0 ? int'(ops[p].src0) : int'(ops[p].src1);
+          results[p].pend[s] = follows[p][s] >= 0;
+          results[p].ready[s] = valid && follows[p][s] < 0 && steer_presence[register_number][taken.cluster] &&
+                                !steer_written[register_number] && !steer_arriving[register_number][taken.cluster];
+        end
+        for (int i = 0; i < int'(taken.copies); i++) begin
+          results[p].copy_register.push_back(int'(taken.copy_register[i]));
+          results[p].copy_home.push_back(int'(taken.copy_home[i]));
+          results[p].copy_queue.push_back(int'(taken.copy_queue[i]));
+          results[p].copy_ready.push_back(!steer_written[taken.copy_register[i]]);
+        end
+      end
+
+      // table writes and insertions at the end of the cycle: destinations, then copies
+      for (int p = 0; p < count; p++) begin
+        if (!granted[p]) continue;
+        waiting[p] = 1'b0;
+        steer_free[results[p].cluster][results[p].sub_queue]--;
+        foreach (results[p].copy_home[i]) steer_free[results[p].copy_home[i]][results[p].copy_queue[i]]--;
+        if (ops[p].dst_v) begin
+          steer_presence[ops[p].dst] = 1 << results[p].cluster;
+          steer_home[ops[p].dst] = results[p].cluster;
+          steer_written[ops[p].dst] = 1'b1;
+          steer_arriving[ops[p].dst] = 0;
+        end
+      end
+      for (int p = 0; p < count; p++) begin
+        if (!granted[p]) continue;
+        foreach (results[p].copy_register[i]) begin
+          steer_presence[results[p].copy_register[i]] |= 1 << results[p].cluster;
+          steer_arriving[results[p].copy_register[i]] |= 1 << results[p].cluster;
+        end
+      end
+
+      // the ranking register takes this cycle's starting counts
+      for (int c = 0; c < CLUSTERS; c++) begin
+        for (int q = 0; q < PORTS; q++) steer_rank_free[c][q] = start_free[c][q];
+      end
+    end
+  endfunction
+
+  // issues in one cluster between two cycles
+  function automatic int cluster_issues(int cluster, int first, int last);
+    int total;
+    total = 0;
+    foreach (issue_log[i]) begin
+      issue_record shown;
+      shown = issues[issue_log[i]];
+      if (shown.cluster == cluster && shown.cycle >= first && shown.cycle <= last) total++;
+    end
+    return total;
+  endfunction
 
   // queries for the execution side and the tests
 

@@ -221,7 +221,8 @@ module tiq_rename
 
   // retire from the oldest end and roll back on a flush
   function automatic void retire();
-    while (window_ids.size() > 0 && tiq_tb.u_ref.uop_settled(window_ids[0]) && sent_cycle.exists(window_ids[0])) begin
+    while (window_ids.size() > 0 && tiq_tb.u_ref.uop_settled(window_ids[0]) && sent_cycle.exists(window_ids[0])
+           && !(flush_request && younger(window_robs[0], flush_point))) begin
       void'(window_ids.pop_front());
       void'(window_robs.pop_front());
       void'(window_dsts.pop_front());

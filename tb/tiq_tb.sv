@@ -51,6 +51,8 @@ module tiq_tb;
   int watchdog_limit;
   int drops;
   int credit_log[int];
+  int steer_mismatches;
+  int result_seen[CLUSTERS][int];
 
   tiq_top dut (
     .core_clk(core_clk),
@@ -232,6 +234,15 @@ module tiq_tb;
   // credits per cycle, for the exact sequences
   always @(negedge core_clk) credit_log[cycle] = int'(rn_credit);
 
+  // cycle of the last result tag on each cluster
+  always @(negedge core_clk) begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (res_valid[c][lane]) result_seen[c][int'(res_tag[c][lane])] = cycle;
+      end
+    end
+  end
+
   // watchdog
   always @(posedge core_clk) begin
     if (cycle > watchdog_limit) begin
@@ -303,6 +314,179 @@ module tiq_tb;
     check(copy.cluster == cluster, $sformatf("%s: copy in C%0d, expected C%0d", what, copy.cluster, cluster));
     check(copy.target == target, $sformatf("%s: copy to C%0d, expected C%0d", what, copy.target, target));
   endfunction
+
+  // steering checks are counted apart, so that a design on another rule shows as one summary
+  function automatic void steer_check(bit condition, string reason);
+    if (condition) return;
+    errors++;
+    steer_mismatches++;
+    if (steer_mismatches <= 30) $display("BENCH FAIL cycle %0d: steering: %s", cycle, reason);
+  endfunction
+
+  // the bench's steering model must agree with the directed cases worked out by hand
+  function automatic void expect_rule(steer_result plan[$], int p, int step, int cluster, int sub_queue, int copies, string what);
+    check(plan[p].cycle == step && plan[p].cluster == cluster && plan[p].sub_queue == sub_queue && plan[p].copy_register.size() == copies,
+          $sformatf("%s: the bench's steering model gives S cycle %0d, C%0d sub-queue %0d, %0d copies", what, plan[p].cycle, plan[p].cluster, plan[p].sub_queue, plan[p].copy_register.size()));
+  endfunction
+
+  // plan a group against the rule from the present table and counts, then send it
+  task automatic send_planned(uop_t ops[$], int enable, bit balance, output int first, output int at, ref steer_result plan[$]);
+    u_ref.steer_sync();
+    u_ref.steer_group(ops, enable, balance, plan);
+    send(ops, first, at);
+  endtask
+
+  // true when the rule dispatches the whole group
+  function automatic bit plan_complete(steer_result plan[$]);
+    foreach (plan[p]) if (plan[p].cycle < 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // pick-to-pick latency of a producer with a fixed one, -1 otherwise
+  function automatic int fixed_latency(uop_t op);
+    if (op.load) return LOAD_USE;
+    if (op.lat == LAT_ONE) return ONE_CYCLE_USE;
+    if (op.lat == LAT_THREE) return THREE_CYCLE_USE;
+    return -1;
+  endfunction
+
+  // exact: placement, copies and dispatch cycle of a group against the steering rule
+  function automatic void check_steering(uop_t ops[$], steer_result plan[$], int first, int at, string what);
+    int entry_key[$];
+    int entry_cycle[$];
+    bit entry_ready[$];
+    int entry_owner[$];
+    int entry_copy[$];
+    int exact_issue[STEER_SLOTS];
+    bit uop_blocked[STEER_SLOTS];
+
+    // cluster, sub-queue and copies
+    foreach (plan[p]) begin
+      string name;
+      name = $sformatf("%s, micro-op %0d", what, p);
+      exact_issue[p] = -1;
+      uop_blocked[p] = 1'b1;
+      if (plan[p].cycle < 0) begin
+        steer_check(u_ref.times_issued(first + p) == 0, $sformatf("%s issued, but the rule never dispatches it", name));
+        continue;
+      end
+      steer_check(u_ref.cluster_of(first + p) == plan[p].cluster && u_ref.port_of(first + p) == plan[p].sub_queue,
+                  $sformatf("%s went to C%0d sub-queue %0d, the rule gives C%0d sub-queue %0d", name, u_ref.cluster_of(first + p),
+                            u_ref.port_of(first + p), plan[p].cluster, plan[p].sub_queue));
+      steer_check(u_ref.copy_count(first + p) == plan[p].copy_register.size(),
+                  $sformatf("%s made %0d copies, the rule gives %0d", name, u_ref.copy_count(first + p), plan[p].copy_register.size()));
+      foreach (plan[p].copy_register[i]) begin
+        issue_record copy;
+        copy = u_ref.copy_issue(first + p, plan[p].copy_register[i]);
+        if (copy == null) begin
+          steer_check(1'b0, $sformatf("%s has no copy of r%0d", name, plan[p].copy_register[i]));
+          continue;
+        end
+        steer_check(copy.cluster == plan[p].copy_home[i] && copy.port == plan[p].copy_queue[i] && copy.target == plan[p].cluster,
+                    $sformatf("%s: copy of r%0d in C%0d sub-queue %0d to C%0d, the rule gives C%0d sub-queue %0d to C%0d", name,
+                              plan[p].copy_register[i], copy.cluster, copy.port, copy.target, plan[p].copy_home[i], plan[p].copy_queue[i], plan[p].cluster));
+      end
+    end
+
+    // insertions in age order, each ready at insertion or not
+    foreach (plan[p]) begin
+      bit ready;
+      if (plan[p].cycle < 0) continue;
+      ready = plan[p].copy_register.size() == 0;
+      if (ops[p].src0_v && !plan[p].ready[0]) ready = 1'b0;
+      if (ops[p].src1_v && !plan[p].ready[1]) ready = 1'b0;
+      entry_key.push_back(2 * plan[p].cluster + plan[p].sub_queue);
+      entry_cycle.push_back(plan[p].cycle);
+      entry_ready.push_back(ready);
+      entry_owner.push_back(p);
+      entry_copy.push_back(-1);
+      foreach (plan[p].copy_register[i]) begin
+        entry_key.push_back(2 * plan[p].copy_home[i] + plan[p].copy_queue[i]);
+        entry_cycle.push_back(plan[p].cycle);
+        entry_ready.push_back(plan[p].copy_ready[i]);
+        entry_owner.push_back(p);
+        entry_copy.push_back(i);
+      end
+    end
+
+    // a ready entry issues four cycles after its S cycle unless an older waiting one shares its sub-queue
+    foreach (entry_key[e]) begin
+      bit blocked;
+      int got;
+      int expected;
+      string name;
+      blocked = 1'b0;
+      foreach (entry_key[f]) if (entry_key[f] == entry_key[e] && entry_cycle[f] < entry_cycle[e] && !entry_ready[f]) blocked = 1'b1;
+      if (entry_copy[e] < 0) uop_blocked[entry_owner[e]] = blocked;
+      if (entry_copy[e] < 0) begin
+        got = u_ref.issue_cycle(first + entry_owner[e], 0);
+        name = $sformatf("%s, micro-op %0d", what, entry_owner[e]);
+      end else begin
+        issue_record copy;
+        copy = u_ref.copy_issue(first + entry_owner[e], plan[entry_owner[e]].copy_register[entry_copy[e]]);
+        got = copy == null ? -1 : copy.cycle;
+        name = $sformatf("%s, copy of r%0d for micro-op %0d", what, plan[entry_owner[e]].copy_register[entry_copy[e]], entry_owner[e]);
+      end
+      if (got < 0) continue;
+      expected = at + SEND_TO_ISSUE + entry_cycle[e];
+      if (entry_ready[e] && !blocked) begin
+        steer_check(got == expected, $sformatf("%s issued at %0d; dispatched in S cycle %0d by the rule, it issues at %0d", name, got, entry_cycle[e], expected));
+        if (entry_copy[e] < 0) exact_issue[entry_owner[e]] = got;
+      end else begin
+        steer_check(got >= expected, $sformatf("%s issued at %0d, before its S cycle %0d allows (%0d)", name, got, entry_cycle[e], expected));
+      end
+    end
+
+    // a follower has pend set and wakes on the producer that left with it
+    foreach (plan[p]) begin
+      int producer;
+      bit plain;
+      int latency;
+      if (plan[p].cycle < 0 || !(plan[p].pend[0] || plan[p].pend[1]) || plan[p].copy_register.size() != 0 || uop_blocked[p]) continue;
+      producer = -1;
+      plain = 1'b1;
+      for (int s = 0; s < 2; s++) begin
+        bit valid;
+        int register_number;
+        valid = s == 0 ? ops[p].src0_v : ops[p].src1_v;
+        register_number = s == 0 ? int'(ops[p].src0) : int'(ops[p].src1);
+        if (!valid) continue;
+        if (!plan[p].pend[s]) begin
+          if (!plan[p].ready[s]) plain = 1'b0;
+          continue;
+        end
+        for (int q = p - 1; q >= 0; q--) begin
+          if (ops[q].dst_v && int'(ops[q].dst) == register_number) begin
+            if (producer >= 0 && producer != q) plain = 1'b0;
+            producer = q;
+            break;
+          end
+        end
+      end
+      if (!plain || producer < 0 || exact_issue[producer] < 0) continue;
+      latency = fixed_latency(ops[producer]);
+      if (latency < 0) continue;
+      steer_check(u_ref.issue_cycle(first + p, 0) == exact_issue[producer] + latency,
+                  $sformatf("%s, micro-op %0d: follower issued at %0d, %0d cycles after its producer, which left dispatch with it", what, p,
+                            u_ref.issue_cycle(first + p, 0), u_ref.issue_cycle(first + p, 0) - exact_issue[producer]));
+    end
+  endfunction
+
+  // wait until every micro-op of a group is done and its entries have come back
+  task automatic wait_done(int first, int count, string what, int limit = 400);
+    int waited;
+    bit all_done;
+    waited = 0;
+    all_done = 1'b0;
+    while (!all_done && waited < limit) begin
+      all_done = 1'b1;
+      for (int i = 0; i < count; i++) all_done &= u_ref.uop_done(first + i);
+      tick();
+      waited++;
+    end
+    check(all_done, $sformatf("%s: group of micro-op %0d not done within %0d cycles", what, first, limit));
+    tick(12);
+  endtask
 
   // wait until rename has sent everything queued
   task automatic drain_queue(int limit = 600);
@@ -391,6 +575,14 @@ module tiq_tb;
     $display("FIGURE dispatch_per_cycle %0.2f", real'(window_credits) / 512.0);
     note($sformatf("workload: %0d slots returned and %0d issues in %0d cycles", window_credits, window_issues, cycle - window_start));
     check(window_credits == 4 * 512, $sformatf("dispatch sustained %0d slots in 512 cycles, expected 2048", window_credits));
+
+    // independent micro-ops of a group take four different clusters, one each a cycle
+    for (int c = 0; c < CLUSTERS; c++) begin
+      int taken;
+      taken = u_ref.cluster_issues(c, window_start, cycle - 1);
+      note($sformatf("workload: %0d issues in C%0d", taken, c));
+      steer_check(taken >= 508 && taken <= 516, $sformatf("C%0d issued %0d of the stream's micro-ops in 512 cycles, expected one a cycle", c, taken));
+    end
     u_rename.generate_on = 1'b0;
     u_rename.generate_independent = 1'b0;
     settle("workload stream");
@@ -426,6 +618,28 @@ module tiq_tb;
     $display("FIGURE issue_per_cycle %0.2f", real'(burst_issues) / 16.0);
     check(burst_issues == 128, $sformatf("burst issued %0d in 16 cycles, expected 128", burst_issues));
     settle("issue burst");
+
+    // with E clusters enabled, micro-op p starts at rank p mod E, so two clusters still take four
+    note("workload: independent micro-ops with C0 and C2 enabled");
+    set_ctrl(32'h5);
+    send('{alu(-1), alu(-1), alu(-1), alu(-1)}, first, at);
+    settle("two clusters");
+    for (int i = 0; i < 4; i++) expect_issue(first + i, at + 7, 2 * (i % 2), i / 2, $sformatf("micro-op %0d over two clusters", i));
+    u_rename.generate_independent = 1'b1;
+    u_rename.generate_on = 1'b1;
+    tick(100);
+    window_start = cycle;
+    window_credits = 0;
+    for (int i = 0; i < 128; i++) begin
+      tick();
+      window_credits += credit_log[cycle - 1];
+    end
+    note($sformatf("workload: %0d slots returned in 128 cycles with two clusters", window_credits));
+    steer_check(window_credits == 4 * 128, $sformatf("dispatch sustained %0d slots in 128 cycles with two clusters enabled, expected 512", window_credits));
+    u_rename.generate_on = 1'b0;
+    u_rename.generate_independent = 1'b0;
+    settle("two-cluster stream");
+    set_ctrl(32'hF);
   endtask
 
   // pipeline timing, groups, and groups that cannot all fit
@@ -435,19 +649,64 @@ module tiq_tb;
     int at;
     int second;
     uop_t ops[$];
+    steer_result plan[$];
 
     note("basic: lone independent micro-op");
     send('{alu(64)}, id, at);
     settle("lone micro-op");
     expect_issue(id, at + 7, 0, 0, "lone micro-op");
 
-    note("basic: independent group");
-    send('{alu(65), alu(66), alu(67), alu(68)}, first, at);
+    // micro-op p of a group takes the cluster of rank p first, so equal clusters take one each
+    note("basic: independent group over four clusters");
+    send_planned('{alu(65), alu(66), alu(67), alu(68)}, 4'hF, 1'b0, first, at, plan);
     settle("independent group");
-    expect_issue(first, at + 7, 0, 0, "independent 0");
-    expect_issue(first + 1, at + 7, 0, 1, "independent 1");
-    expect_issue(first + 2, at + 7, 1, 0, "independent 2");
-    expect_issue(first + 3, at + 7, 1, 1, "independent 3");
+    for (int i = 0; i < 4; i++) begin
+      expect_rule(plan, i, 0, i, 0, 0, $sformatf("independent %0d", i));
+      expect_issue(first + i, at + 7, i, 0, $sformatf("independent %0d", i));
+    end
+
+    note("basic: follower of the micro-op in slot 1, between independent ones");
+    ops = '{alu(208), alu(209), alu(210, 209), alu(211)};
+    send_planned(ops, 4'hF, 1'b0, first, at, plan);
+    settle("spread with a follower");
+    expect_rule(plan, 0, 0, 0, 0, 0, "spread 0");
+    expect_rule(plan, 1, 0, 1, 0, 0, "spread 1");
+    expect_rule(plan, 2, 0, 1, 1, 0, "follower of spread 1");
+    expect_rule(plan, 3, 0, 3, 0, 0, "spread 3");
+    check(plan[2].pend[0] && plan[2].second, "follower of spread 1: the bench's steering model gives no pend or no second option");
+    expect_issue(first, at + 7, 0, 0, "spread 0");
+    expect_issue(first + 1, at + 7, 1, 0, "spread 1");
+    expect_issue(first + 2, at + 8, 1, 1, "follower, second option, pend over the old ready r209");
+    expect_issue(first + 3, at + 7, 3, 0, "spread 3");
+    check_steering(ops, plan, first, at, "spread with a follower");
+
+    // r212 holds a ready value in C0, so a follower without pend would take it and issue early
+    note("basic: follower in its producer's cluster after a collision");
+    ops = '{alu(212), alu(-1, 212)};
+    send_planned(ops, 4'hF, 1'b0, first, at, plan);
+    settle("follower after a collision");
+    expect_rule(plan, 0, 0, 0, 0, 0, "producer");
+    expect_rule(plan, 1, 0, 0, 1, 0, "follower");
+    expect_issue(first, at + 7, 0, 0, "producer");
+    expect_issue(first + 1, at + 8, 0, 1, "follower on its second option with pend");
+
+    // A second option in another cluster needs a copy. In the next cycle reader 2 is the oldest
+    // waiting one and starts at rank 0 again, and reader 3 finds the copy's target.
+    note("basic: four port 0 readers of a register held only in C0");
+    ops = '{alu(-1, 16, -1, PORT_ZERO), alu(-1, 16, -1, PORT_ZERO), alu(-1, 16, -1, PORT_ZERO), alu(-1, 16, -1, PORT_ZERO)};
+    send_planned(ops, 4'hF, 1'b0, first, at, plan);
+    settle("four port 0 readers");
+    expect_rule(plan, 0, 0, 0, 0, 0, "reader 0");
+    expect_rule(plan, 1, 0, 1, 0, 1, "reader 1");
+    expect_rule(plan, 2, 1, 0, 0, 0, "reader 2");
+    expect_rule(plan, 3, 1, 1, 0, 0, "reader 3");
+    expect_issue(first, at + 7, 0, 0, "reader 0");
+    expect_copy(first + 1, 16, at + 7, 0, 1, "copy for reader 1, its second option");
+    expect_issue(first + 1, at + 15, 1, 0, "reader 1 in C1");
+    expect_issue(first + 2, at + 8, 0, 0, "reader 2 back in C0");
+    expect_issue(first + 3, at + 16, 1, 0, "reader 3 behind reader 1 on the same copy");
+    check(u_ref.copy_count(first + 2) == 0 && u_ref.copy_count(first + 3) == 0, "readers 2 and 3 made copies");
+    check_steering(ops, plan, first, at, "four port 0 readers");
 
     note("basic: dependent group");
     send('{alu(70), alu(71, 70), alu(72, 71), alu(73, 72)}, first, at);
@@ -489,23 +748,34 @@ module tiq_tb;
     expect_issue(first, at + 7, 0, 0, "variable-latency producer");
     expect_issue(first + 1, at + 14, 0, 1, "result-tag consumer");
 
+    // micro-op 1 collides with micro-op 0 and takes its second option, the other sub-queue
     note("basic: four sources held only in C0");
-    send('{alu(84, 0), alu(85, 4), alu(86, 8), alu(87, 12)}, first, at);
+    ops = '{alu(84, 0), alu(85, 4), alu(86, 8), alu(87, 12)};
+    send_planned(ops, 4'hF, 1'b0, first, at, plan);
     settle("four sources in C0");
+    for (int i = 0; i < 4; i++) expect_rule(plan, i, i / 2, 0, i % 2, 0, $sformatf("C0 group %0d", i));
     expect_issue(first, at + 7, 0, 0, "C0 group 0");
     expect_issue(first + 1, at + 7, 0, 1, "C0 group 1");
     expect_issue(first + 2, at + 8, 0, 0, "C0 group 2");
     expect_issue(first + 3, at + 8, 0, 1, "C0 group 3");
 
+    // load 1 collides in C1 and takes C2, the next cluster in its order, with a copy from C1;
+    // in the next cycle load 2 takes C1 and load 3 collides there and takes C2
     note("basic: four loads off one base held only in C1");
-    send('{load(88, 1), load(89, 1), load(90, 1), load(91, 1)}, first, at);
+    ops = '{load(88, 1), load(89, 1), load(90, 1), load(91, 1)};
+    send_planned(ops, 4'hF, 1'b0, first, at, plan);
     settle("four loads off C1");
+    expect_rule(plan, 0, 0, 1, 0, 0, "load 0");
+    expect_rule(plan, 1, 0, 2, 0, 1, "load 1");
+    expect_rule(plan, 2, 1, 1, 0, 0, "load 2");
+    expect_rule(plan, 3, 1, 2, 0, 0, "load 3");
     expect_issue(first, at + 7, 1, 0, "load 0");
-    expect_copy(first + 1, 1, at + 7, 1, 0, "copy of the base for load 1");
-    expect_issue(first + 1, at + 15, 0, 0, "load 1");
-    expect_issue(first + 2, at + 16, 0, 0, "load 2");
-    expect_issue(first + 3, at + 8, 1, 0, "load 3");
+    expect_copy(first + 1, 1, at + 7, 1, 2, "copy of the base for load 1");
+    expect_issue(first + 1, at + 15, 2, 0, "load 1");
+    expect_issue(first + 2, at + 8, 1, 0, "load 2");
+    expect_issue(first + 3, at + 16, 2, 0, "load 3 behind load 1 on the same copy");
     check(u_ref.copy_count(first + 2) == 0 && u_ref.copy_count(first + 3) == 0, "loads 2 and 3 made copies of a base already present");
+    check_steering(ops, plan, first, at, "four loads off C1");
 
     // producer woken in each cycle 0 to 4 after its consumer leaves dispatch
     for (int k = 0; k < 5; k++) begin
@@ -548,6 +818,95 @@ module tiq_tb;
     send('{alu(154, 150)}, id, second);
     settle("load and distant consumer");
     expect_issue(id, u_ref.issue_cycle(first) + 4, 0, -1, "distant load consumer");
+
+    split_consumer();
+  endtask
+
+  // A consumer that waits in S while its producer leaves must read cl_rdy: with C1 alone enabled
+  // and its sub-queue 1 full, the consumer leaves only when a filler's entry comes back, before,
+  // around or after the producer's pick.
+  task automatic split_consumer();
+    int fillers[$];
+    int filler_values[$];
+    int delays[6] = '{0, 2, 4, 5, 6, 8};
+    int next_value;
+    int first;
+    int at;
+
+    note("basic: consumer split from its producer's group, C1 sub-queue 1 full");
+    set_ctrl(32'h2);
+    for (int i = 0; i < SQ_ENTRIES + 6; i++) begin
+      u_neighbor.hold(160 + i);
+      void'(u_rename.push(slow(160 + i)));
+    end
+    drain_queue();
+    tick(12);
+    next_value = 0;
+    for (int i = 0; i < SQ_ENTRIES; i++) begin
+      fillers.push_back(u_rename.push(alu(-1, 160 + next_value, -1, PORT_ONE)));
+      filler_values.push_back(160 + next_value);
+      next_value++;
+    end
+    drain_queue();
+    tick(SQ_ENTRIES + 10);
+
+    foreach (delays[k]) begin
+      int release_time;
+      int producer_issue;
+      int consumer_issue;
+      note($sformatf("basic: producer picked %0d cycles after the filler that makes room", delays[k]));
+      u_neighbor.hold(194 + k);
+      send('{slow(194 + k)}, first, at);
+      tick(10);
+      send('{alu(200 + k, 194 + k, -1, PORT_ZERO), alu(-1, 200 + k, -1, PORT_ONE)}, first, at);
+      tick(10);
+      check(u_ref.times_issued(first + 1) == 0, "split consumer issued while C1 sub-queue 1 was full");
+      release_time = cycle + 2;
+      u_neighbor.release_at(filler_values[k], release_time);
+      u_neighbor.release_at(194 + k, release_time + delays[k]);
+      tick(delays[k] + 30);
+      producer_issue = u_ref.issue_cycle(first);
+      consumer_issue = u_ref.issue_cycle(first + 1);
+      check(producer_issue == release_time + delays[k] + 2, $sformatf("producer issued at %0d, expected %0d", producer_issue, release_time + delays[k] + 2));
+      check(consumer_issue >= 0, "split consumer never woke; it was marked pending on a producer that had left");
+      check(u_ref.cluster_of(first + 1) == 1 && u_ref.port_of(first + 1) == 1, "split consumer left C1 sub-queue 1");
+      if (consumer_issue >= 0) begin
+        int bound;
+        bound = release_time + 9 > producer_issue + 1 ? release_time + 9 : producer_issue + 1;
+        check(consumer_issue <= bound + 2, $sformatf("split consumer issued at %0d, later than %0d", consumer_issue, bound + 2));
+      end
+
+      // refill the entry that the consumer leaves
+      fillers.push_back(u_rename.push(alu(-1, 160 + next_value, -1, PORT_ONE)));
+      filler_values.push_back(160 + next_value);
+      next_value++;
+      drain_queue();
+      tick(10);
+    end
+
+    for (int i = $size(delays); i < filler_values.size(); i++) u_neighbor.release_at(filler_values[i], cycle + 2);
+    settle("split consumers");
+    foreach (fillers[i]) check(u_ref.cluster_of(fillers[i]) == 1 && u_ref.port_of(fillers[i]) == 1, "filler left C1 sub-queue 1");
+    set_ctrl(32'hF);
+  endtask
+
+  // entries held in each cluster by readers of a held value, to set the cluster ranking
+  task automatic hold_entries(int counts[CLUSTERS]);
+    int first;
+    int at;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (counts[c] == 0) continue;
+      u_neighbor.hold(250 + c);
+      send('{slow(250 + c, c)}, first, at);
+      for (int k = 0; k < counts[c]; k++) void'(u_rename.push(alu(-1, 250 + c)));
+    end
+    drain_queue();
+    tick(16);
+  endtask
+
+  task automatic release_entries();
+    for (int c = 0; c < CLUSTERS; c++) u_neighbor.release_at(250 + c, cycle + 1);
+    settle("held entries");
   endtask
 
   // copies, ring distances and register reuse
@@ -578,26 +937,35 @@ module tiq_tb;
       expect_issue(id, at + 15, target, 0, $sformatf("consumer in C%0d of a value from C%0d", target, origin));
     end
 
+    // Held entries order the clusters C1, C0, C3, C2, so the first reader takes C0 and the
+    // second, a cycle later, C1.
     note("ring: two copies of one register to two clusters a cycle apart");
     send('{alu(180, 3)}, first, at);
     tick(10);
+    hold_entries('{1, 0, 3, 2});
     first = u_rename.push(alu(181, 180, 8));
     second = u_rename.push(alu(182, 180, 9));
-    settle("two copies");
+    while (!u_rename.sent_cycle.exists(second)) tick();
     at = u_rename.sent_cycle[first];
+    while (cycle < at + 20) tick();
+    release_entries();
     check(u_rename.sent_cycle[second] == at + 1, "two copies: consumers not sent in consecutive cycles");
     expect_copy(first, 180, at + 7, 3, 0, "copy to C0");
     expect_copy(second, 180, at + 8, 3, 1, "copy to C1");
     expect_issue(first, at + 15, 0, -1, "consumer in C0");
     expect_issue(second, at + 16, 1, -1, "consumer in C1");
 
+    // now C0, C1, C3, C2
     note("ring: the farther copy first, its lane passing the nearer target a cycle early");
     send('{alu(183, 3)}, first, at);
     tick(10);
+    hold_entries('{0, 1, 3, 2});
     first = u_rename.push(alu(-1, 183, 9));
     second = u_rename.push(alu(-1, 183, 8));
-    settle("farther copy first");
+    while (!u_rename.sent_cycle.exists(second)) tick();
     at = u_rename.sent_cycle[first];
+    while (cycle < at + 20) tick();
+    release_entries();
     check(u_rename.sent_cycle[second] == at + 1, "farther copy first: consumers not sent in consecutive cycles");
     expect_copy(first, 183, at + 7, 3, 1, "copy to C1");
     expect_copy(second, 183, at + 8, 3, 0, "copy to C0");
@@ -637,6 +1005,25 @@ module tiq_tb;
     expect_issue(first, u_ref.issue_cycle(first), 1, -1, "new producer");
     expect_copy(id, 210, at + 22, 1, 0, "copy of the new value");
     expect_issue(id, at + 30, 0, -1, "consumer of the reused register");
+
+    // With C1 alone enabled the loads of the second group go one a cycle, so its last micro-op
+    // waits three cycles in S. It reads the destination of the group ahead and the register that
+    // group copied to C1; lookups that lost those writes would send it to C3 for a value that never
+    // comes, or insert a second copy of r240 to C1.
+    note("ring: a group waiting three cycles in S keeps the table writes of the group ahead");
+    set_ctrl(32'h2);
+    first = u_rename.push_group('{alu(-1, 240, -1, PORT_ONE), alu(243)});
+    second = u_rename.push_group('{load(244, 245), load(246, 245), load(247, 245), alu(-1, 240, 243, PORT_ZERO)});
+    settle("group behind a group with a copy");
+    at = u_rename.sent_cycle[first];
+    check(u_rename.sent_cycle[second] == at + 1, "group behind: not sent in the next cycle");
+    expect_issue(first + 1, at + 7, 1, 0, "producer of r243 in C1");
+    expect_copy(first, 240, at + 7, 0, 1, "copy of r240 for the group ahead");
+    expect_issue(first, at + 15, 1, 1, "reader of r240 in the group ahead");
+    for (int i = 0; i < 3; i++) expect_issue(second + i, at + 8 + i, 1, 0, $sformatf("load %0d, one a cycle", i));
+    expect_issue(second + 3, at + 15, 1, 0, "reader of both writes of the group ahead");
+    check(u_ref.copy_count(second + 3) == 0, "reader of the group ahead's writes made a copy");
+    set_ctrl(32'hF);
   endtask
 
   // load cancels: local and remote consumers, copies on the ring, second-level dependents
@@ -707,6 +1094,100 @@ module tiq_tb;
       check(u_ref.times_issued(id) == (offset == 6 ? 2 : 1), $sformatf("late local consumer issued %0d times", u_ref.times_issued(id)));
     end
 
+    // the same with the load's value in the second source
+    for (int m = 0; m < 4; m++) begin
+      int offsets[4] = '{1, 5, 6, 7};
+      int targets[4] = '{0, 1, 2, 0};
+      issue_record copy;
+      note($sformatf("cancel: remote consumer reading the load in src1, sent %0d cycles after a missed load", offsets[m]));
+      u_neighbor.force_miss(190 + m);
+      send('{load(190 + m, 3)}, first, at);
+      tick(offsets[m] - 1);
+      send('{alu(195 + m, 8 + targets[m], 190 + m)}, id, second);
+      check(second == at + offsets[m], "remote consumer not sent at its offset");
+      settle("copy in the shadow, second source");
+      q = at + 18;
+      expect_issue(first, at + 7, 3, 0, "missed load");
+      copy = u_ref.copy_issue(id, 190 + m, 0);
+      if (offsets[m] < 7 && copy != null) begin
+        check(copy.cycle == at + 10 + (offsets[m] == 1 ? 1 : offsets[m] - 3), $sformatf("copy in the shadow issued at %0d", copy.cycle));
+        expect_copy(id, 190 + m, q + 2, 3, targets[m], "copy after the result", 1);
+      end else begin
+        expect_copy(id, 190 + m, q + 2, 3, targets[m], "copy after the result", 0);
+      end
+      expect_issue(id, q + 10, targets[m], -1, "remote consumer");
+    end
+
+    // a local consumer in each insertion cycle and entry state at the cancel, in either source
+    for (int offset = 3; offset <= 9; offset++) begin
+      for (int position = 0; position < 2; position++) begin
+        int load_register;
+        load_register = 160 + 4 * (offset - 3) + 2 * position;
+        note($sformatf("cancel: local consumer reading the load in src%0d, sent %0d cycles after a missed load", position, offset));
+        u_neighbor.force_miss(load_register);
+        send('{load(load_register, 3)}, first, at);
+        tick(offset - 1);
+        if (position == 0) send('{alu(load_register + 1, load_register, 15)}, id, second);
+        else send('{alu(load_register + 1, 15, load_register)}, id, second);
+        check(second == at + offset, "local consumer not sent at its offset");
+        settle("local consumer at an insertion offset");
+        q = at + 18;
+        expect_issue(id, q + 2, 3, -1, "local consumer after the result");
+        check(u_ref.times_issued(id) == (offset <= 6 ? 2 : 1), $sformatf("local consumer issued %0d times", u_ref.times_issued(id)));
+      end
+    end
+
+    // first-level consumers of each wake-up kind and source position, with a second level behind
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int position = 0; position < 4; position++) begin
+        string kinds[4] = '{"port 0 ALU", "port 1 ALU", "three-cycle", "load"};
+        int load_register;
+        int level_one;
+        int level_two;
+        uop_t first_level;
+        uop_t second_level;
+        load_register = 110 + 3 * (4 * kind + position);
+        level_one = load_register + 1;
+        level_two = load_register + 2;
+        case (kind)
+          0: first_level = position[0] ? alu(level_one, 7, load_register, PORT_ZERO) : alu(level_one, load_register, 7, PORT_ZERO);
+          1: first_level = position[0] ? alu(level_one, 7, load_register, PORT_ONE) : alu(level_one, load_register, 7, PORT_ONE);
+          2: first_level = position[0] ? mul(level_one, 7, load_register) : mul(level_one, load_register, 7);
+          default: first_level = position[0] ? make_op(level_one, 1'b1, 7, 1'b1, load_register, 1'b1, PORT_ANY, 1'b1, LAT_ONE)
+                                             : make_op(level_one, 1'b1, load_register, 1'b1, 7, 1'b1, PORT_ANY, 1'b1, LAT_ONE);
+        endcase
+        second_level = position[1] ? alu(level_two, 11, level_one) : alu(level_two, level_one, 11);
+        note($sformatf("cancel: %s reading the missed load in src%0d, its consumer reading it in src%0d", kinds[kind], position[0], position[1]));
+        u_neighbor.force_miss(load_register);
+        first = u_rename.push(load(load_register, 3));
+        void'(u_rename.push(first_level));
+        void'(u_rename.push(second_level));
+        settle("two levels behind a missed load");
+        at = u_rename.sent_cycle[first];
+        check(u_rename.sent_cycle[first + 1] == at + 1 && u_rename.sent_cycle[first + 2] == at + 2, "two levels: not sent in consecutive cycles");
+        q = at + 18;
+        expect_issue(first, at + 7, 3, 0, "missed load");
+        expect_issue(first + 1, at + 11, 3, kind == 0 || kind == 3 ? 0 : 1, "first level in the shadow", 0);
+        expect_issue(first + 1, q + 2, 3, kind == 0 || kind == 3 ? 0 : 1, "first level after the result", 1);
+        check(u_ref.times_issued(first + 1) == 2, $sformatf("first level issued %0d times", u_ref.times_issued(first + 1)));
+        case (kind)
+          0, 1: begin
+            expect_issue(first + 2, at + 12, 3, -1, "second level in the shadow", 0);
+            expect_issue(first + 2, q + 3, 3, -1, "second level after the result", 1);
+            check(u_ref.times_issued(first + 2) == 2, $sformatf("second level issued %0d times", u_ref.times_issued(first + 2)));
+          end
+          2: begin
+            expect_issue(first + 2, q + 5, 3, -1, "consumer of the three-cycle result");
+            check(u_ref.times_issued(first + 2) == 1, "consumer of a cancelled three-cycle wake-up issued early");
+          end
+          default: begin
+            expect_issue(first + 2, q + 6, 3, -1, "consumer of the dependent load");
+            check(u_ref.times_issued(first + 2) == 1, "consumer of a cancelled load wake-up issued early");
+          end
+        endcase
+      end
+    end
+
     note("cancel: second-level dependents");
     u_neighbor.force_miss(92);
     first = u_rename.push_group('{load(92, 3), alu(93, 92)});
@@ -775,6 +1256,7 @@ module tiq_tb;
     int id;
     int at;
     int second;
+    int later_reader;
     int flush_at;
     int rob;
     int ids[$];
@@ -927,6 +1409,79 @@ module tiq_tb;
     u_neighbor.release_at(122, flush_at + 50);
     settle("wake-up storm");
     expect_issue(id, flush_at + 52, 0, -1, "consumer of the reallocated register");
+    set_ctrl(32'hF);
+
+    // A copy picked in the flush cycle counts as issued and lands, so the table keeps its target;
+    // one removed a cycle earlier is reported and its target cleared.
+    for (int k = -1; k <= 1; k++) begin
+      int value;
+      int later;
+      value = 225 + k;
+      note($sformatf("flush: copy picked %0d cycles from the flush cycle that removes its consumer", k));
+      send('{alu(value, 3)}, first, at);
+      tick(10);
+      send('{alu(-1, value, 8)}, id, at);
+      while (cycle < at + 4 + k) tick();
+      u_rename.flush(int'(u_ref.uops[id].rob) == 0 ? ROB_TAGS - 1 : int'(u_ref.uops[id].rob) - 1);
+      tick();
+      flush_at = cycle;
+      check(flush_at == at + 5 + k, $sformatf("flush driven at %0d, wanted %0d", flush_at, at + 5 + k));
+      while (cycle < flush_at + 14) tick();
+      send('{alu(-1, value, 12)}, later, second);
+      settle("copy around the flush cycle");
+      check(u_ref.times_issued(id) == 0, "flushed consumer of the copy issued");
+      if (k < 0) begin
+        check(u_ref.copy_issue(id, value) == null, "copy removed before its pick still issued");
+        expect_copy(later, value, second + 7, 3, 0, "new copy after the reported one");
+        expect_issue(later, second + 15, 0, 0, "reader after the reported copy");
+      end else begin
+        expect_copy(id, value, at + 7, 3, 0, "copy picked before or in the flush cycle");
+        expect_issue(later, second + 7, 0, 0, "reader of the landed copy");
+        check(u_ref.copy_count(later) == 0, "reader of a landed copy made another copy");
+      end
+    end
+
+    // The copy is picked in a load's shadow, cancelled, woken by the result and picked again in
+    // the flush cycle, which removes its consumer.
+    note("flush: a cancelled copy picked again in the flush cycle");
+    u_neighbor.miss_latency_min = 6;
+    u_neighbor.miss_latency_max = 6;
+    u_neighbor.force_miss(236);
+    send('{load(236, 16)}, first, at);
+    tick();
+    send('{alu(-1, 236, 13)}, id, second);
+    check(second == at + 2, "cancelled copy: consumer not sent two cycles after the load");
+    while (cycle < at + 17) tick();
+    u_rename.flush(int'(u_ref.uops[first].rob));
+    tick();
+    flush_at = cycle;
+    while (cycle < flush_at + 14) tick();
+    send('{alu(-1, 236, 17)}, later_reader, second);
+    settle("cancelled copy in the flush cycle");
+    expect_issue(first, at + 7, 0, 0, "missed load");
+    expect_copy(id, 236, at + 11, 0, 1, "copy in the load's shadow", 0);
+    expect_copy(id, 236, at + 20, 0, 1, "copy picked again in the flush cycle", 1);
+    check(u_ref.times_issued(id) == 0, "flushed consumer issued");
+    expect_issue(later_reader, second + 7, 1, 0, "reader of the copy picked in the flush cycle");
+    check(u_ref.copy_count(later_reader) == 0, "reader of a copy picked in the flush cycle made another copy");
+    u_neighbor.miss_latency_min = 1;
+    u_neighbor.miss_latency_max = 12;
+
+    // With C1 alone enabled the loads leave one a cycle; the flush removes the two youngest while
+    // they wait in S, and the group leaves S once the older one left is dispatched after the hold.
+    note("flush: the younger end of a waiting group flushed in S");
+    set_ctrl(32'h2);
+    send('{load(228, 5), load(229, 5), load(230, 5), load(231, 5)}, first, at);
+    while (cycle < at + 1) tick();
+    u_rename.flush(int'(u_ref.uops[first + 1].rob));
+    tick();
+    flush_at = cycle;
+    send('{alu(-1)}, id, second);
+    settle("group flushed in S");
+    expect_issue(first, at + 7, 1, 0, "load dispatched before the flush");
+    expect_issue(first + 1, flush_at + FLUSH_TO_ISSUE, 1, 0, "older load dispatched when the hold ends");
+    check(u_ref.times_issued(first + 2) == 0 && u_ref.times_issued(first + 3) == 0, "flushed loads issued");
+    expect_issue(id, flush_at + FLUSH_TO_ISSUE + 1, 1, -1, "next group after the flushed one");
     set_ctrl(32'hF);
 
     note("flush: random flushes in mid-traffic");
@@ -1097,6 +1652,8 @@ module tiq_tb;
     u_cfg.read(ADDR_CNT_CYCLE, value);
     check(value < 32'h400, $sformatf("CNT_CYCLE reads %h after wrapping", value));
 
+    counter_bits();
+
     note("regs: STATUS bits clear by writing one");
     u_neighbor.inject_bad_cancel(0, cycle + 2, cycle + 2, 0);
     tick(5);
@@ -1144,11 +1701,139 @@ module tiq_tb;
     expect_issue(first, at + 7, 2, 0, "affinity mode stays with the source");
   endtask
 
+  // CNT_CYCLE after a write: the cycles between the write and the read, within the handshakes
+  task automatic expect_cycle_count(logic [31:0] written, string what);
+    int write_request;
+    int write_ack;
+    logic [31:0] value;
+    logic [31:0] elapsed;
+    write_request = u_cfg.request_cycle;
+    write_ack = u_cfg.ack_cycle;
+    u_cfg.read(ADDR_CNT_CYCLE, value);
+    elapsed = value - written;
+    check(int'(elapsed) >= u_cfg.request_cycle - write_ack - 4 && int'(elapsed) <= u_cfg.ack_cycle - write_request + 4,
+          $sformatf("%s: CNT_CYCLE %h after writing %h, %0d cycles on; expected %0d to %0d", what, value, written, elapsed,
+                    u_cfg.request_cycle - write_ack - 4, u_cfg.ack_cycle - write_request + 4));
+  endtask
+
+  // every bit of every register, and carries from the low bits into the high ones
+  task automatic counter_bits();
+    logic [7:0] counters[6] = '{ADDR_CNT_DISPATCH, ADDR_CNT_COPY, ADDR_CNT_ISSUE, ADDR_CNT_CANCEL, ADDR_CNT_FLUSH, ADDR_CNT_STALL};
+    logic [31:0] patterns[4] = '{32'hFFFF_FFFF, 32'hAAAA_AAAA, 32'h5555_5555, 32'h0000_0000};
+    logic [31:0] cycle_values[6] = '{32'h0000_FFF0, 32'h00FF_FFF0, 32'h7FFF_FFF0, 32'hFFFF_FFF0, 32'hAAAA_AAAA, 32'h5555_5555};
+    logic [31:0] carries[4] = '{32'hFFFF_FFF0, 32'h7FFF_FFF8, 32'h0000_FFF8, 32'h00FF_FFF8};
+    logic [31:0] short_carries[2] = '{32'hFFFF_FFF8, 32'h7FFF_FFF8};
+    logic [31:0] value;
+    int issues_before;
+    int first;
+    int at;
+    int sent_at;
+    int release_time;
+    int pair;
+
+    note("regs: every bit of every counter written and read back");
+    settle("before the bit patterns");
+    foreach (counters[i]) begin
+      foreach (patterns[j]) begin
+        u_cfg.write(counters[i], patterns[j]);
+        read_expect(counters[i], patterns[j], $sformatf("counter at %h written with %h", counters[i], patterns[j]));
+      end
+    end
+    set_ctrl(32'h15);
+    read_expect(ADDR_CTRL, 32'h15, "CTRL written with 15");
+    set_ctrl(32'h0A);
+    read_expect(ADDR_CTRL, 32'h0A, "CTRL written with 0A");
+    set_ctrl(32'hF);
+
+    note("regs: CNT_CYCLE across every carry");
+    foreach (cycle_values[i]) begin
+      u_cfg.write(ADDR_CNT_CYCLE, cycle_values[i]);
+      tick(40);
+      expect_cycle_count(cycle_values[i], $sformatf("from %h", cycle_values[i]));
+    end
+
+    note("regs: CNT_ISSUE and CNT_DISPATCH across the wrap and into bits 16, 24 and 31");
+    foreach (carries[i]) begin
+      u_cfg.write(ADDR_CNT_ISSUE, carries[i]);
+      u_cfg.write(ADDR_CNT_DISPATCH, carries[i]);
+      issues_before = u_ref.total_issue;
+      for (int g = 0; g < 8; g++) void'(u_rename.push_group('{alu(-1), alu(-1), alu(-1), alu(-1)}));
+      settle("counted stream");
+      read_expect(ADDR_CNT_ISSUE, carries[i] + 32'(u_ref.total_issue - issues_before), $sformatf("CNT_ISSUE from %h", carries[i]));
+      read_expect(ADDR_CNT_DISPATCH, carries[i] + 32, $sformatf("CNT_DISPATCH from %h", carries[i]));
+    end
+
+    // each reader needs exactly one copy: its two registers live in two clusters
+    note("regs: CNT_COPY across the wrap and into bit 31");
+    pair = 0;
+    foreach (short_carries[i]) begin
+      u_cfg.write(ADDR_CNT_COPY, short_carries[i]);
+      for (int k = 0; k < 16; k++) begin
+        send('{alu(-1, 128 + 4 * pair, 129 + 4 * pair)}, first, at);
+        pair++;
+      end
+      settle("counted copies");
+      read_expect(ADDR_CNT_COPY, short_carries[i] + 16, $sformatf("CNT_COPY from %h", short_carries[i]));
+    end
+
+    note("regs: CNT_CANCEL and CNT_FLUSH across the wrap and into bits 16 and 31");
+    u_cfg.write(ADDR_CNT_CANCEL, 32'hFFFF_FFF8);
+    u_cfg.write(ADDR_CNT_FLUSH, 32'hFFFF_FFF8);
+    for (int k = 0; k < 8; k++) begin
+      u_neighbor.force_miss(192 + k);
+      void'(u_rename.push(load(192 + k, 3)));
+    end
+    settle("counted cancels");
+    for (int k = 0; k < 8; k++) begin
+      u_rename.flush((u_rename.next_rob + ROB_TAGS - 1) % ROB_TAGS);
+      tick(3);
+    end
+    settle("counted flushes");
+    read_expect(ADDR_CNT_CANCEL, 32'h0, "CNT_CANCEL wrapped by 8 cancels");
+    read_expect(ADDR_CNT_FLUSH, 32'h0, "CNT_FLUSH wrapped by 8 flushes");
+    u_cfg.write(ADDR_CNT_CANCEL, 32'h0000_FFF8);
+    u_cfg.write(ADDR_CNT_FLUSH, 32'h7FFF_FFF8);
+    for (int k = 0; k < 8; k++) begin
+      u_neighbor.force_miss(200 + k);
+      void'(u_rename.push(load(200 + k, 3)));
+    end
+    settle("counted cancels");
+    for (int k = 0; k < 8; k++) begin
+      u_rename.flush((u_rename.next_rob + ROB_TAGS - 1) % ROB_TAGS);
+      tick(3);
+    end
+    settle("counted flushes");
+    read_expect(ADDR_CNT_CANCEL, 32'h0001_0000, "CNT_CANCEL carried into bit 16");
+    read_expect(ADDR_CNT_FLUSH, 32'h8000_0000, "CNT_FLUSH carried into bit 31");
+
+    // the extra micro-op finds C0 sub-queue 0 full from its first S cycle until a filler leaves
+    note("regs: CNT_STALL carried into bit 16");
+    set_ctrl(32'h1);
+    u_neighbor.hold(210);
+    send('{slow(210)}, first, at);
+    tick(10);
+    for (int k = 0; k < SQ_ENTRIES; k++) void'(u_rename.push(alu(-1, 210, -1, PORT_ZERO)));
+    drain_queue();
+    tick(SQ_ENTRIES + 10);
+    u_cfg.write(ADDR_CNT_STALL, 32'h0000_FFF0);
+    send('{alu(-1, 210, -1, PORT_ZERO)}, first, sent_at);
+    tick(40);
+    release_time = cycle;
+    u_neighbor.release_at(210, release_time);
+    settle("counted stall");
+    u_cfg.read(ADDR_CNT_STALL, value);
+    check(int'(value - 32'h0000_FFF0) >= release_time - sent_at - 4 && int'(value - 32'h0000_FFF0) <= release_time - sent_at + 4,
+          $sformatf("CNT_STALL %h after a stall of about %0d cycles from FFF0", value, release_time - sent_at));
+    set_ctrl(32'hF);
+  endtask
+
   // each reset alone in mid-traffic, and accesses around them
   task automatic test_reset();
     logic [31:0] value;
     bit completed;
     bit finished;
+    int first;
+    int at;
 
     u_neighbor.miss_percent = miss_percent;
 
@@ -1225,6 +1910,12 @@ module tiq_tb;
     u_cfg.read(ADDR_STATUS, value);
     check(value == 32'h0, $sformatf("STATUS read in the first cycle after reset is %h", value));
     read_expect(ADDR_CNT_DISPATCH, 32'h0, "CNT_DISPATCH after reset");
+
+    // the ranking register starts at C0 to C3 with sub-queue 0 preferred
+    note("reset: first group after a core reset");
+    send('{alu(-1), alu(-1), alu(-1), alu(-1)}, first, at);
+    settle("first group after reset");
+    for (int i = 0; i < 4; i++) expect_issue(first + i, at + 7, i, 0, $sformatf("micro-op %0d of the first group", i));
     u_rename.generate_on = 1'b1;
     tick(200);
 
@@ -1252,7 +1943,75 @@ module tiq_tb;
     read_expect(ADDR_CNT_ISSUE, u_ref.total_issue, "CNT_ISSUE after both resets");
     read_expect(ADDR_CNT_CANCEL, u_ref.total_cancel, "CNT_CANCEL after both resets");
     read_expect(ADDR_CNT_FLUSH, u_ref.total_flush, "CNT_FLUSH after both resets");
+
+    for (int length = 1; length <= 2; length++) begin
+      short_core_reset(length);
+      short_port_reset(10.0 * length);
+    end
     u_neighbor.miss_percent = 0;
+  endtask
+
+  // A pulse of one or two cycles still resets everything, and the partitions leave reset two
+  // cycles after the pin, through both synchronizer stages; the model checks the release_time timing.
+  task automatic short_core_reset(int length);
+    logic [31:0] value;
+    note($sformatf("reset: core reset of exactly %0d cycles in mid-traffic", length));
+    set_ctrl(32'h13);
+    u_cfg.write(ADDR_CNT_DISPATCH, 32'h1234_5678);
+    u_cfg.write(ADDR_CNT_STALL, 32'h0F0F_0F0F);
+    u_neighbor.inject_bad_cancel(2, cycle + 2, cycle + 2, 0);
+    u_rename.generate_on = 1'b1;
+    tick(150);
+    check(u_ref.log_size() > 0, "no traffic before the short reset");
+    rst_n = 1'b0;
+    tick(length);
+    rst_n = 1'b1;
+    drops = 0;
+    tick(120);
+    u_rename.generate_on = 1'b0;
+    settle("traffic after a short core reset");
+    read_expect(ADDR_CTRL, 32'hF, "CTRL after a short core reset");
+    read_expect(ADDR_STATUS, 32'h0, "STATUS after a short core reset");
+    read_expect(ADDR_CNT_DISPATCH, u_ref.total_accepted, "CNT_DISPATCH after a short core reset");
+    read_expect(ADDR_CNT_ISSUE, u_ref.total_issue, "CNT_ISSUE after a short core reset");
+    read_expect(ADDR_CNT_CANCEL, u_ref.total_cancel, "CNT_CANCEL after a short core reset");
+    read_expect(ADDR_CNT_FLUSH, u_ref.total_flush, "CNT_FLUSH after a short core reset");
+    u_cfg.read(ADDR_CNT_STALL, value);
+    check(value < 32'h1000, $sformatf("CNT_STALL reads %h after a short core reset", value));
+    u_cfg.read(ADDR_CNT_CYCLE, value);
+    check(int'(value) <= u_cfg.ack_cycle - u_ref.rise_cycle && int'(value) + 8 >= u_cfg.request_cycle - u_ref.rise_cycle - RESET_TO_CREDIT,
+          $sformatf("CNT_CYCLE %0d after a short core reset, %0d to %0d cycles after the pin", value, u_cfg.request_cycle - u_ref.rise_cycle, u_cfg.ack_cycle - u_ref.rise_cycle));
+  endtask
+
+  // a register-port reset of one or two cfg_clk edges, once idle and once during a read
+  task automatic short_port_reset(real length);
+    logic [31:0] value;
+    bit completed;
+    bit finished;
+    note($sformatf("reset: register-port reset of %0.0f ns", length));
+    @(posedge cfg_clk);
+    #1;
+    cfg_rst_n = 1'b0;
+    #(length);
+    cfg_rst_n = 1'b1;
+    check(!cfg_ack, "cfg_ack high after a short register-port reset");
+    read_expect(ADDR_CTRL, 32'hF, "CTRL read after a short register-port reset");
+    finished = 1'b0;
+    fork
+      begin
+        u_cfg.access(1'b0, ADDR_STATUS, 32'h0, value, completed);
+        finished = 1'b1;
+      end
+    join_none
+    @(posedge cfg_req);
+    #13.7;
+    cfg_rst_n = 1'b0;
+    #(length);
+    cfg_rst_n = 1'b1;
+    while (!finished) tick();
+    read_expect(ADDR_CTRL, 32'hF, "CTRL read after a short register-port reset during a read");
+    u_cfg.write(ADDR_CNT_FLUSH, 32'h55);
+    read_expect(ADDR_CNT_FLUSH, 32'h55, "write and read after a short register-port reset");
   endtask
 
   // constrained random traffic with misses, flushes and steering changes
@@ -1313,6 +2072,548 @@ module tiq_tb;
     set_ctrl(32'hF);
   endtask
 
+  // pick-to-pick latency of a fill micro-op with the neighbor's fixed result latency
+  function automatic int fill_latency(uop_t op, int result_latency);
+    if (op.load) return LOAD_USE;
+    if (op.lat == LAT_ONE) return ONE_CYCLE_USE;
+    if (op.lat == LAT_THREE) return THREE_CYCLE_USE;
+    return result_latency + 2;
+  endfunction
+
+  // Every sub-queue is filled with mixed micro-ops that wait behind one held result a cluster,
+  // and every entry is read back through issue. Each cluster's micro-ops form a chain through
+  // their destinations, with leaves that read earlier links, so that the bench can work out
+  // every pick from the latencies: the oldest ready entry of each sub-queue goes first.
+  task automatic fill_round(bit flush_middle);
+    uop_t lane_op[CLUSTERS][$];
+    int lane_queue[CLUSTERS][$];
+    int lane_from0[CLUSTERS][$];
+    int lane_from1[CLUSTERS][$];
+    int lane_id[CLUSTERS][$];
+    int heads[CLUSTERS];
+    int release_time[CLUSTERS];
+    uop_t ops[$];
+    int next_register;
+    int result_latency;
+    int first;
+    int at;
+    int extra;
+    int flush_at;
+    int earliest;
+
+    result_latency = 3;
+    u_neighbor.latency_min = result_latency;
+    u_neighbor.latency_max = result_latency;
+    u_neighbor.miss_percent = 0;
+    next_register = 32;
+
+    // one held result in each cluster heads its chain
+    ops.delete();
+    for (int c = 0; c < CLUSTERS; c++) begin
+      heads[c] = next_register++;
+      u_neighbor.hold(heads[c]);
+      ops.push_back(slow(heads[c], c));
+    end
+    send(ops, first, at);
+    tick(15);
+
+    // two sub-queues' worth of micro-ops a cluster, each reading only values of its cluster
+    for (int c = 0; c < CLUSTERS; c++) begin
+      int order[$];
+      int links[$];
+      int link_registers[$];
+      int chain_register;
+      int chain_index;
+      for (int i = 0; i < 2 * SQ_ENTRIES; i++) order.push_back(i % 2);
+      for (int i = order.size() - 1; i > 0; i--) begin
+        int j;
+        int swap;
+        j = u_rename.pick_between(0, i);
+        swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+      links.push_back(-1);
+      link_registers.push_back(heads[c]);
+      chain_index = -1;
+      chain_register = heads[c];
+      foreach (order[i]) begin
+        int sub_queue;
+        int choice;
+        bit is_load;
+        bit leaf;
+        int producer;
+        int producer_register;
+        int other;
+        int dst;
+        int sources[2];
+        int from[2];
+        logic [1:0] port;
+        logic [1:0] lat;
+        uop_t op;
+        sub_queue = order[i];
+        choice = u_rename.pick_between(0, 99);
+        is_load = sub_queue == 0 && choice < 30;
+        leaf = !is_load && u_rename.pick_between(0, 99) < 30;
+        if (next_register >= REGISTERS) begin
+          leaf = 1'b1;
+          is_load = 1'b0;
+        end
+        if (leaf) begin
+          int pick;
+          pick = u_rename.pick_between(0, links.size() - 1);
+          producer = links[pick];
+          producer_register = link_registers[pick];
+        end else begin
+          producer = chain_index;
+          producer_register = chain_register;
+        end
+
+        // the chain value in either source, the other one ready, absent or the same
+        other = u_rename.pick_between(0, 99) < 50 ? c + 4 * u_rename.pick_between(0, 7) : -1;
+        if (u_rename.pick_between(0, 99) < 10) other = producer_register;
+        if (u_rename.pick_between(0, 1) == 0) begin
+          sources[0] = producer_register;
+          sources[1] = other;
+          from[0] = producer;
+          from[1] = other < 0 ? -2 : (other == producer_register ? producer : -2);
+        end else begin
+          sources[0] = other;
+          sources[1] = producer_register;
+          from[0] = other < 0 ? -2 : (other == producer_register ? producer : -2);
+          from[1] = producer;
+        end
+
+        // kinds by sub-queue; loads ignore their port and latency fields, three-cycle ones their port
+        if (is_load) begin
+          port = 2'(u_rename.pick_between(0, 3));
+          lat = 2'(u_rename.pick_between(0, 3));
+        end else if (choice < 30) begin
+          port = 2'(u_rename.pick_between(0, 3));
+          lat = LAT_THREE;
+        end else if (choice < 70) begin
+          port = sub_queue == 0 ? PORT_ZERO : PORT_ONE;
+          lat = LAT_ONE;
+        end else begin
+          port = sub_queue == 0 ? PORT_ZERO : PORT_ONE;
+          lat = 2'(2 + u_rename.pick_between(0, 1));
+        end
+        if (sub_queue == 0 && !is_load && lat == LAT_THREE) begin
+          port = PORT_ZERO;
+          lat = LAT_ONE;
+        end
+        dst = leaf ? u_rename.pick_between(32, REGISTERS - 1) : next_register;
+        op = make_op(dst, !leaf, sources[0], sources[0] >= 0, sources[1], sources[1] >= 0, port, is_load, lat);
+        if (!leaf) begin
+          next_register++;
+          chain_index = i;
+          chain_register = dst;
+          links.push_back(i);
+          link_registers.push_back(dst);
+        end
+        lane_op[c].push_back(op);
+        lane_queue[c].push_back(sub_queue);
+        lane_from0[c].push_back(from[0]);
+        lane_from1[c].push_back(from[1]);
+      end
+    end
+
+    // one micro-op of each cluster a group, so that every group leaves in one cycle
+    for (int k = 0; k < 2 * SQ_ENTRIES; k++) begin
+      ops.delete();
+      for (int c = 0; c < CLUSTERS; c++) ops.push_back(lane_op[c][k]);
+      first = u_rename.push_group(ops);
+      for (int c = 0; c < CLUSTERS; c++) lane_id[c].push_back(first + c);
+    end
+    drain_queue();
+    tick(30);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      foreach (lane_id[c][k]) check(u_ref.times_issued(lane_id[c][k]) == 0, "fill micro-op issued before its chain's head");
+    end
+
+    if (!flush_middle) begin
+      note("fill: every sub-queue full, one more micro-op waits");
+      extra = u_rename.push(alu(-1));
+      tick(20);
+      check(u_ref.times_issued(extra) == 0, "a micro-op issued while every sub-queue was full");
+    end else begin
+      // the younger groups leave by a flush across the tag wrap, and their entries come back
+      note("fill: flush of the younger groups, across the tag wrap");
+      u_rename.flush(int'(u_ref.uops[lane_id[CLUSTERS - 1][29]].rob));
+      tick();
+      flush_at = cycle;
+      while (cycle < flush_at + 14) tick();
+      send('{alu(-1), alu(-1), alu(-1), alu(-1)}, first, at);
+      tick(12);
+      for (int i = 0; i < 4; i++) expect_issue(first + i, at + 7, -1, -1, $sformatf("micro-op %0d in an entry that the flush freed", i));
+    end
+
+    // release_time the heads a few cycles apart and work out every pick
+    for (int c = 0; c < CLUSTERS; c++) begin
+      release_time[c] = cycle + 3 + 2 * c;
+      u_neighbor.release_at(heads[c], release_time[c]);
+    end
+    settle("filled sub-queues");
+    if (!flush_middle) check(u_ref.issue_cycle(extra) >= release_time[0] + 7, $sformatf("extra micro-op issued at %0d, before an entry could come back", u_ref.issue_cycle(extra)));
+
+    for (int c = 0; c < CLUSTERS; c++) begin
+      int pick[$];
+      bit alive[$];
+      int remaining;
+      remaining = 0;
+      foreach (lane_op[c][i]) begin
+        pick.push_back(-1);
+        alive.push_back(u_ref.uop_flush_cycle(lane_id[c][i]) < 0);
+        if (alive[i]) remaining++;
+      end
+      for (int t = release_time[c] + 1; t < release_time[c] + 2000 && remaining > 0; t++) begin
+        for (int sub_queue = 0; sub_queue < PORTS; sub_queue++) begin
+          foreach (lane_op[c][i]) begin
+            bit ready;
+            if (!alive[i] || pick[i] >= 0 || lane_queue[c][i] != sub_queue) continue;
+            ready = 1'b1;
+            for (int s = 0; s < 2; s++) begin
+              int from;
+              from = s == 0 ? lane_from0[c][i] : lane_from1[c][i];
+              if (from == -1) ready &= t >= release_time[c] + 1;
+              else if (from >= 0) ready &= pick[from] >= 0 && t >= pick[from] + fill_latency(lane_op[c][from], result_latency);
+            end
+            if (ready) begin
+              pick[i] = t;
+              remaining--;
+              break;
+            end
+          end
+        end
+      end
+      foreach (lane_op[c][i]) begin
+        int id;
+        id = lane_id[c][i];
+        if (!alive[i]) begin
+          check(u_ref.times_issued(id) == 0, $sformatf("flushed fill micro-op %0d of C%0d issued", i, c));
+          continue;
+        end
+        check(u_ref.cluster_of(id) == c && u_ref.port_of(id) == lane_queue[c][i],
+              $sformatf("fill micro-op %0d of C%0d issued in C%0d port %0d, expected sub-queue %0d", i, c, u_ref.cluster_of(id), u_ref.port_of(id), lane_queue[c][i]));
+        check(u_ref.times_issued(id) == 1 && u_ref.issue_cycle(id, 0) == pick[i] + 1,
+              $sformatf("fill micro-op %0d of C%0d issued at %0d (%0d times), expected %0d", i, c, u_ref.issue_cycle(id, 0), u_ref.times_issued(id), pick[i] + 1));
+      end
+    end
+    u_neighbor.latency_min = 2;
+    u_neighbor.latency_max = 8;
+  endtask
+
+  // Copies of one parity fill the origin's two sub-queues and their consumers the target's. The
+  // results come back two a cycle, so the copies land two a cycle on one wake-up lane of the
+  // target and dozens of remote wake-ups wait at once, served one a cycle in rotating order.
+  task automatic storm(int origin, int target, int parity);
+    int values[$];
+    int consumers[$];
+    int copy_issue_at[$];
+    int arrival[$];
+    int served[$];
+    uop_t ops[$];
+    int release_time;
+    int last;
+    int remaining;
+
+    note($sformatf("fill: copies of registers of parity %0d from C%0d fill it, their consumers fill C%0d", parity, origin, target));
+    set_ctrl(32'(1 << origin));
+    ops.delete();
+    for (int i = 0; i < 2 * SQ_ENTRIES; i++) begin
+      values.push_back(64 + 2 * i + parity);
+      u_neighbor.hold(values[i]);
+      ops.push_back(slow(values[i]));
+      if (ops.size() == 4) begin
+        void'(u_rename.push_group(ops));
+        ops.delete();
+      end
+    end
+    drain_queue();
+    tick(30);
+
+    set_ctrl(32'(1 << target));
+    foreach (values[i]) begin
+      int local_register;
+      logic [1:0] port;
+      local_register = target + 4 * (i % 8);
+      port = i % 2 == 0 ? PORT_ZERO : PORT_ONE;
+      if (i % 3 == 0) consumers.push_back(u_rename.push(alu(-1, local_register, values[i], port)));
+      else consumers.push_back(u_rename.push(alu(-1, values[i], local_register, port)));
+    end
+    drain_queue();
+    tick(2 * SQ_ENTRIES + 20);
+    foreach (consumers[i]) check(u_ref.times_issued(consumers[i]) == 0, "storm consumer issued before its value");
+
+    release_time = cycle + 2;
+    foreach (values[i]) u_neighbor.release_at(values[i], release_time);
+    settle("wake-up storm");
+
+    // copies: sub-queue 1 of the origin until it is full, then sub-queue 0; oldest ready first
+    begin
+      int pick[$];
+      int left;
+      foreach (values[i]) pick.push_back(-1);
+      left = values.size();
+      for (int t = release_time + 1; t < release_time + 400 && left > 0; t++) begin
+        for (int sub_queue = 0; sub_queue < PORTS; sub_queue++) begin
+          foreach (values[i]) begin
+            int copy_queue;
+            copy_queue = i < SQ_ENTRIES ? 1 : 0;
+            if (pick[i] >= 0 || copy_queue != sub_queue || !result_seen[origin].exists(values[i])) continue;
+            if (t < result_seen[origin][values[i]] + 1) continue;
+            pick[i] = t;
+            left--;
+            break;
+          end
+        end
+      end
+      foreach (values[i]) begin
+        issue_record copy;
+        copy = u_ref.copy_issue(consumers[i], values[i]);
+        if (copy == null) begin
+          check(1'b0, $sformatf("storm consumer %0d has no copy of r%0d", i, values[i]));
+          copy_issue_at.push_back(-1);
+          continue;
+        end
+        copy_issue_at.push_back(copy.cycle);
+        check(copy.cluster == origin && copy.target == target && copy.port == (i < SQ_ENTRIES ? 1 : 0),
+              $sformatf("copy of r%0d in C%0d port %0d to C%0d", values[i], copy.cluster, copy.port, copy.target));
+        check(copy.cycle == pick[i] + 1, $sformatf("copy of r%0d issued at %0d, expected %0d", values[i], copy.cycle, pick[i] + 1));
+        check(u_ref.cluster_of(consumers[i]) == target && u_ref.copy_count(consumers[i]) == 1, $sformatf("storm consumer %0d left C%0d or made %0d copies", i, target, u_ref.copy_count(consumers[i])));
+      end
+    end
+
+    // one wake-up a cycle on the lane, the next pending register after the last one served
+    foreach (values[i]) begin
+      arrival.push_back(copy_issue_at[i] < 0 ? 1 << 30 : copy_issue_at[i] + COPY_USE - 2);
+      served.push_back(-1);
+    end
+    last = -1;
+    remaining = values.size();
+    for (int t = release_time; t < release_time + 600 && remaining > 0; t++) begin
+      int chosen;
+      int best;
+      chosen = -1;
+      best = 1 << 30;
+      foreach (values[i]) begin
+        int rank;
+        if (served[i] >= 0 || arrival[i] > t) continue;
+        if (last < 0) rank = u_ref.issue_cycle(consumers[i]);
+        else rank = (values[i] - last - 1 + REGISTERS) % REGISTERS;
+        if (rank < best) begin
+          best = rank;
+          chosen = i;
+        end
+      end
+      if (chosen < 0) continue;
+      served[chosen] = t;
+      last = values[chosen];
+      remaining--;
+    end
+    foreach (values[i]) begin
+      check(u_ref.issue_cycle(consumers[i]) == served[i] + 2,
+            $sformatf("consumer of r%0d issued at %0d; its copy pending from %0d, served in rotating order at %0d, issues at %0d",
+                      values[i], u_ref.issue_cycle(consumers[i]), arrival[i], served[i], served[i] + 2));
+    end
+    set_ctrl(32'hF);
+  endtask
+
+  // sub-queues full of mixed micro-ops, twice, then full of copies and remote consumers
+  task automatic test_fill();
+    u_rename.seed(seed);
+    u_neighbor.seed(seed);
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0) begin
+        note("fill: every sub-queue full of chained micro-ops");
+      end else begin
+        note("fill: every sub-queue full again, with tags across the wrap");
+        u_rename.next_rob = ROB_TAGS - 100;
+      end
+      fill_round(round == 1);
+    end
+    for (int parity = 0; parity < 2; parity++) storm(1 + 2 * parity, 2 * parity, parity);
+  endtask
+
+  // Random groups into an idle S stage against the steering rule: some blocks start with entries
+  // held by waiting micro-ops, so that the cluster ranking and the sub-queue preference vary.
+  task automatic test_steer();
+    int enables[4] = '{4'hF, 4'hF, 4'hF, 4'h0};
+    bit modes[4] = '{1'b0, 1'b0, 1'b1, 1'b0};
+    int groups[4] = '{30, 30, 24, 24};
+    int fills[4] = '{0, 8, 8, 6};
+    int masks[4] = '{4'hB, 4'h6, 4'hD, 4'h7};
+    int pool[$];
+    int free_list[$];
+    int checked;
+    int seconds;
+    int followers;
+    int copies;
+    int late;
+
+    u_rename.seed(seed);
+    u_neighbor.seed(seed);
+    u_neighbor.latency_min = 2;
+    u_neighbor.latency_max = 8;
+    steer_mismatches = 0;
+    checked = 0;
+    seconds = 0;
+    followers = 0;
+    copies = 0;
+    late = 0;
+    for (int r = 0; r < 32; r++) pool.push_back(r);
+    for (int r = 64; r < REGISTERS; r++) free_list.push_back(r);
+
+    for (int block = 0; block < 4; block++) begin
+      int enable;
+      bit balance;
+      string mode_name;
+      int held_values[CLUSTERS];
+      int held_first[$];
+      uop_t held_ops[$];
+      steer_result held_plans[$];
+      int held_at[$];
+
+      enable = enables[block] != 0 ? enables[block] : masks[u_rename.pick_between(0, 3)];
+      balance = block == 3 ? 1'(u_rename.pick_between(0, 1)) : modes[block];
+      mode_name = balance ? "balance" : "affinity";
+      note($sformatf("steer: block %0d, ENABLE %0h, %s mode, %0d entries held", block, enable, mode_name, fills[block]));
+      set_ctrl({27'd0, balance, 4'(enable)});
+      settle("before the block");
+      u_ref.steer_release();
+
+      // held values, one a cluster, and consumers waiting for them in random sub-queues
+      if (fills[block] > 0) begin
+        int first;
+        int at;
+        steer_result plan[$];
+        uop_t ops[$];
+        ops.delete();
+        for (int c = 0; c < CLUSTERS; c++) begin
+          held_values[c] = 40 + c;
+          u_neighbor.hold(held_values[c]);
+          ops.push_back(slow(held_values[c]));
+        end
+        send_planned(ops, enable, balance, first, at, plan);
+        tick(12);
+
+        // later plans keep the copies that earlier held consumers wait for
+        u_ref.steer_sync();
+        for (int c = 0; c < CLUSTERS; c++) u_ref.steer_unready(held_values[c]);
+        for (int k = 0; k < fills[block]; k++) begin
+          logic [1:0] port_class;
+          uop_t held_op[$];
+          steer_result held_plan[$];
+          int held_id;
+          int held_sent;
+          port_class = 2'(u_rename.pick_between(0, 2));
+          held_op.push_back(alu(-1, held_values[u_rename.pick_between(0, CLUSTERS - 1)], -1, port_class));
+          u_ref.steer_counts();
+          u_ref.steer_group(held_op, enable, balance, held_plan);
+          if (!plan_complete(held_plan)) continue;
+          send(held_op, held_id, held_sent);
+          u_ref.steer_hold(held_plan);
+          held_first.push_back(held_id);
+          held_ops.push_back(held_op[0]);
+          held_plans.push_back(held_plan[0]);
+          held_at.push_back(held_sent);
+          while (cycle < held_sent + 4 + (held_plan[0].cycle > 0 ? held_plan[0].cycle : 0)) tick();
+        end
+        tick(10);
+      end
+
+      for (int g = 0; g < groups[block]; g++) begin
+        uop_t ops[$];
+        steer_result plan[$];
+        int size;
+        int first;
+        int at;
+        int new_registers[$];
+        size = u_rename.pick_between(0, 3) == 0 ? u_rename.pick_between(1, 3) : 4;
+        ops.delete();
+        for (int p = 0; p < size; p++) begin
+          int kind;
+          int dst;
+          int sources[2];
+          uop_t op;
+          kind = u_rename.pick_between(0, 99);
+          dst = -1;
+          if ((kind >= 45 && kind < 80) || u_rename.pick_between(0, 99) < 85) begin
+            int index;
+            index = u_rename.pick_between(0, free_list.size() - 1);
+            dst = free_list[index];
+            free_list.delete(index);
+            new_registers.push_back(dst);
+          end
+          for (int k = 0; k < 2; k++) begin
+            int older[$];
+            sources[k] = -1;
+            if (u_rename.pick_between(0, 99) >= (k == 0 ? 75 : 45)) continue;
+            for (int q = 0; q < p; q++) if (ops[q].dst_v) older.push_back(int'(ops[q].dst));
+            if (older.size() > 0 && u_rename.pick_between(0, 99) < 35) sources[k] = older[u_rename.pick_between(0, older.size() - 1)];
+            else sources[k] = pool[u_rename.pick_between(0, pool.size() - 1)];
+          end
+          if (kind < 20) op = alu(dst, sources[0], sources[1], PORT_ANY);
+          else if (kind < 30) op = alu(dst, sources[0], sources[1], 2'd3);
+          else if (kind < 38) op = alu(dst, sources[0], sources[1], PORT_ZERO);
+          else if (kind < 45) op = alu(dst, sources[0], sources[1], PORT_ONE);
+          else if (kind < 60) op = mul(dst, sources[0], sources[1]);
+          else if (kind < 80) op = make_op(dst, 1'b1, sources[0], sources[0] >= 0, sources[1], sources[1] >= 0, 2'(u_rename.pick_between(0, 3)), 1'b1, 2'(u_rename.pick_between(0, 3)));
+          else op = slow(dst, sources[0], sources[1], 2'(u_rename.pick_between(0, 3)));
+          ops.push_back(op);
+        end
+
+        // a group that the rule would hold for ever is not sent
+        u_ref.steer_sync();
+        for (int c = 0; c < CLUSTERS; c++) if (fills[block] > 0) u_ref.steer_unready(held_values[c]);
+        u_ref.steer_group(ops, enable, balance, plan);
+        if (!plan_complete(plan)) begin
+          note($sformatf("steer: block %0d group %0d has a micro-op with no option under ENABLE %h; not sent", block, g, enable));
+          foreach (new_registers[i]) free_list.push_back(new_registers[i]);
+          continue;
+        end
+        send(ops, first, at);
+        wait_done(first, size, "steered group");
+        check_steering(ops, plan, first, at, $sformatf("block %0d group %0d", block, g));
+        checked += size;
+        foreach (plan[p]) begin
+          seconds += plan[p].second;
+          followers += plan[p].pend[0] || plan[p].pend[1];
+          copies += plan[p].copy_register.size();
+          late += plan[p].cycle > 0;
+        end
+
+        // the new values join the sources, and old ones are given back
+        foreach (new_registers[i]) pool.push_back(new_registers[i]);
+        while (pool.size() > 40) begin
+          int index;
+          index = u_rename.pick_between(0, pool.size() - 1);
+          free_list.push_back(pool[index]);
+          pool.delete(index);
+        end
+      end
+
+      // the held consumers went where the rule sent them
+      if (fills[block] > 0) begin
+        for (int c = 0; c < CLUSTERS; c++) u_neighbor.release_at(held_values[c], cycle + 1);
+        settle("held consumers");
+        foreach (held_first[k]) begin
+          uop_t one[$];
+          steer_result one_plan[$];
+          one.push_back(held_ops[k]);
+          one_plan.push_back(held_plans[k]);
+          check_steering(one, one_plan, held_first[k], held_at[k], $sformatf("block %0d held consumer %0d", block, k));
+          checked++;
+        end
+      end
+    end
+    set_ctrl(32'hF);
+    settle("steering sweep");
+    note($sformatf("steer: %0d micro-ops checked against the steering rule, %0d checks failed", checked, steer_mismatches));
+    note($sformatf("steer: %0d second options, %0d followers with pend, %0d copies, %0d micro-ops left after their group's first S cycle",
+                   seconds, followers, copies, late));
+  endtask
+
   // run the test named on the command line
   initial begin
     int total;
@@ -1321,6 +2622,7 @@ module tiq_tb;
     cycle = 0;
     watchdog_limit = 15000;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (test_name == "regs") watchdog_limit = 30000;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("miss_percent=%d", miss_percent)) miss_percent = 15;
     cfg_phase = 0.37 + 0.613 * real'(seed % 7) / 7.0;
@@ -1349,12 +2651,15 @@ module tiq_tb;
       "regs": test_regs();
       "reset": test_reset();
       "random": test_random();
+      "steer": test_steer();
+      "fill": test_fill();
       default: check(1'b0, $sformatf("unknown test %s", test_name));
     endcase
 
     // final verdict
     tick(20);
     total = errors + u_ref.errors + u_cfg.errors;
+    if (steer_mismatches > 0) note($sformatf("%0d of the failed checks are steering decisions", steer_mismatches));
     note($sformatf("%0d checks failed in the bench, %0d in the model, %0d on the register port", errors, u_ref.errors, u_cfg.errors));
     if (total == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

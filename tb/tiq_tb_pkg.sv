@@ -13,6 +13,7 @@ package tiq_tb_pkg;
   localparam int WINDOW = 256;
   localparam int INBUF_SLOTS = 16;
   localparam int STEER_SLOTS = 4;
+  localparam int SQ_ENTRIES = tiq_pkg::SQ_ENTRIES;
 
   // latencies in core cycles, from the specification's timing figures
   localparam int SEND_TO_ISSUE = 7;
@@ -24,6 +25,7 @@ package tiq_tb_pkg;
   localparam int FLUSH_ISSUE_SLACK = 2;
   localparam int FLUSH_RES_SLACK = 5;
   localparam int FLUSH_TO_ISSUE = 12;
+  localparam int RESET_TO_CREDIT = 3;
 
   // register addresses
   localparam logic [7:0] ADDR_CTRL = 8'h00;
@@ -61,8 +63,12 @@ package tiq_tb_pkg;
   localparam logic [1:0] PORT_ZERO = 2'd1;
   localparam logic [1:0] PORT_ONE = 2'd2;
 
+  // The functions below carry a pragma that keeps them out of line. Inlined at each of their
+  // many calls, they made the bench's largest C++ function several times slower to compile.
+
   // reorder-buffer age against a flush point
   function automatic bit younger(int tag, int flush_point);
+    /* verilator no_inline_task */
     int distance;
     distance = (tag - flush_point) & (ROB_TAGS - 1);
     return distance >= 1 && distance <= WINDOW;
@@ -70,6 +76,7 @@ package tiq_tb_pkg;
 
   // issue port of a micro-op, -1 for either
   function automatic int effective_port(uop_t op);
+    /* verilator no_inline_task */
     if (op.load) return 0;
     if (op.lat == LAT_THREE) return 1;
     if (op.port == PORT_ZERO) return 0;
@@ -80,6 +87,7 @@ package tiq_tb_pkg;
   // build a micro-op; payload and tag are filled in by the rename driver
   function automatic uop_t make_op(int dst, bit dst_v, int src0, bit src0_v, int src1, bit src1_v,
                                    logic [1:0] port, bit load, logic [1:0] lat);
+    /* verilator no_inline_task */
     uop_t op;
     op = '0;
     op.dst = 8'(dst);
@@ -96,20 +104,59 @@ package tiq_tb_pkg;
 
   // shorthands for the usual kinds
   function automatic uop_t alu(int dst, int src0 = -1, int src1 = -1, logic [1:0] port = PORT_ANY);
+    /* verilator no_inline_task */
     return make_op(dst, dst >= 0, src0, src0 >= 0, src1, src1 >= 0, port, 1'b0, LAT_ONE);
   endfunction
 
   function automatic uop_t mul(int dst, int src0 = -1, int src1 = -1);
+    /* verilator no_inline_task */
     return make_op(dst, dst >= 0, src0, src0 >= 0, src1, src1 >= 0, PORT_ANY, 1'b0, LAT_THREE);
   endfunction
 
   function automatic uop_t slow(int dst, int src0 = -1, int src1 = -1, logic [1:0] port = PORT_ANY);
+    /* verilator no_inline_task */
     return make_op(dst, dst >= 0, src0, src0 >= 0, src1, src1 >= 0, port, 1'b0, LAT_VARIABLE);
   endfunction
 
   function automatic uop_t load(int dst, int base = -1);
+    /* verilator no_inline_task */
     return make_op(dst, 1'b1, base, base >= 0, 0, 1'b0, PORT_ANY, 1'b1, LAT_ONE);
   endfunction
+
+  // true when the effective port rule lets a micro-op into this sub-queue
+  function automatic bit queue_allowed(uop_t op, int sub_queue);
+    /* verilator no_inline_task */
+    int wanted;
+    wanted = effective_port(op);
+    return wanted < 0 || wanted == sub_queue;
+  endfunction
+
+  // one option of the steering rule: a cluster, a sub-queue and the copies it needs
+  typedef struct packed {
+    logic            valid;
+    logic [1:0]      cluster;
+    logic            sub_queue;
+    logic [7:0]      slots;
+    logic [15:0]     rank;
+    logic [1:0]      copies;
+    logic [1:0][7:0] copy_register;
+    logic [1:0][1:0] copy_home;
+    logic [1:0]      copy_queue;
+  } steer_option_t;
+
+  // where the steering rule sends one micro-op of a group, and in which S cycle
+  class steer_result;
+    int cycle = -1;
+    int cluster = -1;
+    int sub_queue = -1;
+    bit second;
+    bit pend[2];
+    bit ready[2];
+    int copy_register[$];
+    int copy_home[$];
+    int copy_queue[$];
+    bit copy_ready[$];
+  endclass
 
   // micro-op seen by the model
   class uop_record;

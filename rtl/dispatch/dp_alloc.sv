@@ -8,89 +8,114 @@ module dp_alloc
 
   input  logic [2*CLUSTERS-1:0]    insert,
   input  logic [SQ_IDX_W:0]        returned [2*CLUSTERS],
+  input  logic [CLUSTERS-1:0]      enable,
 
-  output logic [2*CLUSTERS-1:0]    has_room,
+  output logic [2*CLUSTERS-1:0]    room_kept,
+  output logic [2*CLUSTERS-1:0]    room_taken,
   output logic [CLUSTERS-1:0]      prefer1,
-  output logic [5:0]               roomier
+  output logic [5:0]               ranking [GROUP]
 );
 
   localparam int COUNT_W = SQ_IDX_W + 1;
   localparam int SUM_W = COUNT_W + 1;
-  localparam int TOTAL_W = SUM_W + 1;
 
   // Sub-queue s of cluster c is index 2c + s
-  logic [COUNT_W-1:0] free [2*CLUSTERS];
-  logic [SUM_W-1:0]   sum [2*CLUSTERS];
-  logic [COUNT_W-1:0] free_kept [2*CLUSTERS];
-  logic [COUNT_W-1:0] free_taken [2*CLUSTERS];
-  logic [TOTAL_W-1:0] total [CLUSTERS];
-  logic [2:0]         inserted [CLUSTERS];
+  logic [COUNT_W-1:0]    held [2*CLUSTERS];
+  logic [2*CLUSTERS-1:0] inserted;
+  logic [COUNT_W-1:0]    free [2*CLUSTERS];
+  logic [SUM_W-1:0]      sum [2*CLUSTERS];
+  logic [SUM_W-1:0]      total [CLUSTERS];
 
-  logic [2*CLUSTERS-1:0] has_room_next;
   logic [CLUSTERS-1:0]   prefer1_next;
-  logic [5:0]            roomier_next;
+  logic [CLUSTERS-1:0]   ahead [CLUSTERS];
+  logic [1:0]            position [CLUSTERS];
+  logic [2:0]            enabled;
+  logic [5:0]            ranking_next [GROUP];
 
-  // Add the returns first, so that only the insertions come late
-  // Both next counts and both room flags are formed ahead of the insertion, which selects.
-  always_comb begin
-    for (int q = 0; q < 2 * CLUSTERS; q++) begin
-      sum[q] = SUM_W'(free[q]) + SUM_W'(returned[q]);
-      free_kept[q] = COUNT_W'(sum[q]);
-      free_taken[q] = COUNT_W'(sum[q] - SUM_W'(1));
-      has_room_next[q] = insert[q] ? sum[q] > SUM_W'(1) : sum[q] != '0;
-    end
-    for (int c = 0; c < CLUSTERS; c++) begin
-      total[c] = TOTAL_W'(sum[2 * c]) + TOTAL_W'(sum[2 * c + 1]);
-    end
-  end
-
-  // Decode the insertions of each cluster as none, one or two
-  always_comb begin
-    for (int c = 0; c < CLUSTERS; c++) begin
-      inserted[c][0] = !insert[2 * c] && !insert[2 * c + 1];
-      inserted[c][1] = insert[2 * c] != insert[2 * c + 1];
-      inserted[c][2] = insert[2 * c] && insert[2 * c + 1];
-    end
-  end
-
-  // Prefer sub-queue 1 only when it has strictly more free entries
-  // The gap is compared with each possible insertion difference ahead of the insertions.
-  always_comb begin
-    for (int c = 0; c < CLUSTERS; c++) begin
-      logic signed [SUM_W:0] gap;
-      logic [2:0]            at_least;
-      gap = $signed({1'b0, sum[2 * c + 1]}) - $signed({1'b0, sum[2 * c]});
-      for (int n = 0; n < 3; n++) begin
-        at_least[n] = gap >= (SUM_W + 1)'(n);
-      end
-      case ({insert[2 * c + 1], insert[2 * c]})
-        2'b01: prefer1_next[c] = at_least[0];
-        2'b10: prefer1_next[c] = at_least[2];
-        default: prefer1_next[c] = at_least[1];
-      endcase
-    end
-  end
-
-  // Rank each pair of clusters by free entries, the lower number winning a tie
-  // Each pair of insertion counts selects its comparison in one AND-OR level.
-  always_comb begin
-    int pair;
+  // Rotate the reset order by k
+  function automatic logic [5:0] reset_order(input int k);
+    logic [5:0] pairs;
+    int         pair;
     pair = 0;
     for (int c = 0; c < CLUSTERS; c++) begin
       for (int d = c + 1; d < CLUSTERS; d++) begin
-        logic signed [TOTAL_W:0] gap;
-        logic [4:0]              at_least;
-        gap = $signed({1'b0, total[c]}) - $signed({1'b0, total[d]});
-        for (int n = 0; n < 5; n++) begin
-          at_least[n] = gap >= $signed((TOTAL_W + 1)'(n - 2));
-        end
-        roomier_next[pair] = 1'b0;
-        for (int a = 0; a < 3; a++) begin
-          for (int b = 0; b < 3; b++) begin
-            roomier_next[pair] |= inserted[c][a] && inserted[d][b] && at_least[2 + a - b];
-          end
-        end
+        pairs[pair] = (c - k + CLUSTERS) % CLUSTERS < (d - k + CLUSTERS) % CLUSTERS;
         pair++;
+      end
+    end
+    return pairs;
+  endfunction
+
+  // Count the free entries
+  // The insertion is registered beside the count and taken off in the next cycle, and the
+  // steer stage selects between the two room flags. Synthesis would otherwise merge a select
+  // behind the late insertion into the adder.
+  always_comb begin
+    for (int q = 0; q < 2 * CLUSTERS; q++) begin
+      free[q] = held[q] - COUNT_W'(inserted[q]);
+      sum[q] = SUM_W'(free[q]) + SUM_W'(returned[q]);
+      room_kept[q] = sum[q] != '0;
+      room_taken[q] = sum[q] > SUM_W'(1);
+    end
+  end
+
+  // Order the clusters
+  // Enabled clusters come first, the roomier first and the lower number on a tie.
+  always_comb begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      total[c] = SUM_W'(free[2 * c]) + SUM_W'(free[2 * c + 1]);
+      prefer1_next[c] = free[2 * c + 1] > free[2 * c];
+    end
+    for (int c = 0; c < CLUSTERS; c++) begin
+      for (int d = 0; d < CLUSTERS; d++) begin
+        if (d == c) begin
+          ahead[c][d] = 1'b0;
+        end else if (enable[c] != enable[d]) begin
+          ahead[c][d] = enable[c];
+        end else if (total[c] != total[d]) begin
+          ahead[c][d] = total[c] > total[d];
+        end else begin
+          ahead[c][d] = c < d;
+        end
+      end
+    end
+    enabled = '0;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      enabled += 3'(enable[c]);
+      position[c] = '0;
+      for (int d = 0; d < CLUSTERS; d++) begin
+        position[c] += 2'(ahead[d][c]);
+      end
+    end
+  end
+
+  // Rotate the enabled clusters by k mod E
+  always_comb begin
+    for (int k = 0; k < GROUP; k++) begin
+      logic [1:0] shift;
+      logic [1:0] rotated [CLUSTERS];
+      int         pair;
+      case (enabled)
+        3'd2: shift = 2'(k % 2);
+        3'd3: shift = 2'(k % 3);
+        3'd4: shift = 2'(k);
+        default: shift = '0;
+      endcase
+      for (int c = 0; c < CLUSTERS; c++) begin
+        if (!enable[c]) begin
+          rotated[c] = position[c];
+        end else if (position[c] >= shift) begin
+          rotated[c] = position[c] - shift;
+        end else begin
+          rotated[c] = position[c] - shift + 2'(enabled);
+        end
+      end
+      pair = 0;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        for (int d = c + 1; d < CLUSTERS; d++) begin
+          ranking_next[k][pair] = rotated[c] < rotated[d];
+          pair++;
+        end
       end
     end
   end
@@ -98,18 +123,20 @@ module dp_alloc
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int q = 0; q < 2 * CLUSTERS; q++) begin
-        free[q] <= COUNT_W'(SQ_ENTRIES);
+        held[q] <= COUNT_W'(SQ_ENTRIES);
       end
-      has_room <= '1;
+      inserted <= '0;
       prefer1 <= '0;
-      roomier <= '1;
+      for (int k = 0; k < GROUP; k++) begin
+        ranking[k] <= reset_order(k);
+      end
     end else begin
       for (int q = 0; q < 2 * CLUSTERS; q++) begin
-        free[q] <= insert[q] ? free_taken[q] : free_kept[q];
+        held[q] <= COUNT_W'(sum[q]);
       end
-      has_room <= has_room_next;
+      inserted <= insert;
       prefer1 <= prefer1_next;
-      roomier <= roomier_next;
+      ranking <= ranking_next;
     end
   end
 

@@ -20,12 +20,9 @@ module dp_ctab
   input  logic [TAG_W-1:0]       fc_tag [CLUSTERS],
   input  logic [1:0]             fc_tgt [CLUSTERS],
 
-  output logic [GROUP-1:0]       last_dst,
-  output logic [2*GROUP-1:0]     last_copy,
-  output logic [CLUSTERS-1:0]    last_cluster [GROUP],
-  output logic                   last_clear,
-  output logic [TAG_W-1:0]       port_dst_reg [GROUP],
-  output logic [TAG_W-1:0]       port_copy_reg [2*GROUP]
+  output logic [CLUSTERS-1:0]    report_valid,
+  output logic [TAG_W-1:0]       report_tag [CLUSTERS],
+  output logic [1:0]             report_tgt [CLUSTERS]
 );
 
   localparam int REGS = 1 << TAG_W;
@@ -35,15 +32,17 @@ module dp_ctab
   logic [CLUSTERS-1:0]  presence [REGS];
   logic [1:0]           home [REGS];
 
-  logic [CLUSTERS-1:0]  report_valid;
-  logic [TAG_W-1:0]     report_tag [CLUSTERS];
-  logic [1:0]           report_tgt [CLUSTERS];
-
   logic                 clear;
   logic [GROUP-1:0]     port_dst;
   logic [2*GROUP-1:0]   port_copy;
   logic [CLUSTERS-1:0]  port_cluster [GROUP];
+  logic [TAG_W-1:0]     port_dst_reg [GROUP];
+  logic [TAG_W-1:0]     port_copy_reg [2*GROUP];
 
+  logic [GROUP-1:0]     last_dst;
+  logic [2*GROUP-1:0]   last_copy;
+  logic [CLUSTERS-1:0]  last_cluster [GROUP];
+  logic                 last_clear;
   logic [TAG_W-1:0]     last_dst_reg [GROUP];
   logic [TAG_W-1:0]     last_copy_reg [2*GROUP];
   logic [1:0]           last_home [GROUP];

@@ -15,16 +15,14 @@ module dp_steer
   input  logic [CLUSTERS-1:0]     lookup_pres [2*GROUP],
   input  logic [1:0]              lookup_home [2*GROUP],
 
-  input  logic [GROUP-1:0]        last_dst,
-  input  logic [2*GROUP-1:0]      last_copy,
-  input  logic [CLUSTERS-1:0]     last_cluster [GROUP],
-  input  logic                    last_clear,
-  input  logic [TAG_W-1:0]        port_dst_reg [GROUP],
-  input  logic [TAG_W-1:0]        port_copy_reg [2*GROUP],
+  input  logic [CLUSTERS-1:0]     report_valid,
+  input  logic [TAG_W-1:0]        report_tag [CLUSTERS],
+  input  logic [1:0]              report_tgt [CLUSTERS],
 
-  input  logic [2*CLUSTERS-1:0]   has_room,
+  input  logic [2*CLUSTERS-1:0]   room_kept,
+  input  logic [2*CLUSTERS-1:0]   room_taken,
   input  logic [CLUSTERS-1:0]     prefer1,
-  input  logic [5:0]              roomier,
+  input  logic [5:0]              ranking [GROUP],
 
   input  logic [CLUSTERS-1:0]     cs_enable,
   input  logic                    cs_mode,
@@ -33,6 +31,7 @@ module dp_steer
   input  logic [CLUSTERS-1:0]     fc_valid,
   input  logic [CLUSTERS-1:0]     fc_busy,
 
+  output logic [CLUSTERS-1:0]     enable,
   output logic                    advance,
   output logic [GROUP-1:0]        dispatched,
   output logic                    go,
@@ -51,17 +50,8 @@ module dp_steer
   output logic                    pe_stall
 );
 
-  // Micro-op i is steered once for every choice the older micro-ops of the group can make
-  // (4^i versions), and the choices found select the right version from the oldest on.
-  localparam int VERSIONS = 1 << (2 * (GROUP - 1));
-
-  typedef struct packed {
-    logic                fit;
-    logic [CLUSTERS-1:0] chosen;
-    logic                own1;
-    logic [1:0]          copied;
-    logic [1:0]          copy1;
-  } choice_t;
+  // Slot 2c + s is sub-queue s of cluster c, and an option is named by its own slot.
+  localparam int SLOTS = 2 * CLUSTERS;
 
   logic [TAG_W-1:0]      head_src [2*GROUP];
   logic [2*GROUP-1:0]    head_src_v;
@@ -70,134 +60,99 @@ module dp_steer
   logic [TAG_W-1:0]      group_src [2*GROUP];
   logic [2*GROUP-1:0]    group_src_v;
 
-  logic [CLUSTERS-1:0]   enable;
   logic                  balance;
 
   logic [1:0]            l_allow [GROUP];
   logic [GROUP-1:0]      l_writer [2*GROUP];
-  logic [GROUP-1:0]      l_link [2*GROUP];
   logic [GROUP-1:0]      l_same;
 
   logic [GROUP-1:0]      s_valid;
   logic [1:0]            s_allow [GROUP];
   logic [GROUP-1:0]      s_writer [2*GROUP];
-  logic [GROUP-1:0]      s_link [2*GROUP];
   logic [GROUP-1:0]      s_same;
-  logic [CLUSTERS-1:0]   entering_pres [2*GROUP];
-  logic [CLUSTERS-1:0]   entering_home [2*GROUP];
-  logic [CLUSTERS-1:0]   waiting_pres [2*GROUP];
-  logic [CLUSTERS-1:0]   waiting_home [2*GROUP];
-  logic [CLUSTERS-1:0]   s_pres [2*GROUP];
-  logic [CLUSTERS-1:0]   s_home [2*GROUP];
-  logic                  advanced;
-  logic [GROUP-1:0]      head_match_dst [2*GROUP];
-  logic [GROUP-1:0]      group_match_dst [2*GROUP];
-  logic [2*GROUP-1:0]    head_match_copy [2*GROUP];
-  logic [2*GROUP-1:0]    group_match_copy [2*GROUP];
-
+  logic [CLUSTERS-1:0]   held_pres [2*GROUP];
+  logic [CLUSTERS-1:0]   held_home [2*GROUP];
+  logic [CLUSTERS-1:0]   keep_pres [2*GROUP];
+  logic [CLUSTERS-1:0]   add_pres [2*GROUP];
+  logic [2*GROUP-1:0]    keep_home;
+  logic [CLUSTERS-1:0]   add_home [2*GROUP];
+  logic [2*GROUP-1:0]    live;
   logic [CLUSTERS-1:0]   fresh_pres [2*GROUP];
   logic [CLUSTERS-1:0]   fresh_home [2*GROUP];
-  logic [CLUSTERS-1:0]   better [CLUSTERS];
+  logic [CLUSTERS-1:0]   need [2*GROUP];
+  logic [2*CLUSTERS-1:0] has_room;
+
+  logic                  clear;
+  logic [GROUP-1:0]      grant_dst;
+  logic [2*GROUP-1:0]    grant_copy;
+  logic [2*GROUP-1:0]    report_copy;
+  logic [TAG_W-1:0]      report_addr [2*GROUP];
+  logic [CLUSTERS-1:0]   report_cluster [GROUP];
+  logic [2*GROUP-1:0]    entering_keep_home [2];
+  logic [CLUSTERS-1:0]   entering_add_home [2][2*GROUP];
+  logic [CLUSTERS-1:0]   entering_keep [2][2*GROUP];
+  logic [CLUSTERS-1:0]   entering_add [2][2*GROUP];
+  logic [2*GROUP-1:0]    waiting_keep_home [2];
+  logic [CLUSTERS-1:0]   waiting_add_home [2][2*GROUP];
+  logic [CLUSTERS-1:0]   waiting_keep [2][2*GROUP];
+  logic [CLUSTERS-1:0]   waiting_add [2][2*GROUP];
+  logic [2*GROUP-1:0]    entering_live;
+  logic [2*GROUP-1:0]    waiting_live [2];
+  logic [GROUP-1:0]      stays [2];
+  logic [2*CLUSTERS-1:0] used;
 
   logic [GROUP-1:0]      writer [2*GROUP];
-  logic [GROUP-1:0]      link [2*GROUP];
   logic [2*GROUP-1:0]    produced;
-  logic [CLUSTERS-1:0]   base_need [2*GROUP];
-  logic [CLUSTERS-1:0]   base_home [2*GROUP];
-  logic [CLUSTERS-1:0]   open [GROUP][2];
+  logic [GROUP-1:0]      follows [GROUP];
+  logic [GROUP-1:0]      follower;
+  logic [GROUP-1:0]      leaders [GROUP];
 
-  logic [CLUSTERS-1:0]   version_need [GROUP][VERSIONS][2];
-  logic [CLUSTERS-1:0]   version_home [GROUP][VERSIONS][2];
-  logic [CLUSTERS-1:0]   version_avail [GROUP][VERSIONS][2];
-  logic [CLUSTERS-1:0]   version_count [GROUP][VERSIONS][2];
-  logic [CLUSTERS-1:0]   version_first1 [GROUP][VERSIONS];
   logic [CLUSTERS-1:0]   room [2];
-  logic [CLUSTERS-1:0]   first_take1 [GROUP];
-  choice_t               version_choice [GROUP][VERSIONS];
+  logic [CLUSTERS-1:0]   copy_room;
+  logic [CLUSTERS-1:0]   copy_upper;
+  logic [SLOTS-1:0]      home_slot [2*GROUP];
+  logic [CLUSTERS-1:0]   copy_homes [GROUP][CLUSTERS];
+  logic [CLUSTERS-1:0]   no_copy [GROUP];
+  logic [CLUSTERS-1:0]   two_copies [GROUP];
+  logic [SLOTS-1:0]      option [GROUP];
+  logic [SLOTS-1:0]      in_cluster [GROUP];
+  logic [CLUSTERS-1:0]   take1 [GROUP];
+  logic [CLUSTERS-1:0]   usable [GROUP];
 
-  choice_t               choice [GROUP];
-  logic [CLUSTERS-1:0]   home [2*GROUP];
-  logic [GROUP-1:0]      fits;
-  logic [CLUSTERS-1:0]   own_slot [GROUP][2];
-  logic [CLUSTERS-1:0]   copy_home [2*GROUP][2];
-  logic [2*GROUP-1:0]    copied;
+  logic [5:0]            order [GROUP];
+  logic [CLUSTERS-1:0]   beats [GROUP][CLUSTERS];
+  logic [CLUSTERS-1:0]   leading [GROUP];
+  logic [SLOTS-1:0]      first_in [GROUP][CLUSTERS];
+  logic [SLOTS-1:0]      second_in [GROUP][CLUSTERS];
+  logic [CLUSTERS-1:0]   second_home [GROUP][CLUSTERS];
+  logic [SLOTS-1:0]      copy_slots [GROUP][CLUSTERS];
+  logic [SLOTS-1:0]      first_slots [GROUP][CLUSTERS];
+  logic [CLUSTERS-1:0]   second_copies [2*GROUP];
+
+  logic [CLUSTERS-1:0]   chosen [GROUP];
+  logic [SLOTS-1:0]      first [GROUP];
+  logic [SLOTS-1:0]      second [GROUP];
+  logic [CLUSTERS-1:0]   second_cluster [GROUP];
+  logic [SLOTS-1:0]      first_all [GROUP];
+  logic [SLOTS-1:0]      second_all [GROUP];
+  logic [GROUP-1:0]      has_first;
+  logic [GROUP-1:0]      has_second;
+  logic [2*GROUP-1:0]    first_need;
+  logic [2*GROUP-1:0]    second_need;
+  logic [GROUP-1:0]      clash_ff [GROUP];
+  logic [GROUP-1:0]      clash_fs [GROUP];
+  logic [GROUP-1:0]      clash_sf [GROUP];
+  logic [GROUP-1:0]      clash_ss [GROUP];
+
+  logic [GROUP-1:0]      grant_first;
+  logic [GROUP-1:0]      grant_second;
+  logic [GROUP-1:0]      granted;
+  logic [SLOTS-1:0]      taken [GROUP];
+  logic [2*GROUP-1:0]    made;
 
   logic [2:0]            hold_count;
   logic                  report_seen;
   logic [GROUP-1:0]      flushed;
-
-  // Steer one micro-op to the best cluster for a given slot state
-  function automatic choice_t steer_one(
-    input logic [CLUSTERS-1:0] avail0,
-    input logic [CLUSTERS-1:0] avail1,
-    input logic [CLUSTERS-1:0] open0,
-    input logic [CLUSTERS-1:0] open1,
-    input logic [1:0]          allow,
-    input logic [CLUSTERS-1:0] need0,
-    input logic [CLUSTERS-1:0] need1,
-    input logic [CLUSTERS-1:0] home0,
-    input logic [CLUSTERS-1:0] home1,
-    input logic [CLUSTERS-1:0] rank [CLUSTERS],
-    input logic                by_room,
-    input logic [CLUSTERS-1:0] prefer
-  );
-    choice_t             result;
-    logic [CLUSTERS-1:0] room_any;
-    logic [CLUSTERS-1:0] room_both;
-    logic [CLUSTERS-1:0] own;
-    logic [CLUSTERS-1:0] two_copies;
-    logic [CLUSTERS-1:0] no_copy;
-    logic [CLUSTERS-1:0] feasible;
-    logic [CLUSTERS-1:0] take1;
-    logic [1:0]          reachable;
-    logic                shared_home;
-    logic                pair_ok;
-
-    // Find the clusters where the micro-op and its copies find slots
-    room_any = avail0 | avail1;
-    room_both = avail0 & avail1;
-    own = (open0 & avail0) | (open1 & avail1);
-    reachable[0] = (home0 & room_any) != '0;
-    reachable[1] = (home1 & room_any) != '0;
-    shared_home = (home0 & home1) != '0;
-    pair_ok = (home0 & home1 & room_both) != '0;
-    two_copies = need0 & need1;
-    no_copy = ~need0 & ~need1;
-    feasible = own
-               & (~need0 | {CLUSTERS{reachable[0]}})
-               & (~need1 | {CLUSTERS{reachable[1]}})
-               & (~two_copies | {CLUSTERS{!shared_home || pair_ok}});
-
-    // Flag a fit ahead of the pick, which the stop rule needs first
-    result.fit = feasible != '0;
-
-    // Pick the fewest copies, then the most free entries, then the lowest number
-    for (int c = 0; c < CLUSTERS; c++) begin
-      result.chosen[c] = feasible[c];
-      for (int d = 0; d < CLUSTERS; d++) begin
-        if (d != c) begin
-          logic fewer;
-          logic level;
-          logic beats;
-          fewer = (no_copy[c] && !no_copy[d]) || (!two_copies[c] && two_copies[d]);
-          level = no_copy[c] == no_copy[d] && two_copies[c] == two_copies[d];
-          beats = by_room ? rank[c][d] : fewer || (level && rank[c][d]);
-          result.chosen[c] &= !feasible[d] || beats;
-        end
-      end
-    end
-
-    // Take the sub-queue with more free entries when both are open
-    take1 = {CLUSTERS{allow[1]}} & avail1 & ~({CLUSTERS{allow[0]}} & avail0 & ~prefer);
-    result.own1 = (result.chosen & take1) != '0;
-
-    // Place the copies in their home clusters, sub-queue 1 first
-    result.copied[0] = (result.chosen & need0) != '0;
-    result.copied[1] = (result.chosen & need1) != '0;
-    result.copy1[0] = (home0 & avail1) != '0;
-    result.copy1[1] = (home1 & avail1) != '0 && !(shared_home && result.copied[0]);
-    return result;
-  endfunction
 
   // Register the control bits
   always_ff @(posedge clk) begin
@@ -248,23 +203,12 @@ module dp_steer
     end
   end
 
-  // Find, for each source, the nearest earlier writer in the group and the readers after it
+  // Find the older writers of each source
   always_comb begin
     for (int k = 0; k < 2 * GROUP; k++) begin
       l_writer[k] = '0;
-      l_link[k] = '0;
       for (int j = 0; j < k / 2; j++) begin
-        if (head_dst_v[j] && head_dst[j] == head_src[k]) begin
-          l_writer[k] = GROUP'(1) << j;
-          l_link[k] = GROUP'(1) << j;
-        end else if ((head_src_v[2 * j] && head_src[2 * j] == head_src[k])
-                     || (head_src_v[2 * j + 1] && head_src[2 * j + 1] == head_src[k])) begin
-          l_link[k][j] = 1'b1;
-        end
-      end
-      if (!head_src_v[k]) begin
-        l_writer[k] = '0;
-        l_link[k] = '0;
+        l_writer[k][j] = head_src_v[k] && head_dst_v[j] && head_dst[j] == head_src[k];
       end
     end
     for (int i = 0; i < GROUP; i++) begin
@@ -276,234 +220,427 @@ module dp_steer
     if (advance) begin
       s_allow <= l_allow;
       s_writer <= l_writer;
-      s_link <= l_link;
       s_same <= l_same;
     end
   end
 
-  // Compare next cycle's sources with this cycle's write addresses
-  // The writes of this cycle reach the table a cycle late, and the steer stage corrects its
-  // lookups with them. Both candidate groups are compared and registered, and the registered
-  // advance picks one, so that neither the late advance nor the late write enables ever
-  // meet a comparator.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2 * GROUP; k++) begin
-      for (int d = 0; d < GROUP; d++) begin
-        head_match_dst[k][d] <= head_src[k] == port_dst_reg[d];
-        group_match_dst[k][d] <= group_src[k] == port_dst_reg[d];
-      end
-      for (int m = 0; m < 2 * GROUP; m++) begin
-        head_match_copy[k][m] <= head_src[k] == port_copy_reg[m];
-        group_match_copy[k][m] <= group_src[k] == port_copy_reg[m];
+  // Correct a lookup with this cycle's writes
+  // The result is a pair of masks on the old presence and home, so that the late table read
+  // goes straight to its register and the masks apply in the next cycle.
+  function automatic logic [3*CLUSTERS:0] correction(
+    input logic [TAG_W-1:0]    register,
+    input logic [GROUP-1:0]    dst_write,
+    input logic [TAG_W-1:0]    dst_reg [GROUP],
+    input logic [2*GROUP-1:0]  copy_write,
+    input logic [TAG_W-1:0]    copy_reg [2*GROUP],
+    input logic [CLUSTERS-1:0] written_cluster [GROUP],
+    input logic                clearing
+  );
+    logic                hit;
+    logic [CLUSTERS-1:0] written;
+    logic [CLUSTERS-1:0] copies;
+    logic [CLUSTERS-1:0] keep;
+    logic [CLUSTERS-1:0] add;
+    hit = 1'b0;
+    written = '0;
+    copies = '0;
+    for (int d = 0; d < GROUP; d++) begin
+      hit |= dst_reg[d] == register && dst_write[d];
+      written |= {CLUSTERS{dst_reg[d] == register && dst_write[d]}} & written_cluster[d];
+    end
+    for (int m = 0; m < 2 * GROUP; m++) begin
+      copies |= {CLUSTERS{copy_reg[m] == register && copy_write[m]}} & written_cluster[m / 2];
+    end
+    if (clearing) begin
+      keep = hit ? '0 : ~copies;
+      add = written & ~copies;
+    end else begin
+      keep = hit ? '0 : '1;
+      add = written | copies;
+    end
+    return {!hit, written, keep, add};
+  endfunction
+
+  // Form the corrections for both outcomes of go
+  // Reports reach the table only in the hold, when nothing is granted, so the corrections are
+  // formed for the grant's writes and for the reports apart, and the late go selects at the
+  // registers.
+  always_comb begin
+    clear = report_valid != '0;
+    for (int i = 0; i < GROUP; i++) begin
+      grant_dst[i] = granted[i] && group_uop[i][U_DST_V];
+      report_cluster[i] = CLUSTERS'(1) << report_tgt[i];
+      for (int s = 0; s < 2; s++) begin
+        grant_copy[2 * i + s] = granted[i] && made[2 * i + s];
+        report_copy[2 * i + s] = s == 0 && report_valid[i];
+        report_addr[2 * i + s] = report_tag[i];
       end
     end
-    advanced <= advance;
+    for (int k = 0; k < 2 * GROUP; k++) begin
+      {entering_keep_home[1][k], entering_add_home[1][k], entering_keep[1][k], entering_add[1][k]}
+        = correction(head_src[k], grant_dst, write_dst_reg, grant_copy, group_src, cluster, 1'b0);
+      {entering_keep_home[0][k], entering_add_home[0][k], entering_keep[0][k], entering_add[0][k]}
+        = correction(head_src[k], '0, write_dst_reg, report_copy, report_addr, report_cluster, clear);
+      {waiting_keep_home[1][k], waiting_add_home[1][k], waiting_keep[1][k], waiting_add[1][k]}
+        = correction(group_src[k], grant_dst, write_dst_reg, grant_copy, group_src, cluster, 1'b0);
+      {waiting_keep_home[0][k], waiting_add_home[0][k], waiting_keep[0][k], waiting_add[0][k]}
+        = correction(group_src[k], '0, write_dst_reg, report_copy, report_addr, report_cluster, clear);
+    end
   end
 
-  // Correct the lookups with the table writes of the last cycle
-  // The highest matching destination port wins, and the copy ports then add or clear bits.
+  // Find the staying slots and live sources
+  // A source written by an older waiting micro-op needs no copy, and a second source naming
+  // the first one's register shares its copy.
   always_comb begin
+    stays[1] = s_valid & ~granted;
+    stays[0] = s_valid & ~flushed;
+    for (int g = 0; g < 2; g++) begin
+      for (int k = 0; k < 2 * GROUP; k++) begin
+        waiting_live[g][k] = group_src_v[k] && (s_writer[k] & stays[g]) == '0 && !(k % 2 == 1 && s_same[k / 2]);
+      end
+    end
     for (int k = 0; k < 2 * GROUP; k++) begin
-      logic [GROUP-1:0]    dst_hit;
-      logic [GROUP-1:0]    later;
-      logic [CLUSTERS-1:0] written;
-      logic [CLUSTERS-1:0] copies;
-      logic [CLUSTERS-1:0] pres;
-      dst_hit = (advanced ? head_match_dst[k] : group_match_dst[k]) & last_dst;
-      written = '0;
-      copies = '0;
-      for (int d = 0; d < GROUP; d++) begin
-        later[d] = (dst_hit >> (d + 1)) != '0;
-        written |= {CLUSTERS{dst_hit[d] && !later[d]}} & last_cluster[d];
-      end
-      for (int m = 0; m < 2 * GROUP; m++) begin
-        copies |= {CLUSTERS{(advanced ? head_match_copy[k][m] : group_match_copy[k][m]) && last_copy[m]}}
-                  & last_cluster[m / 2];
-      end
-      pres = dst_hit != '0 ? written : s_pres[k];
-      fresh_pres[k] = last_clear ? pres & ~copies : pres | copies;
-      fresh_home[k] = dst_hit != '0 ? written : s_home[k];
+      entering_live[k] = head_src_v[k] && (l_writer[k] & head_valid) == '0 && !(k % 2 == 1 && l_same[k / 2]);
     end
   end
 
   // Keep the lookups current while the group waits
-  // Both the entering and the waiting lookups are registered, and the registered advance
-  // picks one, so that the late advance selects no lookup flop.
+  // A staying slot writes back its corrected lookups, and every other slot loads the
+  // entering group's. Each slot selects by its own grant, which comes earlier than advance.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2 * GROUP; k++) begin
-      entering_pres[k] <= lookup_pres[k];
-      entering_home[k] <= CLUSTERS'(1) << lookup_home[k];
-      waiting_pres[k] <= fresh_pres[k];
-      waiting_home[k] <= fresh_home[k];
-    end
-  end
-
-  assign s_pres = advanced ? entering_pres : waiting_pres;
-  assign s_home = advanced ? entering_home : waiting_home;
-
-  // Expand the pairwise ranking
-  always_comb begin
-    int pair;
-    pair = 0;
-    better = '{default: '0};
-    for (int c = 0; c < CLUSTERS; c++) begin
-      for (int d = c + 1; d < CLUSTERS; d++) begin
-        better[c][d] = roomier[pair];
-        better[d][c] = !roomier[pair];
-        pair++;
+      if (!stays[go][k / 2]) begin
+        held_pres[k] <= lookup_pres[k];
+        held_home[k] <= CLUSTERS'(1) << lookup_home[k];
+        keep_pres[k] <= entering_keep[go][k];
+        add_pres[k] <= entering_add[go][k];
+        keep_home[k] <= entering_keep_home[go][k];
+        add_home[k] <= entering_add_home[go][k];
+        live[k] <= entering_live[k];
+      end else begin
+        held_pres[k] <= (fresh_pres[k] & waiting_keep[go][k]) | waiting_add[go][k];
+        held_home[k] <= waiting_keep_home[go][k] ? fresh_home[k] : waiting_add_home[go][k];
+        keep_pres[k] <= '1;
+        add_pres[k] <= '0;
+        keep_home[k] <= 1'b1;
+        add_home[k] <= '0;
+        live[k] <= waiting_live[go][k];
       end
     end
   end
 
-  // Form the terms that no older choice changes
-  // A source written by a waiting older micro-op takes that micro-op's cluster as its home,
-  // and every waiting older reader since the writer adds its cluster to the presence.
+  // Apply the entering masks
+  always_comb begin
+    for (int k = 0; k < 2 * GROUP; k++) begin
+      fresh_pres[k] = (held_pres[k] & keep_pres[k]) | add_pres[k];
+      fresh_home[k] = keep_home[k] ? held_home[k] : add_home[k];
+      need[k] = {CLUSTERS{live[k]}} & ~fresh_pres[k];
+    end
+  end
+
+  // Register the room flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      has_room <= '1;
+    end else begin
+      for (int n = 0; n < SLOTS; n++) begin
+        has_room[n] <= go && used[n] ? room_taken[n] : room_kept[n];
+      end
+    end
+  end
+
+  // Find what each micro-op follows
   always_comb begin
     for (int k = 0; k < 2 * GROUP; k++) begin
       writer[k] = s_writer[k] & s_valid;
-      link[k] = s_link[k] & s_valid;
       produced[k] = writer[k] != '0;
-      base_home[k] = produced[k] ? '0 : fresh_home[k];
-      base_need[k] = {CLUSTERS{group_src_v[k]}} & ~(base_home[k] | (produced[k] ? '0 : fresh_pres[k]));
     end
     for (int i = 0; i < GROUP; i++) begin
-      if (s_same[i]) begin
-        base_need[2 * i + 1] = '0;
-      end
-      open[i][0] = enable & {CLUSTERS{s_valid[i] && s_allow[i][0]}};
-      open[i][1] = enable & {CLUSTERS{s_valid[i] && s_allow[i][1]}};
+      follows[i] = writer[2 * i] | writer[2 * i + 1];
+      follower[i] = follows[i] != '0;
     end
   end
 
-  // Find the sub-queue each micro-op takes when it is the first insertion in a cluster
+  // Trace the leaders
   always_comb begin
-    room[0] = {has_room[6], has_room[4], has_room[2], has_room[0]};
-    room[1] = {has_room[7], has_room[5], has_room[3], has_room[1]};
     for (int i = 0; i < GROUP; i++) begin
-      first_take1[i] = {CLUSTERS{s_allow[i][1]}} & room[1] & ~({CLUSTERS{s_allow[i][0]}} & room[0] & ~prefer1);
+      leaders[i] = '0;
+      for (int q = 0; q < i; q++) begin
+        if (follows[i][q]) begin
+          leaders[i] |= follower[q] ? leaders[q] : GROUP'(1) << q;
+        end
+      end
     end
   end
 
-  // Steer every version
-  // Version v of micro-op i assumes that older micro-op j chose cluster (v >> 2j) mod 4.
+  // Place copies in sub-queue 1 first
   always_comb begin
-    for (int i = 0; i < GROUP; i++) begin
-      for (int v = 0; v < VERSIONS; v++) begin
-        version_need[i][v] = '{default: '0};
-        version_home[i][v] = '{default: '0};
-        version_avail[i][v] = '{default: '0};
-        version_count[i][v] = '{default: '0};
-        version_first1[i][v] = '0;
-        version_choice[i][v] = '0;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      room[0][c] = has_room[2 * c];
+      room[1][c] = has_room[2 * c + 1];
+    end
+    copy_room = room[0] | room[1];
+    copy_upper = room[1];
+    for (int k = 0; k < 2 * GROUP; k++) begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        home_slot[k][2 * c] = fresh_home[k][c] && !copy_upper[c];
+        home_slot[k][2 * c + 1] = fresh_home[k][c] && copy_upper[c];
       end
     end
-    for (int i = 0; i < GROUP; i++) begin
-      for (int v = 0; v < (1 << (2 * i)); v++) begin
+  end
 
-        // Apply the assumed older choices to both sources
+  // Form the options
+  // Two copies from one home take the same slot, so a cluster that needs both has no option.
+  always_comb begin
+    for (int i = 0; i < GROUP; i++) begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        logic fits;
+        copy_homes[i][c] = ({CLUSTERS{need[2 * i][c]}} & fresh_home[2 * i])
+                           | ({CLUSTERS{need[2 * i + 1][c]}} & fresh_home[2 * i + 1]);
+        no_copy[i][c] = !need[2 * i][c] && !need[2 * i + 1][c];
+        two_copies[i][c] = need[2 * i][c] && need[2 * i + 1][c];
+        fits = (!need[2 * i][c] || (fresh_home[2 * i] & copy_room) != '0)
+               && (!need[2 * i + 1][c] || (fresh_home[2 * i + 1] & copy_room) != '0)
+               && !(two_copies[i][c] && (fresh_home[2 * i] & fresh_home[2 * i + 1]) != '0);
         for (int s = 0; s < 2; s++) begin
-          logic [CLUSTERS-1:0] added;
-          logic [CLUSTERS-1:0] made;
-          added = '0;
-          made = '0;
-          for (int j = 0; j < i; j++) begin
-            added |= {CLUSTERS{link[2 * i + s][j]}} & (CLUSTERS'(1) << ((v >> (2 * j)) % CLUSTERS));
-            made |= {CLUSTERS{writer[2 * i + s][j]}} & (CLUSTERS'(1) << ((v >> (2 * j)) % CLUSTERS));
-          end
-          version_need[i][v][s] = base_need[2 * i + s] & ~added;
-          version_home[i][v][s] = base_home[2 * i + s] | made;
+          option[i][2 * c + s] = enable[c] && s_allow[i][s] && room[s][c] && fits;
         end
-
-        // Count the insertions that the assumed older choices make in each cluster
-        // With two slots a cluster, the state after them is none, one or two insertions, and
-        // the slot the oldest of them took, which depends only on the free entries. Each
-        // older micro-op adds its own terms, so the count does not wait for the older counts.
-        begin
-          logic [CLUSTERS-1:0] taken;
-          logic [CLUSTERS-1:0] many;
-          logic [CLUSTERS-1:0] first1;
-          taken = '0;
-          many = '0;
-          first1 = '0;
-          for (int j = 0; j < i; j++) begin
-            logic [2*GROUP-3:0]  parent;
-            logic [CLUSTERS-1:0] target;
-            logic [CLUSTERS-1:0] from [2];
-            logic [CLUSTERS-1:0] inserts;
-            logic [CLUSTERS-1:0] slot1;
-            parent = (2 * GROUP - 2)'(v % (1 << (2 * j)));
-            target = {CLUSTERS{s_valid[j]}} & (CLUSTERS'(1) << ((v >> (2 * j)) % CLUSTERS));
-            from[0] = version_home[j][parent][0] & {CLUSTERS{(target & version_need[j][parent][0]) != '0}};
-            from[1] = version_home[j][parent][1] & {CLUSTERS{(target & version_need[j][parent][1]) != '0}};
-            inserts = target | from[0] | from[1];
-            slot1 = (target & first_take1[j]) | (~target & room[1]);
-            many |= (taken & inserts) | (from[0] & from[1]);
-            first1 |= ~taken & inserts & slot1;
-            taken |= inserts;
-          end
-          version_count[i][v][0] = ~taken;
-          version_count[i][v][1] = taken & ~many;
-          version_first1[i][v] = first1;
-        end
-        version_avail[i][v][0] = room[0] & (version_count[i][v][0] | (version_count[i][v][1] & version_first1[i][v]));
-        version_avail[i][v][1] = room[1] & (version_count[i][v][0] | (version_count[i][v][1] & ~version_first1[i][v]));
-
-        version_choice[i][v] = steer_one(version_avail[i][v][0], version_avail[i][v][1],
-                                         open[i][0], open[i][1], s_allow[i],
-                                         version_need[i][v][0], version_need[i][v][1],
-                                         version_home[i][v][0], version_home[i][v][1],
-                                         better, balance, prefer1);
+        take1[i][c] = option[i][2 * c + 1] && !(option[i][2 * c] && !prefer1[c]);
+        in_cluster[i][2 * c] = option[i][2 * c] && !take1[i][c];
+        in_cluster[i][2 * c + 1] = take1[i][c];
+        usable[i][c] = option[i][2 * c] || option[i][2 * c + 1];
       end
     end
   end
 
-  // Select each micro-op's version by the older choices, oldest first
-  // A micro-op that left in an earlier cycle takes no slot, so every version is the same for
-  // it and cluster 0 selects. One that does not fit selects nothing, which stops the rest.
-  // Each older choice narrows the versions by four, so the youngest choice comes last.
+  // Rotate the ranking by k
+  // The count of older waiting micro-ops is decoded first, so the ranking passes one AND-OR.
   always_comb begin
-    choice_t             narrowed [GROUP][VERSIONS];
     for (int i = 0; i < GROUP; i++) begin
-      narrowed[i] = version_choice[i];
-      for (int j = 0; j < i; j++) begin
-        int left;
-        left = 1 << (2 * (i - j - 1));
-        for (int w = 0; w < left; w++) begin
-          choice_t merged;
-          merged = '0;
-          for (int a = 0; a < CLUSTERS; a++) begin
-            if (s_valid[j] ? narrowed[j][0].chosen[a] : a == 0) begin
-              merged |= narrowed[i][w * CLUSTERS + a];
+      logic [GROUP-1:0] older;
+      older = '0;
+      for (int v = 0; v < (1 << i); v++) begin
+        int  count;
+        logic match;
+        count = 0;
+        match = 1'b1;
+        for (int q = 0; q < i; q++) begin
+          count += (v >> q) & 1;
+          match &= s_valid[q] == 1'((v >> q) & 1);
+        end
+        older[count] |= match;
+      end
+      order[i] = '0;
+      for (int k = 0; k <= i; k++) begin
+        order[i] |= {6{older[k]}} & ranking[k];
+      end
+    end
+  end
+
+  // Rank the clusters
+  always_comb begin
+    for (int i = 0; i < GROUP; i++) begin
+      logic [CLUSTERS-1:0] ranked [CLUSTERS];
+      int pair;
+      pair = 0;
+      ranked = '{default: '0};
+      for (int c = 0; c < CLUSTERS; c++) begin
+        for (int d = c + 1; d < CLUSTERS; d++) begin
+          ranked[c][d] = order[i][pair];
+          ranked[d][c] = !order[i][pair];
+          pair++;
+        end
+      end
+      for (int c = 0; c < CLUSTERS; c++) begin
+        beats[i][c] = '0;
+        for (int d = 0; d < CLUSTERS; d++) begin
+          if (d != c) begin
+            logic fewer;
+            logic level;
+            fewer = (no_copy[i][c] && !no_copy[i][d]) || (!two_copies[i][c] && two_copies[i][d]);
+            level = no_copy[i][c] == no_copy[i][d] && two_copies[i][c] == two_copies[i][d];
+            beats[i][c][d] = balance ? ranked[c][d] : fewer || (level && ranked[c][d]);
+          end
+        end
+      end
+    end
+  end
+
+  // Pick the first cluster
+  always_comb begin
+    for (int i = 0; i < GROUP; i++) begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        leading[i][c] = usable[i][c];
+        for (int d = 0; d < CLUSTERS; d++) begin
+          if (d != c) begin
+            leading[i][c] &= !usable[i][d] || beats[i][c][d];
+          end
+        end
+      end
+    end
+  end
+
+  // Form both options for each possible first cluster
+  // The other sub-queue of the first option's cluster ranks above every other cluster, so it
+  // is the second option whenever the first needs no copy. Otherwise a leader takes the best
+  // option elsewhere that shares no slot with the first, and a follower has none. All four
+  // cases are formed beside the choice of cluster, which then selects.
+  always_comb begin
+    for (int i = 0; i < GROUP; i++) begin
+      for (int a = 0; a < CLUSTERS; a++) begin
+        logic [SLOTS-1:0]    spare;
+        logic [CLUSTERS-1:0] spare_usable;
+        logic [SLOTS-1:0]    elsewhere;
+        logic [CLUSTERS-1:0] elsewhere_cluster;
+        logic                first_upper;
+        first_upper = take1[i][a];
+        first_in[i][a] = '0;
+        first_in[i][a][2 * a] = in_cluster[i][2 * a];
+        first_in[i][a][2 * a + 1] = in_cluster[i][2 * a + 1];
+        for (int c = 0; c < CLUSTERS; c++) begin
+          for (int s = 0; s < 2; s++) begin
+            spare[2 * c + s] = c != a
+                               && option[i][2 * c + s]
+                               && (copy_homes[i][a] & copy_homes[i][c]) == '0
+                               && !(copy_homes[i][a][c] && (s == 1) == copy_upper[c])
+                               && !(copy_homes[i][c][a] && first_upper == copy_upper[a]);
+          end
+          spare_usable[c] = spare[2 * c] || spare[2 * c + 1];
+        end
+        for (int c = 0; c < CLUSTERS; c++) begin
+          logic upper;
+          elsewhere_cluster[c] = spare_usable[c];
+          for (int d = 0; d < CLUSTERS; d++) begin
+            if (d != c) begin
+              elsewhere_cluster[c] &= !spare_usable[d] || beats[i][c][d];
             end
           end
-          narrowed[i][w] = merged;
+          upper = spare[2 * c + 1] && !(spare[2 * c] && !prefer1[c]);
+          elsewhere[2 * c] = elsewhere_cluster[c] && !upper;
+          elsewhere[2 * c + 1] = elsewhere_cluster[c] && upper;
+        end
+        second_in[i][a] = follower[i] ? '0 : elsewhere;
+        second_home[i][a] = follower[i] ? '0 : elsewhere_cluster;
+        if (no_copy[i][a] && option[i][2 * a] && option[i][2 * a + 1]) begin
+          second_in[i][a] = '0;
+          second_in[i][a][2 * a + (first_upper ? 0 : 1)] = 1'b1;
+          second_home[i][a] = CLUSTERS'(1) << a;
         end
       end
-      choice[i] = narrowed[i][0];
-      fits[i] = choice[i].fit;
     end
   end
 
-  // Place the chosen insertions
+  // Gather the slots of each case
   always_comb begin
     for (int i = 0; i < GROUP; i++) begin
-      own_slot[i][1] = choice[i].chosen & {CLUSTERS{choice[i].own1}};
-      own_slot[i][0] = choice[i].chosen & {CLUSTERS{!choice[i].own1}};
-      for (int s = 0; s < 2; s++) begin
-        logic [CLUSTERS-1:0] made;
-        made = '0;
-        for (int j = 0; j < i; j++) begin
-          made |= {CLUSTERS{writer[2 * i + s][j]}} & choice[j].chosen;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        for (int h = 0; h < CLUSTERS; h++) begin
+          copy_slots[i][c][2 * h] = copy_homes[i][c][h] && !copy_upper[h];
+          copy_slots[i][c][2 * h + 1] = copy_homes[i][c][h] && copy_upper[h];
         end
-        home[2 * i + s] = base_home[2 * i + s] | made;
-        copied[2 * i + s] = choice[i].copied[s];
-        copy_home[2 * i + s][1] = home[2 * i + s] & {CLUSTERS{choice[i].copied[s] && choice[i].copy1[s]}};
-        copy_home[2 * i + s][0] = home[2 * i + s] & {CLUSTERS{choice[i].copied[s] && !choice[i].copy1[s]}};
+      end
+      for (int a = 0; a < CLUSTERS; a++) begin
+        first_slots[i][a] = first_in[i][a] | copy_slots[i][a];
+        for (int s = 0; s < 2; s++) begin
+          second_copies[2 * i + s][a] = (second_home[i][a] & need[2 * i + s]) != '0;
+        end
       end
     end
   end
 
-  // Hold dispatch through the flush and the flushed-copy reports
+  // Choose the cluster
+  // A follower takes its leaders' cluster, and has none when they differ.
+  always_comb begin
+    for (int i = 0; i < GROUP; i++) begin
+      logic [CLUSTERS-1:0] lead_cluster;
+      lead_cluster = '1;
+      for (int q = 0; q < i; q++) begin
+        if (leaders[i][q]) begin
+          lead_cluster &= leading[q];
+        end
+      end
+      chosen[i] = follower[i] ? lead_cluster & usable[i] : leading[i];
+      first[i] = '0;
+      second[i] = '0;
+      for (int a = 0; a < CLUSTERS; a++) begin
+        first[i] |= {SLOTS{chosen[i][a]}} & first_in[i][a];
+        second[i] |= {SLOTS{chosen[i][a]}} & second_in[i][a];
+      end
+      has_first[i] = chosen[i] != '0;
+      has_second[i] = second[i] != '0;
+      first_all[i] = first[i];
+      second_all[i] = second[i];
+      for (int c = 0; c < CLUSTERS; c++) begin
+        second_cluster[i][c] = second[i][2 * c] || second[i][2 * c + 1];
+      end
+      for (int s = 0; s < 2; s++) begin
+        first_need[2 * i + s] = (chosen[i] & need[2 * i + s]) != '0;
+        second_need[2 * i + s] = (chosen[i] & second_copies[2 * i + s]) != '0;
+        first_all[i] |= {SLOTS{first_need[2 * i + s]}} & home_slot[2 * i + s];
+        second_all[i] |= {SLOTS{second_need[2 * i + s]}} & home_slot[2 * i + s];
+      end
+    end
+  end
+
+  // Compare options with older ones
+  // First options are compared for each pair of possible clusters ahead of the choice. A
+  // second option comes later, so each of its eight possible own slots is compared instead.
+  always_comb begin
+    for (int p = 0; p < GROUP; p++) begin
+      clash_ff[p] = '0;
+      clash_fs[p] = '0;
+      clash_sf[p] = '0;
+      clash_ss[p] = '0;
+      for (int q = 0; q < p; q++) begin
+        for (int a = 0; a < CLUSTERS; a++) begin
+          for (int b = 0; b < CLUSTERS; b++) begin
+            clash_ff[p][q] |= chosen[p][a] && chosen[q][b] && (first_slots[p][a] & first_slots[q][b]) != '0;
+          end
+        end
+        for (int n = 0; n < SLOTS; n++) begin
+          logic [SLOTS-1:0] own;
+          own = (SLOTS'(1) << n) | copy_slots[p][n / 2];
+          clash_fs[p][q] |= first[p][n] && (own & second_all[q]) != '0;
+          clash_sf[p][q] |= second[p][n] && (own & first_all[q]) != '0;
+          clash_ss[p][q] |= second[p][n] && (own & second_all[q]) != '0;
+        end
+      end
+    end
+  end
+
+  // Grant in age order
+  // The test is formed for every way the older micro-ops can go, and their grants select
+  // one, so each grant waits for the one before it through a single select. Slot 0 never
+  // needs its second option.
+  always_comb begin
+    grant_first = '0;
+    grant_second = '0;
+    for (int p = 0; p < GROUP; p++) begin
+      for (int v = 0; v < (1 << p); v++) begin
+        logic first_free;
+        logic second_free;
+        logic went;
+        first_free = has_first[p];
+        second_free = p != 0 && has_second[p];
+        went = s_valid[p];
+        for (int q = 0; q < p; q++) begin
+          if (((v >> q) & 1) == 1) begin
+            first_free &= !s_valid[q] || (!clash_fs[p][q] && !follows[p][q]);
+            second_free &= !s_valid[q] || (!clash_ss[p][q] && !follows[p][q]);
+            went &= grant_second[q];
+          end else begin
+            first_free &= !s_valid[q] || !clash_ff[p][q];
+            second_free &= !s_valid[q] || !clash_sf[p][q];
+            went &= grant_first[q] || !s_valid[q];
+          end
+        end
+        grant_first[p] |= went && first_free;
+        grant_second[p] |= went && !first_free && second_free;
+      end
+    end
+  end
+
+  // Hold through flushes and reports
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_count <= '0;
@@ -520,36 +657,48 @@ module dp_steer
 
   assign go = !fl_valid && hold_count == '0 && !report_seen && (fc_valid | fc_busy) == '0;
 
-  // Commit the steered micro-ops
+  // Place the granted micro-ops
   // Only the valid bits wait for go, so the late flush and report inputs stay off the wide
   // slot selects.
   always_comb begin
+    used = '0;
     for (int i = 0; i < GROUP; i++) begin
-      dispatched[i] = go && fits[i];
+      granted[i] = grant_first[i] || grant_second[i];
+      taken[i] = ({SLOTS{grant_first[i]}} & first[i]) | ({SLOTS{grant_second[i]}} & second[i]);
+      cluster[i] = ({CLUSTERS{grant_first[i]}} & chosen[i]) | ({CLUSTERS{grant_second[i]}} & second_cluster[i]);
+      used |= ({SLOTS{grant_first[i]}} & first_all[i]) | ({SLOTS{grant_second[i]}} & second_all[i]);
+      for (int s = 0; s < 2; s++) begin
+        made[2 * i + s] = (grant_first[i] && first_need[2 * i + s]) || (grant_second[i] && second_need[2 * i + s]);
+      end
+    end
+    for (int n = 0; n < SLOTS; n++) begin
+      for (int i = 0; i < GROUP; i++) begin
+        uop_slot[n][i] = taken[i][n];
+      end
+      for (int k = 0; k < 2 * GROUP; k++) begin
+        copy_slot[n][k] = made[k] && home_slot[k][n];
+      end
+      insert[n] = go && used[n];
+    end
+  end
+
+  // Write the table
+  // A source is pending exactly when it follows, since a follower goes only with its producers.
+  always_comb begin
+    for (int i = 0; i < GROUP; i++) begin
+      dispatched[i] = go && granted[i];
       write_dst[i] = dispatched[i] && group_uop[i][U_DST_V];
       write_dst_reg[i] = group_uop[i][U_DST +: TAG_W];
-      cluster[i] = choice[i].chosen;
       for (int s = 0; s < 2; s++) begin
         pending[2 * i + s] = produced[2 * i + s];
-        write_copy[2 * i + s] = dispatched[i] && copied[2 * i + s];
+        write_copy[2 * i + s] = dispatched[i] && made[2 * i + s];
         write_copy_reg[2 * i + s] = group_src[2 * i + s];
       end
     end
-    for (int c = 0; c < CLUSTERS; c++) begin
-      for (int q = 0; q < 2; q++) begin
-        for (int i = 0; i < GROUP; i++) begin
-          uop_slot[2 * c + q][i] = own_slot[i][q][c];
-          for (int s = 0; s < 2; s++) begin
-            copy_slot[2 * c + q][2 * i + s] = copy_home[2 * i + s][q][c];
-          end
-        end
-        insert[2 * c + q] = go && (uop_slot[2 * c + q] != '0 || copy_slot[2 * c + q] != '0);
-      end
-    end
-    advance = !fl_valid && (s_valid == '0 || (go && (s_valid & ~fits) == '0));
+    advance = !fl_valid && (s_valid == '0 || (go && (s_valid & ~granted) == '0));
   end
 
-  // Remove the flushed micro-ops and those dispatched
+  // Update the waiting slots
   always_comb begin
     for (int i = 0; i < GROUP; i++) begin
       flushed[i] = fl_valid && younger(group_uop[i][U_PAYLOAD +: ROB_W], fl_rob);
@@ -562,7 +711,7 @@ module dp_steer
     end else if (advance) begin
       s_valid <= head_valid;
     end else begin
-      s_valid <= s_valid & ~dispatched & ~flushed;
+      s_valid <= go ? stays[1] : stays[0];
     end
   end
 

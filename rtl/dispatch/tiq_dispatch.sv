@@ -195,12 +195,9 @@ module tiq_dispatch
   logic [TAG_W-1:0]       write_copy_reg [2*GROUP];
   logic [CLUSTERS-1:0]    cluster [GROUP];
 
-  logic [GROUP-1:0]       last_dst;
-  logic [2*GROUP-1:0]     last_copy;
-  logic [CLUSTERS-1:0]    last_cluster [GROUP];
-  logic                   last_clear;
-  logic [TAG_W-1:0]       port_dst_reg [GROUP];
-  logic [TAG_W-1:0]       port_copy_reg [2*GROUP];
+  logic [CLUSTERS-1:0]    report_valid;
+  logic [TAG_W-1:0]       report_tag [CLUSTERS];
+  logic [1:0]             report_tgt [CLUSTERS];
 
   logic [CLUSTERS-1:0]    fc_valid;
   logic [CLUSTERS-1:0]    fc_busy;
@@ -208,9 +205,11 @@ module tiq_dispatch
   logic [1:0]             fc_tgt [CLUSTERS];
   logic [SQ_IDX_W:0]      returned [2*CLUSTERS];
 
-  logic [2*CLUSTERS-1:0]  has_room;
+  logic [2*CLUSTERS-1:0]  room_kept;
+  logic [2*CLUSTERS-1:0]  room_taken;
   logic [CLUSTERS-1:0]    prefer1;
-  logic [5:0]             roomier;
+  logic [5:0]             ranking [GROUP];
+  logic [CLUSTERS-1:0]    enable;
   logic [2*CLUSTERS-1:0]  insert;
 
   logic                   go;
@@ -259,12 +258,9 @@ module tiq_dispatch
     .fc_valid       (fc_valid),
     .fc_tag         (fc_tag),
     .fc_tgt         (fc_tgt),
-    .last_dst       (last_dst),
-    .last_copy      (last_copy),
-    .last_cluster   (last_cluster),
-    .last_clear     (last_clear),
-    .port_dst_reg   (port_dst_reg),
-    .port_copy_reg  (port_copy_reg)
+    .report_valid   (report_valid),
+    .report_tag     (report_tag),
+    .report_tgt     (report_tgt)
   );
 
   dp_steer u_steer (
@@ -276,21 +272,20 @@ module tiq_dispatch
     .lookup_reg     (lookup_reg),
     .lookup_pres    (lookup_pres),
     .lookup_home    (lookup_home),
-    .last_dst       (last_dst),
-    .last_copy      (last_copy),
-    .last_cluster   (last_cluster),
-    .last_clear     (last_clear),
-    .port_dst_reg   (port_dst_reg),
-    .port_copy_reg  (port_copy_reg),
-    .has_room       (has_room),
+    .report_valid   (report_valid),
+    .report_tag     (report_tag),
+    .report_tgt     (report_tgt),
+    .room_kept      (room_kept),
+    .room_taken     (room_taken),
     .prefer1        (prefer1),
-    .roomier        (roomier),
+    .ranking        (ranking),
     .cs_enable      (cs_enable),
     .cs_mode        (cs_mode),
     .fl_valid       (fl_valid),
     .fl_rob         (fl_rob),
     .fc_valid       (fc_valid),
     .fc_busy        (fc_busy),
+    .enable         (enable),
     .advance        (advance),
     .go             (go),
     .dispatched     (dispatched),
@@ -309,13 +304,15 @@ module tiq_dispatch
   );
 
   dp_alloc u_alloc (
-    .clk      (core_clk),
-    .rst_n    (rst_n),
-    .insert   (insert),
-    .returned (returned),
-    .has_room (has_room),
-    .prefer1  (prefer1),
-    .roomier  (roomier)
+    .clk        (core_clk),
+    .rst_n      (rst_n),
+    .insert     (insert),
+    .returned   (returned),
+    .enable     (enable),
+    .room_kept  (room_kept),
+    .room_taken (room_taken),
+    .prefer1    (prefer1),
+    .ranking    (ranking)
   );
 
   dp_out u_out (
