@@ -525,7 +525,7 @@ module tiq_tb;
     note($sformatf("%s: settled", what));
   endtask
 
-  // register port helpers
+  // register port tasks
   task automatic read_expect(logic [7:0] address, logic [31:0] expected, string what);
     logic [31:0] value;
     u_cfg.read(address, value);

@@ -12,8 +12,9 @@ each.
 
 ![The placed top, with the four clusters and dispatch as hardened blocks](runs/tiq_top-placed.png)
 
-**The design is not signed off.** No level has reached routing yet, and no whole `signoff run`
-of any level has been made. The table says what has been measured, and by which run.
+**The design is not signed off.** The cluster has been taken through its clock tree and global
+routing; no level has a routed GDS yet, and no whole `signoff run` of any level has been made.
+The table says what has been measured, and by which run.
 
 ## Targets and results
 
@@ -22,22 +23,23 @@ after placement. They rest on the kit's typical-only SRAM view, derated 10%, and
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Dispatch throughput | 4.0 a cycle | 4.00 | bench `test=workload` in `signoff run --only bench`, commit 0edbdad |
+| Dispatch throughput | 4.0 a cycle | 4.00 | bench `test=workload` in `signoff run --only bench`, commit 908f39c |
 | Issue throughput | 8.0 in a burst | 8.00 | the same run |
-| Bench runs | all pass | 10 of 10 | the same run |
-| Mutants caught | 85% of 30, 70% of 20 in control | 70% and 50% | `signoff run --only lock,design,bench,mutants` on commit 911cb53; open |
+| Bench runs | all pass | 12 of 12 (16 of 16 items) | `signoff run --only lock,design,bench`, commit 908f39c; dispatch 4.00 and issue 8.00 again |
+| Mutants caught | 85% of 30, 70% of 20 in control | 70% and 50% | `signoff run --only lock,design,bench,mutants` on commit 911cb53, before the new `fill` run and cases; not run again yet |
 | Protocol models | no error | both pass | `make model`, doc/protocol_models.rst |
 | Cluster cells | 23,000 planned | 37,829 at `SQ_ENTRIES` = 24 before the late-input change, 5,959 um2 after it | runs/synthesis.rst, runs/tiq_cluster-place-late.rst |
-| Dispatch cells | 22,000 planned | 70,530 | runs/tiq_dispatch-place-steer.rst |
+| Dispatch cells | 22,000 planned | about 58,700 with the parallel steering (70,530 before) | runs/tiq_dispatch-steer-parallel.rst |
 | Top own cells | 8,000 planned, with about 1,300 hold buffers | 2,986 synthesized, 4,808 placed with port and repair buffers, no tree or hold repair yet; below the plan and not padded | runs/tiq_top-place.rst |
-| Cluster setup slack | -55 ps for this pass | -6.4 ps | runs/tiq_cluster-place-late.rst, RTL of commit 911cb53 on the earlier 79 um outline |
-| Dispatch setup slack | -55 ps for this pass | -532.3 ps | runs/tiq_dispatch-place-steer.rst, commit 0edbdad |
+| Cluster setup slack | -55 ps for this pass | -2.2 ps placed, +0.2 ps after the tree, -2.2 ps at global route; hold +0.8 ps | runs/tiq_cluster-clock.rst, commit 591c42e on the 98.928 um outline |
+| Dispatch setup slack | -55 ps for this pass | -334.8 ps after global placement, before repair, with the parallel steering; the worst path is now the flush into the credit counters | runs/tiq_dispatch-steer-parallel.rst |
 | Top setup slack | -55 ps for this pass | -32.2 ps, with dispatch's model from global placement | runs/tiq_top-place.rst |
 | SLVT share | at most 28% of cells | 4.0% in the placed cluster | runs/tiq_cluster-place.rst |
-| Utilization | cluster 48%, dispatch 52% | cluster 48% after global placement by outline (run of 3c61e15 pending), 60% after repair on the earlier outline; dispatch 63% after repair | runs/ |
+| Utilization | cluster 48%, dispatch 52% | cluster 48% placed, 50% at global route; dispatch 63% after repair with the old steering | runs/tiq_cluster-clock.rst |
 | Outline | about 3:1 | 553.0 x 180.4 um, 3.1:1, not placed at this size yet | doc/floorplan.rst |
 | Channels | at most 12 um | 4.0 to 4.4 um | doc/floorplan.rst |
-| Routing, DRC, LVS, IR drop, skew, flat timing | the specification's | not run | |
+| Global-route overflow | none | 0 in the cluster | runs/tiq_cluster-clock.rst |
+| Detailed routing, DRC, LVS, IR drop, skew, flat timing | the specification's | not run to the end; the scripts for skew, flat timing and layout targets exist (`make checks`) and were tried on placed data only | |
 
 ## Status
 
@@ -48,28 +50,26 @@ the partitions' budgets, synthesis of every level and placement of all three.
 
 Open, with the cause:
 
-- Dispatch misses 1.111 ns by about 0.53 ns. Its S stage steers four micro-ops in age order,
-  one after the other, within one cycle. Forming each choice for every choice of the older
-  micro-ops halved the miss, and closing it needs a change of the steering rule, which must be
-  reviewed before it is built (runs/tiq_dispatch-place-steer.rst).
-- The cluster now places at -6.4 ps, but on its earlier outline; the widened outline and the top
-  placed around it have not been run again, so the top's -32.2 ps is from the earlier cluster.
-  Computing each source's next state with and without a cancel cost 17% more area.
-- Both partitions are well above their planned cell counts. The cluster at 24 entries a
-  sub-queue, the smallest the plan allows, has 37,829 cells against 23,000, and dispatch's copy
-  table alone, eight read ports over 256 registers in flops, takes about 37,000.
-- The mutants show that the bench does not fill the sub-queues with mixed micro-ops long enough to
-  read back every entry field. Both bars are missed and listed in `signoff/pending`.
-- A probe beyond the bench's two random seeds found failures at seeds 3, 6, 7 and 16 of the
-  random run, on the RTL before and after the cluster change: a micro-op picked before its source
-  was usable after a flush, and a copy issued from a cluster that does not hold the value. The
-  one case traced had the copy table crediting a register to the cluster of a flushed writer; it
-  is not settled yet whether the bench's rename or dispatch's table is wrong. These seeds are not
-  in the bench, since a failing run would also stop the mutant check.
-- Three protocol-model counterexamples and one review finding have no bench case yet
-  (doc/design_review.rst, rows R-1 and M-1 to M-3).
-- Clock trees, routing, GDS, flat timing, IR drop, coverage, gate simulation, equivalence and the
-  scan shift simulation have not been run. The RTL is not frozen.
+- Dispatch misses 1.111 ns by about 0.33 ns after global placement, before repair. The steering
+  rule was changed to parallel choices with an age-ordered grant (review rows P-1 to P-20), which
+  took about 12,000 cells off and moved the worst path out of the steering. The worst path now
+  runs from the flush inputs through the buffer's flush compare into the credit counters, and the
+  steering's presence write-back is next at about -285 ps.
+- Review row P-20 (two copies from one home) is fixed in the specification but not in the RTL,
+  and has no bench case yet. Row P-2 has no bench case either.
+- The cluster's detailed routing converges slowly: 23,787 violations after the first pass and
+  5,099 after the second (runs/tiq_cluster-clock.rst). No GDS exists yet.
+- Both partitions are well above their planned cell counts: the cluster at 24 entries has 37,829
+  cells against 23,000, and dispatch about 58,700 against 22,000, most of it the copy table's
+  eight read ports over 256 registers in flops.
+- The mutant figures predate the new `fill` run and cases, which aim at the survivors; mutants
+  have not been run again, and the misses stay in `signoff/pending`.
+- The bench build takes 13 to 18 minutes, since the test tasks compile into one large function,
+  which makes CI longer than its 20-minute aim.
+- The top has not been placed again around the widened cluster and the new dispatch, so its
+  -32.2 ps is from earlier views.
+- Clock trees of dispatch and the top, routing to GDS, flat timing, IR drop, coverage, gate
+  simulation, equivalence and the scan shift simulation have not been run. The RTL is not frozen.
 
 ## Tools
 
@@ -88,6 +88,8 @@ The project needs these tools, as installed on the build machine:
 make ci                      # the test command: CI's checks
 make tiq_cluster-place       # synthesis, floorplan, scan, placement of the cluster
 make tiq_dispatch-place      # the same for dispatch
+make tiq_cluster-final       # clock tree, routing and GDS of the cluster
+make checks                  # layout targets, skew and flat timing on the final databases
 make model                   # protocol models, outside CI
 signoff run signoff/tiq_top.toml --only lock,design,bench --out build/signoff/top
 ```
