@@ -26,7 +26,7 @@ after placement. They rest on the kit's typical-only SRAM view, derated 10%, and
 | Dispatch throughput | 4.0 a cycle | 4.00 | bench `test=workload` in `signoff run --only bench`, commit 908f39c |
 | Issue throughput | 8.0 in a burst | 8.00 | the same run |
 | Bench runs | all pass | 12 of 12 (16 of 16 items) | `signoff run --only lock,design,bench`, commit 908f39c; dispatch 4.00 and issue 8.00 again |
-| Mutants caught | 85% of 30, 70% of 20 in control | 70% and 50% | `signoff run --only lock,design,bench,mutants` on commit 911cb53, before the new `fill` run and cases; not run again yet |
+| Mutants caught | 85% of 30, 70% of 20 in control | 67% and 65% (70% and 50% on commit 911cb53, before the new runs) | `signoff run --only mutants` on commit 908f39c; open |
 | Protocol models | no error | both pass | `make model`, doc/protocol_models.rst |
 | Cluster cells | 23,000 planned | 37,829 at `SQ_ENTRIES` = 24 before the late-input change, 5,959 um2 after it | runs/synthesis.rst, runs/tiq_cluster-place-late.rst |
 | Dispatch cells | 22,000 planned | about 58,700 with the parallel steering (70,530 before) | runs/tiq_dispatch-steer-parallel.rst |
@@ -62,8 +62,9 @@ Open, with the cause:
 - Both partitions are well above their planned cell counts: the cluster at 24 entries has 37,829
   cells against 23,000, and dispatch about 58,700 against 22,000, most of it the copy table's
   eight read ports over 256 registers in flops.
-- The mutant figures predate the new `fill` run and cases, which aim at the survivors; mutants
-  have not been run again, and the misses stay in `signoff/pending`.
+- Mutants: 67% of all and 65% in control on commit 908f39c, against bars of 85% and 70%. The
+  survivors sit in single entries or stages of one cluster that the new `fill` and `cancel` runs
+  do not reach in exactly those places; they are listed in `signoff/pending`.
 - The bench build takes 13 to 18 minutes, since the test tasks compile into one large function,
   which makes CI longer than its 20-minute aim.
 - The top has not been placed again around the widened cluster and the new dispatch, so its
