@@ -25,6 +25,7 @@ place, 98.9 um outline      ``tiq_cluster``      placement    -2.2      -0.01   
 clock tree                 ``tiq_cluster``      clock tree   0.2       0.0         0.5                       6,961       ``tiq_cluster-clock.rst``
 global route               ``tiq_cluster``      global rt.   -2.2      -0.005      0.8      0                7,117       ``tiq_cluster-clock.rst``
 parallel steering, 3rd     ``tiq_dispatch``     global pl.   -334.8                                          6,932       ``tiq_dispatch-steer-parallel.rst``
+place, parallel steering    ``tiq_dispatch``     placement    -125.6    -175.9      -9.7                      8,852       ``tiq_dispatch-steer-parallel.rst``
 =========================  ===================  ===========  ========  ==========  =======  ========  =====  ==========  ================================
 
 Rows from the clock tree on are timed with the propagated clock. The cluster's global-route

@@ -60,11 +60,22 @@ utilization                 48%           49%           50%
 overflow                                                0
 ==========================  ============  ============  =============
 
-Detailed routing
-----------------
+Detailed routing and final stage
+--------------------------------
 
-Detailed routing is slow here. The first pass ended with 23,787 violations after 51 minutes, the
-second with 5,099, and the third was still near 4,500 at 80%. M2 and M3 carry half their tracks,
-with the cells at 50% of the rows, so the violations are pin access and short jogs in the dense
-middle of the cluster. No GDS, extraction or sign-off run of the cluster existed when this record
-was written.
+Detailed routing converged late. The first pass ended with 23,787 violations after 51 minutes,
+mostly end-of-line keep-out on M2 (2,046 of 4,574 after the third pass), then 218, 37, 10, 1, 1 and 0, in 4 hours 6 minutes of routing. M2
+and M3 carry half their tracks while M4 to M6 carry 21%, 30% and 2%, so the next run should move
+wires up with global-route layer adjustments.
+
+The final stage wrote the extracted SPEF and the netlist, and then stopped in its report:
+
+.. code-block:: text
+
+   [WARNING PSM-0038] Unconnected shape on net VSS at (8.100um, -0.009um) - (90.828um, 0.009um), layer: M1.
+   [ERROR PSM-0069] Check connectivity failed on VSS.
+
+The cluster's core starts at the die's lower edge, so the first row's VSS rail lies half outside
+the die, and the grid builder drops its vias, as the top's floorplan notes already say. The core
+must start one row pair inside the die, which moves every row and needs the whole flow again. The
+GDS was written from the routed database with ``do-gds`` alone, to run sign-off on it.

@@ -37,6 +37,34 @@ version gave -300.9 ps, but 82,381 cells and 9,048 um2, a third more area, so it
 Next steps, from these paths: count the credits of flushed buffer slots a cycle after the flush
 cycle, from a registered mask, once the specification says that their credits may come a cycle
 later; and take the presence write-back
-off the grant by writing back both outcomes and selecting late. A placement with repair of the
-landed version (commit 908f39c) was started with ``make tiq_dispatch-place NUM_CORES=4``; its
-figures are in the runs table once it ends.
+off the grant by writing back both outcomes and selecting late. Placement with repair
+---------------------
+
+The landed version (commit 908f39c) was placed from a clean checkout with ``make
+tiq_dispatch-place NUM_CORES=4``, repair working on the worst endpoint only (748 s):
+
+.. code-block:: text
+
+   0*    ... -346.242 ... 2259 | u_inbuf/owed[2]$_SDFF_PN0_/D
+   final ... -122.580 ... 2235 | u_inbuf/rn_credit[2]$_SDFF_PN0_/D
+   report: slow worst setup slack -125.6 ps
+   report: fast worst setup slack 161.8 ps
+   Design area 8852 um^2 54% utilization.
+
+   -125.6  28  u_inbuf/head[2]      u_steer/held_pres[0][4]   u_inbuf -> u_steer
+   -123.4  27  fl_rob[7]            u_inbuf/rn_credit[0]      (port) -> u_inbuf
+
+==========================  ==================  ==================
+Figure                      Old rule (0edbdad)  New rule (908f39c)
+==========================  ==================  ==================
+setup WNS, SS               -532.3 ps           -125.6 ps
+setup TNS, SS               -620.4 ns           -175.9 ns
+setup WNS, FF               +150.9 ps           +161.8 ps
+placed cells                89,423              74,469
+repair buffers              25,508              21,258
+utilization                 63%                 54%, target 52%
+==========================  ==================  ==================
+
+Two paths remain, both about 2.5 times the 55 ps aim: the buffer head's table read into the
+presence that S holds (28 cells), and the flush inputs through the flush compare and the count
+of freed slots into the credit counters (27 cells). The picture is ``tiq_dispatch-placed.png``.

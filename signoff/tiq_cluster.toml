@@ -118,3 +118,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones after the floorplan, chains are stitched after global placement, and clock gates' test enables join scan_en then"
+
+# The freed-entry counts are six bits wide so that SQ_ENTRIES may be set up
+# to 32; at 24 their top bit is always zero.
+[[allow]]
+what = "constant_output"
+names = ["qc_free0[5]", "qc_free1[5]"]
+reason = "qc_free0 and qc_free1 count up to SQ_ENTRIES, sized for the plan's 32; with SQ_ENTRIES = 24 bit 5 never rises"

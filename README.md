@@ -32,10 +32,10 @@ after placement. They rest on the kit's typical-only SRAM view, derated 10%, and
 | Dispatch cells | 22,000 planned | about 58,700 with the parallel steering (70,530 before) | runs/tiq_dispatch-steer-parallel.rst |
 | Top own cells | 8,000 planned, with about 1,300 hold buffers | 2,986 synthesized, 4,808 placed with port and repair buffers, no tree or hold repair yet; below the plan and not padded | runs/tiq_top-place.rst |
 | Cluster setup slack | -55 ps for this pass | -2.2 ps placed, +0.2 ps after the tree, -2.2 ps at global route; hold +0.8 ps | runs/tiq_cluster-clock.rst, commit 591c42e on the 98.928 um outline |
-| Dispatch setup slack | -55 ps for this pass | -334.8 ps after global placement, before repair, with the parallel steering; the worst path is now the flush into the credit counters | runs/tiq_dispatch-steer-parallel.rst |
+| Dispatch setup slack | -55 ps for this pass | -125.6 ps placed with the parallel steering (-532.3 ps before); worst paths the head's table read into S and the flush into the credit counters | runs/tiq_dispatch-steer-parallel.rst, commit 908f39c |
 | Top setup slack | -55 ps for this pass | -32.2 ps, with dispatch's model from global placement | runs/tiq_top-place.rst |
 | SLVT share | at most 28% of cells | 4.0% in the placed cluster | runs/tiq_cluster-place.rst |
-| Utilization | cluster 48%, dispatch 52% | cluster 48% placed, 50% at global route; dispatch 63% after repair with the old steering | runs/tiq_cluster-clock.rst |
+| Utilization | cluster 48%, dispatch 52% | cluster 48% placed, 50% at global route; dispatch 54% placed | runs/tiq_cluster-clock.rst |
 | Outline | about 3:1 | 553.0 x 180.4 um, 3.1:1, not placed at this size yet | doc/floorplan.rst |
 | Channels | at most 12 um | 4.0 to 4.4 um | doc/floorplan.rst |
 | Global-route overflow | none | 0 in the cluster | runs/tiq_cluster-clock.rst |
@@ -50,11 +50,10 @@ the partitions' budgets, synthesis of every level and placement of all three.
 
 Open, with the cause:
 
-- Dispatch misses 1.111 ns by about 0.33 ns after global placement, before repair. The steering
-  rule was changed to parallel choices with an age-ordered grant (review rows P-1 to P-20), which
-  took about 12,000 cells off and moved the worst path out of the steering. The worst path now
-  runs from the flush inputs through the buffer's flush compare into the credit counters, and the
-  steering's presence write-back is next at about -285 ps.
+- Dispatch places at -125.6 ps, against -55 ps for this pass. The steering rule was changed to
+  parallel choices with an age-ordered grant (review rows P-1 to P-20), which took about 12,000
+  cells off and moved the worst paths out of the grant. They now run from the buffer head's table
+  read into S, and from the flush inputs through the flush compare into the credit counters.
 - Review row P-20 (two copies from one home) is fixed in the specification but not in the RTL,
   and has no bench case yet. Row P-2 has no bench case either.
 - The cluster's detailed routing converges slowly: 23,787 violations after the first pass and
