@@ -376,9 +376,9 @@ given under "Die", and the north strip takes the rest of a height of 180.36 um (
 um. The die is 471.312 um by 180.36 um, 2.6:1. It reaches 3:1 only when the partitions
 take the lower height given under "Die".
 
-The top's rows start one row pair inside the die, because pdngen drops the vias of a rail that
-lies half outside it, and they stop 2.5 um short of every partition. The channels therefore hold
-no cells and carry only wires, and the top's own cells sit in the 16.5 um of the top column and
+The rows of every level start one row pair inside the die, because pdngen drops the vias of a
+rail that lies half outside it. The top's rows stop 2.5 um short of every partition, so the
+channels hold no cells and carry only wires, and the top's own cells sit in the 16.5 um of the top column and
 in the two strips. The floorplan script checks that the row fits the die and that the north
 strip is at least 24 um high, and stops otherwise.
 

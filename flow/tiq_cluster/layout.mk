@@ -1,8 +1,10 @@
 # tiq_cluster layout settings
 
-# Floorplan: outline, pins, macros, scan flops, taps and grid
+# Floorplan: outline, pins, macros, scan flops, taps and grid. Rows start one
+# row pair inside the die, because pdngen drops the vias of a rail that lies
+# half outside it.
 export DIE_AREA = 0 0 98.928 143.1
-export CORE_AREA = 0 0 98.928 143.1
+export CORE_AREA = 0 0.54 98.928 142.56
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/tiq_cluster/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/tiq_cluster/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/tiq_cluster/macros.tcl

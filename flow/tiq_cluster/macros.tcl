@@ -3,6 +3,7 @@
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set width [expr {[[$block getCoreArea] xMax] / double($unit)}]
+set bottom [expr {[[$block getCoreArea] yMin] / double($unit)}]
 
 # Find each sub-queue's macro by the issue port that its read data drives
 proc macro_port {inst} {
@@ -22,9 +23,9 @@ foreach inst [$block getInsts] {
   if {![$master isBlock]} continue
   set macro_width [expr {[$master getWidth] / double($unit)}]
   if {[macro_port $inst] == 0} {
-    place_macro -macro_name [$inst getName] -location {0 0} -orientation MY
+    place_macro -macro_name [$inst getName] -location [list 0 $bottom] -orientation MY
   } else {
-    place_macro -macro_name [$inst getName] -location [list [expr {$width - $macro_width}] 0] -orientation R0
+    place_macro -macro_name [$inst getName] -location [list [expr {$width - $macro_width}] $bottom] -orientation R0
   }
   $inst setPlacementStatus FIRM
   puts "macros: [$inst getName] at [$inst getOrient] [$inst getLocation]"

@@ -1,8 +1,10 @@
 # tiq_dispatch layout settings
 
-# Floorplan: outline, pins, macros, scan flops, taps and grid
+# Floorplan: outline, pins, scan flops, taps and grid. Rows start one row pair
+# inside the die, because pdngen drops the vias of a rail that lies half
+# outside it.
 export DIE_AREA = 0 0 114.696 143.1
-export CORE_AREA = 0 0 114.696 143.1
+export CORE_AREA = 0 0.54 114.696 142.56
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/tiq_dispatch/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/tiq_dispatch/floorplan.tcl
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/lib/tapcell.tcl
