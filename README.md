@@ -12,8 +12,9 @@ each.
 
 ![The placed top, with the four clusters and dispatch as hardened blocks](runs/tiq_top-placed.png)
 
-**The design is not signed off.** The cluster has been taken through its clock tree and global
-routing; no level has a routed GDS yet, and no whole `signoff run` of any level has been made.
+**The design is not signed off.** The cluster has been routed to a GDS and run through sign-off
+once (runs/tiq_cluster-signoff.rst), with misses listed in `signoff/pending`; dispatch and the
+top have not been routed.
 The table says what has been measured, and by which run.
 
 ## Targets and results
@@ -39,7 +40,9 @@ after placement. They rest on the kit's typical-only SRAM view, derated 10%, and
 | Outline | about 3:1 | 553.0 x 180.4 um, 3.1:1, not placed at this size yet | doc/floorplan.rst |
 | Channels | at most 12 um | 4.0 to 4.4 um | doc/floorplan.rst |
 | Global-route overflow | none | 0 in the cluster | runs/tiq_cluster-clock.rst |
-| Detailed routing, DRC, LVS, IR drop, skew, flat timing | the specification's | not run to the end; the scripts for skew, flat timing and layout targets exist (`make checks`) and were tried on placed data only | |
+| Router violations | none | 0 in the cluster, after 4 hours of detailed routing | runs/tiq_cluster-clock.rst |
+| Cluster sign-off | SIGNOFF PASS | 15 checks pass; grid, lvs (a cut-off VSS rail, fixed in the floorplan since), electrical slew, setup (-39.2 ps on the load cancel), coverage (83% of branches) and rtl fail | runs/tiq_cluster-signoff.rst |
+| DRC, IR drop, skew, flat timing | the specification's | not run to the end; the scripts for skew, flat timing and layout targets exist (`make checks`) and were tried on placed data only | |
 
 ## Status
 
@@ -56,8 +59,11 @@ Open, with the cause:
   read into S, and from the flush inputs through the flush compare into the credit counters.
 - Review row P-20 (two copies from one home) is fixed in the specification but not in the RTL,
   and has no bench case yet. Row P-2 has no bench case either.
-- The cluster's detailed routing converges slowly: 23,787 violations after the first pass and
-  5,099 after the second (runs/tiq_cluster-clock.rst). No GDS exists yet.
+- The cluster's detailed routing took four hours to reach no violation, mostly M2 end-of-line
+  keep-out while M4 to M6 were little used. Its first sign-off run fails grid and lvs on a VSS
+  rail that the floorplan fix of commit 7cdcb8e removes, electrical slew on about 3,000 source
+  pins (cause not found), setup by 39.2 ps on the load cancel's fan-out, branch coverage (83%)
+  and the RTL comparison (runs/tiq_cluster-signoff.rst).
 - Both partitions are well above their planned cell counts: the cluster at 24 entries has 37,829
   cells against 23,000, and dispatch about 58,700 against 22,000, most of it the copy table's
   eight read ports over 256 registers in flops.
