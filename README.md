@@ -41,7 +41,7 @@ after placement. They rest on the kit's typical-only SRAM view, derated 10%, and
 | Channels | at most 12 um | 4.0 to 4.4 um | doc/floorplan.rst |
 | Global-route overflow | none | 0 in the cluster | runs/tiq_cluster-clock.rst |
 | Router violations | none | 0 in the cluster, after 4 hours of detailed routing | runs/tiq_cluster-clock.rst |
-| Cluster sign-off | SIGNOFF PASS | 15 checks pass; grid, lvs (a cut-off VSS rail, fixed in the floorplan since), electrical slew, setup (-39.2 ps on the load cancel), coverage (83% of branches) and rtl fail | runs/tiq_cluster-signoff.rst |
+| Cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 checks pass (drc and power among them); grid, lvs and ir (a cut-off VSS rail, fixed in the floorplan since; VDD drop 3.7%), electrical slew, setup (-39.2 ps on the load cancel), coverage (83% of branches), rtl, gatesim, mutants and record fail | runs/tiq_cluster-signoff.rst |
 | DRC, IR drop, skew, flat timing | the specification's | not run to the end; the scripts for skew, flat timing and layout targets exist (`make checks`) and were tried on placed data only | |
 
 ## Status
