@@ -24,13 +24,14 @@ place, late inputs last    ``tiq_cluster``      placement    -6.4      -0.04    
 place, 98.9 um outline      ``tiq_cluster``      placement    -2.2      -0.01       -8.6                      6,766       ``tiq_cluster-clock.rst``
 clock tree                 ``tiq_cluster``      clock tree   0.2       0.0         0.5                       6,961       ``tiq_cluster-clock.rst``
 global route               ``tiq_cluster``      global rt.   -2.2      -0.005      0.8      0                7,117       ``tiq_cluster-clock.rst``
-parallel steering, 3rd     ``tiq_dispatch``     global pl.   -334.8                                          6,932       ``tiq_dispatch-steer-parallel.rst``
+parallel steering, trial   ``tiq_dispatch``     global pl.   -334.8                                          6,932       ``tiq_dispatch-steer-parallel.rst``
 place, parallel steering    ``tiq_dispatch``     placement    -125.6    -175.9      -9.7                      8,852       ``tiq_dispatch-steer-parallel.rst``
 =========================  ===================  ===========  ========  ==========  =======  ========  =====  ==========  ================================
 
 Rows from the clock tree on are timed with the propagated clock. The cluster's global-route
 overflow is zero; no detailed routing had ended when this table was written, so there is no DRC
-count yet. The parallel-steering row is before any repair (runs/tiq_dispatch-steer-parallel.rst). The two dispatch rows
+count yet. The parallel-steering trial row is before any repair, on RTL that was not committed
+(runs/tiq_dispatch-steer-parallel.rst). The two dispatch rows
 were stopped during setup repair and give the worst slack and TNS that repair had reached. The
 area of a synthesis row is the cell area with macros, and that of a placement row includes taps
 and repair buffers. The top's rows time the partitions by their timing models, in functional

@@ -3,23 +3,24 @@ Dispatch with parallel steering
 
 The steering rule was changed so that every micro-op in S chooses against the start-of-cycle
 state and an age-ordered grant resolves collisions (specification, section "Steering"; review rows
-P-1 to P-20). Each version of the new RTL was synthesized and globally placed with the project's
-settings in a scratch folder, and timed at SS with placement parasitics before any repair. The
-figures below are therefore worse than a repaired placement would give.
+P-1 to P-20). Trial versions of the new RTL were synthesized and globally placed with the
+project's settings in a scratch folder, and timed at SS with placement parasitics before any
+repair, so the figures below are worse than a repaired placement would give. Only the last
+version was committed (908f39c); the trials were not, and their rows cannot be rebuilt.
 
 ==========  =======  ==========  =================================================================
 Version     Cells    Area (um2)  Worst setup slack after global placement, SS
 ==========  =======  ==========  =================================================================
 old rule    70,530   8,223       -532.3 ps after repair (runs/tiq_dispatch-place-steer.rst)
-first       57,129   6,813       -487.6 ps, ``has_room`` through the options into ``has_room``
-second      57,525   6,811       -449.2 ps, the same loop
-third       58,700   6,932       -334.8 ps, ``fl_rob`` into the credit counters of ``dp_inbuf``
-fourth      60,138   7,100       -362.4 ps
-fifth       58,680   6,947       -346.2 ps
+trial 1     57,129   6,813       -487.6 ps, ``has_room`` through the options into ``has_room``
+trial 2     57,525   6,811       -449.2 ps, the same loop
+trial 3     58,700   6,932       -334.8 ps, ``fl_rob`` into the credit counters of ``dp_inbuf``
+trial 4     60,138   7,100       -362.4 ps, the table read through the correction
+908f39c     58,680   6,947       -346.2 ps, ``fl_rob`` into the credit counters
 ==========  =======  ==========  =================================================================
 
-The new steering takes about 12,000 fewer cells than the old one. From the third version on, the
-worst path is no longer the steering. It starts at the flush inputs (350 ps into the cycle by the
+The new steering takes about 12,000 fewer cells than the old one. In trial 3 and the committed
+version the worst path is no longer the steering. It starts at the flush inputs (350 ps into the cycle by the
 budget) and runs through the buffer's flush compare and a count of the freed slots into the
 credit counters, 33 to 36 cells deep:
 
@@ -31,8 +32,9 @@ credit counters, 33 to 36 cells deep:
    ends: u_alloc/inserted*  -157.0 u_alloc/inserted[6]$_SDFF_PN0_/D
 
 The steering's own worst path (``fresh_pres``, the corrected presence written back into S) is now
-about -285 ps before repair. One trial with ABC's other script (``ABC_AREA = 1``) on the third
-version gave -300.9 ps, but 82,381 cells and 9,048 um2, a third more area, so it was not taken.
+about -285 ps before repair. One trial with ABC's other script (``ABC_AREA = 1``) on one of the
+uncommitted trial versions gave -300.9 ps, but 82,381 cells and 9,048 um2, a third more area,
+so it was not taken.
 
 Next steps, from these paths: count the credits of flushed buffer slots a cycle after the flush
 cycle, from a registered mask, once the specification says that their credits may come a cycle
