@@ -88,9 +88,12 @@ $(B)/$(1)/cts.done: $(B)/$(1)/cts.key $(B)/$(1)/place.done
 	$$(call orfs,$(1)) do-cts $$(call cts_settings,$(1))
 	@touch $$@
 
-$(B)/$(1)/route.done: $(B)/$(1)/cts.done
+$(B)/$(1)/route.key: $(B)/$(1)/cts.key flow/lib/route_pre.tcl FORCE
+	$$(write_key)
+
+$(B)/$(1)/route.done: $(B)/$(1)/route.key $(B)/$(1)/cts.done
 	@echo "== $(1): routing"
-	$$(call orfs,$(1)) do-route
+	$$(call orfs,$(1)) do-route $$(route_settings)
 	@touch $$@
 
 $(B)/$(1)/final.done: $(B)/$(1)/route.done

@@ -7,3 +7,6 @@ cts_settings = SKIP_CTS_REPAIR_TIMING=1 \
   PRE_CTS_TCL=$(CURDIR)/flow/lib/clock_pre.tcl \
   POST_CTS_TCL=$(CURDIR)/flow/lib/clock.tcl \
   PROJECT_SDC=$(CURDIR)/constraints/$(1).func.sdc
+
+# Routing stage settings: the layer capacities of global routing
+route_settings = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lib/route_pre.tcl

@@ -4,6 +4,7 @@
 # from the mean clock arrival at the registers (SDC_FILE is gone by now).
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
+set_max_fanout $::env(FLOW_MAX_FANOUT) [current_design]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 

@@ -147,3 +147,30 @@ proc scan_drop_dead_driver {net} {
   }
   odb::dbNet_destroy $net
 }
+
+# Split tie nets again once the synthesis buffers are gone. The stock flow
+# repairs tie fan-out before it removes those buffers, so a constant that a
+# kept module boundary carried through one buffer to every entry of a
+# sub-queue ends on one tie cell again (373 loads and 3.1 ns of slew in the
+# cluster before this). A tie per load, beside it, follows.
+proc split_ties {} {
+  foreach spec [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+    set cell [lindex $spec 0]
+    set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+    repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/$cell/[lindex $spec 1]
+  }
+  # Report the largest tie fan-out left, which must be one
+  set worst 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set loads [expr {[llength [[$iterm getNet] getITerms]] - 1 + [llength [[$iterm getNet] getBTerms]]}]
+      if {$loads > $worst} { set worst $loads }
+    }
+  }
+  puts "ties: largest fan-out of a tie cell $worst"
+  if {$worst > 1} {
+    error "ties: a tie cell still drives $worst loads"
+  }
+}

@@ -25,3 +25,6 @@ export REMOVE_ABC_BUFFERS = 1
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 0
+
+# Fan-out limit of repair in the flow (flow/lib/repair.tcl)
+export FLOW_MAX_FANOUT = 24
