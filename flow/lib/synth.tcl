@@ -4,6 +4,15 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Map unpacked arrays to registers word by word
+# The coarse passes would merge an array's per-entry writes into wide words,
+# and its registers would then be named by wide word and bit (dst_q[2][63])
+# instead of by entry and bit as in the RTL, which breaks the pairing of
+# registers when the final netlist is compared with the RTL.
+proc
+memory_collect
+memory_map
+
 # Keep every module, so that cells and reports carry their unit's name
 synth -run :fine
 keep_hierarchy
