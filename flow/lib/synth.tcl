@@ -9,7 +9,7 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # and its registers would then be named by wide word and bit (dst_q[2][63])
 # instead of by entry and bit as in the RTL, which breaks the pairing of
 # registers when the final netlist is compared with the RTL.
-proc
+yosys proc
 memory_collect
 memory_map
 
