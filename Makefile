@@ -150,14 +150,17 @@ $(B)/tiq_top/netlist.done: $(B)/tiq_top/netlist.key
 	@touch $@
 
 # Payload macro counted at exactly 1.2 mW in sign-off: its Liberty's internal
-# power is zeroed in a copy, and power.macro_mw adds the 1.2 mW.
+# and leakage power are zeroed in a copy, and power.macro_mw adds the 1.2 mW.
 MACRO_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
 macro-views: $(B)/views/fakeregfile_32x46_nopower.lib
 
 $(B)/views/fakeregfile_32x46_nopower.lib: $(MACRO_LIB)
 	@mkdir -p $(dir $@)
-	sed -E '/(rise|fall)_power\(/,/\)$$/ s/values \(".*"\)/values ("0, 0")/' $< > $@
+	sed -E -e '/(rise|fall)_power\(/,/\)$$/ s/values \(".*"\)/values ("0, 0")/' \
+	  -e 's/^( *cell_leakage_power *: *)[0-9.eE+-]+;/\10;/' $< > $@
 	@grep -q 'values ("0, 0")' $@ || { echo "macro-views: no internal power found to zero"; exit 1; }
+	@grep -Eq '^ *cell_leakage_power *: *0;' $@ || { echo "macro-views: no leakage found to zero"; exit 1; }
+	@if grep -E '^ *cell_leakage_power|leakage_power *\(' $@ | grep -Ev ': *0;'; then echo "macro-views: leakage left"; exit 1; fi
 	@if grep -A3 '_power(' $@ | grep 'values' | grep -qv '"0, 0"'; then echo "macro-views: internal power left"; exit 1; fi
 
 # protocol models, outside CI

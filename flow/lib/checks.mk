@@ -3,9 +3,9 @@
 CHECKS := $(B)/checks
 CHECK_THREADS ?= 4
 
-.PHONY: checks clock-skew flat-timing $(foreach L,$(LEVELS),$(L)-layout-check)
+.PHONY: checks clock-skew flat-timing sram-power $(foreach L,$(LEVELS),$(L)-layout-check)
 
-checks: $(foreach L,$(LEVELS),$(L)-layout-check) clock-skew flat-timing
+checks: $(foreach L,$(LEVELS),$(L)-layout-check) clock-skew flat-timing sram-power
 
 # Run a command with its output logged, keeping its exit status
 logged = { $(1); echo $$? > $(2).status; } 2>&1 | tee $(2); exit $$(cat $(2).status)
@@ -66,3 +66,12 @@ flat-timing: $(FLAT_INPUTS)
 	  ( $(call logged,$(flat_env) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(CHECKS)/flat \
 	    sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl,$(CHECKS)/flat/$${mode}_$$corner.log) ) || status=1; \
 	done; done; exit $$status
+
+# Payload SRAMs at exactly 1.2 mW each in sign-off's power check, read from
+# the cluster's whole sign-off run (SIGNOFF_RUNS names other run folders)
+SIGNOFF_RUNS ?= $(B)/signoff/tiq_cluster.full
+sram-power:
+	@mkdir -p $(CHECKS)/power
+	@status=0; for run in $(SIGNOFF_RUNS); do \
+	  ( $(call logged,python3 scripts/sram_power.py $$run,$(CHECKS)/power/$$(basename $$run).log) ) || status=1; \
+	done; exit $$status
