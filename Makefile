@@ -211,3 +211,4 @@ tiq_top-crossings: $(B)/tiq_top/place.done
 
 # project checks on the final databases
 include flow/lib/checks.mk
+include flow/lib/sims.mk
