@@ -8,8 +8,12 @@ set_max_fanout $::env(FLOW_MAX_FANOUT) [current_design]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Repair setup, then hold, on the propagated clocks
+# Repair setup with scan_en low, then hold with it free, so that shift paths
+# get hold repair too
+set_max_transition 320 [current_design]
+set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
+unset_case_analysis [get_ports scan_en]
 repair_timing_helper -hold
 
 # Legalize the repair buffers and connect their supplies
