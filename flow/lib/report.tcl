@@ -3,6 +3,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
+
+# Time functional mode as sign-off does, with scan_en held low
+set_case_analysis 0 [get_ports scan_en]
 set out $::env(REPORTS_DIR)/place
 file mkdir $out
 
