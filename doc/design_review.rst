@@ -63,8 +63,8 @@ First review
    * - DR-9
      - The kit's SRAM view gives about 4.8 mW ungated, not the stated 1.2 mW, and point feeds read 2.7% in the top.
      - med.
-     - Each SRAM counts at exactly 1.2 mW (a Liberty copy with zero internal power plus ``power.macro_mw``). SRAM clocks are gated by access, feeds run along the straps, and the shares are 0.5% and 1.5%.
-     - ``ir`` at every level (first full pass)
+     - Each SRAM counts at exactly 1.2 mW (a Liberty copy with zero internal and leakage power plus ``power.macro_mw``). SRAM clocks are gated by access, feeds run along the straps, and the shares are 0.5% and 1.5%.
+     - ``make sram-power`` on each whole sign-off run of the cluster (each macro's counted power from sign-off's power report); ``ir`` at every level (first full pass)
    * - DR-10
      - Hold repair for 100 ps of skew between levels needs about 7,600 buffers.
      - med.
