@@ -19,6 +19,7 @@ module dp_inbuf
   input  logic                   advance,
   output logic [GROUP-1:0]       head_valid,
   output logic [UOP_KEPT-1:0]    head_uop [GROUP],
+  output logic [TAG_W-1:0]       head_src [2*GROUP],
   output logic [UOP_KEPT-1:0]    group_uop [GROUP]
 );
 
@@ -32,49 +33,61 @@ module dp_inbuf
   logic [PTR_W:0]         count;
   logic [PTR_W:0]         owed;
 
+  logic [PTR_W-1:0]       offset [INBUF_DEPTH];
   logic [INBUF_DEPTH-1:0] filled;
-  logic [INBUF_DEPTH-1:0] kept;
-  logic [INBUF_DEPTH-1:0] boundary;
-  logic [INBUF_DEPTH-1:0] head_onehot;
+  logic [INBUF_DEPTH-1:0] flushed;
+  logic [INBUF_DEPTH-1:0] cut;
+  logic                   cutting;
+  logic [INBUF_DEPTH-1:0] vacant;
+  logic [PTR_W:0]         left [INBUF_DEPTH];
   logic [INBUF_DEPTH-1:0] tail_onehot;
   logic [GROUP-1:0]       tail_bank;
   logic [GROUP-1:0]       accepted;
   logic [INBUF_DEPTH-1:0] write;
   logic [UOP_KEPT-1:0]    bank_in [GROUP];
   logic [UOP_KEPT-1:0]    bank_out [GROUP];
+  logic [TAG_W-1:0]       src_next [INBUF_DEPTH][2];
+  logic [TAG_W-1:0]       src_stay [2*GROUP];
+  logic [TAG_W-1:0]       src_move [2*GROUP];
+  logic [TAG_W-1:0]       stayed_src [2*GROUP];
+  logic [TAG_W-1:0]       moved_src [2*GROUP];
+  logic                   moved;
 
   logic [PTR_W:0]         taken;
   logic [PTR_W:0]         written;
   logic [PTR_W:0]         kept_count;
-  logic [PTR_W:0]         removed;
   logic [PTR_W:0]         returned [2];
   logic [PTR_W:0]         owed_next [2];
   logic [2:0]             credit_next [2];
 
-  // Mark the occupied entries and those that survive a flush
+  // Find the first flushed entry
+  // Entries are in program order, so the flushed ones form a suffix that starts at one cut
+  // entry, and the count that stays is that entry's offset. The age test uses each entry's
+  // tag less one, formed from the flops, so the late flush point meets only a comparator.
   always_comb begin
     for (int e = 0; e < INBUF_DEPTH; e++) begin
-      logic [PTR_W-1:0] offset;
-      offset = PTR_W'(e) - head;
-      filled[e] = {1'b0, offset} < count;
-      kept[e] = filled[e] && !younger(entry[e][U_PAYLOAD +: ROB_W], fl_rob);
-      head_onehot[e] = offset == '0;
+      logic [ROB_W-1:0] prior;
+      offset[e] = PTR_W'(e) - head;
+      filled[e] = {1'b0, offset[e]} < count;
+      prior = entry[e][U_PAYLOAD +: ROB_W] - ROB_W'(1);
+      flushed[e] = (prior[ROB_W-1] ^ fl_rob[ROB_W-1]) == (prior[ROB_W-2:0] < fl_rob[ROB_W-2:0]);
     end
+    for (int e = 0; e < INBUF_DEPTH; e++) begin
+      cut[e] = fl_valid && filled[e] && flushed[e]
+               && (offset[e] == '0 || !flushed[(e + INBUF_DEPTH - 1) % INBUF_DEPTH]);
+    end
+    cutting = cut != '0;
   end
 
-  // Place the tail, after the surviving entries in a flush cycle
+  // Place the tail at the first entry that is empty or flushed
+  // This is the cut in a flush cycle, without a select behind the late flush. A full buffer
+  // that keeps every entry has no tail, and then accepts nothing.
   always_comb begin
-    logic [PTR_W-1:0] tail;
-    tail = head + count[PTR_W-1:0];
     for (int e = 0; e < INBUF_DEPTH; e++) begin
-      boundary[e] = kept[(e + INBUF_DEPTH - 1) % INBUF_DEPTH] && !kept[e];
+      vacant[e] = !filled[e] || (fl_valid && flushed[e]);
     end
-    if (!fl_valid) begin
-      tail_onehot = INBUF_DEPTH'(1) << tail;
-    end else if (boundary != '0) begin
-      tail_onehot = boundary;
-    end else begin
-      tail_onehot = head_onehot;
+    for (int e = 0; e < INBUF_DEPTH; e++) begin
+      tail_onehot[e] = vacant[e] && (offset[e] == '0 || !vacant[(e + INBUF_DEPTH - 1) % INBUF_DEPTH]);
     end
     for (int b = 0; b < GROUP; b++) begin
       tail_bank[b] = 1'b0;
@@ -134,6 +147,48 @@ module dp_inbuf
     end
   end
 
+  // Keep the head group's sources in flops
+  // The copy table is read with these from the start of the cycle, not through the head
+  // select. The sources of both next heads are registered, and only the flop that chooses
+  // between them waits for the late advance.
+  always_comb begin
+    for (int e = 0; e < INBUF_DEPTH; e++) begin
+      src_next[e][0] = write[e] ? bank_in[e % GROUP][U_SRC0 +: TAG_W] : entry[e][U_SRC0 +: TAG_W];
+      src_next[e][1] = write[e] ? bank_in[e % GROUP][U_SRC1 +: TAG_W] : entry[e][U_SRC1 +: TAG_W];
+    end
+    for (int k = 0; k < 2 * GROUP; k++) begin
+      logic [PTR_W-1:0] stay;
+      logic [PTR_W-1:0] move;
+      stay = (rst_n ? head : '0) + PTR_W'(k / 2);
+      move = head + taken[PTR_W-1:0] + PTR_W'(k / 2);
+      src_stay[k] = '0;
+      src_move[k] = '0;
+      for (int e = 0; e < INBUF_DEPTH; e++) begin
+        src_stay[k] |= {TAG_W{stay == PTR_W'(e)}} & src_next[e][k % 2];
+        src_move[k] |= {TAG_W{move == PTR_W'(e)}} & src_next[e][k % 2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stayed_src <= src_stay;
+    moved_src <= src_move;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      moved <= 1'b0;
+    end else begin
+      moved <= advance;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2 * GROUP; k++) begin
+      head_src[k] = moved ? moved_src[k] : stayed_src[k];
+    end
+  end
+
   // Load the lookup-stage register as the group moves on
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -142,20 +197,23 @@ module dp_inbuf
   end
 
   // Count the slots that arrive and leave
-  // Both outcomes of the late advance are formed first and selected at the flops.
+  // The credit sum for each possible cut is formed from the flops, so the late flush only
+  // selects one. A flush cycle never advances, so only the sum without advance holds freed
+  // slots.
   always_comb begin
     written = '0;
-    kept_count = '0;
     for (int i = 0; i < GROUP; i++) begin
       written += (PTR_W + 1)'(accepted[i]);
     end
-    for (int e = 0; e < INBUF_DEPTH; e++) begin
-      kept_count += (PTR_W + 1)'(kept[e]);
-    end
     taken = (count > (PTR_W + 1)'(GROUP)) ? (PTR_W + 1)'(GROUP) : count;
-    removed = fl_valid ? count - kept_count : '0;
-    returned[0] = owed + removed;
-    returned[1] = owed + taken + removed;
+    kept_count = cutting ? '0 : count;
+    returned[0] = cutting ? '0 : owed;
+    for (int e = 0; e < INBUF_DEPTH; e++) begin
+      left[e] = owed + count - (PTR_W + 1)'(offset[e]);
+      kept_count |= {(PTR_W + 1){cut[e]}} & (PTR_W + 1)'(offset[e]);
+      returned[0] |= {(PTR_W + 1){cut[e]}} & left[e];
+    end
+    returned[1] = owed + taken;
   end
 
   always_ff @(posedge clk) begin
@@ -166,7 +224,7 @@ module dp_inbuf
       head <= head + taken[PTR_W-1:0];
       count <= count - taken + written;
     end else begin
-      count <= (fl_valid ? kept_count : count) + written;
+      count <= kept_count + written;
     end
   end
 

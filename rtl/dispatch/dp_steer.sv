@@ -11,7 +11,7 @@ module dp_steer
   input  logic [UOP_KEPT-1:0]     head_uop [GROUP],
   input  logic [UOP_KEPT-1:0]     group_uop [GROUP],
   // verilator lint_on UNUSEDSIGNAL
-  output logic [TAG_W-1:0]        lookup_reg [2*GROUP],
+  input  logic [TAG_W-1:0]        head_src [2*GROUP],
   input  logic [CLUSTERS-1:0]     lookup_pres [2*GROUP],
   input  logic [1:0]              lookup_home [2*GROUP],
 
@@ -53,7 +53,6 @@ module dp_steer
   // Slot 2c + s is sub-queue s of cluster c, and an option is named by its own slot.
   localparam int SLOTS = 2 * CLUSTERS;
 
-  logic [TAG_W-1:0]      head_src [2*GROUP];
   logic [2*GROUP-1:0]    head_src_v;
   logic [TAG_W-1:0]      head_dst [GROUP];
   logic [GROUP-1:0]      head_dst_v;
@@ -83,8 +82,7 @@ module dp_steer
   logic [2*CLUSTERS-1:0] has_room;
 
   logic                  clear;
-  logic [GROUP-1:0]      grant_dst;
-  logic [2*GROUP-1:0]    grant_copy;
+  logic [GROUP-1:0]      group_dst_v;
   logic [2*GROUP-1:0]    report_copy;
   logic [TAG_W-1:0]      report_addr [2*GROUP];
   logic [CLUSTERS-1:0]   report_cluster [GROUP];
@@ -111,9 +109,13 @@ module dp_steer
   logic [CLUSTERS-1:0]   copy_room;
   logic [CLUSTERS-1:0]   copy_upper;
   logic [SLOTS-1:0]      home_slot [2*GROUP];
+  logic [SLOTS-1:0]      pair_slot [GROUP];
+  logic [GROUP-1:0]      same_home;
   logic [CLUSTERS-1:0]   copy_homes [GROUP][CLUSTERS];
+  logic [SLOTS-1:0]      copy_slots [GROUP][CLUSTERS];
   logic [CLUSTERS-1:0]   no_copy [GROUP];
   logic [CLUSTERS-1:0]   two_copies [GROUP];
+  logic [CLUSTERS-1:0]   paired [GROUP];
   logic [SLOTS-1:0]      option [GROUP];
   logic [SLOTS-1:0]      in_cluster [GROUP];
   logic [CLUSTERS-1:0]   take1 [GROUP];
@@ -125,9 +127,10 @@ module dp_steer
   logic [SLOTS-1:0]      first_in [GROUP][CLUSTERS];
   logic [SLOTS-1:0]      second_in [GROUP][CLUSTERS];
   logic [CLUSTERS-1:0]   second_home [GROUP][CLUSTERS];
-  logic [SLOTS-1:0]      copy_slots [GROUP][CLUSTERS];
   logic [SLOTS-1:0]      first_slots [GROUP][CLUSTERS];
+  logic [SLOTS-1:0]      second_slots [GROUP][CLUSTERS];
   logic [CLUSTERS-1:0]   second_copies [2*GROUP];
+  logic [CLUSTERS-1:0]   duplicate [GROUP][GROUP];
 
   logic [CLUSTERS-1:0]   chosen [GROUP];
   logic [SLOTS-1:0]      first [GROUP];
@@ -137,6 +140,8 @@ module dp_steer
   logic [SLOTS-1:0]      second_all [GROUP];
   logic [GROUP-1:0]      has_first;
   logic [GROUP-1:0]      has_second;
+  logic [SLOTS-1:0]      first_pair_slot [GROUP];
+  logic [SLOTS-1:0]      second_pair_slot [GROUP];
   logic [2*GROUP-1:0]    first_need;
   logic [2*GROUP-1:0]    second_need;
   logic [GROUP-1:0]      clash_ff [GROUP];
@@ -144,6 +149,10 @@ module dp_steer
   logic [GROUP-1:0]      clash_sf [GROUP];
   logic [GROUP-1:0]      clash_ss [GROUP];
 
+  localparam int WAYS = 1 << (GROUP - 1);
+
+  logic [WAYS-1:0]       free_first [GROUP];
+  logic [WAYS-1:0]       free_second [GROUP];
   logic [GROUP-1:0]      grant_first;
   logic [GROUP-1:0]      grant_second;
   logic [GROUP-1:0]      granted;
@@ -151,6 +160,7 @@ module dp_steer
   logic [2*GROUP-1:0]    made;
 
   logic [2:0]            hold_count;
+  logic [2:0]            copy_count;
   logic                  report_seen;
   logic [GROUP-1:0]      flushed;
 
@@ -169,8 +179,6 @@ module dp_steer
   // Source k is source k mod 2 of group position k / 2.
   always_comb begin
     for (int i = 0; i < GROUP; i++) begin
-      head_src[2 * i] = head_uop[i][U_SRC0 +: TAG_W];
-      head_src[2 * i + 1] = head_uop[i][U_SRC1 +: TAG_W];
       head_src_v[2 * i] = head_uop[i][U_SRC0_V];
       head_src_v[2 * i + 1] = head_uop[i][U_SRC1_V];
       head_dst[i] = head_uop[i][U_DST +: TAG_W];
@@ -181,8 +189,6 @@ module dp_steer
       group_src_v[2 * i + 1] = group_uop[i][U_SRC1_V];
     end
   end
-
-  assign lookup_reg = head_src;
 
   // Apply the effective port rule
   always_comb begin
@@ -261,6 +267,47 @@ module dp_steer
     return {!hit, written, keep, add};
   endfunction
 
+  // Correct a lookup with the grant's writes
+  // The writes of each micro-op are formed for both of its options ahead of the grant, so
+  // its two grant bits select them in the last gates.
+  function automatic logic [2*CLUSTERS:0] granted_correction(
+    input logic [TAG_W-1:0]    register,
+    input logic [GROUP-1:0]    dst_valid,
+    input logic [TAG_W-1:0]    dst_reg [GROUP],
+    input logic [TAG_W-1:0]    src_reg [2*GROUP],
+    input logic [2*GROUP-1:0]  first_copy,
+    input logic [2*GROUP-1:0]  second_copy,
+    input logic [CLUSTERS-1:0] first_cluster [GROUP],
+    input logic [CLUSTERS-1:0] other_cluster [GROUP],
+    input logic [GROUP-1:0]    first_grant,
+    input logic [GROUP-1:0]    second_grant
+  );
+    logic                hit;
+    logic [CLUSTERS-1:0] written;
+    logic [CLUSTERS-1:0] add;
+    hit = 1'b0;
+    written = '0;
+    add = '0;
+    for (int d = 0; d < GROUP; d++) begin
+      logic own;
+      logic by_first;
+      logic by_second;
+      own = dst_valid[d] && dst_reg[d] == register;
+      by_first = own;
+      by_second = own;
+      for (int s = 0; s < 2; s++) begin
+        by_first |= first_copy[2 * d + s] && src_reg[2 * d + s] == register;
+        by_second |= second_copy[2 * d + s] && src_reg[2 * d + s] == register;
+      end
+      hit |= own && (first_grant[d] || second_grant[d]);
+      written |= ({CLUSTERS{own && first_grant[d]}} & first_cluster[d])
+                 | ({CLUSTERS{own && second_grant[d]}} & other_cluster[d]);
+      add |= ({CLUSTERS{by_first && first_grant[d]}} & first_cluster[d])
+             | ({CLUSTERS{by_second && second_grant[d]}} & other_cluster[d]);
+    end
+    return {!hit, written, add};
+  endfunction
+
   // Form the corrections for both outcomes of go
   // Reports reach the table only in the hold, when nothing is granted, so the corrections are
   // formed for the grant's writes and for the reports apart, and the late go selects at the
@@ -268,21 +315,24 @@ module dp_steer
   always_comb begin
     clear = report_valid != '0;
     for (int i = 0; i < GROUP; i++) begin
-      grant_dst[i] = granted[i] && group_uop[i][U_DST_V];
+      group_dst_v[i] = group_uop[i][U_DST_V];
       report_cluster[i] = CLUSTERS'(1) << report_tgt[i];
       for (int s = 0; s < 2; s++) begin
-        grant_copy[2 * i + s] = granted[i] && made[2 * i + s];
         report_copy[2 * i + s] = s == 0 && report_valid[i];
         report_addr[2 * i + s] = report_tag[i];
       end
     end
     for (int k = 0; k < 2 * GROUP; k++) begin
-      {entering_keep_home[1][k], entering_add_home[1][k], entering_keep[1][k], entering_add[1][k]}
-        = correction(head_src[k], grant_dst, write_dst_reg, grant_copy, group_src, cluster, 1'b0);
+      {entering_keep_home[1][k], entering_add_home[1][k], entering_add[1][k]}
+        = granted_correction(head_src[k], group_dst_v, write_dst_reg, group_src, first_need, second_need,
+                             chosen, second_cluster, grant_first, grant_second);
+      entering_keep[1][k] = {CLUSTERS{entering_keep_home[1][k]}};
       {entering_keep_home[0][k], entering_add_home[0][k], entering_keep[0][k], entering_add[0][k]}
         = correction(head_src[k], '0, write_dst_reg, report_copy, report_addr, report_cluster, clear);
-      {waiting_keep_home[1][k], waiting_add_home[1][k], waiting_keep[1][k], waiting_add[1][k]}
-        = correction(group_src[k], grant_dst, write_dst_reg, grant_copy, group_src, cluster, 1'b0);
+      {waiting_keep_home[1][k], waiting_add_home[1][k], waiting_add[1][k]}
+        = granted_correction(group_src[k], group_dst_v, write_dst_reg, group_src, first_need, second_need,
+                             chosen, second_cluster, grant_first, grant_second);
+      waiting_keep[1][k] = {CLUSTERS{waiting_keep_home[1][k]}};
       {waiting_keep_home[0][k], waiting_add_home[0][k], waiting_keep[0][k], waiting_add[0][k]}
         = correction(group_src[k], '0, write_dst_reg, report_copy, report_addr, report_cluster, clear);
     end
@@ -387,10 +437,18 @@ module dp_steer
         home_slot[k][2 * c + 1] = fresh_home[k][c] && copy_upper[c];
       end
     end
+    for (int i = 0; i < GROUP; i++) begin
+      same_home[i] = (fresh_home[2 * i] & fresh_home[2 * i + 1]) != '0;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        pair_slot[i][2 * c] = fresh_home[2 * i + 1][c] && copy_upper[c];
+        pair_slot[i][2 * c + 1] = fresh_home[2 * i + 1][c] && !copy_upper[c];
+      end
+    end
   end
 
   // Form the options
-  // Two copies from one home take the same slot, so a cluster that needs both has no option.
+  // The second of two copies from one home takes the home's other sub-queue, so that home
+  // needs room in both.
   always_comb begin
     for (int i = 0; i < GROUP; i++) begin
       for (int c = 0; c < CLUSTERS; c++) begin
@@ -399,9 +457,13 @@ module dp_steer
                            | ({CLUSTERS{need[2 * i + 1][c]}} & fresh_home[2 * i + 1]);
         no_copy[i][c] = !need[2 * i][c] && !need[2 * i + 1][c];
         two_copies[i][c] = need[2 * i][c] && need[2 * i + 1][c];
+        paired[i][c] = two_copies[i][c] && same_home[i];
+        copy_slots[i][c] = ({SLOTS{need[2 * i][c]}} & home_slot[2 * i])
+                           | ({SLOTS{need[2 * i + 1][c] && !paired[i][c]}} & home_slot[2 * i + 1])
+                           | ({SLOTS{paired[i][c]}} & pair_slot[i]);
         fits = (!need[2 * i][c] || (fresh_home[2 * i] & copy_room) != '0)
                && (!need[2 * i + 1][c] || (fresh_home[2 * i + 1] & copy_room) != '0)
-               && !(two_copies[i][c] && (fresh_home[2 * i] & fresh_home[2 * i + 1]) != '0);
+               && !(paired[i][c] && (fresh_home[2 * i] & room[0] & room[1]) == '0);
         for (int s = 0; s < 2; s++) begin
           option[i][2 * c + s] = enable[c] && s_allow[i][s] && room[s][c] && fits;
         end
@@ -502,8 +564,8 @@ module dp_steer
             spare[2 * c + s] = c != a
                                && option[i][2 * c + s]
                                && (copy_homes[i][a] & copy_homes[i][c]) == '0
-                               && !(copy_homes[i][a][c] && (s == 1) == copy_upper[c])
-                               && !(copy_homes[i][c][a] && first_upper == copy_upper[a]);
+                               && !(copy_homes[i][a][c] && ((s == 1) == copy_upper[c] || paired[i][a]))
+                               && !(copy_homes[i][c][a] && (first_upper == copy_upper[a] || paired[i][c]));
           end
           spare_usable[c] = spare[2 * c] || spare[2 * c + 1];
         end
@@ -533,14 +595,12 @@ module dp_steer
   // Gather the slots of each case
   always_comb begin
     for (int i = 0; i < GROUP; i++) begin
-      for (int c = 0; c < CLUSTERS; c++) begin
-        for (int h = 0; h < CLUSTERS; h++) begin
-          copy_slots[i][c][2 * h] = copy_homes[i][c][h] && !copy_upper[h];
-          copy_slots[i][c][2 * h + 1] = copy_homes[i][c][h] && copy_upper[h];
-        end
-      end
       for (int a = 0; a < CLUSTERS; a++) begin
         first_slots[i][a] = first_in[i][a] | copy_slots[i][a];
+        second_slots[i][a] = second_in[i][a];
+        for (int c = 0; c < CLUSTERS; c++) begin
+          second_slots[i][a] |= {SLOTS{second_home[i][a][c]}} & copy_slots[i][c];
+        end
         for (int s = 0; s < 2; s++) begin
           second_copies[2 * i + s][a] = (second_home[i][a] & need[2 * i + s]) != '0;
         end
@@ -568,16 +628,43 @@ module dp_steer
       end
       has_first[i] = chosen[i] != '0;
       has_second[i] = second[i] != '0;
-      first_all[i] = first[i];
-      second_all[i] = second[i];
+      first_all[i] = '0;
+      second_all[i] = '0;
+      second_pair_slot[i] = home_slot[2 * i + 1];
+      for (int a = 0; a < CLUSTERS; a++) begin
+        first_all[i] |= {SLOTS{chosen[i][a]}} & first_slots[i][a];
+        second_all[i] |= {SLOTS{chosen[i][a]}} & second_slots[i][a];
+        if (chosen[i][a] && (second_home[i][a] & paired[i]) != '0) begin
+          second_pair_slot[i] = pair_slot[i];
+        end
+      end
+      first_pair_slot[i] = (chosen[i] & paired[i]) != '0 ? pair_slot[i] : home_slot[2 * i + 1];
       for (int c = 0; c < CLUSTERS; c++) begin
         second_cluster[i][c] = second[i][2 * c] || second[i][2 * c + 1];
       end
       for (int s = 0; s < 2; s++) begin
         first_need[2 * i + s] = (chosen[i] & need[2 * i + s]) != '0;
         second_need[2 * i + s] = (chosen[i] & second_copies[2 * i + s]) != '0;
-        first_all[i] |= {SLOTS{first_need[2 * i + s]}} & home_slot[2 * i + s];
-        second_all[i] |= {SLOTS{second_need[2 * i + s]}} & home_slot[2 * i + s];
+      end
+    end
+  end
+
+  // Find copies of one register to one cluster
+  // The second of two copies from one home leaves the register's usual slot, so the slots
+  // alone do not keep a register from going to one target twice in a cycle.
+  always_comb begin
+    for (int p = 0; p < GROUP; p++) begin
+      for (int q = 0; q < GROUP; q++) begin
+        duplicate[p][q] = '0;
+        if (q < p) begin
+          for (int s = 0; s < 2; s++) begin
+            for (int t = 0; t < 2; t++) begin
+              if (group_src[2 * p + s] == group_src[2 * q + t]) begin
+                duplicate[p][q] |= need[2 * p + s] & need[2 * q + t];
+              end
+            end
+          end
+        end
       end
     end
   end
@@ -596,46 +683,70 @@ module dp_steer
           for (int b = 0; b < CLUSTERS; b++) begin
             clash_ff[p][q] |= chosen[p][a] && chosen[q][b] && (first_slots[p][a] & first_slots[q][b]) != '0;
           end
+          clash_ff[p][q] |= chosen[p][a] && chosen[q][a] && duplicate[p][q][a];
         end
         for (int n = 0; n < SLOTS; n++) begin
           logic [SLOTS-1:0] own;
+          logic             again;
           own = (SLOTS'(1) << n) | copy_slots[p][n / 2];
-          clash_fs[p][q] |= first[p][n] && (own & second_all[q]) != '0;
-          clash_sf[p][q] |= second[p][n] && (own & first_all[q]) != '0;
-          clash_ss[p][q] |= second[p][n] && (own & second_all[q]) != '0;
+          again = duplicate[p][q][n / 2];
+          clash_fs[p][q] |= first[p][n] && ((own & second_all[q]) != '0 || (again && second_cluster[q][n / 2]));
+          clash_sf[p][q] |= second[p][n] && ((own & first_all[q]) != '0 || (again && chosen[q][n / 2]));
+          clash_ss[p][q] |= second[p][n] && ((own & second_all[q]) != '0 || (again && second_cluster[q][n / 2]));
         end
       end
     end
   end
 
+  // Test each option against every way the older micro-ops can go
+  // Bit q of way v is set when older micro-op q took its second option. Slot 0 never needs
+  // its second option.
+  always_comb begin
+    for (int p = 0; p < GROUP; p++) begin
+      free_first[p] = '0;
+      free_second[p] = '0;
+      for (int v = 0; v < (1 << p); v++) begin
+        logic first_free;
+        logic second_free;
+        first_free = has_first[p];
+        second_free = p != 0 && has_second[p];
+        for (int q = 0; q < p; q++) begin
+          if (((v >> q) & 1) == 1) begin
+            first_free &= !s_valid[q] || (!clash_fs[p][q] && !follows[p][q]);
+            second_free &= !s_valid[q] || (!clash_ss[p][q] && !follows[p][q]);
+          end else begin
+            first_free &= !s_valid[q] || !clash_ff[p][q];
+            second_free &= !s_valid[q] || !clash_sf[p][q];
+          end
+        end
+        free_first[p][v] = first_free;
+        free_second[p][v] = !first_free && second_free;
+      end
+    end
+  end
+
   // Grant in age order
-  // The test is formed for every way the older micro-ops can go, and their grants select
-  // one, so each grant waits for the one before it through a single select. Slot 0 never
-  // needs its second option.
+  // A way holds when every older micro-op was free for the option that the way gives it, or
+  // was empty where the way gives it its first. Ways exclude each other, so each grant is a sum
+  // of products of the tests and waits for no other grant.
   always_comb begin
     grant_first = '0;
     grant_second = '0;
     for (int p = 0; p < GROUP; p++) begin
       for (int v = 0; v < (1 << p); v++) begin
-        logic first_free;
-        logic second_free;
-        logic went;
-        first_free = has_first[p];
-        second_free = p != 0 && has_second[p];
-        went = s_valid[p];
+        logic way;
+        way = s_valid[p];
         for (int q = 0; q < p; q++) begin
+          logic [GROUP-2:0] older;
+          older = (GROUP - 1)'(v & ((1 << q) - 1));
           if (((v >> q) & 1) == 1) begin
-            first_free &= !s_valid[q] || (!clash_fs[p][q] && !follows[p][q]);
-            second_free &= !s_valid[q] || (!clash_ss[p][q] && !follows[p][q]);
-            went &= grant_second[q];
+            way &= s_valid[q] && free_second[q][older];
           end else begin
-            first_free &= !s_valid[q] || !clash_ff[p][q];
-            second_free &= !s_valid[q] || !clash_sf[p][q];
-            went &= grant_first[q] || !s_valid[q];
+            way &= !s_valid[q] || free_first[q][older];
           end
         end
-        grant_first[p] |= went && first_free;
-        grant_second[p] |= went && !first_free && second_free;
+        grant_first[p] |= way && free_first[p][v];
+        grant_second[p] |= way && free_second[p][v];
       end
     end
   end
@@ -674,9 +785,9 @@ module dp_steer
     for (int n = 0; n < SLOTS; n++) begin
       for (int i = 0; i < GROUP; i++) begin
         uop_slot[n][i] = taken[i][n];
-      end
-      for (int k = 0; k < 2 * GROUP; k++) begin
-        copy_slot[n][k] = made[k] && home_slot[k][n];
+        copy_slot[n][2 * i] = made[2 * i] && home_slot[2 * i][n];
+        copy_slot[n][2 * i + 1] = (grant_first[i] && first_need[2 * i + 1] && first_pair_slot[i][n])
+                                  || (grant_second[i] && second_need[2 * i + 1] && second_pair_slot[i][n]);
       end
       insert[n] = go && used[n];
     end
@@ -716,6 +827,18 @@ module dp_steer
   end
 
   // Count the events
+  // The copies of each micro-op are counted for both of its options ahead of the grant.
+  always_comb begin
+    copy_count = '0;
+    for (int i = 0; i < GROUP; i++) begin
+      logic [1:0] by_first;
+      logic [1:0] by_second;
+      by_first = 2'(first_need[2 * i]) + 2'(first_need[2 * i + 1]);
+      by_second = 2'(second_need[2 * i]) + 2'(second_need[2 * i + 1]);
+      copy_count += 3'({2{grant_first[i]}} & by_first) + 3'({2{grant_second[i]}} & by_second);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pe_dispatch <= '0;
@@ -723,8 +846,7 @@ module dp_steer
       pe_stall <= 1'b0;
     end else begin
       pe_dispatch <= 3'(dispatched[0]) + 3'(dispatched[1]) + 3'(dispatched[2]) + 3'(dispatched[3]);
-      pe_copy <= 3'(write_copy[0]) + 3'(write_copy[1]) + 3'(write_copy[2]) + 3'(write_copy[3])
-                 + 3'(write_copy[4]) + 3'(write_copy[5]) + 3'(write_copy[6]) + 3'(write_copy[7]);
+      pe_copy <= go ? copy_count : '0;
       pe_stall <= go && s_valid != '0 && dispatched == '0;
     end
   end

@@ -185,7 +185,7 @@ module tiq_dispatch
   logic [UOP_KEPT-1:0]    group_uop [GROUP];
   logic                   advance;
 
-  logic [TAG_W-1:0]       lookup_reg [2*GROUP];
+  logic [TAG_W-1:0]       head_src [2*GROUP];
   logic [CLUSTERS-1:0]    lookup_pres [2*GROUP];
   logic [1:0]             lookup_home [2*GROUP];
 
@@ -241,13 +241,14 @@ module tiq_dispatch
     .advance    (advance),
     .head_valid (head_valid),
     .head_uop   (head_uop),
+    .head_src   (head_src),
     .group_uop  (group_uop)
   );
 
   dp_ctab u_ctab (
     .clk            (core_clk),
     .rst_n          (rst_n),
-    .lookup_reg     (lookup_reg),
+    .lookup_reg     (head_src),
     .lookup_pres    (lookup_pres),
     .lookup_home    (lookup_home),
     .write_dst      (write_dst),
@@ -269,7 +270,7 @@ module tiq_dispatch
     .head_valid     (head_valid),
     .head_uop       (head_uop),
     .group_uop      (group_uop),
-    .lookup_reg     (lookup_reg),
+    .head_src       (head_src),
     .lookup_pres    (lookup_pres),
     .lookup_home    (lookup_home),
     .report_valid   (report_valid),
