@@ -31,7 +31,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=basic",
+      "+test=ring",
+      "+test=cancel",
+      "+test=flush",
+      "+test=credits",
+      "+test=regs",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=steer",
+      "+test=fill"
     ],
     "instance": "dut.u_cluster0"
   },

@@ -20,6 +20,7 @@ module tiq_cfg (
   int ack_cycle;
   int errors;
   bit ack_seen;
+  int start_edges;
 
   initial begin
     cfg_req = 1'b0;
@@ -27,6 +28,10 @@ module tiq_cfg (
     cfg_addr = '0;
     cfg_wdata = '0;
     errors = 0;
+    ack_seen = 1'b0;
+    start_edges = 0;
+    request_cycle = 0;
+    ack_cycle = 0;
   end
 
   function automatic void fail(string reason);
@@ -34,11 +39,20 @@ module tiq_cfg (
     $display("BENCH FAIL cycle %0d: %s", cycle, reason);
   endfunction
 
-  // exact: the handshake rules at the pins
+  // The start-up reset has reached the cfg_clk flops after two cfg_clk edges with cfg_rst_n
+  // low: a start from random state has no falling edge for the asynchronous assertion, so the
+  // synchronizer clears on the first edge and the port's flops on the second.
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n && start_edges < 2) start_edges++;
+  end
+
+  // exact: the handshake rules at the pins, once the start-up reset has acted
   always @(negedge cfg_clk) begin
-    if (cfg_ack && !ack_seen && !cfg_req) fail("cfg_ack rose without a request");
-    if (cfg_ack && !ack_seen && !rst_n) fail("cfg_ack rose while the core domain was in reset");
-    if (cfg_ack && !cfg_rst_n) fail("cfg_ack high during the register-port reset");
+    if (start_edges >= 2) begin
+      if (cfg_ack && !ack_seen && !cfg_req) fail("cfg_ack rose without a request");
+      if (cfg_ack && !ack_seen && !rst_n) fail("cfg_ack rose while the core domain was in reset");
+      if (cfg_ack && !cfg_rst_n) fail("cfg_ack high during the register-port reset");
+    end
     ack_seen = cfg_ack;
   end
 

@@ -46,6 +46,11 @@ module tiq_neighbor
     miss_latency_max = 12;
     bad_cancel_cycle = -1;
     bad_cancel_last = -1;
+    bad_cancel_cluster = 0;
+    bad_cancel_tag = 0;
+    cursor = 0;
+    results_sent = 0;
+    cancels_sent = 0;
     random_state = 32'h1234_5678;
     for (int r = 0; r < REGISTERS; r++) begin
       held[r] = 1'b0;

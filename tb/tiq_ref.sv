@@ -114,6 +114,9 @@ module tiq_ref
   initial begin
     errors = 0;
     rise_cycle = -100;
+    release_cycle = 0;
+    reset_cycles = 0;
+    credit_sequence_open = 1'b0;
     next_issue_id = 1;
     in_reset = 1'b1;
     clear_state();
@@ -709,7 +712,8 @@ module tiq_ref
         in_reset = 1'b1;
         reset_cycles = 0;
       end
-      reset_cycles++;
+      // A falling clock at time 0, from a start with the clock high, closes no cycle.
+      if (cycle > 0) reset_cycles++;
 
       // exact: outputs quiet from the first edge after the asynchronous assertion
       if (reset_cycles >= 2) begin
@@ -807,6 +811,14 @@ module tiq_ref
     end
   endfunction
 
+  // true when an option copies a register to a cluster that a granted option already copies it to
+  function automatic bit copy_taken(steer_option_t option, bit granted_copies[int]);
+    for (int i = 0; i < int'(option.copies); i++) begin
+      if (granted_copies.exists(4 * int'(option.copy_register[i]) + int'(option.cluster))) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // S cycle by S cycle: parallel first and second options, then the grant in age order. The
   // counts are the group's first S cycle's; the ranking register uses them a cycle late.
   function automatic void steer_group(uop_t ops[$], int enable, bit balance, ref steer_result results[$]);
@@ -840,6 +852,7 @@ module tiq_ref
       bit stopped;
       bit any;
       int older_waiting;
+      bit granted_copies[int];
 
       any = 1'b0;
       for (int p = 0; p < count; p++) any |= waiting[p];
@@ -939,6 +952,13 @@ module tiq_ref
                   continue;
                 end
                 home_queue = steer_free[home][1] >= 1 ? 1 : (steer_free[home][0] >= 1 ? 0 : -1);
+
+                // the second of two copies from one home takes the home's other sub-queue
+                if (option.copies == 1 && int'(option.copy_home[0]) == home) begin
+                  int other;
+                  other = 1 - int'(option.copy_queue[0]);
+                  if (steer_free[home][other] >= 1) home_queue = other;
+                end
                 if (home_queue < 0 || option.slots[2 * home + home_queue]) begin
                   fits = 1'b0;
                   continue;
@@ -966,8 +986,10 @@ module tiq_ref
         older_waiting++;
       end
 
-      // grant from the oldest, stopping at the first that fits neither way
+      // grant from the oldest, stopping at the first that fits neither way; an option may not
+      // take a register to a cluster that a granted option already takes it to
       granted_slots = '0;
+      granted_copies.delete();
       stopped = 1'b0;
       for (int p = 0; p < count; p++) begin
         bit allowed;
@@ -978,10 +1000,10 @@ module tiq_ref
         allowed = 1'b1;
         for (int s = 0; s < 2; s++) if (follows[p][s] >= 0 && !granted_first[follows[p][s]]) allowed = 1'b0;
         taken = '0;
-        if (allowed && first[p].valid && (first[p].slots & granted_slots) == '0) begin
+        if (allowed && first[p].valid && (first[p].slots & granted_slots) == '0 && !copy_taken(first[p], granted_copies)) begin
           taken = first[p];
           granted_first[p] = 1'b1;
-        end else if (allowed && second[p].valid && (second[p].slots & granted_slots) == '0) begin
+        end else if (allowed && second[p].valid && (second[p].slots & granted_slots) == '0 && !copy_taken(second[p], granted_copies)) begin
           taken = second[p];
           results[p].second = 1'b1;
         end
@@ -991,6 +1013,7 @@ module tiq_ref
         end
         granted[p] = 1'b1;
         granted_slots |= taken.slots;
+        for (int i = 0; i < int'(taken.copies); i++) granted_copies[4 * int'(taken.copy_register[i]) + int'(taken.cluster)] = 1'b1;
         results[p].cycle = step;
         results[p].cluster = int'(taken.cluster);
         results[p].sub_queue = int'(taken.sub_queue);

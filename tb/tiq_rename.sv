@@ -58,7 +58,12 @@ module tiq_rename
     next_group = 1;
     credits = 0;
     credits_arrived = 0;
+    force_send = 1'b0;
+    flush_request = 1'b0;
+    flush_point = 0;
+    sent_total = 0;
     generate_on = 1'b0;
+    generate_independent = 1'b0;
     live_target = 64;
     dependent_percent = 60;
     load_percent = 20;

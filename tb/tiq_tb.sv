@@ -224,6 +224,9 @@ module tiq_tb;
 
   // register-port clock, 10 ns, started at a phase that is no multiple of the core period
   initial begin
+    int phase_seed;
+    if (!$value$plusargs("seed=%d", phase_seed)) phase_seed = 1;
+    cfg_phase = 0.37 + 0.613 * real'(phase_seed % 7) / 7.0;
     cfg_clk = 1'b0;
     #(cfg_phase);
     forever #5.0 cfg_clk = ~cfg_clk;
@@ -302,8 +305,9 @@ module tiq_tb;
     if (port >= 0) check(u_ref.port_of(id) == port, $sformatf("%s: on port %0d, expected %0d", what, u_ref.port_of(id), port));
   endfunction
 
-  // exact: the n-th issue of the copy of a register made for a micro-op
-  function automatic void expect_copy(int causer, int register_number, int at, int cluster, int target, string what, int n = 0);
+  // exact: the n-th issue of the copy of a register made for a micro-op, and its port if given
+  function automatic void expect_copy(int causer, int register_number, int at, int cluster, int target, string what, int n = 0,
+                                      int port = -1);
     issue_record copy;
     copy = u_ref.copy_issue(causer, register_number, n);
     if (copy == null) begin
@@ -313,6 +317,7 @@ module tiq_tb;
     check(copy.cycle == at, $sformatf("%s: copy issued at %0d, expected %0d", what, copy.cycle, at));
     check(copy.cluster == cluster, $sformatf("%s: copy in C%0d, expected C%0d", what, copy.cluster, cluster));
     check(copy.target == target, $sformatf("%s: copy to C%0d, expected C%0d", what, copy.target, target));
+    if (port >= 0) check(copy.port == port, $sformatf("%s: copy on port %0d, expected %0d", what, copy.port, port));
   endfunction
 
   // steering checks are counted apart, so that a design on another rule shows as one summary
@@ -486,6 +491,20 @@ module tiq_tb;
     end
     check(all_done, $sformatf("%s: group of micro-op %0d not done within %0d cycles", what, first, limit));
     tick(12);
+  endtask
+
+  // A group that the design never dispatches would hold S for good, so it is flushed after its
+  // failed checks and the run goes on with the next case.
+  task automatic flush_if_stuck(int first, int count, string what);
+    bit stuck;
+    int point;
+    stuck = 1'b0;
+    for (int i = 0; i < count; i++) stuck |= !u_ref.uop_settled(first + i);
+    if (!stuck) return;
+    check(1'b0, $sformatf("%s: group of micro-op %0d still in dispatch; flushed to go on", what, first));
+    point = (int'(u_ref.uops[first].rob) + ROB_TAGS - 1) % ROB_TAGS;
+    u_rename.flush(point);
+    settle("group flushed out of dispatch");
   endtask
 
   // wait until rename has sent everything queued
@@ -1118,22 +1137,34 @@ module tiq_tb;
       expect_issue(id, q + 10, targets[m], -1, "remote consumer");
     end
 
-    // a local consumer in each insertion cycle and entry state at the cancel, in either source
-    for (int offset = 3; offset <= 9; offset++) begin
-      for (int position = 0; position < 2; position++) begin
-        int load_register;
-        load_register = 160 + 4 * (offset - 3) + 2 * position;
-        note($sformatf("cancel: local consumer reading the load in src%0d, sent %0d cycles after a missed load", position, offset));
-        u_neighbor.force_miss(load_register);
-        send('{load(load_register, 3)}, first, at);
-        tick(offset - 1);
-        if (position == 0) send('{alu(load_register + 1, load_register, 15)}, id, second);
-        else send('{alu(load_register + 1, 15, load_register)}, id, second);
-        check(second == at + offset, "local consumer not sent at its offset");
-        settle("local consumer at an insertion offset");
-        q = at + 18;
-        expect_issue(id, q + 2, 3, -1, "local consumer after the result");
-        check(u_ref.times_issued(id) == (offset <= 6 ? 2 : 1), $sformatf("local consumer issued %0d times", u_ref.times_issued(id)));
+    // A local consumer in each insertion cycle and entry state at the cancel, in every cluster,
+    // reads the load in either source, and each source position is tried in both sub-queues over
+    // the four clusters. Register 12 + c holds its reset value in cluster c.
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      for (int offset = 3; offset <= 9; offset++) begin
+        for (int position = 0; position < 2; position++) begin
+          begin
+            int load_register;
+            int sub_queue;
+            logic [1:0] port;
+            load_register = 160 + 4 * (offset - 3) + 2 * position;
+            sub_queue = (cluster + position) % 2;
+            port = sub_queue == 0 ? PORT_ZERO : PORT_ONE;
+            note($sformatf("cancel: local consumer in C%0d sub-queue %0d reading the load in src%0d, sent %0d cycles after a missed load",
+                           cluster, sub_queue, position, offset));
+            u_neighbor.force_miss(load_register);
+            send('{load(load_register, cluster)}, first, at);
+            tick(offset - 1);
+            if (position == 0) send('{alu(load_register + 1, load_register, 12 + cluster, port)}, id, second);
+            else send('{alu(load_register + 1, 12 + cluster, load_register, port)}, id, second);
+            check(second == at + offset, "local consumer not sent at its offset");
+            settle("local consumer at an insertion offset");
+            q = at + 18;
+            expect_issue(first, at + 7, cluster, 0, "missed load");
+            expect_issue(id, q + 2, cluster, sub_queue, "local consumer after the result");
+            check(u_ref.times_issued(id) == (offset <= 6 ? 2 : 1), $sformatf("local consumer issued %0d times", u_ref.times_issued(id)));
+          end
+        end
       end
     end
 
@@ -1248,6 +1279,89 @@ module tiq_tb;
     q = at + 18;
     expect_issue(first + 1, q + 2, 3, -1, "older consumer");
     check(u_ref.issue_cycle(second) <= at + 13, "flushed consumer issued after the flush window");
+
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      for (int sub_queue = 0; sub_queue < PORTS; sub_queue++) cancel_in_every_entry(cluster, sub_queue);
+    end
+  endtask
+
+  // Consumers of a missed load in every entry of a sub-queue, behind fillers that wait for a
+  // held value. One reads the load and issues in its shadow. One reads a producer that two older
+  // readers of the load hold back to the cancel cycle, so its wake-up is voided and it issues only
+  // after the producer issues again. One reads a producer in the other sub-queue that a result
+  // tag makes ready for the cancel cycle, which wakes it all the same. With the consumers in
+  // sub-queue 1 the two producers are a three-cycle micro-op and a load, whose wake-ups come
+  // from the delay lines.
+  task automatic cancel_in_every_entry(int cluster, int sub_queue);
+    int fillers[$];
+    int first;
+    int at;
+    int load_register;
+    int late_register;
+    int held_register;
+    int result_register;
+    int late_producer;
+    int direct;
+    int behind;
+    int independent;
+    int independent_reader;
+    logic [1:0] port;
+    logic [1:0] other_port;
+
+    note($sformatf("cancel: consumers of a missed load in every entry of C%0d sub-queue %0d", cluster, sub_queue));
+    port = sub_queue == 0 ? PORT_ZERO : PORT_ONE;
+    other_port = sub_queue == 0 ? PORT_ONE : PORT_ZERO;
+    load_register = 230;
+    late_register = 233;
+    held_register = 234;
+    result_register = 236;
+    set_ctrl(32'(1 << cluster));
+    u_neighbor.hold(held_register);
+    send('{slow(held_register)}, first, at);
+    tick(10);
+
+    for (int k = 0; k + 6 <= SQ_ENTRIES; k++) begin
+      u_neighbor.hold(result_register);
+      send('{slow(result_register)}, first, at);
+      tick(8);
+      u_neighbor.force_miss(load_register);
+      first = u_rename.push(load(load_register));
+      direct = u_rename.push(alu(-1, load_register, -1, port));
+      void'(u_rename.push(alu(231, load_register, -1, port)));
+      if (sub_queue == 0) begin
+        late_producer = u_rename.push(alu(late_register, load_register, -1, port));
+        independent = u_rename.push(alu(235, result_register, -1, other_port));
+      end else begin
+        late_producer = u_rename.push(mul(late_register, load_register));
+        independent = u_rename.push(load(235, result_register));
+      end
+      behind = u_rename.push(alu(-1, late_register, -1, port));
+      independent_reader = u_rename.push(alu(-1, 235, -1, port));
+      while (!u_rename.sent_cycle.exists(first)) tick();
+      at = u_rename.sent_cycle[first];
+      u_neighbor.release_at(result_register, at + 11);
+      wait_done(first, independent_reader - first + 1, "consumers of a missed load behind fillers", 80);
+      expect_issue(first, at + 7, cluster, 0, "missed load");
+      expect_issue(late_producer, at + 13, cluster, sub_queue, "producer picked in the cancel cycle", 0);
+      check(u_ref.times_issued(late_producer) == 2, $sformatf("producer picked in the cancel cycle issued %0d times", u_ref.times_issued(late_producer)));
+      check(u_ref.times_issued(direct) == 2 && u_ref.cluster_of(direct) == cluster && u_ref.port_of(direct) == sub_queue,
+            $sformatf("reader of the missed load behind %0d fillers issued %0d times in C%0d port %0d", k, u_ref.times_issued(direct),
+                      u_ref.cluster_of(direct), u_ref.port_of(direct)));
+      check(u_ref.times_issued(behind) == 1 && u_ref.issue_cycle(behind) == u_ref.issue_cycle(late_producer) + (sub_queue == 0 ? 1 : THREE_CYCLE_USE),
+            $sformatf("reader of the producer picked in the cancel cycle, behind %0d fillers, issued %0d times, at %0d", k,
+                      u_ref.times_issued(behind), u_ref.issue_cycle(behind)));
+      expect_issue(independent, at + 13, cluster, 1 - sub_queue, "producer made ready for the cancel cycle");
+      expect_issue(independent_reader, at + 13 + (sub_queue == 0 ? 1 : LOAD_USE), cluster, sub_queue,
+                   "reader of the producer made ready for the cancel cycle");
+      fillers.push_back(u_rename.push(alu(-1, held_register, -1, port)));
+      drain_queue();
+      tick(4);
+    end
+
+    u_neighbor.release_at(held_register, cycle + 1);
+    settle("fillers released");
+    foreach (fillers[i]) check(u_ref.cluster_of(fillers[i]) == cluster && u_ref.port_of(fillers[i]) == sub_queue, "filler left its sub-queue");
+    set_ctrl(32'hF);
   endtask
 
   // flushes at every insertion offset, across the tag wrap, of the whole window, and with reuse
@@ -1484,6 +1598,8 @@ module tiq_tb;
     expect_issue(id, flush_at + FLUSH_TO_ISSUE + 1, 1, -1, "next group after the flushed one");
     set_ctrl(32'hF);
 
+    flushed_copies_both_queues();
+
     note("flush: random flushes in mid-traffic");
     u_neighbor.miss_percent = miss_percent;
     u_rename.generate_on = 1'b1;
@@ -1496,6 +1612,48 @@ module tiq_tb;
     u_rename.generate_on = 1'b0;
     u_neighbor.miss_percent = 0;
     settle("mid-traffic flushes");
+  endtask
+
+  // Two copies of held values wait in C3 for readers in C1, one in each sub-queue since sub-queue
+  // 1 has one free entry, when a flush removes the readers: in the insertion stages and in the
+  // entries. Every removed copy is reported and its target cleared, so new readers in C1 take
+  // new copies.
+  task automatic flushed_copies_both_queues();
+    int offsets[3] = '{1, 2, 9};
+    int fillers[$];
+    int first;
+    int at;
+    int readers;
+    int later;
+    int second;
+
+    note("flush: waiting copies in both sub-queues of their home removed by a flush");
+    set_ctrl(32'h8);
+    for (int r = 240; r < 243; r++) u_neighbor.hold(r);
+    send('{slow(240), slow(241), slow(242)}, first, at);
+    tick(10);
+    for (int i = 0; i + 1 < SQ_ENTRIES; i++) fillers.push_back(u_rename.push(alu(-1, 240, -1, PORT_ONE)));
+    drain_queue();
+    tick(12);
+    set_ctrl(32'h2);
+    foreach (offsets[k]) begin
+      send('{alu(-1, 241), alu(-1, 242)}, readers, at);
+      while (cycle < at + 1 + offsets[k]) tick();
+      u_rename.flush((int'(u_ref.uops[readers].rob) + ROB_TAGS - 1) % ROB_TAGS);
+      tick(30);
+      check(u_ref.times_issued(readers) == 0 && u_ref.times_issued(readers + 1) == 0, "flushed readers of held values issued");
+    end
+    for (int r = 240; r < 243; r++) u_neighbor.release_at(r, cycle + 1);
+    settle("copies flushed in both sub-queues");
+    foreach (fillers[i]) check(u_ref.cluster_of(fillers[i]) == 3 && u_ref.port_of(fillers[i]) == 1, "filler left C3 sub-queue 1");
+
+    // the reports cleared both targets, so each new reader takes a copy again
+    send('{alu(-1, 241), alu(-1, 242)}, later, second);
+    settle("readers after the reported copies");
+    expect_copy(later, 241, second + 7, 3, 1, "new copy of r241 after the reports");
+    expect_copy(later + 1, 242, second + 8, 3, 1, "new copy of r242 after the reports");
+    expect_issue(later, second + 15, 1, -1, "reader of r241 after the reports");
+    set_ctrl(32'hF);
   endtask
 
   // credits, full buffer and sub-queues, disabled clusters
@@ -1949,6 +2107,49 @@ module tiq_tb;
       short_port_reset(10.0 * length);
     end
     u_neighbor.miss_percent = 0;
+    homes_after_reset();
+  endtask
+
+  // After a core reset in mid-traffic every register lives only in cluster r mod 4 again, so a
+  // reader goes to that home without a copy, and with the home disabled it takes a copy from it.
+  task automatic homes_after_reset();
+    int first;
+    int at;
+    int readers[$];
+
+    note("reset: every register in its reset home after a core reset in mid-traffic");
+    u_rename.generate_on = 1'b1;
+    tick(200);
+    u_rename.generate_on = 1'b0;
+    core_reset(4);
+    tick(10);
+    for (int r = 0; r < REGISTERS; r += 4) readers.push_back(u_rename.push_group('{alu(-1, r), alu(-1, r + 1), alu(-1, r + 2), alu(-1, r + 3)}));
+    settle("readers of every register");
+    foreach (readers[g]) begin
+      for (int i = 0; i < CLUSTERS; i++) begin
+        check(u_ref.cluster_of(readers[g] + i) == i && u_ref.copy_count(readers[g] + i) == 0,
+              $sformatf("reader of r%0d after a core reset issued in C%0d with %0d copies, expected its home C%0d without one",
+                        4 * g + i, u_ref.cluster_of(readers[g] + i), u_ref.copy_count(readers[g] + i), i));
+      end
+    end
+
+    // the copies come from the disabled home, whatever cluster held the value before the reset
+    core_reset(4);
+    tick(10);
+    for (int home = 0; home < CLUSTERS; home++) begin
+      readers.delete();
+      set_ctrl(32'hF & ~(32'(1) << home));
+      for (int r = home; r < REGISTERS; r += 4) readers.push_back(u_rename.push(alu(-1, r)));
+      settle("readers of a disabled home");
+      foreach (readers[i]) begin
+        issue_record copy;
+        copy = u_ref.copy_issue(readers[i], home + 4 * i);
+        check(copy != null && copy.cluster == home && u_ref.copy_count(readers[i]) == 1,
+              $sformatf("reader of r%0d, home C%0d disabled, made %0d copies, the first from C%0d", home + 4 * i, home,
+                        u_ref.copy_count(readers[i]), copy == null ? -1 : copy.cluster));
+      end
+    end
+    set_ctrl(32'hF);
   endtask
 
   // A pulse of one or two cycles still resets everything, and the partitions leave reset two
@@ -2306,22 +2507,27 @@ module tiq_tb;
   // Copies of one parity fill the origin's two sub-queues and their consumers the target's. The
   // results come back two a cycle, so the copies land two a cycle on one wake-up lane of the
   // target and dozens of remote wake-ups wait at once, served one a cycle in rotating order.
-  task automatic storm(int origin, int target, int parity);
+  task automatic storm(int origin, int target, int parity, int base, bit descending);
     int values[$];
     int consumers[$];
     int copy_issue_at[$];
     int arrival[$];
     int served[$];
+    int locals[$];
     uop_t ops[$];
     int release_time;
     int last;
     int remaining;
+    int first;
+    int at;
 
-    note($sformatf("fill: copies of registers of parity %0d from C%0d fill it, their consumers fill C%0d", parity, origin, target));
+    note($sformatf("fill: copies of registers %0d to %0d of parity %0d from C%0d fill it, their consumers fill C%0d",
+                   base + parity, base + 4 * SQ_ENTRIES - 2 + parity, parity, origin, target));
+
     set_ctrl(32'(1 << origin));
     ops.delete();
     for (int i = 0; i < 2 * SQ_ENTRIES; i++) begin
-      values.push_back(64 + 2 * i + parity);
+      values.push_back(base + 2 * i + parity);
       u_neighbor.hold(values[i]);
       ops.push_back(slow(values[i]));
       if (ops.size() == 4) begin
@@ -2332,11 +2538,14 @@ module tiq_tb;
     drain_queue();
     tick(30);
 
+    // local second sources, written in the target outside the range of the copied registers
     set_ctrl(32'(1 << target));
+    for (int k = 0; k < 8; k++) locals.push_back((base >= 128 ? 8 : 248) + k);
+    for (int k = 0; k < 8; k += 4) void'(u_rename.push_group('{alu(locals[k]), alu(locals[k + 1]), alu(locals[k + 2]), alu(locals[k + 3])}));
     foreach (values[i]) begin
       int local_register;
       logic [1:0] port;
-      local_register = target + 4 * (i % 8);
+      local_register = locals[i % 8];
       port = i % 2 == 0 ? PORT_ZERO : PORT_ONE;
       if (i % 3 == 0) consumers.push_back(u_rename.push(alu(-1, local_register, values[i], port)));
       else consumers.push_back(u_rename.push(alu(-1, values[i], local_register, port)));
@@ -2345,8 +2554,9 @@ module tiq_tb;
     tick(2 * SQ_ENTRIES + 20);
     foreach (consumers[i]) check(u_ref.times_issued(consumers[i]) == 0, "storm consumer issued before its value");
 
+    // results all at once, or two a cycle from the highest register down
     release_time = cycle + 2;
-    foreach (values[i]) u_neighbor.release_at(values[i], release_time);
+    foreach (values[i]) u_neighbor.release_at(values[i], descending ? release_time + (values.size() - 1 - i) / 2 : release_time);
     settle("wake-up storm");
 
     // copies: sub-queue 1 of the origin until it is full, then sub-queue 0; oldest ready first
@@ -2416,7 +2626,6 @@ module tiq_tb;
             $sformatf("consumer of r%0d issued at %0d; its copy pending from %0d, served in rotating order at %0d, issues at %0d",
                       values[i], u_ref.issue_cycle(consumers[i]), arrival[i], served[i], served[i] + 2));
     end
-    set_ctrl(32'hF);
   endtask
 
   // sub-queues full of mixed micro-ops, twice, then full of copies and remote consumers
@@ -2432,7 +2641,68 @@ module tiq_tb;
       end
       fill_round(round == 1);
     end
-    for (int parity = 0; parity < 2; parity++) storm(1 + 2 * parity, 2 * parity, parity);
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      for (int sub_queue = 0; sub_queue < PORTS; sub_queue++) age_order(cluster, sub_queue);
+    end
+
+    // Storms reach every target in both parities, with copied registers over the whole register
+    // file, from origins at every distance and through both ports of each origin. The middle range
+    // of each lands from the highest register down, so that the rotation wraps while copies arrive.
+    for (int target = 0; target < CLUSTERS; target++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        int bases[3] = '{0, 96, 160};
+        foreach (bases[k]) storm((target + 1 + (parity + k) % 3) % CLUSTERS, target, parity, bases[k], k == 1);
+      end
+    end
+    set_ctrl(32'hF);
+  endtask
+
+  // The picker takes the oldest ready entry. The second wave of readers takes the entries that
+  // the first wave's early readers left, so that age order differs from entry order, and the
+  // release of both waves' values makes every entry ready in one cycle. The early readers take
+  // the even places in half of the sub-queues and the odd ones in the other half.
+  task automatic age_order(int cluster, int sub_queue);
+    int early[$];
+    int late[$];
+    int fresh[$];
+    int order[$];
+    int first;
+    int at;
+    int release_time;
+    logic [1:0] port;
+
+    note($sformatf("fill: age order of C%0d sub-queue %0d with entries taken out of order", cluster, sub_queue));
+    port = sub_queue == 0 ? PORT_ZERO : PORT_ONE;
+    set_ctrl(32'(1 << cluster));
+    for (int r = 20; r < 23; r++) u_neighbor.hold(r);
+    send('{slow(20), slow(21), slow(22)}, first, at);
+    tick(10);
+    for (int i = 0; i < SQ_ENTRIES; i++) begin
+      if (i % 2 == (cluster + sub_queue) % 2) early.push_back(u_rename.push(alu(-1, 20, -1, port)));
+      else late.push_back(u_rename.push(alu(-1, 21, -1, port)));
+    end
+    drain_queue();
+    tick(12);
+
+    // the early readers leave in insertion order, one a cycle
+    release_time = cycle + 1;
+    u_neighbor.release_at(20, release_time);
+    tick(SQ_ENTRIES / 2 + 6);
+    foreach (early[i]) expect_issue(early[i], release_time + 2 + i, cluster, sub_queue, $sformatf("early reader %0d", i));
+
+    for (int i = 0; i < SQ_ENTRIES / 2; i++) fresh.push_back(u_rename.push(alu(-1, 22, -1, port)));
+    drain_queue();
+    tick(12);
+
+    // every entry ready at once: the older wave first, each wave in insertion order
+    release_time = cycle + 1;
+    u_neighbor.release_at(21, release_time);
+    u_neighbor.release_at(22, release_time);
+    settle("age order");
+    foreach (late[i]) order.push_back(late[i]);
+    foreach (fresh[i]) order.push_back(fresh[i]);
+    foreach (order[i]) expect_issue(order[i], release_time + 2 + i, cluster, sub_queue, $sformatf("reader %0d in age order", i));
+    set_ctrl(32'hF);
   endtask
 
   // Random groups into an idle S stage against the steering rule: some blocks start with entries
@@ -2575,6 +2845,7 @@ module tiq_tb;
         send(ops, first, at);
         wait_done(first, size, "steered group");
         check_steering(ops, plan, first, at, $sformatf("block %0d group %0d", block, g));
+        flush_if_stuck(first, size, "steered group");
         checked += size;
         foreach (plan[p]) begin
           seconds += plan[p].second;
@@ -2612,6 +2883,114 @@ module tiq_tb;
     note($sformatf("steer: %0d micro-ops checked against the steering rule, %0d checks failed", checked, steer_mismatches));
     note($sformatf("steer: %0d second options, %0d followers with pend, %0d copies, %0d micro-ops left after their group's first S cycle",
                    seconds, followers, copies, late));
+    disabled_home();
+  endtask
+
+  // send a group planned against the rule, wait for it, and check it against the plan
+  task automatic steer_case(uop_t ops[$], int enable, bit balance, string what, output int first, output int at,
+                            ref steer_result plan[$]);
+    send_planned(ops, enable, balance, first, at, plan);
+    wait_done(first, ops.size(), what, 80);
+    check_steering(ops, plan, first, at, what);
+    flush_if_stuck(first, ops.size(), what);
+    settle(what);
+  endtask
+
+  // Copies from a home that CTRL.ENABLE leaves out, and two copies from one home. Registers 32
+  // to 63 are read by no earlier case of this run, so each still lives in its reset home alone,
+  // and the clusters are empty, so the ranking is C0 to C3 with sub-queue 0 preferred.
+  task automatic disabled_home();
+    int first;
+    int at;
+    steer_result plan[$];
+
+    note("steer: reader of a register held only in a disabled cluster");
+    set_ctrl(32'hD);
+    settle("C1 disabled");
+    u_ref.steer_release();
+    steer_case('{alu(-1, 33)}, 4'hD, 1'b0, "reader of a disabled home", first, at, plan);
+    expect_rule(plan, 0, 0, 0, 0, 1, "reader of a disabled home");
+    expect_copy(first, 33, at + 7, 1, 0, "copy from the disabled home", 0, 1);
+    expect_issue(first, at + 15, 0, 0, "reader of a disabled home");
+
+    // Reader 1 collides on the copy's slot and waits; a cycle later the copy's target is in the
+    // table, so readers 1 to 3 stay in C0 without copies, two a cycle.
+    note("steer: four readers of a register held only in a disabled cluster");
+    steer_case('{alu(-1, 37), alu(-1, 37), alu(-1, 37), alu(-1, 37)}, 4'hD, 1'b0, "four readers of a disabled home", first, at, plan);
+    expect_rule(plan, 0, 0, 0, 0, 1, "reader 0 of a disabled home");
+    expect_rule(plan, 1, 1, 0, 0, 0, "reader 1 of a disabled home");
+    expect_rule(plan, 2, 1, 0, 1, 0, "reader 2 of a disabled home");
+    expect_rule(plan, 3, 2, 0, 1, 0, "reader 3 of a disabled home");
+    expect_copy(first, 37, at + 7, 1, 0, "copy for reader 0", 0, 1);
+    check(u_ref.copy_count(first + 1) + u_ref.copy_count(first + 2) + u_ref.copy_count(first + 3) == 0,
+          "readers 1 to 3 of a disabled home made copies");
+
+    // Both sources live only in the disabled C1, so the copy of src1 takes C1's sub-queue 0.
+    // Registers of C1 are odd and share delayed wake-up 1, so the second copy wakes the reader
+    // a cycle after the first.
+    note("steer: both sources held only in a disabled cluster");
+    steer_case('{alu(-1, 41, 45)}, 4'hD, 1'b0, "two sources in a disabled home", first, at, plan);
+    expect_rule(plan, 0, 0, 0, 0, 2, "two sources in a disabled home");
+    expect_copy(first, 41, at + 7, 1, 0, "copy of src0 from the disabled home", 0, 1);
+    expect_copy(first, 45, at + 7, 1, 0, "copy of src1 from the disabled home", 0, 0);
+    expect_issue(first, at + 16, 0, 0, "reader of two values in a disabled home");
+
+    // in balance mode C0 ranks first however many copies it needs, and C1 is only its home
+    note("steer: both sources in one enabled home, balance mode");
+    set_ctrl(32'h1F);
+    settle("balance mode");
+    steer_case('{alu(-1, 49, 53)}, 4'hF, 1'b1, "two sources in one home, balance mode", first, at, plan);
+    expect_rule(plan, 0, 0, 0, 0, 2, "two sources in one home, balance mode");
+    expect_copy(first, 49, at + 7, 1, 0, "copy of src0 in balance mode", 0, 1);
+    expect_copy(first, 53, at + 7, 1, 0, "copy of src1 in balance mode", 0, 0);
+    expect_issue(first, at + 16, 0, 0, "reader of two values in one home, balance mode");
+    full_home_queue();
+    set_ctrl(32'hF);
+    settle("disabled homes");
+  endtask
+
+  // With sub-queue 0 of the disabled home full, the copy of src1 has no other sub-queue to
+  // take, so the reader waits in S until an entry there comes back.
+  task automatic full_home_queue();
+    int fillers[$];
+    int first;
+    int at;
+    int release_time;
+    issue_record copy;
+
+    note("steer: both sources in a disabled home whose sub-queue 0 is full");
+    set_ctrl(32'h2);
+    u_neighbor.hold(200);
+    send('{slow(200)}, first, at);
+    tick(10);
+    for (int i = 0; i < SQ_ENTRIES; i++) fillers.push_back(u_rename.push(alu(-1, 200, -1, PORT_ZERO)));
+    drain_queue();
+    tick(12);
+    set_ctrl(32'hD);
+    send('{alu(-1, 57, 61)}, first, at);
+    tick(30);
+    check(u_ref.times_issued(first) == 0 && u_ref.copy_count(first) == 0,
+          "reader of two values in a disabled home left dispatch while the home's sub-queue 0 was full");
+    release_time = cycle + 1;
+    u_neighbor.release_at(200, release_time);
+    wait_done(first, 1, "reader of two values in a disabled home", 200);
+    flush_if_stuck(first, 1, "reader of two values in a disabled home");
+    settle("full home sub-queue");
+    foreach (fillers[i]) check(u_ref.cluster_of(fillers[i]) == 1 && u_ref.port_of(fillers[i]) == 0, "filler left C1 sub-queue 0");
+    copy = u_ref.copy_issue(first, 57);
+    expect_copy(first, 57, copy == null ? -1 : copy.cycle, 1, 0, "copy of src0 once the home has room", 0, 1);
+    copy = u_ref.copy_issue(first, 61);
+    expect_copy(first, 61, copy == null ? -1 : copy.cycle, 1, 0, "copy of src1 once the home has room", 0, 0);
+
+    // bound: the first filler's entry is free at the end of its pick, counted in dispatch three
+    // cycles later, and a copy steered then issues four cycles after its S cycle
+    if (copy != null) begin
+      int room;
+      room = 1 << 30;
+      foreach (fillers[i]) if (u_ref.issue_cycle(fillers[i], 0) >= 0 && u_ref.issue_cycle(fillers[i], 0) < room) room = u_ref.issue_cycle(fillers[i], 0);
+      check(copy.cycle >= room + 7, $sformatf("copy of src1 issued at %0d, before C1 sub-queue 0 had room (first filler issued at %0d)", copy.cycle, room));
+    end
+    check(u_ref.cluster_of(first) == 0, $sformatf("reader of two values in a disabled home issued in C%0d, expected C0", u_ref.cluster_of(first)));
   endtask
 
   // run the test named on the command line
@@ -2620,12 +2999,11 @@ module tiq_tb;
     errors = 0;
     drops = 0;
     cycle = 0;
-    watchdog_limit = 15000;
+    watchdog_limit = 40000;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (test_name == "regs") watchdog_limit = 30000;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("miss_percent=%d", miss_percent)) miss_percent = 15;
-    cfg_phase = 0.37 + 0.613 * real'(seed % 7) / 7.0;
+    steer_mismatches = 0;
     scan_en = 1'b0;
     scan_in = '0;
     rst_n = 1'b0;
@@ -2633,26 +3011,29 @@ module tiq_tb;
     u_neighbor.seed(seed);
     u_rename.seed(seed);
 
-    // both resets, released apart
-    tick(10);
+    // Both resets, released apart. The register-port reset spans three cfg_clk edges, so that
+    // the port is judged in reset once its flops have cleared.
+    tick(21);
     cfg_rst_n = 1'b1;
     tick(3);
     rst_n = 1'b1;
     tick(10);
     note($sformatf("test %s", test_name));
 
+    // Each test runs in a process of its own, so that Verilator compiles it into a function of
+    // its own; inlined into one block they made a function that took the C++ compiler minutes.
     case (test_name)
-      "workload": test_workload();
-      "basic": test_basic();
-      "ring": test_ring();
-      "cancel": test_cancel();
-      "flush": test_flush();
-      "credits": test_credits();
-      "regs": test_regs();
-      "reset": test_reset();
-      "random": test_random();
-      "steer": test_steer();
-      "fill": test_fill();
+      "workload": fork test_workload(); join
+      "basic": fork test_basic(); join
+      "ring": fork test_ring(); join
+      "cancel": fork test_cancel(); join
+      "flush": fork test_flush(); join
+      "credits": fork test_credits(); join
+      "regs": fork test_regs(); join
+      "reset": fork test_reset(); join
+      "random": fork test_random(); join
+      "steer": fork test_steer(); join
+      "fill": fork test_fill(); join
       default: check(1'b0, $sformatf("unknown test %s", test_name));
     endcase
 
