@@ -212,7 +212,7 @@ at placement. The changed plan and rule were reviewed again in the same way.
      - A disabled cluster that alone holds a register leaves its consumers without an option.
      - high
      - Enable bits apply to the micro-op's own slot only; a copy may be inserted in a disabled home, as the register interface already states.
-     - no bench case yet
+     - bench ``test=steer``: registers held only in a disabled C1, with one reader and with four
    * - P-3
      - A flushed-copy report written after the hold leaves a presence bit for a copy that never arrives.
      - high
@@ -231,8 +231,8 @@ at placement. The changed plan and rule were reviewed again in the same way.
    * - P-6
      - Two copies from one home share a slot, so a load whose two sources live only in a home with a full sub-queue 0 waits.
      - medium
-     - Kept: the fixed slot is what keeps one copy per register within a group. The wait is bounded by the home's drain and is stated in the specification.
-     - dispatch pipeline model (progress)
+     - Kept, and changed by P-20: when both sources need copies from one home, the copy of ``src1`` takes the home's other sub-queue, and the grant refuses a second copy of a register to one target. The wait is bounded by the home's drain and is stated in the specification.
+     - dispatch pipeline model (progress; it does not model P-20 yet)
    * - P-7
      - A presence vector that misses its home makes a copy from the home to itself.
      - medium
@@ -302,7 +302,7 @@ at placement. The changed plan and rule were reviewed again in the same way.
      - A micro-op whose two sources live only in a disabled home never has an option, because both copies take the home's sub-queue 1 and collide.
      - high
      - The copy of ``src1`` takes the home's other sub-queue when both sources need copies from one home, and the grant refuses a second copy of a register to one target.
-     - no bench case yet; found while the testbench was written
+     - bench ``test=steer``: both sources in a disabled home, the same with the home enabled in balance mode, and with the home's sub-queue 0 full (RTL since commit 1a7944c). With two sub-queues the grant's second-copy rule is implied by the slot rule, so no case at the pins tells it apart. The dispatch pipeline model does not include P-20 yet.
 
 Protocol model counterexamples
 ------------------------------
