@@ -7,10 +7,9 @@ with the parallel steering, both written from their repaired placements (``3_pla
 commit 92753c1 and the report of commit 06117dd. Timing is at the SS corner with 5% derates,
 33 ps of setup uncertainty and ideal clocks, in functional mode with ``scan_en`` held low.
 
-The dispatch view came from a trial placement of intermediate dispatch RTL that is not in any
-commit (the RTL work on the credit and table-read paths was under way; see
-runs/tiq_dispatch-route-trial.rst). Its ports and budgets are those of the committed RTL, so the
-top's crossings into dispatch depend on it only through the input requirements of its pins.
+In the first two runs the dispatch view came from a trial placement of intermediate dispatch RTL
+that is not in any commit (runs/tiq_dispatch-route-trial.rst); the third run uses the committed
+RTL.
 
 First run: reset and scan_en
 ----------------------------
@@ -42,20 +41,31 @@ Result
    -16.3   27   u_rst/u_core_sync/stages[1]$_DFF_PN0_/QN   u_regs/counter[114]$_SDFF_PP0_/D
    -4.7     0   rn_valid[3]                                u_dispatch/rn_valid[3]
 
-===============================  =================  =================  =================
-Figure                           Earlier views       First run          Second run
-===============================  =================  =================  =================
-setup WNS, SS, functional         -32.2 ps           -133.4 ps          -16.3 ps
-setup TNS, SS, functional         -0.2 ns            -0.48 ns           -0.13 ns
-hold WNS, ideal clocks            +0.2 ps            +0.9 ps            +0.7 ps
-repair buffers                    615                1,900              2,457
-worst crossing                    flush, -32.2 ps    reset, -133.4 ps   rename link, -4.7 ps
-===============================  =================  =================  =================
+===============================  =================  =================  =================  =================
+Figure                           Earlier views       First run          Second run          Third run
+===============================  =================  =================  =================  =================
+setup WNS, SS, functional         -32.2 ps           -133.4 ps          -16.3 ps           +7.4 ps
+setup TNS, SS, functional         -0.2 ns            -0.48 ns           -0.13 ns           0
+hold WNS, ideal clocks            +0.2 ps            +0.9 ps            +0.7 ps            +0.6 ps
+repair buffers                    615                1,900              2,457              2,456
+worst crossing                    flush, -32.2 ps    reset, -133.4 ps   rename link, -4.7   rename link, +51.7
+===============================  =================  =================  =================  =================
 
 Twelve endpoints miss, all within 16.3 ps: the event counters behind the core reset and two
 ``rn_valid`` bits from the die pins into dispatch. Every other crossing has at least 45.9 ps
 (flush to the partitions), and the ring, the ``dq_`` slots and the allocation bus have over
-300 ps. The picture is ``tiq_top-placed.png``.
+300 ps.
+
+Third run: committed dispatch
+-----------------------------
+
+Once dispatch's new RTL was committed and placed from a clean checkout (commit 1a7944c,
+runs/tiq_dispatch-place-credit.rst), its views were written from that placement and the top was
+placed again (``make tiq_top-place tiq_top-crossings tiq_top-report VIEW_STAGE=3_place
+NUM_CORES=3`` from a clean checkout of commit 4156ffb). Every path meets: the worst is the
+core reset into dispatch's ``rst_n`` at +7.4 ps, then the event counters behind the reset at
++12.4 ps. The worst crossing is the rename link at +51.7 ps, the flush to the partitions has
+67.7 ps. The picture, ``tiq_top-placed.png``, is of this run.
 
 Not checked here: clock trees, routing, and the views from routed partitions; the top's
 ``scan_en`` paths into the partitions at shift-mode timing.
