@@ -95,7 +95,6 @@ module cl_sq
   logic [N-1:0]             quiet_lost;
   logic [N-1:0]             hit_lost;
   logic [N-1:0]             waiting;
-  logic [N-1:0]             stale;
 
   logic                     free_found;
   logic [SQ_IDX_W-1:0]      free_index;
@@ -305,16 +304,16 @@ module cl_sq
   // Busy is taken from registered state and the flush valid only, to keep
   // the cancel and the flush compare off its flop. In the flush cycle every
   // copy counts, which dispatch cannot see, because it holds in the next
-  // cycle anyway. A flushed copy counts while any shadow bit is set, and an
-  // insertion counts while its slot's stale flags show a flushed copy.
+  // cycle anyway. A flushed copy counts while any shadow bit is set. A free
+  // entry never counts, because its flags have no reset and hold whatever its
+  // last occupant or power-up left until an insertion clears them.
   always_comb begin
     for (int e = 0; e < N; e++) begin
       waiting[e] = (report_q[e] & ~take[e]) | (valid_q[e] & copy_q[e] & ((flushed_q[e] & (open[e] | exposed[e])) | fl_valid));
-      stale[e] = free_slot[e] & issued_q[e] & copy_q[e] & flushed_q[e];
     end
   end
 
-  assign flush_busy = (|waiting) | (write_busy & free_found) | (write_held & (|stale));
+  assign flush_busy = (|waiting) | (write_busy & free_found);
 
   // Fill the fields that a free entry never uses before the flush check, to
   // keep the flush compare off their enables. The flags, the reorder tag and
