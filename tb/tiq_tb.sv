@@ -1137,18 +1137,16 @@ module tiq_tb;
       expect_issue(id, q + 10, targets[m], -1, "remote consumer");
     end
 
-    // A local consumer in each insertion cycle and entry state at the cancel, in every cluster,
-    // reads the load in either source, and each source position is tried in both sub-queues over
-    // the four clusters. Register 12 + c holds its reset value in cluster c.
+    // A local consumer in each insertion cycle and entry state at the cancel, in every cluster and
+    // sub-queue, reads the load in either source. Register 12 + c holds its reset value in
+    // cluster c.
     for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
       for (int offset = 3; offset <= 9; offset++) begin
         for (int position = 0; position < 2; position++) begin
-          begin
+          for (int sub_queue = 0; sub_queue < PORTS; sub_queue++) begin
             int load_register;
-            int sub_queue;
             logic [1:0] port;
             load_register = 160 + 4 * (offset - 3) + 2 * position;
-            sub_queue = (cluster + position) % 2;
             port = sub_queue == 0 ? PORT_ZERO : PORT_ONE;
             note($sformatf("cancel: local consumer in C%0d sub-queue %0d reading the load in src%0d, sent %0d cycles after a missed load",
                            cluster, sub_queue, position, offset));
@@ -1283,6 +1281,157 @@ module tiq_tb;
     for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
       for (int sub_queue = 0; sub_queue < PORTS; sub_queue++) cancel_in_every_entry(cluster, sub_queue);
     end
+
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      for (int sub_queue = 0; sub_queue < PORTS; sub_queue++) copy_in_cancel_cycle(cluster, sub_queue);
+      two_cancels(cluster, SQ_ENTRIES - 2, 3);
+      two_cancels(cluster, SQ_ENTRIES / 2 + 2, 2);
+      load_in_last_entry(cluster);
+    end
+  endtask
+
+  // A copy that reads a missed load and is picked in the cancel cycle loads no ring lane, so its
+  // reader waits for the copy picked again after the result. Readers of a held value fill
+  // sub-queue 1 of the home first, all of it for a copy in sub-queue 0, else eight entries. With
+  // no flush the open shadow of the copy holds nothing in dispatch, so single micro-ops sent
+  // meanwhile to a third cluster issue seven cycles after rename.
+  task automatic copy_in_cancel_cycle(int cluster, int sub_queue);
+    int first;
+    int at;
+    int id;
+    int second;
+    int q;
+    int target;
+    int bystander_cluster;
+    int load_register;
+    int held_register;
+    int bystanders[$];
+    issue_record copy;
+
+    target = (cluster + 1) % CLUSTERS;
+    bystander_cluster = (cluster + 2) % CLUSTERS;
+    load_register = 200 + 2 * cluster + sub_queue;
+    held_register = 210 + cluster;
+    note($sformatf("cancel: copy from C%0d sub-queue %0d picked in the cancel cycle of the load it reads", cluster, sub_queue));
+    set_ctrl(32'(1 << cluster));
+    u_neighbor.hold(held_register);
+    send('{slow(held_register, -1, -1, PORT_ZERO)}, first, at);
+    tick(8);
+    for (int i = 0; i < (sub_queue == 0 ? SQ_ENTRIES : 8); i++) void'(u_rename.push(alu(-1, held_register, -1, PORT_ONE)));
+    drain_queue();
+    tick(12);
+    set_ctrl(32'hF);
+
+    // The register port returns at any time in the cycle, so the timed sends start on a clock edge.
+    tick(2);
+    u_neighbor.force_miss(load_register);
+    send('{load(load_register, cluster)}, first, at);
+    tick(5);
+    send('{alu(-1, load_register, 8 + target)}, id, second);
+    check(second == at + 6, "copy in the cancel cycle: reader not sent six cycles after the load");
+    for (int i = 0; i < 8; i++) bystanders.push_back(u_rename.push(alu(-1, 8 + bystander_cluster)));
+    while (cycle < at + 40) tick();
+    u_neighbor.release_at(held_register, cycle + 1);
+    settle("copy in the cancel cycle");
+    q = at + 18;
+    expect_issue(first, at + 7, cluster, 0, "missed load");
+    copy = u_ref.copy_issue(id, load_register, 0);
+    check(copy != null && copy.cycle == at + 13, "copy not picked in the cancel cycle");
+    expect_copy(id, load_register, at + 13, cluster, target, "copy picked in the cancel cycle", 0, sub_queue);
+    expect_copy(id, load_register, q + 2, cluster, target, "copy picked again after the result", 1, sub_queue);
+    expect_issue(id, q + 10, target, -1, "reader of the copy picked in the cancel cycle");
+    foreach (bystanders[i]) begin
+      expect_issue(bystanders[i], u_rename.sent_cycle[bystanders[i]] + SEND_TO_ISSUE, bystander_cluster, -1,
+                   $sformatf("micro-op %0d sent while the copy waits", i));
+    end
+  endtask
+
+  // Two missed loads of one cluster picked some cycles apart, behind readers in both sub-queues
+  // that hold a ready first source with an empty vector and wait on their second. Neither cancel
+  // touches those sources. Each load has a reader in sub-queue 1 that waits there when the load is
+  // picked. Two cycles apart and with room behind the loads in sub-queue 0, a producer reads the
+  // second load and is picked in the first cancel cycle, and its reader, woken by that broadcast,
+  // takes the second load's shadow and is cancelled with it.
+  task automatic two_cancels(int cluster, int readers_ahead, int spacing);
+    int fillers[$];
+    int first;
+    int at;
+    int second;
+    int producer;
+    int ignored;
+    int held_register;
+    int ready_register;
+    int loads[2];
+
+    note($sformatf("cancel: two missed loads of C%0d picked %0d cycles apart, behind %0d waiting readers", cluster, spacing, readers_ahead));
+    held_register = 214 + cluster;
+    ready_register = 218;
+    loads = '{220, 221};
+    set_ctrl(32'(1 << cluster));
+    u_neighbor.hold(held_register);
+    send('{slow(held_register)}, first, at);
+    send('{alu(ready_register)}, first, at);
+    tick(8);
+    for (int i = 0; i < readers_ahead; i++) fillers.push_back(u_rename.push(alu(-1, ready_register, held_register, PORT_ZERO)));
+    for (int i = 0; i + 4 < SQ_ENTRIES; i++) fillers.push_back(u_rename.push(alu(-1, ready_register, held_register, PORT_ONE)));
+    drain_queue();
+    tick(12);
+
+    u_neighbor.force_miss(loads[0]);
+    u_neighbor.force_miss(loads[1]);
+    send('{load(loads[0], cluster)}, first, at);
+    tick(spacing - 1);
+    send('{load(loads[1], cluster), alu(-1, loads[0], -1, PORT_ONE), alu(-1, loads[1], -1, PORT_ONE)}, second, ignored);
+    producer = -1;
+    if (spacing == 2 && readers_ahead + 4 <= SQ_ENTRIES) begin
+      producer = u_rename.push_group('{alu(222, loads[1], -1, PORT_ZERO), alu(-1, 222, -1, PORT_ZERO)});
+    end
+    while (cycle < at + 40) tick();
+    u_neighbor.release_at(held_register, cycle + 1);
+    settle("two cancels");
+    set_ctrl(32'hF);
+    expect_issue(first, at + 7, cluster, 0, "first missed load");
+    expect_issue(second, at + 7 + spacing, cluster, 0, "second missed load");
+    check(u_ref.times_issued(second + 1) == 2 && u_ref.times_issued(second + 2) == 2,
+          $sformatf("readers of the two loads issued %0d and %0d times", u_ref.times_issued(second + 1), u_ref.times_issued(second + 2)));
+    expect_issue(second + 2, at + 11 + spacing, cluster, 1, "reader of the second load in its shadow", 0);
+    if (producer >= 0) begin
+      expect_issue(producer, at + 13, cluster, 0, "producer picked in the first cancel cycle", 0);
+      expect_issue(producer + 1, at + 14, cluster, 0, "its reader, woken in the first cancel cycle", 0);
+      check(u_ref.times_issued(producer) == 2 && u_ref.times_issued(producer + 1) == 2,
+            $sformatf("producer and reader in the second load's shadow issued %0d and %0d times", u_ref.times_issued(producer),
+                      u_ref.times_issued(producer + 1)));
+    end
+    foreach (fillers[i]) check(u_ref.times_issued(fillers[i]) == 1 && u_ref.cluster_of(fillers[i]) == cluster,
+                               $sformatf("reader %0d with a ready source issued %0d times in C%0d", i, u_ref.times_issued(fillers[i]),
+                                         u_ref.cluster_of(fillers[i])));
+  endtask
+
+  // A load in the last entry of sub-queue 0 wakes its reader in sub-queue 1 through its delayed
+  // wake-up only, never through the grant broadcast.
+  task automatic load_in_last_entry(int cluster);
+    int fillers[$];
+    int first;
+    int at;
+    int held_register;
+
+    note($sformatf("cancel: load in the last entry of C%0d sub-queue 0", cluster));
+    held_register = 219;
+    set_ctrl(32'(1 << cluster));
+    u_neighbor.hold(held_register);
+    send('{slow(held_register)}, first, at);
+    tick(8);
+    for (int i = 0; i + 1 < SQ_ENTRIES; i++) fillers.push_back(u_rename.push(alu(-1, held_register, -1, PORT_ZERO)));
+    drain_queue();
+    tick(12);
+    send('{load(223, cluster), alu(-1, 223, -1, PORT_ONE)}, first, at);
+    while (cycle < at + 20) tick();
+    u_neighbor.release_at(held_register, cycle + 1);
+    settle("load in the last entry");
+    set_ctrl(32'hF);
+    expect_issue(first, at + 7, cluster, 0, "load in the last entry");
+    expect_issue(first + 1, at + 7 + LOAD_USE, cluster, 1, "reader of the load in the last entry");
+    foreach (fillers[i]) check(u_ref.times_issued(fillers[i]) == 1, "reader of a held value ahead of the load not issued once");
   endtask
 
   // Consumers of a missed load in every entry of a sub-queue, behind fillers that wait for a
@@ -1598,7 +1747,9 @@ module tiq_tb;
     expect_issue(id, flush_at + FLUSH_TO_ISSUE + 1, 1, -1, "next group after the flushed one");
     set_ctrl(32'hF);
 
-    flushed_copies_both_queues();
+    flushed_copies_both_queues(3, 1);
+    flushed_copies_both_queues(0, 1);
+    queued_reports(0, 1);
 
     note("flush: random flushes in mid-traffic");
     u_neighbor.miss_percent = miss_percent;
@@ -1614,11 +1765,11 @@ module tiq_tb;
     settle("mid-traffic flushes");
   endtask
 
-  // Two copies of held values wait in C3 for readers in C1, one in each sub-queue since sub-queue
-  // 1 has one free entry, when a flush removes the readers: in the insertion stages and in the
-  // entries. Every removed copy is reported and its target cleared, so new readers in C1 take
-  // new copies.
-  task automatic flushed_copies_both_queues();
+  // Two copies of held values wait in their home for readers in the target, one in each
+  // sub-queue since sub-queue 1 has one free entry, when a flush removes the readers: in the
+  // insertion stages and in the entries. Every removed copy is reported and its target cleared,
+  // so new readers in the target take new copies.
+  task automatic flushed_copies_both_queues(int home, int target);
     int offsets[3] = '{1, 2, 9};
     int fillers[$];
     int first;
@@ -1627,15 +1778,15 @@ module tiq_tb;
     int later;
     int second;
 
-    note("flush: waiting copies in both sub-queues of their home removed by a flush");
-    set_ctrl(32'h8);
+    note($sformatf("flush: waiting copies in both sub-queues of C%0d removed by a flush", home));
+    set_ctrl(32'(1 << home));
     for (int r = 240; r < 243; r++) u_neighbor.hold(r);
     send('{slow(240), slow(241), slow(242)}, first, at);
     tick(10);
     for (int i = 0; i + 1 < SQ_ENTRIES; i++) fillers.push_back(u_rename.push(alu(-1, 240, -1, PORT_ONE)));
     drain_queue();
     tick(12);
-    set_ctrl(32'h2);
+    set_ctrl(32'(1 << target));
     foreach (offsets[k]) begin
       send('{alu(-1, 241), alu(-1, 242)}, readers, at);
       while (cycle < at + 1 + offsets[k]) tick();
@@ -1645,14 +1796,57 @@ module tiq_tb;
     end
     for (int r = 240; r < 243; r++) u_neighbor.release_at(r, cycle + 1);
     settle("copies flushed in both sub-queues");
-    foreach (fillers[i]) check(u_ref.cluster_of(fillers[i]) == 3 && u_ref.port_of(fillers[i]) == 1, "filler left C3 sub-queue 1");
+    foreach (fillers[i]) check(u_ref.cluster_of(fillers[i]) == home && u_ref.port_of(fillers[i]) == 1, $sformatf("filler left C%0d sub-queue 1", home));
 
     // the reports cleared both targets, so each new reader takes a copy again
     send('{alu(-1, 241), alu(-1, 242)}, later, second);
     settle("readers after the reported copies");
-    expect_copy(later, 241, second + 7, 3, 1, "new copy of r241 after the reports");
-    expect_copy(later + 1, 242, second + 8, 3, 1, "new copy of r242 after the reports");
-    expect_issue(later, second + 15, 1, -1, "reader of r241 after the reports");
+    expect_copy(later, 241, second + 7, home, target, "new copy of r241 after the reports");
+    expect_copy(later + 1, 242, second + 8, home, target, "new copy of r242 after the reports");
+    expect_issue(later, second + 15, target, -1, "reader of r241 after the reports");
+    set_ctrl(32'hF);
+  endtask
+
+  // Four copies wait in the middle of both sub-queues of their home, behind readers of a held
+  // value, when a flush removes the two readers that caused them. Each reader takes its second
+  // copy into sub-queue 0, so the reports queue up in both sub-queues and leave one a cycle.
+  // Every target bit is cleared, so each new reader takes a new copy.
+  task automatic queued_reports(int home, int target);
+    int values[4] = '{244, 245, 246, 247};
+    int fillers[$];
+    int first;
+    int at;
+    int readers;
+    int later;
+
+    note($sformatf("flush: four waiting copies in C%0d, reported one a cycle", home));
+    set_ctrl(32'(1 << home));
+    foreach (values[k]) begin
+      u_neighbor.hold(values[k]);
+      void'(u_rename.push(slow(values[k], -1, -1, PORT_ZERO)));
+    end
+    for (int i = 0; i < SQ_ENTRIES / 2 + 4; i++) fillers.push_back(u_rename.push(alu(-1, values[0], -1, PORT_ZERO)));
+    for (int i = 0; i < SQ_ENTRIES / 2 - 3; i++) fillers.push_back(u_rename.push(alu(-1, values[0], -1, PORT_ONE)));
+    drain_queue();
+    tick(12);
+
+    set_ctrl(32'(1 << target));
+    send('{alu(-1, values[0], values[1]), alu(-1, values[2], values[3])}, readers, at);
+    while (cycle < at + 14) tick();
+    check(u_ref.copy_count(readers) == 0 && u_ref.copy_count(readers + 1) == 0, "queued reports: a copy of a held value issued");
+    u_rename.flush((int'(u_ref.uops[readers].rob) + ROB_TAGS - 1) % ROB_TAGS);
+    tick(30);
+    foreach (values[k]) u_neighbor.release_at(values[k], cycle + 1);
+    settle("queued reports");
+    check(u_ref.times_issued(readers) == 0 && u_ref.times_issued(readers + 1) == 0, "queued reports: flushed readers issued");
+    foreach (fillers[i]) check(u_ref.times_issued(fillers[i]) == 1 && u_ref.cluster_of(fillers[i]) == home, "queued reports: filler left its home");
+
+    foreach (values[k]) begin
+      send('{alu(-1, values[k])}, later, at);
+      settle("reader after the queued reports");
+      expect_copy(later, values[k], at + 7, home, target, $sformatf("new copy of r%0d after the queued reports", values[k]));
+      expect_issue(later, at + 15, target, -1, $sformatf("reader of r%0d after the queued reports", values[k]));
+    end
     set_ctrl(32'hF);
   endtask
 
@@ -2645,6 +2839,12 @@ module tiq_tb;
       for (int sub_queue = 0; sub_queue < PORTS; sub_queue++) age_order(cluster, sub_queue);
     end
 
+    // In C0 the early readers also take the places with one index bit clear, for each bit, so
+    // that every place is once older than each place below it.
+    for (int sub_queue = 0; sub_queue < PORTS; sub_queue++) begin
+      for (int stride = 1; stride < SQ_ENTRIES; stride *= 2) age_order(0, sub_queue, stride);
+    end
+
     // Storms reach every target in both parities, with copied registers over the whole register
     // file, from origins at every distance and through both ports of each origin. The middle range
     // of each lands from the highest register down, so that the rotation wraps while copies arrive.
@@ -2660,8 +2860,9 @@ module tiq_tb;
   // The picker takes the oldest ready entry. The second wave of readers takes the entries that
   // the first wave's early readers left, so that age order differs from entry order, and the
   // release of both waves' values makes every entry ready in one cycle. The early readers take
-  // the even places in half of the sub-queues and the odd ones in the other half.
-  task automatic age_order(int cluster, int sub_queue);
+  // the even places in half of the sub-queues and the odd ones in the other half, or with a
+  // stride the places whose index has that bit clear.
+  task automatic age_order(int cluster, int sub_queue, int stride = 0);
     int early[$];
     int late[$];
     int fresh[$];
@@ -2678,7 +2879,7 @@ module tiq_tb;
     send('{slow(20), slow(21), slow(22)}, first, at);
     tick(10);
     for (int i = 0; i < SQ_ENTRIES; i++) begin
-      if (i % 2 == (cluster + sub_queue) % 2) early.push_back(u_rename.push(alu(-1, 20, -1, port)));
+      if (stride == 0 ? i % 2 == (cluster + sub_queue) % 2 : (i / stride) % 2 == 0) early.push_back(u_rename.push(alu(-1, 20, -1, port)));
       else late.push_back(u_rename.push(alu(-1, 21, -1, port)));
     end
     drain_queue();
@@ -2687,10 +2888,10 @@ module tiq_tb;
     // the early readers leave in insertion order, one a cycle
     release_time = cycle + 1;
     u_neighbor.release_at(20, release_time);
-    tick(SQ_ENTRIES / 2 + 6);
+    tick(early.size() + 6);
     foreach (early[i]) expect_issue(early[i], release_time + 2 + i, cluster, sub_queue, $sformatf("early reader %0d", i));
 
-    for (int i = 0; i < SQ_ENTRIES / 2; i++) fresh.push_back(u_rename.push(alu(-1, 22, -1, port)));
+    for (int i = 0; i < early.size(); i++) fresh.push_back(u_rename.push(alu(-1, 22, -1, port)));
     drain_queue();
     tick(12);
 
