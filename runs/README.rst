@@ -21,14 +21,26 @@ place, first views         ``tiq_top``          placement    -489.8    -4.2     
 place, zeroed insertion    ``tiq_top``          placement    -32.2     -0.2        0.2                       62,476      ``tiq_top-place.rst``
 place, steering versions   ``tiq_dispatch``     placement    -532.3    -620.4      -9.1                      10,383      ``tiq_dispatch-place-steer.rst``
 place, late inputs last    ``tiq_cluster``      placement    -6.4      -0.04       -14.3                     6,838       ``tiq_cluster-place-late.rst``
-place, 98.9 um outline      ``tiq_cluster``      placement    -2.2      -0.01       -8.6                      6,766       ``tiq_cluster-clock.rst``
+place, 98.9 um outline     ``tiq_cluster``      placement    -2.2      -0.01       -8.6                      6,766       ``tiq_cluster-clock.rst``
 clock tree                 ``tiq_cluster``      clock tree   0.2       0.0         0.5                       6,961       ``tiq_cluster-clock.rst``
 global route               ``tiq_cluster``      global rt.   -2.2      -0.005      0.8      0                7,117       ``tiq_cluster-clock.rst``
 parallel steering, trial   ``tiq_dispatch``     global pl.   -334.8                                          6,932       ``tiq_dispatch-steer-parallel.rst``
-place, parallel steering    ``tiq_dispatch``     placement    -125.6    -175.9      -9.7                      8,852       ``tiq_dispatch-steer-parallel.rst``
+place, parallel steering   ``tiq_dispatch``     placement    -125.6    -175.9      -9.7                      8,852       ``tiq_dispatch-steer-parallel.rst``
+place, split ties          ``tiq_cluster``      placement    -1.2      -0.001                                7,020       ``tiq_cluster-route2.rst``
+clock tree, split ties     ``tiq_cluster``      clock tree   -6.5                  10.0                      7,217       ``tiq_cluster-route2.rst``
+global route, layer caps   ``tiq_cluster``      global rt.   -0.3      -0.0005              0                7,387       ``tiq_cluster-route2.rst``
+detailed route, layers     ``tiq_cluster``      det. route                                            0                  ``tiq_cluster-route2.rst``
+place, flush busy          ``tiq_cluster``      placement    -6.0      -0.016      -7.9                      7,041       ``tiq_cluster-route2.rst``
+place, trial RTL           ``tiq_dispatch``     placement    -90.1     -97.1                                 8,759       ``tiq_dispatch-route-trial.rst``
+place, credit paths        ``tiq_dispatch``     placement    -51.9     -27.2       -8.7                      8,687       ``tiq_dispatch-place-credit.rst``
+place, new views           ``tiq_top``          placement    -16.3     -0.13       0.7                       74,069      ``tiq_top-place-views2.rst``
+place, committed dispatch  ``tiq_top``          placement    7.4       0.0         0.6                       74,068      ``tiq_top-place-views2.rst``
 =========================  ===================  ===========  ========  ==========  =======  ========  =====  ==========  ================================
 
-Rows from the clock tree on are timed with the propagated clock. The cluster's global-route
+Rows from the clock tree on are timed with the propagated clock. From the rows of this
+session's flow on (``split ties`` and later), slack is timed in functional mode with ``scan_en``
+held low, except the cluster's clock-tree row, whose -6.5 ps is a clock gate's test enable
+timed with ``scan_en`` free. The dispatch trial row is on RTL that no commit holds. The cluster's global-route
 overflow is zero; no detailed routing had ended when this table was written, so there is no DRC
 count yet. The parallel-steering trial row is before any repair, on RTL that was not committed
 (runs/tiq_dispatch-steer-parallel.rst). The two dispatch rows

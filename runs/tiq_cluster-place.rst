@@ -55,14 +55,14 @@ Long paths
 Every failing path starts at an input port, and the worst register-to-register path fails by only
 13 ps.
 
-=======  =====  =====================  ==================================  ==========================
-Slack    Depth  Start                  End                                 Modules
-=======  =====  =====================  ==================================  ==========================
--163.6   20     ``fl_rob[5]``          ``u_report/qc_fc_busy``             port, ``u_sq0``,
-                                                                           ``u_report``
--99.1    14     ``lc_cancel``          ``u_rdy/ready_q[116]``              port, ``u_rdy``
--13.2    21     ``u_ring/lane_tag[39]``  ``u_delay/pending_q[81]``         ``u_ring``, ``u_delay``
-=======  =====  =====================  ==================================  ==========================
+=======  =====  =======================  ==================================  ==========================
+Slack    Depth  Start                    End                                 Modules
+=======  =====  =======================  ==================================  ==========================
+-163.6   20     ``fl_rob[5]``            ``u_report/qc_fc_busy``             port, ``u_sq0``,
+                                                                             ``u_report``
+-99.1    14     ``lc_cancel``            ``u_rdy/ready_q[116]``              port, ``u_rdy``
+-13.2    21     ``u_ring/lane_tag[39]``  ``u_delay/pending_q[81]``           ``u_ring``, ``u_delay``
+=======  =====  =======================  ==================================  ==========================
 
 The worst path takes ``fl_rob`` at 350 ps through a four-buffer fan-out to the sub-queue's 24
 entries (240 ps, the last buffer at 109 ps of slew), the flush compare of one entry (seven

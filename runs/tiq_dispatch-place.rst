@@ -25,15 +25,15 @@ figures come from the flow's log:
         450* | ... |  -516.320 |  -150199.5 | ... |   2199 | u_alloc/roomier\[2\]$_SDFF_PN1_/D
         770* | ... |  -492.774 |  -146320.5 | ... |   2199 | u_alloc/roomier\[2\]$_SDFF_PN1_/D
 
-=============================  ==============  ===============
-Figure                         First RTL       Restructured
-=============================  ==============  ===============
-cells after synthesis          57,178          70,942
-global placement worst slack   -1,206 ps       -590 ps
-endpoints failing in repair    3,641           2,199
-worst slack when stopped       -791 ps         -493 ps
+=============================  ================  ====================
+Figure                         First RTL         Restructured
+=============================  ================  ====================
+cells after synthesis          57,178            70,942
+global placement worst slack   -1,206 ps         -590 ps
+endpoints failing in repair    3,641             2,199
+worst slack when stopped       -791 ps           -493 ps
 worst endpoint                 ``u_inbuf/owed``  ``u_alloc/roomier``
-=============================  ==============  ===============
+=============================  ================  ====================
 
 The restructured steering halved the worst slack, for 14,000 more cells, and the worst endpoint
 moved from the input buffer's credit count to the allocation unit's ``roomier`` register, which

@@ -41,15 +41,15 @@ Result
    -16.3   27   u_rst/u_core_sync/stages[1]$_DFF_PN0_/QN   u_regs/counter[114]$_SDFF_PP0_/D
    -4.7     0   rn_valid[3]                                u_dispatch/rn_valid[3]
 
-===============================  =================  =================  =================  =================
-Figure                           Earlier views       First run          Second run          Third run
-===============================  =================  =================  =================  =================
-setup WNS, SS, functional         -32.2 ps           -133.4 ps          -16.3 ps           +7.4 ps
-setup TNS, SS, functional         -0.2 ns            -0.48 ns           -0.13 ns           0
-hold WNS, ideal clocks            +0.2 ps            +0.9 ps            +0.7 ps            +0.6 ps
-repair buffers                    615                1,900              2,457              2,456
-worst crossing                    flush, -32.2 ps    reset, -133.4 ps   rename link, -4.7   rename link, +51.7
-===============================  =================  =================  =================  =================
+===========================  ==================  ==================  ==================  ==================
+Figure                       Earlier views       First run           Second run          Third run
+===========================  ==================  ==================  ==================  ==================
+setup WNS, SS, functional    -32.2 ps            -133.4 ps           -16.3 ps            +7.4 ps
+setup TNS, SS, functional    -0.2 ns             -0.48 ns            -0.13 ns            0
+hold WNS, ideal clocks       +0.2 ps             +0.9 ps             +0.7 ps             +0.6 ps
+repair buffers               615                 1,900               2,457               2,456
+worst crossing               flush, -32.2 ps     reset, -133.4 ps    rename, -4.7 ps     rename, +51.7 ps
+===========================  ==================  ==================  ==================  ==================
 
 Twelve endpoints miss, all within 16.3 ps: the event counters behind the core reset and two
 ``rn_valid`` bits from the die pins into dispatch. Every other crossing has at least 45.9 ps
