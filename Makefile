@@ -98,7 +98,10 @@ $(B)/$(1)/route.done: $(B)/$(1)/route.key $(B)/$(1)/cts.done
 
 $(B)/$(1)/final.done: $(B)/$(1)/route.done
 	@echo "== $(1): final"
+	rm -f $(call results,$(1))/6_1_merged.gds $(call results,$(1))/6_final.gds
 	$$(call orfs,$(1)) do-finish
+	$$(call orfs,$(1)) do-gds
+	@test -s $(call results,$(1))/6_final.gds
 	@touch $$@
 
 $(1)-synth: $(B)/$(1)/synth.done
