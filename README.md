@@ -12,70 +12,78 @@ each.
 
 ![The placed top, with the four clusters and dispatch as hardened blocks](runs/tiq_top-placed.png)
 
-**The design is not signed off.** The cluster has been routed to a GDS and run through sign-off
-once (runs/tiq_cluster-signoff.rst), with misses listed in `signoff/pending`; dispatch and the
-top have not been routed.
-The table says what has been measured, and by which run.
+**The design is not signed off.** Every level is placed within the pass's aim at 1.111 ns:
+the cluster at -1.2 ps, dispatch at -51.9 ps and the top, around their views, at +7.4 ps. The
+cluster has been routed twice; the second route, with the fixes of its first sign-off run, has no
+router violation (runs/tiq_cluster-route2.rst, picture runs/tiq_cluster-routed.png). Dispatch and the top have no clock tree or routing
+yet. The table says what has been measured, and by which run.
 
 ## Targets and results
 
-Slack figures are at the SS corner with 5% derates, 33 ps of setup uncertainty and ideal clocks,
-after placement. They rest on the kit's typical-only SRAM view, derated 10%, and are estimates.
+Slack figures are at the SS corner with 5% derates and 33 ps of setup uncertainty, in functional
+mode with `scan_en` held low, with ideal clocks after placement. They rest on the kit's
+typical-only SRAM view, derated 10%, and are estimates until sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Dispatch throughput | 4.0 a cycle | 4.00 | bench `test=workload` in `signoff run --only bench`, commit 908f39c |
+| Dispatch throughput | 4.0 a cycle | 4.00 | bench `test=workload`, `signoff run --only lock,design,bench,mutants,coverage`, commit 7e818df |
 | Issue throughput | 8.0 in a burst | 8.00 | the same run |
-| Bench runs | all pass | 12 of 12 (16 of 16 items) | `signoff run --only lock,design,bench`, commit 908f39c; dispatch 4.00 and issue 8.00 again |
-| Mutants caught | 85% of 30, 70% of 20 in control | 67% and 65% (70% and 50% on commit 911cb53, before the new runs) | `signoff run --only mutants` on commit 908f39c; open |
-| Protocol models | no error | both pass | `make model`, doc/protocol_models.rst |
-| Cluster cells | 23,000 planned | 37,829 at `SQ_ENTRIES` = 24 before the late-input change, 5,959 um2 after it | runs/synthesis.rst, runs/tiq_cluster-place-late.rst |
-| Dispatch cells | 22,000 planned | about 58,700 with the parallel steering (70,530 before) | runs/tiq_dispatch-steer-parallel.rst |
+| Bench runs | all pass | 12 of 12 (16 of 16 items); builds in 198 s unloaded | the same run |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 86.7% and 80% (26 of 30, 16 of 20); cluster's own draw 93% and 70% on the RTL before commit c6836a0 | top: `signoff run --only lock,design,bench,mutants`, commit da6058f; cluster: the same on da6058f's bench with the RTL before c6836a0 |
+| Coverage | 90% of lines and branches | lines 100% at each level; branches cluster 97.8%, dispatch 98.6%, top 98.5% | the same run |
+| Protocol models | no error | both pass (the pipeline model predates review row P-20) | `make model`, doc/protocol_models.rst |
+| Four-state reset | no unknown control output | 750 `core_clk` and 81 `cfg_clk` cycles, none unknown | `make xsim`, commit 643d08c |
+| Scan chains | every chain shifts | 8 chains of 542 or 543 flops in the cluster's earlier routed netlist; chains 0 to 8 of a trial top netlist from placed data | `make scan-sim`, commit 643d08c; not yet on this session's routes |
+| Cluster cells | 23,000 planned | 49,511 synthesized at `SQ_ENTRIES` = 24 (6,333 um2) | runs/tiq_cluster-route2.rst |
+| Dispatch cells | 22,000 planned | 59,950 synthesized (7,145 um2), 72,378 placed | runs/tiq_dispatch-place-credit.rst |
 | Top own cells | 8,000 planned, with about 1,300 hold buffers | 2,986 synthesized, 4,808 placed with port and repair buffers, no tree or hold repair yet; below the plan and not padded | runs/tiq_top-place.rst |
-| Cluster setup slack | -55 ps for this pass | -2.2 ps placed, +0.2 ps after the tree, -2.2 ps at global route; hold +0.8 ps | runs/tiq_cluster-clock.rst, commit 591c42e on the 98.928 um outline |
-| Dispatch setup slack | -55 ps for this pass | -125.6 ps placed with the parallel steering (-532.3 ps before); worst paths the head's table read into S and the flush into the credit counters | runs/tiq_dispatch-steer-parallel.rst, commit 908f39c |
-| Top setup slack | -55 ps for this pass | -32.2 ps, with dispatch's model from global placement | runs/tiq_top-place.rst |
+| Cluster setup slack | -55 ps for this pass | -1.2 ps placed; after the tree -6.5 ps on a clock gate's test enable with `scan_en` free, hold +10.0 ps; -0.3 ps at global route | runs/tiq_cluster-route2.rst, commit 111917a |
+| Dispatch setup slack | -55 ps for this pass | -51.9 ps placed, TNS -27.2 ns (-141.9 ps on the RTL before) | runs/tiq_dispatch-place-credit.rst, commit 1a7944c |
+| Top setup slack | -55 ps for this pass | +7.4 ps placed around the partitions' placed views | runs/tiq_top-place-views2.rst, commit 4156ffb |
 | SLVT share | at most 28% of cells | 4.0% in the placed cluster | runs/tiq_cluster-place.rst |
-| Utilization | cluster 48%, dispatch 52% | cluster 48% placed, 50% at global route; dispatch 54% placed | runs/tiq_cluster-clock.rst |
-| Outline | about 3:1 | 553.0 x 180.4 um, 3.1:1, not placed at this size yet | doc/floorplan.rst |
+| Utilization | cluster 48%, dispatch 52% | cluster 50% placed, 53% at global route; dispatch 53% placed | runs/tiq_cluster-route2.rst, runs/tiq_dispatch-place-credit.rst |
+| Outline | about 3:1 | 553.0 x 180.4 um, 3.1:1 | doc/floorplan.rst, runs/tiq_top-place-views2.rst |
 | Channels | at most 12 um | 4.0 to 4.4 um | doc/floorplan.rst |
-| Global-route overflow | none | 0 in the cluster | runs/tiq_cluster-clock.rst |
-| Router violations | none | 0 in the cluster, after 4 hours of detailed routing | runs/tiq_cluster-clock.rst |
-| Cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 checks pass (drc and power among them); grid, lvs and ir (a cut-off VSS rail, fixed in the floorplan since; VDD drop 3.7%), electrical slew, setup (-39.2 ps on the load cancel), coverage (83% of branches), rtl, gatesim, mutants and record fail | runs/tiq_cluster-signoff.rst |
-| DRC, IR drop, skew, flat timing | the specification's | not run to the end; the scripts for skew, flat timing and layout targets exist (`make checks`) and were tried on placed data only | |
+| Global-route overflow | none | 0 in the cluster; M2 demand 27% below the first route | runs/tiq_cluster-route2.rst |
+| Router violations | none | 0 in the cluster, after 2 h 29 min of detailed routing on 7 threads (3 h 56 min on 6 before the layer adjustments) | runs/tiq_cluster-route2.rst |
+| SRAM power in sign-off | exactly 1.2 mW each | 1.33 mW in the first sign-off run (the kit's leakage); leakage now zeroed, `make sram-power` to confirm on the next run | runs/tiq_cluster-route2.rst |
+| Cluster sign-off | SIGNOFF PASS | first run SIGNOFF FAIL (runs/tiq_cluster-signoff.rst); its causes are fixed in the flow and RTL, the whole run on the new route is still to be made | signoff/pending |
+| DRC, IR drop, skew, flat timing | the specification's | not run on this session's routes; the scripts exist (`make checks`) | |
 
 ## Status
 
 This pass covers the specification, the interface and integration notes, three design reviews and
 two protocol models with their fixes, the full RTL of all three levels at full size, the
 self-checking testbench with its reference model, the constraints of every level in both modes,
-the partitions' budgets, synthesis of every level and placement of all three.
+the partitions' budgets, synthesis of every level and placement of all three within the pass's
+aim.
+
+Closed in this session, with the run that showed it:
+
+- The cluster's 3,029 slew misses were constant nets: the stock floorplan repairs tie fan-out
+  before it removes the synthesis buffers, which handed a constant's fan-out across module ports
+  back to one tie cell (373 loads). Each level's floorplan now splits them again and stops if any
+  tie keeps more than one load.
+- The RTL comparison's 565 unpaired registers came from synthesis merging each array's writes into
+  64-bit words; arrays are now mapped entry by entry, so the registers keep the RTL's names.
+- The load cancel's single buffer to 85 loads: the flow repairs with a fan-out limit of 24.
+- Dispatch's credit, buffer and steering paths (-141.9 to -51.9 ps), and review row P-20 in the
+  RTL, with bench cases for P-2 and P-20 in `test=steer`.
+- gatesim's two causes: the bench judged `cfg_ack` before reset had acted, and a free sub-queue
+  entry's unreset flags raised `qc_fc_busy` (commit c6836a0, not yet placed).
 
 Open, with the cause:
 
-- Dispatch places at -125.6 ps, against -55 ps for this pass. The steering rule was changed to
-  parallel choices with an age-ordered grant (review rows P-1 to P-20), which took about 12,000
-  cells off and moved the worst paths out of the grant. They now run from the buffer head's table
-  read into S, and from the flush inputs through the flush compare into the credit counters.
-- Review row P-20 (two copies from one home) is fixed in the specification but not in the RTL,
-  and has no bench case yet. Row P-2 has no bench case either.
-- The cluster's detailed routing took four hours to reach no violation, mostly M2 end-of-line
-  keep-out while M4 to M6 were little used. Its first sign-off run fails grid and lvs on a VSS
-  rail that the floorplan fix of commit 7cdcb8e removes, electrical slew on about 3,000 source
-  pins (cause not found), setup by 39.2 ps on the load cancel's fan-out, branch coverage (83%)
-  and the RTL comparison (runs/tiq_cluster-signoff.rst).
-- Both partitions are well above their planned cell counts: the cluster at 24 entries has 37,829
-  cells against 23,000, and dispatch about 58,700 against 22,000, most of it the copy table's
-  eight read ports over 256 registers in flops.
-- Mutants: 67% of all and 65% in control on commit 908f39c, against bars of 85% and 70%. The
-  survivors sit in single entries or stages of one cluster that the new `fill` and `cancel` runs
-  do not reach in exactly those places; they are listed in `signoff/pending`.
-- The bench build takes 13 to 18 minutes, since the test tasks compile into one large function,
-  which makes CI longer than its 20-minute aim.
-- The top has not been placed again around the widened cluster and the new dispatch, so its
-  -32.2 ps is from earlier views.
-- Clock trees of dispatch and the top, routing to GDS, flat timing, IR drop, coverage, gate
-  simulation, equivalence and the scan shift simulation have not been run. The RTL is not frozen.
+- The cluster's own mutant draw (93%) was not repeated on the RTL of commit c6836a0.
+- The cluster's RTL changed after its route (commit c6836a0), and the flow changed after its
+  clock tree (setup repair with `scan_en` held low), so the next cluster run starts again from
+  synthesis; its whole sign-off run is still to be made.
+- Both partitions are well above their planned cell counts: the cluster at 24 entries has about
+  49,500 cells against 23,000, and dispatch about 60,000 against 22,000, most of it the copy
+  table's eight read ports over 256 registers in flops.
+- The dispatch pipeline model does not include P-20.
+- Clock trees and routing of dispatch and the top, flat timing, skew, IR drop and the scan shift
+  simulation on routed netlists have not been run. The RTL is not frozen.
 
 ## Tools
 
@@ -95,7 +103,9 @@ make ci                      # the test command: CI's checks
 make tiq_cluster-place       # synthesis, floorplan, scan, placement of the cluster
 make tiq_dispatch-place      # the same for dispatch
 make tiq_cluster-final       # clock tree, routing and GDS of the cluster
-make checks                  # layout targets, skew and flat timing on the final databases
+make checks                  # layout targets, skew, flat timing and SRAM power on the final results
+make scan-sim LEVEL=tiq_cluster  # scan shift through every chain of a routed netlist
+make xsim                    # four-state reset simulation of the top's RTL (Icarus)
 make model                   # protocol models, outside CI
 signoff run signoff/tiq_top.toml --only lock,design,bench --out build/signoff/top
 ```
