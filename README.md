@@ -46,9 +46,11 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | Channels | at most 12 um | 4.0 to 4.4 um | doc/floorplan.rst |
 | Global-route overflow | none | 0 in the cluster; M2 demand 27% below the first route | runs/tiq_cluster-route2.rst |
 | Router violations | none | 0 in the cluster, after 2 h 29 min of detailed routing on 7 threads (3 h 56 min on 6 before the layer adjustments) | runs/tiq_cluster-route2.rst |
-| SRAM power in sign-off | exactly 1.2 mW each | 1.33 mW in the first sign-off run (the kit's leakage); leakage now zeroed, `make sram-power` to confirm on the next run | runs/tiq_cluster-route2.rst |
-| Cluster sign-off | SIGNOFF PASS | first run SIGNOFF FAIL (runs/tiq_cluster-signoff.rst); its causes are fixed in the flow and RTL, the whole run on the new route is still to be made | signoff/pending |
-| DRC, IR drop, skew, flat timing | the specification's | not run on this session's routes; the scripts exist (`make checks`) | |
+| SRAM power in sign-off | exactly 1.2 mW each | 1.200000 mW each (1.33 mW in the first run, from the kit's leakage) | `make sram-power` on runs/tiq_cluster-signoff2.rst |
+| Cluster sign-off | SIGNOFF PASS | second run SIGNOFF FAIL, 19 checks pass (grid, lvs, rtl, drc, coverage among them, and record once its stale pending rows are gone); open: setup -11.9 ps, slew on 210 pins (0.83 ns), VDD drop 0.505% against 0.5%, gatesim (fixed in the RTL since, not routed), mutants with the older bench | runs/tiq_cluster-signoff2.rst, `signoff run --record` on commit 4156ffb |
+| IR drop | 0.5% in a partition | cluster VDD 0.505%, VSS within | runs/tiq_cluster-signoff2.rst |
+| DRC | none | cluster passes (36 of 150 windows, sign-off's draw) | runs/tiq_cluster-signoff2.rst |
+| Skew, flat timing | the specification's | not run: dispatch and the top are not routed; the scripts exist (`make checks`) | |
 
 ## Status
 
@@ -77,7 +79,8 @@ Open, with the cause:
 - The cluster's own mutant draw (93%) was not repeated on the RTL of commit c6836a0.
 - The cluster's RTL changed after its route (commit c6836a0), and the flow changed after its
   clock tree (setup repair with `scan_en` held low), so the next cluster run starts again from
-  synthesis; its whole sign-off run is still to be made.
+  synthesis. Its second sign-off run's misses (setup -11.9 ps, slew on one 71-load inverter,
+  VDD drop 0.505%) are in `signoff/pending`.
 - Both partitions are well above their planned cell counts: the cluster at 24 entries has about
   49,500 cells against 23,000, and dispatch about 60,000 against 22,000, most of it the copy
   table's eight read ports over 256 registers in flops.
