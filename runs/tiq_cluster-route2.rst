@@ -71,8 +71,10 @@ The -6.5 ps after the tree is a clock gate's test enable (``u_sq0/_11276_/SE``) 
 since commit 92753c1, after this run's clock tree. Utilization is two points over the 48% target,
 from the added tie cells and the larger synthesis.
 
-Not run on this route: the whole sign-off run, the flat and skew scripts, ``make sram-power`` and
-the scan shift simulation. The RTL changed after this run (commit c6836a0, the sub-queue's flush
+The scan shift simulation on this route's netlist (``make scan-sim LEVEL=tiq_cluster``, commit
+df49ce9) passes: 8 chains of 542 or 543 flops, all 4,338, 1,150 shifts with ``scan_en`` high. The
+whole sign-off run and ``make sram-power`` are in runs/tiq_cluster-signoff2.rst. Not run: the flat
+and skew scripts, which need the other levels routed. The RTL changed after this run (commit c6836a0, the sub-queue's flush
 busy), so this database no longer matches the RTL, and sign-off's rtl check would fail on it.
 
 Placement of commit c6836a0

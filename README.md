@@ -32,8 +32,8 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | Mutants caught | 85% of 30, 70% of 20 in control | top 86.7% and 80% (26 of 30, 16 of 20); cluster's own draw 93% and 70% on the RTL before commit c6836a0 | top: `signoff run --only lock,design,bench,mutants`, commit da6058f; cluster: the same on da6058f's bench with the RTL before c6836a0 |
 | Coverage | 90% of lines and branches | lines 100% at each level; branches cluster 97.8%, dispatch 98.6%, top 98.5% | the same run |
 | Protocol models | no error | both pass (the pipeline model predates review row P-20) | `make model`, doc/protocol_models.rst |
-| Four-state reset | no unknown control output | 750 `core_clk` and 81 `cfg_clk` cycles, none unknown | `make xsim`, commit 643d08c |
-| Scan chains | every chain shifts | 8 chains of 542 or 543 flops in the cluster's earlier routed netlist; chains 0 to 8 of a trial top netlist from placed data | `make scan-sim`, commit 643d08c; not yet on this session's routes |
+| Four-state reset | no unknown control output | 750 `core_clk` and 81 `cfg_clk` cycles, none unknown; 16 credits back, CTRL reads 0000000f | `make xsim`, commit df49ce9 |
+| Scan chains | every chain shifts | cluster: 8 chains of 542 or 543 flops, all 4,338, pass on the routed netlist of commit 111917a; top not routed | `make scan-sim LEVEL=tiq_cluster`, commit df49ce9 |
 | Cluster cells | 23,000 planned | 49,511 synthesized at `SQ_ENTRIES` = 24 (6,333 um2) | runs/tiq_cluster-route2.rst |
 | Dispatch cells | 22,000 planned | 59,950 synthesized (7,145 um2), 72,378 placed | runs/tiq_dispatch-place-credit.rst |
 | Top own cells | 8,000 planned, with about 1,300 hold buffers | 2,986 synthesized, 4,808 placed with port and repair buffers, no tree or hold repair yet; below the plan and not padded | runs/tiq_top-place.rst |
@@ -85,8 +85,8 @@ Open, with the cause:
   49,500 cells against 23,000, and dispatch about 60,000 against 22,000, most of it the copy
   table's eight read ports over 256 registers in flops.
 - The dispatch pipeline model does not include P-20.
-- Clock trees and routing of dispatch and the top, flat timing, skew, IR drop and the scan shift
-  simulation on routed netlists have not been run. The RTL is not frozen.
+- Clock trees and routing of dispatch and the top, flat timing, skew, and the top's scan shift
+  simulation have not been run. The RTL is not frozen.
 
 ## Tools
 
