@@ -32,16 +32,20 @@ set_input_delay {*}$outside -min 0 [get_ports {rn_valid* rn_uop*}]
 set_output_delay {*}$outside -max 560 [get_ports rn_credit*]
 set_output_delay {*}$outside -min 0 [get_ports rn_credit*]
 
-# registered flush and control bits from the top
-set_input_delay {*}$outside -max 350 [get_ports {fl_* cs_*}]
-set_input_delay {*}$outside -min 0 [get_ports {fl_* cs_*}]
+# registered flush from the stage right above the pins
+set_input_delay {*}$outside -max 200 [get_ports fl_*]
+set_input_delay {*}$outside -min 0 [get_ports fl_*]
+
+# control bits from the register port in the top column
+set_input_delay {*}$outside -max 350 [get_ports cs_*]
+set_input_delay {*}$outside -min 0 [get_ports cs_*]
 
 # cluster slots and allocation bus, north strip
 set_output_delay {*}$outside -max 811 [get_ports {dq_* da_*}]
 set_output_delay {*}$outside -min 0 [get_ports {dq_* da_*}]
 
 # freed entries and flushed copies from the clusters, north strip
-set_input_delay {*}$outside -max 550 [get_ports qc_*]
+set_input_delay {*}$outside -max 500 [get_ports qc_*]
 set_input_delay {*}$outside -min 0 [get_ports qc_*]
 
 # event pulses to the counters

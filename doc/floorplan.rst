@@ -255,14 +255,19 @@ driver is then the top's share plus the receiver's, and the input budget of the 
 driver's share plus the top's. Each partition also takes the 33 ps setup uncertainty inside its
 own share.
 
-A bus through the north strip runs up to about 200 um, from dispatch's corner to the far edge of
-C0 or C3. Buffered M4 and M6 wire of that length takes about 150 ps at SS, so the top's share is
-250 ps. The driver leaves from a flop and gets 300 ps, and the receiver gets the remaining 561 ps.
-The flush stage and the control register are flops in the top, 200 um or less from any partition,
-so they arrive by 350 ps. A load cancel comes from its die pin at 330 ps and passes the tag compare
-in ``top_cancel`` and its spread to all four clusters without a flop, so it arrives by 700 ps.
-Paths to and from the die's south pins take the die's budget plus 60 ps for the port buffer and
-its wire.
+A bus through the north strip runs up to about 200 um, from dispatch's corner to the far edge of C0
+or C3. Buffered M4 and M6 wire of that length takes about 150 ps at SS, so the top's share is 250
+ps. The driver leaves from a flop and gets 300 ps, and the receiver gets the remaining 561 ps. The
+flush stage and the control register are flops in the top, 200 um or less from any partition, so
+they arrive by 350 ps. The flush stage stands right above dispatch's ``fl_`` pins, so dispatch
+takes 200 ps for them. The cluster's ``qc_`` outputs come from flops near its north pins, and the
+routed cluster drove them at most 213 ps after its mean clock arrival (sign-off of the route of
+commit e570c5b), so the cluster's share of that bus is 250 ps and dispatch's is 611 ps. The
+dispatch budgets of 200 and 500 ps replaced 350 and 550 once dispatch's routed sign-off had failed
+by 75 and 60 ps on paths from those pins into the input buffer and the steering stage. A load
+cancel comes from its die pin at 330 ps and passes the tag compare in ``top_cancel`` and its spread
+to all four clusters without a flop, so it arrives by 700 ps. Paths to and from the die's south
+pins take the die's budget plus 60 ps for the port buffer and its wire.
 
 .. list-table::
    :header-rows: 1
@@ -276,10 +281,14 @@ its wire.
      - 550
      - 
      - 300 dispatch + 250 top
-   * - cluster ``qc_``, ``pe_``
+   * - cluster ``qc_``
+     - 
+     - 861
+     - 250 top + 611 dispatch
+   * - cluster ``pe_``
      - 
      - 811
-     - 250 top + 561 dispatch or counters
+     - 250 top + 561 counters
    * - cluster ``fl_``
      - 350
      - 
@@ -316,7 +325,11 @@ its wire.
      - 
      - 560
      - 500 die + 60 port buffer
-   * - dispatch ``fl_``, ``cs_``
+   * - dispatch ``fl_``
+     - 200
+     - 
+     - flush stage right above the pins
+   * - dispatch ``cs_``
      - 350
      - 
      - flop in the top + 200 um
@@ -325,9 +338,9 @@ its wire.
      - 811
      - 250 top + 561 cluster or counters
    * - dispatch ``qc_``
-     - 550
+     - 500
      - 
-     - 300 cluster + 250 top
+     - 250 cluster + 250 top
    * - ``rst_n``, ``cl_id``
      - 400
      - 

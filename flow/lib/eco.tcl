@@ -45,18 +45,32 @@ foreach inst [logic_insts $block] {
 # repair_timing: its swap stops the session (signal 11 in
 # GlobalRouter::addDirtyNet) unless the global router is set up, and once it
 # is, every net at a swapped cell loses its wires (531 opens in sign-off's LVS).
+# Three paths an endpoint are taken, since one left the second-worst paths of
+# dispatch's steering with LVT cells after eight rounds. A cell on a path with
+# less than the hold margin keeps its flavour, so that the swaps leave hold alone.
 set margin 10
-for {set round 1} {$round <= 8} {incr round} {
+set hold_margin 5
+set kept_for_hold {}
+for {set round 1} {$round <= 12} {incr round} {
   set cells {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 5000 \
-                  -endpoint_path_count 1 -slack_max $margin] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 10000 \
+                  -endpoint_path_count 3 -slack_max $margin] {
     foreach point [get_property $path points] {
       set inst [get_cells -quiet -of_objects [get_property $point pin]]
       if {![llength $inst]} continue
+      set name [get_full_name $inst]
+      if {[dict exists $cells $name] || [dict exists $kept_for_hold $name]} continue
       set master [get_property $inst ref_name]
-      if {[regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} {
-        dict set cells [get_full_name $inst] $faster
+      if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} continue
+      set hold [expr {min(0.0, {*}[lmap pin [get_pins -of_objects $inst] {
+        set slack [get_property $pin slack_min]
+        expr {[string is double -strict $slack] ? $slack - $hold_margin : 0.0}
+      }])}]
+      if {$hold < 0} {
+        dict set kept_for_hold $name 1
+        continue
       }
+      dict set cells $name $faster
     }
   }
   if {![dict size $cells]} break
@@ -65,6 +79,8 @@ for {set round 1} {$round <= 8} {incr round} {
   }
   puts "eco: round $round, [dict size $cells] cells to SLVT, worst slack [format %.1f [sta::worst_slack -max]] ps"
 }
+puts "eco: [dict size $kept_for_hold] cells kept for hold"
+
 if {![design_is_routed]} {
   error "eco: nets lost their wires"
 }
