@@ -38,3 +38,8 @@ export SKIP_BUFFER_REMOVAL = 1
 
 # Fan-out limit of repair in the flow (flow/lib/repair.tcl)
 export FLOW_MAX_FANOUT = 24
+
+# Repair slew to 20% under the limit. The routed copy table's register outputs
+# and read trees reached 0.364 ns against 0.32 on 87 pins after a repair to the
+# limit itself (commit 86e9e69).
+export SLEW_MARGIN = 20
