@@ -48,6 +48,7 @@ foreach inst [logic_insts $block] {
 # Three paths an endpoint are taken, since one left the second-worst paths of
 # dispatch's steering with LVT cells after eight rounds. A cell on a path with
 # less than the hold margin keeps its flavour, so that the swaps leave hold alone.
+# Clock gates keep theirs too, since a faster gate moves its registers' clock.
 set margin 10
 set hold_margin 5
 set kept_for_hold {}
@@ -61,6 +62,7 @@ for {set round 1} {$round <= 12} {incr round} {
       set name [get_full_name $inst]
       if {[dict exists $cells $name] || [dict exists $kept_for_hold $name]} continue
       set master [get_property $inst ref_name]
+      if {[string match ICG* $master]} continue
       if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} continue
       set hold [expr {min(0.0, {*}[lmap pin [get_pins -of_objects $inst] {
         set slack [get_property $pin slack_min]
