@@ -64,10 +64,10 @@ for {set round 1} {$round <= 12} {incr round} {
       set master [get_property $inst ref_name]
       if {[string match ICG* $master]} continue
       if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} continue
-      set hold [expr {min(0.0, {*}[lmap pin [get_pins -of_objects $inst] {
+      set hold [tcl::mathfunc::min 0.0 {*}[lmap pin [get_pins -of_objects $inst] {
         set slack [get_property $pin slack_min]
         expr {[string is double -strict $slack] ? $slack - $hold_margin : 0.0}
-      }])}]
+      }]]
       if {$hold < 0} {
         dict set kept_for_hold $name 1
         continue
