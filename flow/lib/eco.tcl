@@ -53,27 +53,37 @@ set margin 10
 set hold_margin 5
 set kept_for_hold {}
 for {set round 1} {$round <= 12} {incr round} {
-  set cells {}
+
+  # Gather the cells of the failing paths first. Asking for hold slack while
+  # the paths are held stops the session (signal 6 in Properties::getProperty).
+  set found {}
   foreach path [find_timing_paths -path_delay max -group_path_count 10000 \
                   -endpoint_path_count 3 -slack_max $margin] {
     foreach point [get_property $path points] {
       set inst [get_cells -quiet -of_objects [get_property $point pin]]
-      if {![llength $inst]} continue
-      set name [get_full_name $inst]
-      if {[dict exists $cells $name] || [dict exists $kept_for_hold $name]} continue
-      set master [get_property $inst ref_name]
-      if {[string match ICG* $master]} continue
-      if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} continue
-      set hold [tcl::mathfunc::min 0.0 {*}[lmap pin [get_pins -of_objects $inst] {
-        set slack [get_property $pin slack_min]
-        expr {[string is double -strict $slack] ? $slack - $hold_margin : 0.0}
-      }]]
-      if {$hold < 0} {
-        dict set kept_for_hold $name 1
-        continue
+      if {[llength $inst]} {
+        dict set found [get_full_name $inst] 1
       }
-      dict set cells $name $faster
     }
+  }
+
+  # Choose the swaps
+  set cells {}
+  foreach name [dict keys $found] {
+    if {[dict exists $kept_for_hold $name]} continue
+    set inst [get_cells $name]
+    set master [get_property $inst ref_name]
+    if {[string match ICG* $master]} continue
+    if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} continue
+    set hold [tcl::mathfunc::min 0.0 {*}[lmap pin [get_pins -of_objects $inst] {
+      set slack [get_property $pin slack_min]
+      expr {[string is double -strict $slack] ? $slack - $hold_margin : 0.0}
+    }]]
+    if {$hold < 0} {
+      dict set kept_for_hold $name 1
+      continue
+    }
+    dict set cells $name $faster
   }
   if {![dict size $cells]} break
   dict for {name faster} $cells {

@@ -111,5 +111,36 @@ set flops [lmap flop [lsort -integer -index 2 $register_port] {lindex $flop 0}]
 thread_segment [chain_start "scan_in\[8\]"] $flops [chain_end "scan_out\[8\]"]
 puts "scan: chain 8 holds [llength $flops] cfg_clk flops"
 
+# Move the partitions' reset inverter beside the core reset synchronizer
+# Wire length alone left the one inverter that drives all five partitions'
+# rst_n at x = 79 um, west of C1, so dispatch's reset ran 190 um out and back
+# and missed by 142 ps at global route (commit 219dda8).
+set net [[[$block findInst u_dispatch] findITerm rst_n] getNet]
+set moved {}
+for {set depth 0} {$depth < 4} {incr depth} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || [[$driver getMaster] isSequential]} break
+  set inputs [lmap iterm [$driver getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[llength $inputs] != 1} {
+    error "place: the core reset passes [[$driver getMaster] getName], which has [llength $inputs] inputs"
+  }
+  lappend moved $driver
+  set net [[lindex $inputs 0] getNet]
+}
+if {$driver eq "" || ![[$driver getMaster] isSequential] || ![llength $moved]} {
+  error "place: no synchronizer found behind the partitions' rst_n"
+}
+lassign [$driver getLocation] x y
+foreach inst $moved {
+  $inst setLocation $x $y
+  puts "place: [$inst getName] ([[$inst getMaster] getName]) moved beside [$driver getName]"
+}
+
 # Connect supplies of the port buffers placed since the grid
 global_connect
