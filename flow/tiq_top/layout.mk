@@ -30,7 +30,12 @@ export SCAN_CHAINS = 8
 # Repair once, in placement, over every failing endpoint
 export REMOVE_ABC_BUFFERS = 1
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+
+# Hold is repaired 60 ps over the mark. The estimates before detailed routing
+# overstate the long clock and data wires across the die, and the routed top
+# of commit 219dda8 lost 50 ps of hold against global route (+10.0 to -40.1 ps,
+# on the register port's scan and read paths at SS).
+export HOLD_SLACK_MARGIN = 60
 export TNS_END_PERCENT = 100
 
 # Fan-out limit of repair in the flow (flow/lib/repair.tcl)
