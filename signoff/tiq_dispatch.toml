@@ -26,9 +26,15 @@ name = ["rn_credit*"]
 modes = ["func"]
 output_ns = [0.0, 0.560]
 
-# flush and control bits, registered in the top
+# flush from the stage right above the pins
 [[timing.port]]
-name = ["fl_*", "cs_*"]
+name = ["fl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.200]
+
+# control bits from the register port in the top column
+[[timing.port]]
+name = ["cs_*"]
 modes = ["func"]
 input_ns = [0.0, 0.350]
 
@@ -42,7 +48,7 @@ output_ns = [0.0, 0.811]
 [[timing.port]]
 name = ["qc_*"]
 modes = ["func"]
-input_ns = [0.0, 0.550]
+input_ns = [0.0, 0.500]
 
 # event pulses to the counters
 [[timing.port]]
