@@ -45,3 +45,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops become scan flops after the floorplan, and each chain takes its segment of them after global placement, so scan_out is tied low in the RTL"
+
+# Register port handshake between cfg_clk and core_clk: the request and its
+# acknowledge pass two-flop synchronizers, and the address, write data and
+# read data are held stable until the synchronized handshake loads them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_core", "u_regs.request"]
+reason = "request and acknowledge of the register port handshake, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.we_in", "u_regs.addr_in", "u_regs.wdata_in"]
+to = ["u_regs.access_we", "u_regs.access_addr", "u_regs.access_wdata"]
+reason = "held by cfg_clk while the request is up; loaded through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_hold"]
+to = ["u_regs.cfg_rdata"]
+reason = "held by core_clk while the acknowledge is up; loaded through a clock gate enabled by the synchronized acknowledge"
+
+# Asynchronous resets from the die into their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst.u_core_sync.stages"]
+reason = "core reset pin, asserted asynchronously and released through the synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_rst.u_cfg_sync.stages"]
+reason = "register port reset pin, asserted asynchronously and released through the synchronizer"
