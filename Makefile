@@ -250,7 +250,6 @@ tiq_top-crossings: $(B)/tiq_top/place.done
 
 # Clock tree of the top at each corner, an OpenROAD session a corner, on the
 # tree's database, or on the routed one with CLOCK_STAGE = 6_final
-PYTHON_EXE ?= python3
 CLOCK_STAGE ?= 4_cts
 .PHONY: tiq_top-clock tiq_top-picture
 tiq_top-clock:
@@ -260,10 +259,10 @@ tiq_top-clock:
 	    RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)_$$corner CORNERS=$$corner CLOCK_STAGE=$(CLOCK_STAGE) || exit 1; \
 	done
 
-# Picture of the routed top, from its GDS
+# Picture of the routed top: the flow's own image of the final layout, as for
+# the partitions. A picture drawn from the 240 MB GDS showed only fill.
 tiq_top-picture: $(B)/tiq_top/final.done
-	$(PYTHON_EXE) scripts/layout_picture.py --gds $(call results,tiq_top)/6_final.gds \
-	  --out runs/tiq_top-routed.png
+	cp $(B)/tiq_top/reports/asap7/tiq_top/base/final_all.webp.png runs/tiq_top-routed.png
 
 # project checks on the final databases
 include flow/lib/checks.mk

@@ -41,6 +41,11 @@ export TNS_END_PERCENT = 100
 # Fan-out limit of repair in the flow (flow/lib/repair.tcl)
 export FLOW_MAX_FANOUT = 24
 
+# Repair slew to 20% under the limit. The routed top of commit eb67b69 had 32
+# pins at up to 0.418 ns against 0.32 at SS: ring stations' inputs behind long
+# wires and scan_en at the flush stage.
+export SLEW_MARGIN = 20
+
 # Final report. The platform gives M8 and M9 no resistance, and the drop
 # analysis stops on the supply straps there (PSM-0021).
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/tiq_top/final_pre.tcl
