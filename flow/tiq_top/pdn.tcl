@@ -28,6 +28,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join each partition's M6 supply pins to the M7 straps above them
+# The north halo is 0.8 um. At 1.0 um the strip's first VSS rail, 1.04 um
+# above the partitions, got no vias to the M5 straps, and sign-off read 7.3%
+# of drop on it above dispatch (commit eb67b69).
 set partitions {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -36,6 +39,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo {1.0 1.0 1.0 0.8}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 puts "pdn: partition grid for [join $partitions]"
