@@ -35,7 +35,7 @@ set_input_delay {*}$outside -max 550 [get_ports {dq_* da_*}]
 set_input_delay {*}$outside -min 0 [get_ports {dq_* da_*}]
 
 # freed entries and flushed copies to dispatch, north strip
-set_output_delay {*}$outside -max 861 [get_ports qc_*]
+set_output_delay {*}$outside -max 811 [get_ports qc_*]
 set_output_delay {*}$outside -min 0 [get_ports qc_*]
 
 # registered flush from the top

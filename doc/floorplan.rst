@@ -260,14 +260,14 @@ or C3. Buffered M4 and M6 wire of that length takes about 150 ps at SS, so the t
 ps. The driver leaves from a flop and gets 300 ps, and the receiver gets the remaining 561 ps. The
 flush stage and the control register are flops in the top, 200 um or less from any partition, so
 they arrive by 350 ps. The flush stage stands right above dispatch's ``fl_`` pins, so dispatch
-takes 200 ps for them. The cluster's ``qc_`` outputs come from flops near its north pins, and the
-routed cluster drove them at most 213 ps after its mean clock arrival (sign-off of the route of
-commit e570c5b), so the cluster's share of that bus is 250 ps and dispatch's is 611 ps. The
-dispatch budgets of 200 and 500 ps replaced 350 and 550 once dispatch's routed sign-off had failed
-by 75 and 60 ps on paths from those pins into the input buffer and the steering stage. A load
-cancel comes from its die pin at 330 ps and passes the tag compare in ``top_cancel`` and its spread
-to all four clusters without a flop, so it arrives by 700 ps. Paths to and from the die's south
-pins take the die's budget plus 60 ps for the port buffer and its wire.
+takes 200 ps for them. In the flat timing of the first routed top (runs/tiq_top-route2.rst), the
+clusters' ``qc_`` returns reached dispatch at most 414 ps after its mean clock arrival, 136 ps
+inside the 550 ps of that split, so the top's share of them is cut to 200 ps and dispatch takes 500
+ps. The dispatch budgets of 200 and 500 ps replaced 350 and 550 once dispatch's routed sign-off had
+failed by 75 and 60 ps on paths from those pins into the input buffer and the steering stage. A
+load cancel comes from its die pin at 330 ps and passes the tag compare in ``top_cancel`` and its
+spread to all four clusters without a flop, so it arrives by 700 ps. Paths to and from the die's
+south pins take the die's budget plus 60 ps for the port buffer and its wire.
 
 .. list-table::
    :header-rows: 1
@@ -283,8 +283,8 @@ pins take the die's budget plus 60 ps for the port buffer and its wire.
      - 300 dispatch + 250 top
    * - cluster ``qc_``
      - 
-     - 861
-     - 250 top + 611 dispatch
+     - 811
+     - 200 top + 611 dispatch
    * - cluster ``pe_``
      - 
      - 811
@@ -340,7 +340,7 @@ pins take the die's budget plus 60 ps for the port buffer and its wire.
    * - dispatch ``qc_``
      - 500
      - 
-     - 250 cluster + 250 top
+     - 300 cluster + 200 top
    * - ``rst_n``, ``cl_id``
      - 400
      - 

@@ -24,7 +24,7 @@ input_ns = [0.0, 0.550]
 [[timing.port]]
 name = ["qc_*"]
 modes = ["func"]
-output_ns = [0.0, 0.861]
+output_ns = [0.0, 0.811]
 
 # flush, registered in the top
 [[timing.port]]
