@@ -119,3 +119,29 @@ port groups outside their budgets; they are reported, not judged, and the larges
 inputs (-162 ps at C3's ``rg_in_``), the rename link (-154 ps) and the cluster's ``qc_`` outputs
 (-76 to -98 ps against 861 ps), which drive the strip's long wires where their own sign-off
 assumed 5 fF.
+
+``make clock-skew`` on the same inputs, core_clk arrivals at the clock pins in ps:
+
+============  =====  =========================  =========================
+Scope         Pins   SS: mean, spread           FF: mean, spread
+============  =====  =========================  =========================
+top           881    697.4, 67.3                441.3, 47.4
+C0            4,338  765.3, 63.1                457.6, 37.0
+C1            4,338  742.1, 63.1                437.8, 37.0
+C2            4,338  759.3, 63.1                455.1, 37.0
+C3            4,338  750.8, 63.1                455.9, 37.0
+dispatch      4,408  729.9, 39.8                431.9, 33.9
+skew          22,657 127.5, a miss (100)        64.2 (aim 30)
+============  =====  =========================  =========================
+
+The balance had set every group within 18 ps of 773 ps on the estimate. Routed, the top's own
+registers came 53 ps before the partitions' mean, because the estimate overstates the top's long
+tree wires more than the partitions' short ones. The balance now counts the top's own groups
+55 ps early (commit d5c2eeb). A tree-stage trial on this placement with it set the partitions'
+groups to 711 to 724 ps and the top's own to 764 to 782 ps on the estimate (377 delay buffers).
+
+``make scan-sim LEVEL=tiq_top`` on the routed netlists of all three levels passes: 9 chains,
+up to 2,833 flops each (C0, C1, dispatch, C2, C3 and 110 of the top's own), 5,730 shifts at
+10 ns, every bit compared; 177 s to compile, 1 s to run. The run was not recorded in
+runs/signoff.csv; the next run carries the fixes above (north halo, slew margin, balance).
+
