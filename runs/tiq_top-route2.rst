@@ -66,7 +66,12 @@ partitions are not signed off, so ``levels`` must fail):
 
 .. code-block:: text
 
-   PASS  slack        36 of 36 (timed by the partitions' views)
+   PASS  slack        36 of 36 (timed by the partitions' views): setup +12.4 ps at SS,
+                      hold +21.1 ps at FF; shift +876.2 ps
+   PASS  drc          0 violations (the deck on 217 of 1,083 windows)
+   PASS  mutants      86.7% and 80%; two survivors noted, in cl_delay and dp_ctab
+   FAIL  levels       no run of the partitions' own had judged these GDS files
+   ERROR record       runs/signoff.csv has no row for tiq_top
    FAIL  electrical   slew: 32 pins over 0.32 ns at SS, worst u_ring/rg_in_tag[95]/D 0.418 ns;
                       scan_en at the flush stage's SE pins 0.39 to 0.41 ns at every corner
    FAIL  crossings    79 crossings with no [[crossing]] entry
@@ -74,7 +79,8 @@ partitions are not signed off, so ``levels`` must fail):
    PASS  lvs, routing, grid, clocks, constrained, exceptions, rtl, equiv, sdc, placement,
          power, bench, macros, coverage, gatesim, structure, design, size, corners, parasitics
 
-The crossings are the register port's request and acknowledge synchronizers, its held address,
+The top's own cells number 13,764 placed (3,461 synthesized); the core is 75.2% used with the
+partitions counted, and the top's own power is 4.63 mW at TT on the workload. The crossings are the register port's request and acknowledge synchronizers, its held address,
 data and read data, and the two reset synchronizers. They are now listed in
 signoff/tiq_top.toml, and ``--only crossings`` passes on this layout (7 of 7).
 
