@@ -142,12 +142,15 @@ skew          22,657 127.5, a miss (100)        64.2 (aim 30)
 
 The balance had set every group within 18 ps of 773 ps on the estimate. Routed, the top's own
 registers came 53 ps before the partitions' mean, because the estimate overstates the top's long
-tree wires more than the partitions' short ones. The balance now counts the top's own groups
-55 ps early (commit d5c2eeb). A tree-stage trial on this placement with it set the partitions'
-groups to 711 to 724 ps and the top's own to 764 to 782 ps on the estimate (377 delay buffers).
+tree wires more than the partitions' short ones. Commit d5c2eeb made the balance count the top's
+own groups 55 ps early. A tree-stage trial on this placement set the partitions' groups to 711 to
+724 ps and the top's own to 764 to 782 ps on the estimate (377 delay buffers), but the whole run
+of commit ad2a429 stopped in the tree stage's hold repair: with the top's registers later, 2,126
+endpoints missed hold, ``u_regs/overflow_event`` stayed at -65.6 ps, and the repair reached its
+buffer limit (RSZ-0060 after 2,048 buffers). The change was taken back, and the skew stays a miss.
 
 ``make scan-sim LEVEL=tiq_top`` on the routed netlists of all three levels passes: 9 chains,
 up to 2,833 flops each (C0, C1, dispatch, C2, C3 and 110 of the top's own), 5,730 shifts at
 10 ns, every bit compared; 177 s to compile, 1 s to run. The run was not recorded in
-runs/signoff.csv; the next run carries the fixes above (north halo, slew margin, balance).
+runs/signoff.csv; the next run carries the north halo and the slew margin.
 

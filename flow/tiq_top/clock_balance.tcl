@@ -71,8 +71,7 @@ proc balance_groups {} {
   set found {}
   dict for {driver times} $groups {
     set input [balance_clock_input [get_cells -of_objects [get_pins $driver]]]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    dict set found [get_full_name $input] [expr {$mean - $::balance_own_early}]
+    dict set found [get_full_name $input] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   }
   foreach inst {u_cluster0 u_cluster1 u_cluster2 u_cluster3 u_dispatch} {
     set master [get_property [get_cells $inst] ref_name]
@@ -93,12 +92,6 @@ proc balance_report {groups label} {
   puts [format "balance: %s, %d groups from %.1f to %.1f ps, partitions %s" \
     $label [llength $times] [lindex $times 0] [lindex $times end] [join $partitions {, }]]
 }
-
-# Count the top's own registers 55 ps early. The estimate overstates the long
-# top-level tree wires more than the partitions' short ones: the routed top of
-# commit eb67b69, balanced level here, clocked its own registers at 697.4 ps
-# mean and the partitions' at 729.9 to 765.3 ps (flat, SS).
-set ::balance_own_early 55.0
 
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
