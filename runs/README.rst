@@ -52,6 +52,14 @@ place, 114.696 um outline  ``tiq_dispatch``     placement    -276.4    -409.2   
 clock tree, table regs     ``tiq_dispatch``     clock tree   -86.0     -129.9      10.0                      8,243       ``tiq_dispatch-route.rst``
 global route, table regs   ``tiq_dispatch``     global rt.   -99.5     -177.3      10.0     0                            ``tiq_dispatch-route.rst``
 sign-off, dispatch ECO     ``tiq_dispatch``     sign-off     -74.7     -53.75      1.0      0         0      8,229       ``tiq_dispatch-route.rst``
+sign-off, ECO trial        ``tiq_dispatch``     sign-off     -39.9     -7.455                                             ``tiq_dispatch-route2.rst``
+place, new budgets         ``tiq_dispatch``     placement    -62.0     -49.1       -9.4                      8,048       ``tiq_dispatch-route2.rst``
+clock tree, new budgets    ``tiq_dispatch``     clock tree   -40.8     -44.4       10.0                      8,188       ``tiq_dispatch-route2.rst``
+global route, new budgets  ``tiq_dispatch``     global rt.   -67.7     -51.2       10.0     0                            ``tiq_dispatch-route2.rst``
+route and ECO, new budgets ``tiq_dispatch``     ECO          -35.6     -5.74       0.5               0      8,250       ``tiq_dispatch-route2.rst``
+global route, routed views ``tiq_top``          global rt.   -31.7     -1.40       57.5     0                            ``tiq_top-route2.rst``
+route and ECO, routed view ``tiq_top``          ECO          14.5      0.0         21.1              0      75,743      ``tiq_top-route2.rst``
+sign-off, first routed top ``tiq_top``          sign-off     12.4                  21.1     0         0      75,743      ``tiq_top-route2.rst``
 =========================  ===================  ===========  ========  ==========  =======  ========  =====  ==========  ================================
 
 Rows from the clock tree on are timed with the propagated clock. From the rows of this

@@ -69,4 +69,16 @@ Commit e8e15f7 (the new budgets, and slew repaired to 20% under the limit) was t
    3    Design area 8048 um^2 47% utilization; placed worst -62.0 ps,
         u_inbuf/moved -> u_steer/held_pres, 19 cells deep
    4_1  setup -40.8 ps after 1012 rounds (56 min 41 s), 491 hold buffers, hold +10.0 ps
-   5_1  setup -67.7 ps, hold +10.0 ps
+   5_1  setup -67.7 ps, hold +10.0 ps; M2 60.12%, M3 61.41%, total 46.39%, overflow 0
+   5_2  violations 44254, 17286, 16549, 2596, ... 2, 0: 1 h 14 min on 8 threads, 24.6 GB
+   5_4  worst slack max -96.6, min +4.4 (flow's extraction)
+        eco: round 1, 6080 cells to SLVT, worst slack -57.1 ps
+        eco: round 12, 34 cells to SLVT, worst slack -35.6 ps
+        eco: 0 cells kept for hold; 6984 cells swapped; worst slack min +0.5, tns -5736.5
+   6    Design area 8250 um^2 48% utilization
+
+The route lost 29 ps against global route (45 ps on the first), and the ECO took back 61. The
+ECO's stage ran from commit 460d5d1's ``flow/lib/eco.tcl``, the version with the cells gathered
+first; every earlier stage's inputs are the same in both commits. The hold guard kept no cell,
+yet hold fell from +4.4 to +0.5 ps: each cell was judged alone, and several swaps on one short
+path add up.
