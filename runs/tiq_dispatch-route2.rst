@@ -82,3 +82,8 @@ ECO's stage ran from commit 460d5d1's ``flow/lib/eco.tcl``, the version with the
 first; every earlier stage's inputs are the same in both commits. The hold guard kept no cell,
 yet hold fell from +4.4 to +0.5 ps: each cell was judged alone, and several swaps on one short
 path add up.
+
+The layout picture (runs/tiq_dispatch-routed.png) is the flow's own image of this route. Its
+south-east quarter holds little logic: the placer drew the copy table and steering toward the
+north pins and the input buffer, so the 48% of the outline that cells fill is not spread evenly.
+
