@@ -84,6 +84,6 @@ yet hold fell from +4.4 to +0.5 ps: each cell was judged alone, and several swap
 path add up.
 
 The layout picture (runs/tiq_dispatch-routed.png) is the flow's own image of this route. Its
-south-east quarter holds little logic: the placer drew the copy table and steering toward the
-north pins and the input buffer, so the 48% of the outline that cells fill is not spread evenly.
+south-east quarter holds little logic, so the 48% of the outline that cells fill is not spread
+evenly; which units the placer drew away from it was not read.
 
