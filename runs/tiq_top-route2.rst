@@ -154,3 +154,41 @@ up to 2,833 flops each (C0, C1, dispatch, C2, C3 and 110 of the top's own), 5,73
 10 ns, every bit compared; 177 s to compile, 1 s to run. The run was not recorded in
 runs/signoff.csv; the next run carries the north halo and the slew margin.
 
+Third run: on dispatch's second route
+-------------------------------------
+
+Commit 6901cea (north halo 0.8 um, slew repaired 20% under the limit, balance as before), around
+views of the cluster's route of commit e570c5b and dispatch's second route (commit e8e15f7 with
+the ECO of commit 460d5d1, runs/tiq_dispatch-route2.rst):
+
+.. code-block:: text
+
+   balance: after the tree, 87 groups from 553.7 to 769.1 ps; 397 delay buffers in the tree
+   4_1  setup -17.2 ps (u_dispatch/rn_valid[3]), hold +23.2 ps
+   5_1  setup -48.8 ps (u_dispatch/rn_valid[3]), hold +56.1 ps, 689 hold buffers; overflow 0
+   5_2  violations 1906, 232, 141, 5, 2, 2, 1, 1, 0; 17 min 51 s on 7 threads, 13.6 GB
+   5_4  worst slack max -19.7, min +27.1; eco: 205 cells to SLVT; worst slack max +10.9
+   6    Design area 75803 um^2 75% utilization
+
+Dispatch's rename-link paths are now the top's worst, since dispatch's own path from
+``rn_valid`` into its input buffer misses its budget (runs/tiq_dispatch-route2.rst).
+
+Flat timing on all three levels' final netlists (``make flat-timing``, ``make clock-skew``):
+
+=============  ==============  ==============
+Mode, corner   Setup (ps)      Hold (ps)
+=============  ==============  ==============
+func, SS       -70.2           +11.2
+func, FF       +162.5          +0.5
+shift, SS      +864.4          +11.2
+shift, FF      +992.6          +0.5
+=============  ==============  ==============
+
+The worst setup path runs from ``rn_valid[3]`` into dispatch's ``u_inbuf/entry[11]``. In the
+flat design the top's input delay counts from the reference register that the sign-off helper
+chose, ``u_cluster0/u_sq1/report_q[20]``, clocked at 792.6 ps, 61 ps after dispatch's own mean;
+the rest is dispatch's own miss on that path. Which registers the die's budgets should count
+from in a flat run was not settled. The clock skew is 115.1 ps at
+SS (top registers 689.6 ps mean, partitions 732.0 to 757.8 ps) and 67.1 ps at FF: a miss at SS
+against 100 ps, above the aim of 30 ps at both.
+
