@@ -15,15 +15,30 @@ tiq_cluster,timed_endpoints,18218
 tiq_cluster,wire_length_um,370353
 tiq_dispatch,bench_dispatch_per_cycle,4
 tiq_dispatch,bench_issue_per_cycle,8
-tiq_dispatch,cell_area_um2,8228.94
+tiq_dispatch,cell_area_um2,8188.13
 tiq_dispatch,core_area_um2,17301.4
 tiq_dispatch,die_area_um2,17433
 tiq_dispatch,excepted_endpoints,0
 tiq_dispatch,exceptions,2
-tiq_dispatch,hold_slack_ns,0.001046
+tiq_dispatch,hold_slack_ns,0.000489
 tiq_dispatch,period_ns,1.111
-tiq_dispatch,power_mw,14.3328
-tiq_dispatch,setup_slack_ns,-0.074739
+tiq_dispatch,power_mw,14.0936
+tiq_dispatch,setup_slack_ns,-0.036941
 tiq_dispatch,synth_cells,61214
 tiq_dispatch,timed_endpoints,19054
-tiq_dispatch,wire_length_um,678930
+tiq_dispatch,wire_length_um,650943
+tiq_top,bench_dispatch_per_cycle,4
+tiq_top,bench_issue_per_cycle,8
+tiq_top,cell_area_um2,1631.88
+tiq_top,core_area_um2,100684
+tiq_top,die_area_um2,101290
+tiq_top,excepted_endpoints,316
+tiq_top,exceptions,16
+tiq_top,hold_slack_ns,0.030452
+tiq_top,max_delays_ns,1.111
+tiq_top,period_ns,1.111
+tiq_top,power_mw,49.644
+tiq_top,setup_slack_ns,0.00743
+tiq_top,synth_cells,3461
+tiq_top,timed_endpoints,8472
+tiq_top,wire_length_um,250778

@@ -87,3 +87,33 @@ The layout picture (runs/tiq_dispatch-routed.png) is the flow's own image of thi
 south-east quarter holds little logic, so the 48% of the outline that cells fill is not spread
 evenly; which units the placer drew away from it was not read.
 
+Sign-off of the second route
+----------------------------
+
+``signoff run signoff/tiq_dispatch.toml -j 4 --record`` on commit 111ec6a, after the slew row
+was taken off the pending list (an earlier start of the same run failed ``electrical`` on that
+stale row; two starts before it were stopped by the machine for memory beside other runs):
+
+.. code-block:: text
+
+   OPEN  slack       setup/func/SS -36.9 ps, rn_valid[3] to u_inbuf/entry[11][6];
+                     570 of 8816 endpoints miss, by 6.72 ns in all; hold +0.5 ps at FF
+   PASS  electrical  (slew passes: the 87 copy-table pins are gone)
+   PASS  lvs, drc, ir (0.459%), power (14.09 mW), gatesim, mutants (100%, 95%),
+         coverage (lines 100%, branches 98.7%), equiv, rtl, crossings, bench and the rest
+   SIGNOFF OPEN tiq_dispatch
+
+===========================  =================  =================
+Figure                       First route        Second route
+===========================  =================  =================
+sign-off setup, SS           -74.7 ps           -36.9 ps
+failing endpoints            1,924              570
+TNS                          53.75 ns           6.72 ns
+hold, FF                     +1.0 ps            +0.5 ps
+slew over the limit          87 pins            0
+verdict                      FAIL               OPEN
+===========================  =================  =================
+
+``make scan-sim LEVEL=tiq_dispatch`` on the routed netlist passes, 8 chains of 551 flops. The
+SLVT share of this netlist was not counted.
+

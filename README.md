@@ -10,20 +10,21 @@ levels: `tiq_top`, with the ring stations, cancel and flush distribution and a r
 `tiq_dispatch`, placed once; and `tiq_cluster`, placed four times with two 32x46 payload SRAMs
 each.
 
-![The placed top, with the four clusters and dispatch as hardened blocks](runs/tiq_top-placed.png)
+![The routed top, with the four clusters and dispatch as hardened blocks](runs/tiq_top-routed.png)
 
 **The design is not signed off.** The cluster's fifth route (commit e570c5b, with the setup ECO
 of commit 86e9e69) has no router violation, and its whole sign-off run is SIGNOFF OPEN on setup
 alone, -2.7 ps at SS on 6 endpoints; LVS, DRC, IR drop (0.376%), gatesim, mutants and the
-rest pass (runs/tiq_cluster-route5.rst, picture runs/tiq_cluster-routed.png). Dispatch now
-reads its copy table from the table's registers and has no clock gate on a late enable: its
-global route has no overflow (48% of capacity, against 3,559 overflows before), it routes with
-no violation, and its first whole sign-off run fails setup (-74.7 ps at SS after the ECO, on
-steering and flush paths that need RTL changes), slew on 87 pins and a list of reserved inputs
-that is now allowed; LVS, DRC, IR drop (0.328%), gatesim, mutants and the rest pass
-(runs/tiq_dispatch-route.rst, picture runs/tiq_dispatch-routed.png). The top
-has not been routed on final views; a trial on dispatch's tree views reached detailed routing
-without the wide-M3 rule, with no overflow (runs/tiq_top-route.rst). The table says what has been measured, and by which run.
+rest pass (runs/tiq_cluster-route5.rst, picture runs/tiq_cluster-routed.png). Dispatch's second
+route (commit e8e15f7, with budgets for its flush and cluster-return ports taken from the top's
+flat timing, slew repaired to 20% under the limit and a wider ECO) has no router violation; its
+whole sign-off is SIGNOFF OPEN on setup alone, -36.9 ps at SS on 570 endpoints (74.7 ps on the
+first route), and its slew now passes (runs/tiq_dispatch-route2.rst, picture runs/tiq_dispatch-routed.png). The top
+has been routed on both partitions' routed views, with no router violation and a GDS: timed by
+the views it meets setup (+12.4 ps) and hold (+21.1 ps); flat timing across all levels meets hold
+at both corners and misses setup by 70.2 ps on the rename link into dispatch; the flat clock skew
+is 115.1 ps at SS, a miss; its own sign-off fails on slew, VSS drop and its partitions' open items; the scan chains shift through all five partitions (runs/tiq_top-route2.rst, picture
+runs/tiq_top-routed.png). The table says what has been measured, and by which run.
 
 ## Targets and results
 
@@ -40,25 +41,25 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | Coverage | 90% of lines and branches | lines 100% at each level; branches cluster 97.8%, dispatch 98.6%, top 98.5% | the same run |
 | Protocol models | no error | both pass, the pipeline model with review row P-20 (2,362,728 states in 145 s) | `make model`, doc/protocol_models.rst |
 | Four-state reset | no unknown control output | 750 `core_clk` and 81 `cfg_clk` cycles, none unknown; 16 credits back, CTRL reads 0000000f | `make xsim`, commit df49ce9 |
-| Scan chains | every chain shifts | cluster 8 chains, 4,338 flops, and dispatch 8 chains, 4,408 flops, pass on their routed netlists after the ECO; top not routed | `make scan-sim LEVEL=tiq_cluster` and `LEVEL=tiq_dispatch`, runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route.rst |
+| Scan chains | every chain shifts | cluster 8 chains (4,338 flops) and dispatch 8 chains (4,408 flops) on their routed netlists; the top's 9 chains through all five partitions (up to 2,833 flops, 5,730 shifts) on the routed netlists of all levels | `make scan-sim`, runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst, runs/tiq_top-route2.rst |
 | Cluster cells | 23,000 planned | 49,352 synthesized at `SQ_ENTRIES` = 24 | `signoff run --record` on commit deba04b (runs/signoff.csv, runs/tiq_cluster-route4.rst) |
-| Dispatch cells | 22,000 planned | 61,214 synthesized, 65,673 in the routed netlist, with the copy table read from its registers | `signoff run --record` on commit 86e9e69 (runs/signoff.csv, runs/tiq_dispatch-route.rst) |
-| Top own cells | 8,000 planned, with about 1,300 hold buffers | 2,986 synthesized; 339 tree delay buffers and 1,214 hold buffers at global route; below the plan and not padded | runs/tiq_top-place.rst, runs/tiq_top-route.rst |
+| Dispatch cells | 22,000 planned | 61,214 synthesized, 65,231 placed on the second route | `signoff run --record` on commit 111ec6a (runs/signoff.csv, runs/tiq_dispatch-route2.rst) |
+| Top own cells | 8,000 planned, with about 1,300 hold buffers | 3,461 synthesized, 13,764 placed on the first routed top (hold repaired to 60 ps) | runs/tiq_top-route2.rst |
 | Cluster setup slack | -55 ps for this pass | -2.7 ps in sign-off (6 endpoints, 9.6 ps in all) after the setup ECO, -10.0 ps before it; hold +10.0 ps | runs/tiq_cluster-route5.rst, commits e570c5b and 86e9e69 |
-| Dispatch setup slack | -55 ps for this pass | -74.7 ps in sign-off after the ECO (1,924 endpoints), -144.9 ps before it; -79.8 ps placed; hold +1.0 ps at FF, a miss | runs/tiq_dispatch-route.rst, commit 9dc7003 (flow of commit 86e9e69) |
-| Top setup slack | -55 ps for this pass | +7.4 ps placed around the partitions' placed views | runs/tiq_top-place-views2.rst, commit 4156ffb |
-| SLVT share | at most 28% of cells | cluster 7.3% (4,383 of 59,725), dispatch 19.8% (13,017 of 65,673), routed after the ECO | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route.rst |
-| Utilization | cluster 48%, dispatch 52% | cluster 50% placed, 54% routed; dispatch 47% placed, a miss (the 114.696 um outline gave 49% but placed 200 ps slower) | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route.rst |
+| Dispatch setup slack | -55 ps for this pass | -36.9 ps in sign-off on the second route (570 endpoints, 6.72 ns in all), after its ECO (-96.6 ps before it in the flow); hold +0.5 ps at FF | runs/tiq_dispatch-route2.rst, `signoff run --record` on commit 111ec6a |
+| Top setup slack | -55 ps for this pass | timed by the partitions' views: +12.4 ps (first routed top); flat, all levels: -70.2 ps at SS on the run on dispatch's second route, rename link into dispatch; hold flat +11.2 ps SS, +0.5 ps FF | runs/tiq_top-route2.rst |
+| SLVT share | at most 28% of cells | cluster 7.3% (4,383 of 59,725) routed after the ECO; dispatch's second route not counted | runs/tiq_cluster-route5.rst |
+| Utilization | cluster 48%, dispatch 52% | cluster 50% placed, 54% routed; dispatch 47% placed and 47.7% in sign-off, a miss (the 114.696 um outline gave 49% but placed 200 ps slower) | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst |
 | Outline | about 3:1 | 561.6 x 180.4 um, 3.11:1 | doc/floorplan.rst |
 | Channels | at most 12 um | 4.0 to 4.4 um | doc/floorplan.rst |
-| Global-route overflow | none | 0 in the cluster and in dispatch | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route.rst |
-| Router violations | none | 0 in the cluster (1 h 14 min, 6 threads, 20.3 GB) and in dispatch (1 h 14 min, 8 threads, 24.6 GB) | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route.rst |
+| Global-route overflow | none | 0 at every level | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst, runs/tiq_top-route2.rst |
+| Router violations | none | 0 in the cluster (1 h 14 min, 6 threads, 20.3 GB), dispatch (1 h 14 min, 8 threads, 24.6 GB) and the top (17 min 51 s, 7 threads, 13.6 GB) | the same records |
 | SRAM power in sign-off | exactly 1.2 mW each | 1.200000 mW each (1.33 mW in the first run, from the kit's leakage) | `make sram-power` on runs/tiq_cluster-signoff2.rst |
-| Cluster sign-off | SIGNOFF PASS | SIGNOFF OPEN, setup alone (-2.7 ps); 26 checks pass | runs/tiq_cluster-route5.rst, `signoff run --record` on commit 86e9e69 |
-| IR drop | 0.5% in a partition | cluster VDD 0.376%, VSS 0.371%; dispatch VDD 0.328%, VSS 0.306% | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route.rst |
-| DRC | none | cluster and dispatch pass (0 of 258 rules) | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route.rst |
-| Skew across levels | at most 100 ps, aim 30 ps | 19.3 ps at SS and 51.0 ps at FF, the top's tree at global route with the partitions' views (cluster routed, dispatch after its tree) and placement parasitics; the flat script on final netlists not run | `make tiq_top-clock CLOCK_STAGE=5_1_grt`, runs/tiq_top-route.rst |
-| Flat timing | the specification's | not run: dispatch and the top are not routed; the script exists (`make checks`) | |
+| Sign-off verdicts | SIGNOFF PASS | cluster OPEN (setup -2.7 ps); dispatch OPEN (setup -36.9 ps), the rest pass; top FAIL on slew at the flush stage's scan enables, VSS drop and levels (its partitions are OPEN) | runs/signoff.csv; `signoff run --record` on commits 86e9e69 (cluster) and 111ec6a (dispatch, top) |
+| IR drop | 0.5% in a partition, 1.5% at the top | cluster VDD 0.376%, VSS 0.371%; dispatch 0.459% (second route); top VSS 5.15%, a miss (south-strip rail; the north rail's 7.3% mended) | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst, runs/tiq_top-route2.rst |
+| DRC | none | cluster, dispatch (second route) and top pass; the top's deck ran on 217 of 1,083 windows | the same records |
+| Skew across levels | at most 100 ps, aim 30 ps | flat on final netlists: 115.1 ps at SS, a miss, and 67.1 ps at FF (run on dispatch's second route); 127.5 and 64.2 ps on the first | `make clock-skew`, runs/tiq_top-route2.rst |
+| Flat timing | the specification's | setup -70.2 ps at SS in functional mode (rename link into dispatch's input buffer), hold +11.2 ps SS, +0.5 ps FF; shift mode passes | `make flat-timing`, runs/tiq_top-route2.rst |
 
 ## Status
 
@@ -94,21 +95,26 @@ Closed, with the run that showed it:
 Open, with the cause:
 
 - Cluster setup, -2.7 ps at SS after the setup ECO, on the late cancel's paths, whose port
-  budget leaves 0.41 ns; the cells left on them are SLVT already. Sizing on the routed database
-  was tried and its incremental detailed route did not converge (runs/tiq_cluster-route5.rst).
-- Dispatch setup, -74.7 ps at SS in sign-off after the ECO (1,924 endpoints): steering's grant
-  into the output slots and the lookup register (`has_room`, `keep_home`, 30 or more cells deep)
-  and the flush point into the input buffer. These need RTL changes (a pipeline cut or an earlier
-  decision), so the RTL is not frozen.
-- Dispatch slew, 87 pins over 0.32 ns at SS in the copy table (signoff/pending); not read
-  further.
-- Dispatch utilization, 47% placed against 52% within 3 points: the outline that meets it gave a
+  budget leaves 0.41 ns; the cells left on them are SLVT already (runs/tiq_cluster-route5.rst).
+- Dispatch setup, -36.9 ps at SS on its second route (570 endpoints): the rename link into the
+  input buffer, steering's grant into the output slots (`has_room`, 30 or more cells deep) and
+  the flushed-copy busy into the lookup register. These need RTL changes (a pipeline cut or a
+  decision taken a cycle earlier), so the RTL is not frozen. Dispatch's hold is +0.5 ps at FF.
+- Dispatch utilization, 47.7% against 52% within 3 points: the outline that meets it gave a
   placement 200 ps slower (runs/tiq_dispatch-route.rst).
+- The top's sign-off: 13 pins of slew at SS on one scan_en branch driven across dispatch from
+  the south strip, and 5.15% VSS drop on the south strip's first rail, whose vias pdngen leaves
+  out under the clusters for a reason not found; `levels` fails while the partitions are OPEN
+  (runs/tiq_top-route2.rst, signoff/pending).
+- Flat setup, -70.2 ps at SS on the rename link into dispatch, and flat skew, 115.1 ps at SS
+  against 100 ps: the top's own registers come about 55 ps before the partitions' once routed,
+  and a balance offset for it stopped the tree's hold repair at its buffer limit.
 - Both partitions are well above their planned cell counts: the cluster at 24 entries has about
-  49,400 cells against 23,000, and dispatch about 60,000 against 22,000, most of it the copy
+  49,400 cells against 23,000, and dispatch about 61,000 against 22,000, most of it the copy
   table's eight read ports over 256 registers in flops.
-- The top is not routed on final views, and flat timing, the flat skew script, the top's scan
-  shift simulation on routed netlists and the top's IR drop have not been run.
+- The top was routed on dispatch's second route, but its views of the cluster and dispatch were
+  not checked against a whole top run with `--record` that passes; the top's record row is from
+  a failing run.
 
 ## Tools
 
