@@ -60,6 +60,8 @@ route and ECO, new budgets ``tiq_dispatch``     ECO          -35.6     -5.74    
 global route, routed views ``tiq_top``          global rt.   -31.7     -1.40       57.5     0                            ``tiq_top-route2.rst``
 route and ECO, routed view ``tiq_top``          ECO          14.5      0.0         21.1              0      75,743      ``tiq_top-route2.rst``
 sign-off, first routed top ``tiq_top``          sign-off     12.4                  21.1     0         0      75,743      ``tiq_top-route2.rst``
+sign-off, second route     ``tiq_dispatch``     sign-off     -36.9     -6.72       0.5      0         0      8,250       ``tiq_dispatch-route2.rst``
+route, dispatch 2nd views  ``tiq_top``          ECO          10.9      0.0         27.1              0      75,803      ``tiq_top-route2.rst``
 =========================  ===================  ===========  ========  ==========  =======  ========  =====  ==========  ================================
 
 Rows from the clock tree on are timed with the propagated clock. From the rows of this
