@@ -91,8 +91,9 @@ Sign-off of the second route
 ----------------------------
 
 ``signoff run signoff/tiq_dispatch.toml -j 4 --record`` on commit 111ec6a, after the slew row
-was taken off the pending list (an earlier start of the same run failed ``electrical`` on that
-stale row; two starts before it were stopped by the machine for memory beside other runs):
+was taken off the pending list. The first start of this run showed ``electrical`` failing on
+that stale row and was stopped; the second was stopped by the machine for memory beside the
+top's detailed route:
 
 .. code-block:: text
 

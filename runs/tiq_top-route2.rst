@@ -170,7 +170,11 @@ the ECO of commit 460d5d1, runs/tiq_dispatch-route2.rst):
    5_4  worst slack max -19.7, min +27.1; eco: 205 cells to SLVT; worst slack max +10.9
    6    Design area 75803 um^2 75% utilization
 
-Dispatch's rename-link paths are now the top's worst, since dispatch's own path from
+Its sign-off (``signoff run --record`` on commit 111ec6a, runs/signoff.csv) timed setup at +7.4 ps
+and hold at +30.5 ps by the views, passed crossings, DRC, LVS, gatesim, mutants and coverage, and
+failed electrical (13 pins, scan_en at the flush stage), ir (VSS 5.15% on the south strip's first
+rail) and levels (the partitions' runs are OPEN or were not found for this GDS); the first two are
+now in signoff/pending. Dispatch's rename-link paths are now the top's worst, since dispatch's own path from
 ``rn_valid`` into its input buffer misses its budget (runs/tiq_dispatch-route2.rst).
 
 Flat timing on all three levels' final netlists (``make flat-timing``, ``make clock-skew``):

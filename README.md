@@ -21,7 +21,7 @@ flat timing, slew repaired to 20% under the limit and a wider ECO) has no router
 whole sign-off is SIGNOFF OPEN on setup alone, -36.9 ps at SS on 570 endpoints (74.7 ps on the
 first route), and its slew now passes (runs/tiq_dispatch-route2.rst, picture runs/tiq_dispatch-routed.png). The top
 has been routed on both partitions' routed views, with no router violation and a GDS: timed by
-the views it meets setup (+12.4 ps) and hold (+21.1 ps); flat timing across all levels meets hold
+the views it meets setup (+7.4 ps) and hold (+30.5 ps) in its recorded sign-off; flat timing across all levels meets hold
 at both corners and misses setup by 70.2 ps on the rename link into dispatch; the flat clock skew
 is 115.1 ps at SS, a miss; its own sign-off fails on slew, VSS drop and its partitions' open items; the scan chains shift through all five partitions (runs/tiq_top-route2.rst, picture
 runs/tiq_top-routed.png). The table says what has been measured, and by which run.
@@ -47,7 +47,7 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | Top own cells | 8,000 planned, with about 1,300 hold buffers | 3,461 synthesized, 13,764 placed on the first routed top (hold repaired to 60 ps) | runs/tiq_top-route2.rst |
 | Cluster setup slack | -55 ps for this pass | -2.7 ps in sign-off (6 endpoints, 9.6 ps in all) after the setup ECO, -10.0 ps before it; hold +10.0 ps | runs/tiq_cluster-route5.rst, commits e570c5b and 86e9e69 |
 | Dispatch setup slack | -55 ps for this pass | -36.9 ps in sign-off on the second route (570 endpoints, 6.72 ns in all), after its ECO (-96.6 ps before it in the flow); hold +0.5 ps at FF | runs/tiq_dispatch-route2.rst, `signoff run --record` on commit 111ec6a |
-| Top setup slack | -55 ps for this pass | timed by the partitions' views: +12.4 ps (first routed top); flat, all levels: -70.2 ps at SS on the run on dispatch's second route, rename link into dispatch; hold flat +11.2 ps SS, +0.5 ps FF | runs/tiq_top-route2.rst |
+| Top setup slack | -55 ps for this pass | timed by the partitions' views: +7.4 ps setup and +30.5 ps hold in the recorded sign-off on dispatch's second route (+12.4 ps on the first routed top, not recorded); flat, all levels: -70.2 ps at SS on the run on dispatch's second route, rename link into dispatch; hold flat +11.2 ps SS, +0.5 ps FF | runs/tiq_top-route2.rst |
 | SLVT share | at most 28% of cells | cluster 7.3% (4,383 of 59,725) routed after the ECO; dispatch's second route not counted | runs/tiq_cluster-route5.rst |
 | Utilization | cluster 48%, dispatch 52% | cluster 50% placed, 54% routed; dispatch 47% placed and 47.7% in sign-off, a miss (the 114.696 um outline gave 49% but placed 200 ps slower) | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst |
 | Outline | about 3:1 | 561.6 x 180.4 um, 3.11:1 | doc/floorplan.rst |
