@@ -80,20 +80,47 @@ proc skew_moves {} {
   return [dict keys $moves]
 }
 
-set skew_rounds 6
+# The swaps aim past zero: the cluster's ECO stopped on its own extraction with
+# +1.0 ps, which sign-off's read as -0.8 ps on the same path. For this phase
+# the setup uncertainty of each clock is raised by the margin, read from the
+# level's constraints, and put back after it.
+# At most ten rounds and 5,000 trials in all, each trial being one timing
+# update, so that the stage's length stays bounded and repeats.
+set skew_rounds 10
+set skew_trials 5000
+set skew_margin 4
+set skew_uncertainty {}
+set sdc_file [open $::env(PROJECT_SDC)]
+foreach line [split [read $sdc_file] "\n"] {
+  if {[regexp {^\s*set_clock_uncertainty\s+-setup\s+([0-9.]+)\s+\[get_clocks\s+([A-Za-z_0-9]+)\]} \
+         $line -> value clock]} {
+    dict set skew_uncertainty $clock $value
+  }
+}
+close $sdc_file
+if {![dict size $skew_uncertainty]} {
+  error "eco: skew, no setup uncertainty found in $::env(PROJECT_SDC)"
+}
+dict for {clock value} $skew_uncertainty {
+  set_clock_uncertainty -setup [expr {$value + $skew_margin}] [get_clocks $clock]
+}
+
 lassign [skew_state] wns tns whs
 set hold_floor [expr {min($whs, $hold_margin)}]
-puts "eco: skew, worst slack [format %.1f $wns] ps, tns [format %.1f $tns] ps, hold [format %.1f $whs] ps"
+puts "eco: skew with $skew_margin ps more uncertainty, worst slack [format %.1f $wns] ps, tns [format %.1f $tns] ps, hold [format %.1f $whs] ps"
 set skew_kept {}
-for {set round 1} {$round <= $skew_rounds && $wns < 0} {incr round} {
+set trials 0
+for {set round 1} {$round <= $skew_rounds && $wns < 0 && $trials < $skew_trials} {incr round} {
   set moves [skew_moves]
   set kept 0
   foreach move $moves {
+    if {$trials >= $skew_trials} break
     lassign $move buffer way
     set cell [get_cells $buffer]
     set master [get_property $cell ref_name]
     set other [skew_flavour $master $way]
     if {$other eq ""} continue
+    incr trials
     replace_cell $cell [lindex [get_lib_cells */$other] 0]
     lassign [skew_state] new_wns new_tns new_whs
     if {$new_tns > $tns && $new_wns >= $wns && $new_whs >= $hold_floor} {
@@ -106,7 +133,10 @@ for {set round 1} {$round <= $skew_rounds && $wns < 0} {incr round} {
       replace_cell $cell [lindex [get_lib_cells */$master] 0]
     }
   }
-  puts "eco: skew round $round, [llength $moves] clock buffer moves tried, $kept kept; worst slack [format %.1f $wns] ps, tns [format %.1f $tns] ps, hold [format %.1f $whs] ps"
+  puts "eco: skew round $round ([clock format [clock seconds] -format %T]), [llength $moves] clock buffer moves tried, $kept kept; worst slack [format %.1f $wns] ps, tns [format %.1f $tns] ps, hold [format %.1f $whs] ps"
   if {!$kept} break
 }
-puts "eco: skew, [dict size $skew_kept] clock buffers swapped"
+dict for {clock value} $skew_uncertainty {
+  set_clock_uncertainty -setup $value [get_clocks $clock]
+}
+puts "eco: skew, [dict size $skew_kept] clock buffers swapped in $trials trials; worst slack [format %.1f [sta::worst_slack -max]] ps with the constraints' uncertainty"

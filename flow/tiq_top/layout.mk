@@ -41,10 +41,13 @@ export TNS_END_PERCENT = 100
 # Fan-out limit of repair in the flow (flow/lib/repair.tcl)
 export FLOW_MAX_FANOUT = 24
 
-# Repair slew to 20% under the limit. The routed top of commit eb67b69 had 32
+# Repair slew to 35% under the limit. The routed top of commit eb67b69 had 32
 # pins at up to 0.418 ns against 0.32 at SS: ring stations' inputs behind long
-# wires and scan_en at the flush stage.
-export SLEW_MARGIN = 20
+# wires and scan_en at the flush stage. At 20% under, the route of commit
+# b1a5381 kept one: an INVx1 of the ring stations at 0.352 ns on its routed
+# wires, which the global route's estimate had put under 0.256 ns, so the
+# estimate fell short by at least 37% there.
+export SLEW_MARGIN = 35
 
 # Final report. The platform gives M8 and M9 no resistance, and the drop
 # analysis stops on the supply straps there (PSM-0021).
