@@ -97,16 +97,29 @@ if {![design_is_routed]} {
   error "eco: nets lost their wires"
 }
 
-# Faster cells shorten hold paths too: dispatch's hold fell from +7.3 to +1.0 ps
-if {[sta::worst_slack -min] < 0} {
-  error "eco: hold slack [format %.1f [sta::worst_slack -min]] ps after the swaps"
+# The stage stops where hold fails. ECO_HOLD_FLOOR, in ps, is there only to
+# see the guard fail on a routed level that meets hold; the flow leaves it at 0.
+proc eco_hold_guard {after} {
+  set floor 0.0
+  if {[info exists ::env(ECO_HOLD_FLOOR)] && $::env(ECO_HOLD_FLOOR) ne ""} {
+    set floor $::env(ECO_HOLD_FLOOR)
+    if {![string is double -strict $floor] || $floor < 0} {
+      error "eco: ECO_HOLD_FLOOR must be a number of ps at or above 0, not '$floor'"
+    }
+  }
+  set hold [sta::worst_slack -min]
+  if {$hold < $floor} {
+    error "eco: hold slack [format %.1f $hold] ps after $after, under [format %.1f $floor] ps"
+  }
+  puts "eco: hold slack [format %.1f $hold] ps after $after"
 }
+
+# Faster cells shorten hold paths too: dispatch's hold fell from +7.3 to +1.0 ps
+eco_hold_guard "the threshold swaps"
 
 # Clock the failing paths' ends apart by swaps on the clock tree's buffers
 source $::env(PROJECT_ROOT)/flow/lib/eco_skew.tcl
-if {[sta::worst_slack -min] < 0} {
-  error "eco: hold slack [format %.1f [sta::worst_slack -min]] ps after the clock swaps"
-}
+eco_hold_guard "the clock swaps"
 
 # Count the changes
 if {[dict size $before] != [llength [logic_insts $block]]} {
