@@ -1,0 +1,88 @@
+Partitions rebuilt, and the clock-buffer swaps with a margin
+============================================================
+
+The build machine was replaced between sessions and no build folder was left, so both partitions
+ran again from committed files in a clean build folder: ``make tiq_cluster-cts``, ``-route`` and
+``-final`` with ``NUM_CORES=6``, and the same for dispatch with ``NUM_CORES=8``, side by side from
+two clean checkouts. The stages up to the ECO ran on the inputs of commit e80b6c0; the ECO and
+final stages on those of commit 30ed382.
+
+The runs repeat
+---------------
+
+With the thread counts pinned, every stage up to global route gave the figures of the routes
+recorded before, to the last digit:
+
+.. code-block:: text
+
+   cluster   4_1  setup -1.227 ps (518 endpoints), 3,422 hold buffers   runs/tiq_cluster-route5.rst
+             5_1  setup -5.648 ps (713 endpoints)
+   dispatch  4_1  setup -40.783 ps, 491 hold buffers                    runs/tiq_dispatch-route2.rst
+             5_1  setup -67.708 ps; total routing use 46.39%, overflow 0
+
+The detailed routes ran side by side this time and took longer: the cluster's 2 h 37 min on 6
+threads (1 h 14 min before, alone), with a peak of 20.9 GB; dispatch's is below. While both
+routed, the machine had 3 to 4 GB of memory left.
+
+The swaps aim past zero
+-----------------------
+
+The cluster's ECO had stopped once its own extraction read +1.0 ps, and sign-off's read -0.8 ps
+on the same path (runs/eco-clock-skew.rst). The clock-buffer swaps (``flow/lib/eco_skew.tcl``,
+commit acf2d3a) now run with each clock's setup uncertainty raised by 4 ps, read from the level's
+constraints and put back after the phase, for up to ten rounds and 5,000 trials (six rounds
+before, without a limit on trials). The ECO stage's two hold guards became one procedure (commit
+30ed382).
+
+Cluster, ECO of commit 30ed382 (``5_4_eco.log``):
+
+.. code-block:: text
+
+   5_4  worst slack max -10.0, min +11.2, tns -127.8      (flow's extraction)
+        eco: round 1, 617 cells to SLVT, worst slack -0.9 ps
+        eco: round 2, 11 cells to SLVT, worst slack -0.9 ps
+        eco: hold slack 10.0 ps after the threshold swaps
+        eco: skew with 4 ps more uncertainty, worst slack -4.9 ps, tns -29.2 ps, hold 10.0 ps
+        eco: skew round 1, 14 clock buffer moves tried, 7 kept; worst slack 1.7 ps, tns 0.0 ps,
+             hold 7.8 ps
+        eco: skew, 7 clock buffers swapped in 14 trials; worst slack 5.7 ps with the
+             constraints' uncertainty
+        eco: 635 cells swapped to another threshold flavour
+   6    Design area 7555 um^2 54% utilization
+
+``signoff run signoff/tiq_cluster.toml --only slack -j 4`` on commit 30ed382, in a folder of its
+own:
+
+.. code-block:: text
+
+   FAIL  slack   36 of 37 items passed
+                 fail pending/*: nothing fails under the pending row tiq_cluster:slack: remove the row
+   figures: period_ns=1.111 setup_slack_ns=0.005437 hold_slack_ns=0.007814
+
+Setup passes at +5.4 ps and hold at +7.8 ps; the item failed only on its pending row, which was
+then removed (commit 8a647d2). Sign-off read 0.3 ps less than the flow's extraction on this
+route.
+
+``make tiq_cluster-layout-check``: utilization 53.8% (7,555 of 14,050 um2), still a miss against
+48% within 3 points; all 525 ports on their edges; SLVT 7.3% (4,381 of 59,725 cells).
+
+The hold guard fails on a bad input
+-----------------------------------
+
+The ECO's swap step ran on a copy of the cluster's routed database and extraction, outside the
+build, with ``ECO_HOLD_FLOOR=1000`` (the guard's floor in ps; the flow leaves it at 0 and refuses
+a negative one):
+
+.. code-block:: text
+
+   eco: 0 cells kept for hold
+   Error: eco.tcl, 118 eco: hold slack 10.0 ps after the threshold swaps, under 1000.0 ps
+
+Both calls of the guard run this one procedure; the call after the clock swaps was not itself
+made to fail.
+
+Not yet run
+-----------
+
+The top's slew margin of 35% (commit acf2d3a) has not been through a route: no top was built on
+this machine when this was written.
