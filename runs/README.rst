@@ -68,6 +68,7 @@ ECO, clock-buffer swaps    ``tiq_dispatch``     ECO          -27.4     -1.31    
 route, south halo, branch  ``tiq_top``          ECO          22.2      0.0         21.5     0         1      75,800      ``tiq_top-route3.rst``
 ECO, swaps with margin     ``tiq_cluster``      ECO          5.7       0.0         7.8                       7,555       ``eco-skew-margin.rst``
 slack only, swap margin    ``tiq_cluster``      sign-off     5.4       0.0         7.8                       7,555       ``eco-skew-margin.rst``
+sign-off, swap margin      ``tiq_cluster``      sign-off     5.4       0.0         7.8      0         0      7,555       ``eco-skew-margin.rst``
 =========================  ===================  ===========  ========  ==========  =======  ========  =====  ==========  ================================
 
 Rows from the clock tree on are timed with the propagated clock. From the rows of this

@@ -81,6 +81,26 @@ a negative one):
 Both calls of the guard run this one procedure; the call after the clock swaps was not itself
 made to fail.
 
+Cluster sign-off
+----------------
+
+``signoff run signoff/tiq_cluster.toml -j 4 --record`` on commit 8a647d2, after the pending row
+went (4,502 s, beside dispatch's route and ECO):
+
+.. code-block:: text
+
+   PASS  slack       36 of 36 items: setup +5.4 ps func/SS, hold +7.8 ps func/FF (+19.0 ps at SS)
+   PASS  electrical, parasitics, corners, lvs, equiv, rtl, grid, macros, crossings, exceptions,
+         constrained, clocks, sdc, routing, coverage (lines 100%, branches 97.8%), bench, power
+         (11.22 mW), drc (the deck on 36 of 150 windows), ir (0.376%, 2.63 mV), gatesim,
+         mutants (93.3%, control 75.0%), placement, size, structure, design, lock
+   N/A   frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS tiq_cluster: 27 passed
+
+Clock skew inside the cluster 63.1 ps, latency 302.7 ps at SS. Seven mutants survived (two of
+all kinds, five of control, in ``cl_source.sv`` and the insertion writes of ``cl_sq.sv``); the
+check passes its bars, and no test was added for them in this session.
+
 Not yet run
 -----------
 

@@ -16,9 +16,9 @@ each.
 clock-tree buffers between thresholds at the ends of failing paths (runs/eco-clock-skew.rst),
 and since commit acf2d3a aims 4 ps past zero while it does (runs/eco-skew-margin.rst). The build
 machine was replaced, and both partitions were built again from committed files; every stage up
-to global route gave the earlier figures exactly. On the rebuilt cluster (ECO of commit 30ed382)
-sign-off's slack item passes, +5.4 ps setup at SS and +7.8 ps hold at FF (`--only slack`); its
-whole sign-off run had not ended when this was written. The cluster before (route of commit
+to global route gave the earlier figures exactly. The rebuilt cluster (ECO of commit 30ed382) is
+signed off: SIGNOFF PASS in its whole run on commit 8a647d2, with setup +5.4 ps at SS and hold
++7.8 ps at FF. The cluster before (route of commit
 e570c5b, ECO of commit 1e26fce) signed off OPEN on setup alone, -0.8 ps at SS on one endpoint,
 with LVS, DRC, IR drop (0.376%), gatesim, mutants and the rest passing. Dispatch's second route with the same ECO
 reads -27.4 ps at SS in sign-off (-36.9 ps before), on steering's grant into the output slots,
@@ -50,7 +50,7 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | Cluster cells | 23,000 planned | 49,352 synthesized at `SQ_ENTRIES` = 24 | `signoff run --record` on commit deba04b (runs/signoff.csv, runs/tiq_cluster-route4.rst) |
 | Dispatch cells | 22,000 planned | 61,214 synthesized, 65,231 placed on the second route | `signoff run --record` on commit 111ec6a (runs/signoff.csv, runs/tiq_dispatch-route2.rst) |
 | Top own cells | 8,000 planned, with about 1,300 hold buffers | 3,461 synthesized, 13,764 placed on the first routed top (hold repaired to 60 ps) | runs/tiq_top-route2.rst |
-| Cluster setup slack | -55 ps for this pass | +5.4 ps in sign-off's slack item after the ECO whose clock-buffer swaps aim 4 ps past zero; hold +7.8 ps at FF; -0.8 ps (1 endpoint) with the swaps aiming at zero, -2.7 ps after the threshold swaps alone | runs/eco-skew-margin.rst, `signoff run --only slack` on commit 30ed382; before: runs/eco-clock-skew.rst, `signoff run --record` on commit 3d1c48a |
+| Cluster setup slack | -55 ps for this pass | +5.4 ps in sign-off after the ECO whose clock-buffer swaps aim 4 ps past zero; hold +7.8 ps at FF; -0.8 ps (1 endpoint) with the swaps aiming at zero, -2.7 ps after the threshold swaps alone | runs/eco-skew-margin.rst, `signoff run --record` on commit 8a647d2; before: runs/eco-clock-skew.rst, commit 3d1c48a |
 | Dispatch setup slack | -55 ps for this pass | -27.4 ps in sign-off after the ECO with clock-buffer swaps (399 endpoints, 2.84 ns in all; -36.9 ps on 570 before); hold +0.7 ps at FF | runs/eco-clock-skew.rst: the timing reports of the sign-off run on commit 80f108b, which had not ended at landing, so no row of it is in runs/signoff.csv |
 | Top setup slack | -55 ps for this pass | timed by the partitions' views: +34.7 ps setup at SS and +32.8 ps hold in the timing reports of its sign-off run on the partitions after the clock-skew ECO; flat, all levels: -43.3 ps at SS, rename link into dispatch (-70.2 ps before); hold flat +4.8 ps SS, +0.7 ps FF | runs/tiq_top-route3.rst, `make flat-timing` |
 | SLVT share | at most 28% of cells | cluster 7.3% (4,381 of 59,725), dispatch 15.9% (10,365 of 65,231), both routed after the clock-skew ECO | `scripts/check_layout.tcl` on the final databases of runs/eco-clock-skew.rst |
@@ -60,7 +60,7 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | Global-route overflow | none | 0 at every level | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst, runs/tiq_top-route2.rst |
 | Router violations | none | 0 in the cluster (1 h 14 min, 6 threads, 20.3 GB) and dispatch (1 h 14 min, 8 threads, 24.6 GB); the top's latest route ends with 1, an M3 short of `dq_payload[54]` at dispatch's north pin (41 min 12 s, 6 threads, 12.8 GB); 0 on the earlier top routes | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst, runs/tiq_top-route3.rst |
 | SRAM power in sign-off | exactly 1.2 mW each | 1.200000 mW each (1.33 mW in the first run, from the kit's leakage) | `make sram-power` on runs/tiq_cluster-signoff2.rst |
-| Sign-off verdicts | SIGNOFF PASS | rebuilt cluster: whole run on commit 8a647d2 not ended when this was written (slack passes alone); cluster before OPEN (setup -0.8 ps); dispatch: its run had not ended when this was written (setup -27.4 ps in its reports, the rest so far passing); top: electrical and routing fail (one slew pin, one M3 short), slack, IR, LVS, gatesim, mutants, coverage and power pass, DRC had not ended when this was written | runs/signoff.csv; `signoff run --record` on commits 3d1c48a (cluster), 80f108b (dispatch) and b1a5381 (top) |
+| Sign-off verdicts | SIGNOFF PASS | cluster SIGNOFF PASS (27 passed); dispatch: its run had not ended when this was written (setup -27.4 ps in its reports, the rest so far passing); top: electrical and routing fail (one slew pin, one M3 short), slack, IR, LVS, gatesim, mutants, coverage and power pass, DRC had not ended when this was written | runs/signoff.csv; `signoff run --record` on commits 8a647d2 (cluster, runs/eco-skew-margin.rst), 80f108b (dispatch) and b1a5381 (top) |
 | IR drop | 0.5% in a partition, 1.5% at the top | cluster 0.376%; dispatch 0.459% (second route before the ECO; the new run had not reached ir when this was written); top VDD 0.92%, VSS 0.38% (5.15% before the south halo) | the sign-off runs of runs/eco-clock-skew.rst and runs/tiq_top-route3.rst |
 | DRC | none | cluster, dispatch (second route) and top pass; the top's deck ran on 217 of 1,083 windows | the same records |
 | Skew across levels | at most 100 ps, aim 30 ps | flat on final netlists: 100.2 ps at SS, 0.2 ps over the limit, and 60.9 ps at FF; the top's own registers from 656.3 ps, the clusters' to 756.5 ps; 7,315 hold buffers at the top (115.1 and 67.1 ps on the route before) | `make clock-skew`, runs/tiq_top-route3.rst |
