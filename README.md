@@ -42,7 +42,7 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | Dispatch throughput | 4.0 a cycle | 4.00 | bench `test=workload`, `signoff run --only lock,design,bench,mutants,coverage`, commit 7e818df |
 | Issue throughput | 8.0 in a burst | 8.00 | the same run |
 | Bench runs | all pass | 12 of 12 (16 of 16 items); builds in 198 s unloaded | the same run |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 86.7% and 80% (26 of 30, 16 of 20); cluster 93.3% and 80% (28 of 30, 16 of 20); dispatch 100% and 95% (30 of 30, 19 of 20) | top: `signoff run --only lock,design,bench,mutants`, commit da6058f; cluster: its whole sign-off run on commit 86e9e69 (runs/tiq_cluster-route5.rst); dispatch: `--only lock,design,bench,mutants` with the bench of commit 99b94ee on the RTL of commit 3626b93 (doc/testbench.rst) |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 86.7% and 80% (26 of 30, 16 of 20); cluster 93.3% and 75.0% in its sign-off run on commit 8a647d2 (93.3% and 80% on commit 86e9e69; seven survivors listed in runs/eco-skew-margin.rst); dispatch 100% and 95% (30 of 30, 19 of 20) | top: `signoff run --only lock,design,bench,mutants`, commit da6058f; cluster: its whole sign-off run on commit 86e9e69 (runs/tiq_cluster-route5.rst); dispatch: `--only lock,design,bench,mutants` with the bench of commit 99b94ee on the RTL of commit 3626b93 (doc/testbench.rst) |
 | Coverage | 90% of lines and branches | lines 100% at each level; branches cluster 97.8%, dispatch 98.6%, top 98.5% | the same run |
 | Protocol models | no error | both pass, the pipeline model with review row P-20 (2,362,728 states in 145 s) | `make model`, doc/protocol_models.rst |
 | Four-state reset | no unknown control output | 750 `core_clk` and 81 `cfg_clk` cycles, none unknown; 16 credits back, CTRL reads 0000000f | `make xsim`, commit df49ce9 |
@@ -60,7 +60,7 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | Global-route overflow | none | 0 at every level | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst, runs/tiq_top-route2.rst |
 | Router violations | none | 0 in the cluster (1 h 14 min, 6 threads, 20.3 GB) and dispatch (1 h 14 min, 8 threads, 24.6 GB); the top's latest route ends with 1, an M3 short of `dq_payload[54]` at dispatch's north pin (41 min 12 s, 6 threads, 12.8 GB); 0 on the earlier top routes | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst, runs/tiq_top-route3.rst |
 | SRAM power in sign-off | exactly 1.2 mW each | 1.200000 mW each (1.33 mW in the first run, from the kit's leakage) | `make sram-power` on runs/tiq_cluster-signoff2.rst |
-| Sign-off verdicts | SIGNOFF PASS | cluster SIGNOFF PASS (27 passed); dispatch: its run had not ended when this was written (setup -27.4 ps in its reports, the rest so far passing); top: electrical and routing fail (one slew pin, one M3 short), slack, IR, LVS, gatesim, mutants, coverage and power pass, DRC had not ended when this was written | runs/signoff.csv; `signoff run --record` on commits 8a647d2 (cluster, runs/eco-skew-margin.rst), 80f108b (dispatch) and b1a5381 (top) |
+| Sign-off verdicts | SIGNOFF PASS | cluster SIGNOFF PASS (27 passed); dispatch: no whole run has ended (its run on commit 80f108b, on the earlier machine, was stopped; setup -27.4 ps in its reports); top: electrical and routing fail (one slew pin, one M3 short), slack, IR, LVS, gatesim, mutants, coverage and power pass, DRC had not ended when this was written | runs/signoff.csv; `signoff run --record` on commits 8a647d2 (cluster, runs/eco-skew-margin.rst), 80f108b (dispatch) and b1a5381 (top) |
 | IR drop | 0.5% in a partition, 1.5% at the top | cluster 0.376%; dispatch 0.459% (second route before the ECO; the new run had not reached ir when this was written); top VDD 0.92%, VSS 0.38% (5.15% before the south halo) | the sign-off runs of runs/eco-clock-skew.rst and runs/tiq_top-route3.rst |
 | DRC | none | cluster, dispatch (second route) and top pass; the top's deck ran on 217 of 1,083 windows | the same records |
 | Skew across levels | at most 100 ps, aim 30 ps | flat on final netlists: 100.2 ps at SS, 0.2 ps over the limit, and 60.9 ps at FF; the top's own registers from 656.3 ps, the clusters' to 756.5 ps; 7,315 hold buffers at the top (115.1 and 67.1 ps on the route before) | `make clock-skew`, runs/tiq_top-route3.rst |
