@@ -101,6 +101,27 @@ Clock skew inside the cluster 63.1 ps, latency 302.7 ps at SS. Seven mutants sur
 all kinds, five of control, in ``cl_source.sv`` and the insertion writes of ``cl_sq.sv``); the
 check passes its bars, and no test was added for them in this session.
 
+Dispatch, not ended
+-------------------
+
+Dispatch's detailed route ended with 0 violations after 2 h 46 min on 8 threads (1 h 14 min
+alone before), peak 25.1 GB. Its ECO (commit 30ed382) repeated the threshold swaps of the
+second route to the digit (12 rounds, -35.6 ps, hold +0.5 ps), then:
+
+.. code-block:: text
+
+   eco: skew with 4 ps more uncertainty, worst slack -39.6 ps, tns -7996.4 ps, hold 0.5 ps
+   eco: skew round 1 (02:44:14), 168 clock buffer moves tried, 83 kept; worst slack -34.3 ps,
+        tns -3769.3 ps, hold 0.5 ps
+   eco: skew round 2 (02:58:14), 134 clock buffer moves tried, 15 kept; worst slack -31.4 ps,
+        tns -2928.0 ps, hold 0.5 ps
+
+With the 4 ps taken off, that is -27.4 ps after two rounds, where the swaps without a margin
+reached -27.4 ps after six. A trial takes about 6 s on dispatch (one timing update after a clock
+buffer's swap, at three corners), so a round of 130 to 170 trials takes 14 to 16 minutes, and
+the limit of 5,000 trials does not bound the stage's length there. The stage had not ended when
+this was written, and dispatch had no final database, views or sign-off run on this machine.
+
 Not yet run
 -----------
 
