@@ -85,7 +85,11 @@ proc skew_moves {} {
 # the setup uncertainty of each clock is raised by the margin, read from the
 # level's constraints, and put back after it.
 # At most ten rounds and 5,000 trials in all, each trial being one timing
-# update, so that the stage's length stays bounded and repeats.
+# update, so that the stage's length stays bounded and repeats. A round that
+# raises the worst slack by less than 0.5 ps ends the phase: on dispatch a
+# trial takes about 6 s, and after its second round the rounds kept 3 swaps
+# or fewer and moved the worst slack by 0.1 ps or nothing, at about 12
+# minutes a round.
 set skew_rounds 10
 set skew_trials 5000
 set skew_margin 4
@@ -113,6 +117,7 @@ set trials 0
 for {set round 1} {$round <= $skew_rounds && $wns < 0 && $trials < $skew_trials} {incr round} {
   set moves [skew_moves]
   set kept 0
+  set round_start $wns
   foreach move $moves {
     if {$trials >= $skew_trials} break
     lassign $move buffer way
@@ -134,7 +139,7 @@ for {set round 1} {$round <= $skew_rounds && $wns < 0 && $trials < $skew_trials}
     }
   }
   puts "eco: skew round $round ([clock format [clock seconds] -format %T]), [llength $moves] clock buffer moves tried, $kept kept; worst slack [format %.1f $wns] ps, tns [format %.1f $tns] ps, hold [format %.1f $whs] ps"
-  if {!$kept} break
+  if {!$kept || $wns - $round_start < 0.5} break
 }
 dict for {clock value} $skew_uncertainty {
   set_clock_uncertainty -setup $value [get_clocks $clock]
