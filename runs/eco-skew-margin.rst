@@ -124,7 +124,7 @@ this was written, and dispatch had no final database, views or sign-off run on t
 Its third round ended at 03:10:10: 125 moves tried, 3 kept, worst slack still -31.4 ps (with the
 margin), TNS -2867.7 ps, hold +0.6 ps.
 
-From commit 3f5a8a0 on, a round that raises the worst slack by less than 0.5 ps ends the phase.
+From commit f093cc7 on, a round that raises the worst slack by less than 0.5 ps ends the phase.
 On the figures above, dispatch's phase would end after its third round; that has not been run.
 The cluster's phase ended after its first round on reaching positive slack, which the rule does
 not touch, but the script's content changed, so the cluster's ECO and final stages run again
