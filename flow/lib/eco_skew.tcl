@@ -87,7 +87,7 @@ proc skew_moves {} {
 # At most ten rounds and 5,000 trials in all, each trial being one timing
 # update, so that the stage's length stays bounded and repeats. A round that
 # raises the worst slack by less than 0.5 ps ends the phase: on dispatch a
-# trial takes about 6 s, and after its second round the rounds kept 3 swaps
+# trial takes about 6 s, and after its second round the rounds kept 4 swaps
 # or fewer and moved the worst slack by 0.1 ps or nothing, at about 12
 # minutes a round.
 set skew_rounds 10
