@@ -129,6 +129,10 @@ Open, with the cause:
 - Weakness: the ECO's hold guard and its clock-buffer swaps are judged on the flow's own
   extraction and hold margin of 5 ps; inside the top, flat hold is +0.7 ps at FF. The guard was
   seen to fail on a raised floor (runs/eco-skew-margin.rst).
+- The cluster's SIGNOFF PASS (commit 8a647d2) is on the ECO of commit 30ed382. Commit f093cc7
+  changed the clock-swap script (a round that gains less than 0.5 ps ends the phase), so make
+  runs the cluster's ECO and final stages again, and its sign-off must run again on that database
+  (runs/eco-skew-margin.rst).
 - The top and dispatch figures in this README come from the builds before the machine was
   replaced; the top has not been built again on this machine, and the top's 35% slew margin
   (commit acf2d3a) has not been through a route.
