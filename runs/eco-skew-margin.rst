@@ -10,8 +10,8 @@ final stages on those of commit 30ed382.
 The runs repeat
 ---------------
 
-With the thread counts pinned, every stage up to global route gave the figures of the routes
-recorded before, to the last digit:
+With the thread counts pinned, the clock-tree and global-route figures that the earlier records
+hold came out the same to the last digit (earlier stages' figures were not compared):
 
 .. code-block:: text
 
@@ -60,8 +60,8 @@ own:
    figures: period_ns=1.111 setup_slack_ns=0.005437 hold_slack_ns=0.007814
 
 Setup passes at +5.4 ps and hold at +7.8 ps; the item failed only on its pending row, which was
-then removed (commit 8a647d2). Sign-off read 0.3 ps less than the flow's extraction on this
-route.
+then removed (commit 8a647d2). Sign-off's worst setup slack is 0.3 ps below the flow's
+(+5.7 ps); whether both are on the same path was not read.
 
 ``make tiq_cluster-layout-check``: utilization 53.8% (7,555 of 14,050 um2), still a miss against
 48% within 3 points; all 525 ports on their edges; SLVT 7.3% (4,381 of 59,725 cells).
@@ -118,7 +118,8 @@ second route to the digit (12 rounds, -35.6 ps, hold +0.5 ps), then:
 
 With the 4 ps taken off, that is -27.4 ps after two rounds, where the swaps without a margin
 reached -27.4 ps after six. A trial takes about 6 s on dispatch (one timing update after a clock
-buffer's swap, at three corners), so a round of 130 to 170 trials takes 14 to 16 minutes, and
+buffer's swap, at three corners): round 2's 134 trials took 14 minutes (round 1's start was not
+logged), and
 the limit of 5,000 trials does not bound the stage's length there. The stage had not ended when
 this was written, and dispatch had no final database, views or sign-off run on this machine.
 Its third round ended at 03:10:10: 125 moves tried, 3 kept, worst slack still -31.4 ps (with the

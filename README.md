@@ -15,8 +15,8 @@ each.
 **The design is not signed off.** The ECO on each partition's routed database now also swaps
 clock-tree buffers between thresholds at the ends of failing paths (runs/eco-clock-skew.rst),
 and since commit acf2d3a aims 4 ps past zero while it does (runs/eco-skew-margin.rst). The build
-machine was replaced, and both partitions were built again from committed files; every stage up
-to global route gave the earlier figures exactly. The rebuilt cluster (ECO of commit 30ed382) is
+machine was replaced, and both partitions were built again from committed files; their
+clock-tree and global-route figures came out as recorded before, to the digit. The rebuilt cluster (ECO of commit 30ed382) is
 signed off: SIGNOFF PASS in its whole run on commit 8a647d2, with setup +5.4 ps at SS and hold
 +7.8 ps at FF. The cluster before (route of commit
 e570c5b, ECO of commit 1e26fce) signed off OPEN on setup alone, -0.8 ps at SS on one endpoint,
