@@ -119,8 +119,7 @@ second route to the digit (12 rounds, -35.6 ps, hold +0.5 ps), then:
 With the 4 ps taken off, that is -27.4 ps after two rounds, where the swaps without a margin
 reached -27.4 ps after six. A trial takes about 6 s on dispatch (one timing update after a clock
 buffer's swap, at three corners): round 2's 134 trials took 14 minutes (round 1's start was not
-logged), and
-the limit of 5,000 trials does not bound the stage's length there. The stage had not ended when
+logged), and the limit of 5,000 trials does not bound the stage's length there. The stage had not ended when
 this was written, and dispatch had no final database, views or sign-off run on this machine.
 Its third round ended at 03:10:10: 125 moves tried, 3 kept, worst slack still -31.4 ps (with the
 margin), TNS -2867.7 ps, hold +0.6 ps.
