@@ -1288,6 +1288,7 @@ module tiq_tb;
       two_cancels(cluster, SQ_ENTRIES / 2 + 2, 2);
       load_in_last_entry(cluster);
     end
+    cancels_back_to_back(0);
   endtask
 
   // A copy that reads a missed load and is picked in the cancel cycle loads no ring lane, so its
@@ -1432,6 +1433,69 @@ module tiq_tb;
     expect_issue(first, at + 7, cluster, 0, "load in the last entry");
     expect_issue(first + 1, at + 7 + LOAD_USE, cluster, 1, "reader of the load in the last entry");
     foreach (fillers[i]) check(u_ref.times_issued(fillers[i]) == 1, "reader of a held value ahead of the load not issued once");
+  endtask
+
+  // Two missed loads of one cluster are picked in consecutive cycles. An older reader of the
+  // second load holds its producer back to the first cancel cycle, where the producer's broadcast
+  // is safe but carries the second load's bit at j = 0. Both readers of the producer take that
+  // bit and are voided by the second cancel, the one in src0 after its pick. Above k fillers
+  // that wait for a held value, the loads leave entries k and k + 1 at their picks to the older
+  // reader and the producer, so the readers of the producer take entries k + 2 and k + 3. A
+  // filler is added in each round, and src0 meets the cancel in entries 2 to 20.
+  task automatic cancels_back_to_back(int cluster);
+    int fillers[$];
+    int first;
+    int readers;
+    int producer;
+    int at;
+    int held_register;
+    int loads[2];
+    int producer_register;
+
+    note($sformatf("cancel: readers woken in the first of two back-to-back cancel cycles, in every entry of C%0d sub-queue 0", cluster));
+    held_register = 248;
+    loads = '{249, 250};
+    producer_register = 251;
+    set_ctrl(32'(1 << cluster));
+    u_neighbor.hold(held_register);
+    send('{slow(held_register, -1, -1, PORT_ONE)}, first, at);
+    tick(8);
+
+    for (int k = 0; k + 6 <= SQ_ENTRIES; k++) begin
+      string where;
+      where = $sformatf("entry %0d", k + 2);
+      u_neighbor.force_miss(loads[0]);
+      u_neighbor.force_miss(loads[1]);
+      first = u_rename.push_group('{load(loads[0]), load(loads[1]), alu(-1, loads[1], -1, PORT_ZERO),
+                                     alu(producer_register, loads[1], -1, PORT_ZERO)});
+      readers = u_rename.push_group('{alu(-1, producer_register, -1, PORT_ZERO), alu(-1, -1, producer_register, PORT_ZERO)});
+      producer = first + 3;
+      while (!u_rename.sent_cycle.exists(first)) tick();
+      at = u_rename.sent_cycle[first];
+      wait_done(first, readers - first + 2, "readers woken in the first of two back-to-back cancel cycles", 80);
+
+      // both loads cancelled, the producer and its readers issued again
+      expect_issue(first, at + 7, cluster, 0, "first missed load");
+      expect_issue(first + 1, at + 8, cluster, 0, "second missed load");
+      expect_issue(producer, at + 13, cluster, 0, "producer picked in the first cancel cycle", 0);
+      expect_issue(readers, at + 14, cluster, 0, $sformatf("reader in src0, %s, picked in the second cancel cycle", where), 0);
+      check(u_ref.times_issued(producer) == 2 && u_ref.times_issued(readers) == 2 && u_ref.times_issued(readers + 1) == 1,
+            $sformatf("producer and its readers in src0 (%s) and src1 issued %0d, %0d and %0d times, expected 2, 2 and 1", where,
+                      u_ref.times_issued(producer), u_ref.times_issued(readers), u_ref.times_issued(readers + 1)));
+      check(u_ref.issue_cycle(readers) == u_ref.issue_cycle(producer) + ONE_CYCLE_USE && u_ref.issue_cycle(readers + 1) > u_ref.issue_cycle(readers),
+            $sformatf("readers in src0 (%s) and src1 issued again at %0d and %0d, after the producer at %0d", where,
+                      u_ref.issue_cycle(readers), u_ref.issue_cycle(readers + 1), u_ref.issue_cycle(producer)));
+
+      // add a filler below the next round
+      fillers.push_back(u_rename.push(alu(-1, held_register, -1, PORT_ZERO)));
+      drain_queue();
+      tick(4);
+    end
+
+    u_neighbor.release_at(held_register, cycle + 1);
+    settle("back-to-back cancels");
+    foreach (fillers[i]) check(u_ref.cluster_of(fillers[i]) == cluster && u_ref.port_of(fillers[i]) == 0, "filler left its sub-queue");
+    set_ctrl(32'hF);
   endtask
 
   // Consumers of a missed load in every entry of a sub-queue, behind fillers that wait for a
