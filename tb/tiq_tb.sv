@@ -1814,6 +1814,8 @@ module tiq_tb;
     flushed_copies_both_queues(3, 1);
     flushed_copies_both_queues(0, 1);
     queued_reports(0, 1);
+    reports_in_every_entry(0);
+    reports_in_every_entry(1);
 
     note("flush: random flushes in mid-traffic");
     u_neighbor.miss_percent = miss_percent;
@@ -1911,6 +1913,71 @@ module tiq_tb;
       expect_copy(later, values[k], at + 7, home, target, $sformatf("new copy of r%0d after the queued reports", values[k]));
       expect_issue(later, at + 15, target, -1, $sformatf("reader of r%0d after the queued reports", values[k]));
     end
+    set_ctrl(32'hF);
+  endtask
+
+  // Readers in C1 of a held value of C0 take their copy into C0 sub-queue s, whose entries below
+  // e wait for values of their own, for every e from the top down. Sub-queue 1 is kept full for
+  // s = 0, since a copy takes sub-queue 0 only then. A flush removes each reader while its copy
+  // is in the slot and again in the first insertion cycle, and the copy is reported from entry e.
+  // Each report clears the target bit, so every reader takes a copy of its own.
+  task automatic reports_in_every_entry(int sub_queue);
+    int offsets[2] = '{1, 2};
+    int value;
+    int fillers[$];
+    int first;
+    int at;
+    int reader;
+    int later;
+    logic [31:0] copies_before;
+    logic [31:0] copies_after;
+    logic [1:0] port;
+
+    note($sformatf("flush: copies reported from every entry of C0 sub-queue %0d", sub_queue));
+    value = 184;
+    port = sub_queue == 0 ? PORT_ZERO : PORT_ONE;
+    set_ctrl(32'h1);
+    u_neighbor.hold(value);
+    for (int e = 0; e < SQ_ENTRIES; e++) u_neighbor.hold(160 + e);
+    send('{slow(value)}, first, at);
+    for (int e = 0; e < SQ_ENTRIES; e += 4) void'(u_rename.push_group('{slow(160 + e), slow(161 + e), slow(162 + e), slow(163 + e)}));
+    drain_queue();
+    tick(12);
+
+    // fill the sub-queue, each entry waiting for a value of its own
+    if (sub_queue == 0) begin
+      for (int i = 0; i < SQ_ENTRIES; i++) fillers.push_back(u_rename.push(alu(-1, value, -1, PORT_ONE)));
+    end
+    for (int e = 0; e < SQ_ENTRIES; e++) fillers.push_back(u_rename.push(alu(-1, 160 + e, -1, port)));
+    drain_queue();
+    tick(12);
+    u_cfg.read(ADDR_CNT_COPY, copies_before);
+    set_ctrl(32'h2);
+
+    // free entry e and flush a reader at each offset
+    for (int e = SQ_ENTRIES - 1; e >= 0; e--) begin
+      u_neighbor.release_at(160 + e, cycle + 1);
+      tick(8);
+      foreach (offsets[k]) begin
+        send('{alu(-1, value)}, reader, at);
+        while (cycle < at + 1 + offsets[k]) tick();
+        u_rename.flush((int'(u_rename.pushed_rob[reader]) + ROB_TAGS - 1) % ROB_TAGS);
+        tick(14);
+      end
+    end
+    u_neighbor.release_at(value, cycle + 1);
+    settle("copies reported from every entry");
+    u_cfg.read(ADDR_CNT_COPY, copies_after);
+    check(copies_after - copies_before == 32'(2 * SQ_ENTRIES),
+          $sformatf("copies reported from every entry of C0 sub-queue %0d: %0d readers took %0d copies, expected one each",
+                    sub_queue, 2 * SQ_ENTRIES, copies_after - copies_before));
+    foreach (fillers[i]) check(u_ref.cluster_of(fillers[i]) == 0 && u_ref.times_issued(fillers[i]) == 1, "filler left C0 or issued twice");
+
+    // the last report cleared the target, so a new reader takes a copy
+    send('{alu(-1, value)}, later, at);
+    settle("reader after the reports from every entry");
+    expect_copy(later, value, at + 7, 0, 1, $sformatf("new copy of r%0d after the reports from C0 sub-queue %0d", value, sub_queue));
+    expect_issue(later, at + 15, 1, -1, $sformatf("reader of r%0d after the reports from C0 sub-queue %0d", value, sub_queue));
     set_ctrl(32'hF);
   endtask
 
