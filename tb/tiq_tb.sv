@@ -1474,7 +1474,7 @@ module tiq_tb;
       at = u_rename.sent_cycle[first];
       wait_done(first, readers - first + 2, "readers woken in the first of two back-to-back cancel cycles", 80);
 
-      // both loads cancelled, the producer and its readers issued again
+      // check the cancelled loads, the producer and its readers
       expect_issue(first, at + 7, cluster, 0, "first missed load");
       expect_issue(first + 1, at + 8, cluster, 0, "second missed load");
       expect_issue(producer, at + 13, cluster, 0, "producer picked in the first cancel cycle", 0);
@@ -1973,7 +1973,7 @@ module tiq_tb;
                     sub_queue, 2 * SQ_ENTRIES, copies_after - copies_before));
     foreach (fillers[i]) check(u_ref.cluster_of(fillers[i]) == 0 && u_ref.times_issued(fillers[i]) == 1, "filler left C0 or issued twice");
 
-    // the last report cleared the target, so a new reader takes a copy
+    // read the value again after the last report
     send('{alu(-1, value)}, later, at);
     settle("reader after the reports from every entry");
     expect_copy(later, value, at + 7, 0, 1, $sformatf("new copy of r%0d after the reports from C0 sub-queue %0d", value, sub_queue));
