@@ -1919,7 +1919,8 @@ module tiq_tb;
   // Readers in C1 of a held value of C0 take their copy into C0 sub-queue s, whose entries below
   // e wait for values of their own, for every e from the top down. Sub-queue 1 is kept full for
   // s = 0, since a copy takes sub-queue 0 only then. A flush removes each reader while its copy
-  // is in the slot and again in the first insertion cycle, and the copy is reported from entry e.
+  // is in the first insertion cycle and again in the second, and the copy is reported from
+  // entry e.
   // Each report clears the target bit, so every reader takes a copy of its own.
   task automatic reports_in_every_entry(int sub_queue);
     int offsets[2] = '{1, 2};
