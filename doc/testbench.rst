@@ -59,9 +59,12 @@ Plusargs                  What the run covers
 ``+test=cancel``          load cancels: local and remote consumers, copies on the ring and in
                           the cancel cycle, second-level dependents, consumers in every entry
                           and insertion cycle, two cancels close together, a load in the last
-                          entry
+                          entry, readers woken in the first of two back-to-back cancels (C0
+                          sub-queue 0, src0 in entries 2 to 20)
 ``+test=flush``           flushes at every insertion offset, across the tag wrap, of the whole
-                          window, flushed copies and their reports, random flushes in traffic
+                          window, flushed copies and their reports, copies flushed in the
+                          first and second insertion cycles and reported from every entry of
+                          both sub-queues of C0, random flushes in traffic
 ``+test=credits``         credits, full buffer and sub-queues, disabled clusters
 ``+test=regs``            register port: reset values, decoding, counters, requests that meet
 ``+test=reset``           each reset alone in mid-traffic, short resets, accesses around them,
@@ -83,8 +86,8 @@ You run the bench in sign-off, which builds it and runs all twelve runs:
    signoff run signoff/tiq_top.toml --only lock,design,bench --out build/signoff/top.bench
 
 Its log of each run is ``bench/run.NAME.log`` under the ``--out`` folder, with the command that
-repeats it beside it. The build takes about four minutes on three threads, and the twelve runs
-take about 15 s together.
+repeats it beside it. The build takes about nine minutes on three threads, and the twelve runs
+take about 35 s together.
 
 Start-up and reset
 ------------------
@@ -121,7 +124,7 @@ prints the case in which the check first failed, writes ``build/faults/summary.t
 with 1 when the unchanged RTL fails or a fault is missed. Set ``FAULT_THREADS`` for the build
 (3 by default) and ``FAULT_WORK`` for another folder.
 
-.. list-table:: Faults of scripts/bench_faults.sh. The first 21 ran at commit ecb847e (three parts in parallel, one thread each), where the unchanged RTL passed cancel, fill, flush, reset and steer. The last six ran with FAULT_CLEAN=1 and FAULT_THREADS=4, the reset faults on the bench of commit 99b94ee and the steer faults on that of commit e67bf09, whose steer cases have not changed since; the unchanged RTL passed reset and steer
+.. list-table:: Faults of scripts/bench_faults.sh. The first 21 ran at commit ecb847e (three parts in parallel, one thread each), where the unchanged RTL passed cancel, fill, flush, reset and steer. The next six ran with FAULT_CLEAN=1 and FAULT_THREADS=4, the reset faults on the bench of commit 99b94ee and the steer faults on that of commit e67bf09, whose steer cases have not changed since; the unchanged RTL passed reset and steer. The last three ran on the bench of commit 014c78c with FAULT_THREADS=3 and without FAULT_CLEAN; the unchanged RTL passed all twelve runs in sign-off's bench check of each level on the same cases
    :header-rows: 1
    :widths: 26 30 20 34
 
@@ -242,6 +245,22 @@ with 1 when the unchanged RTL fails or a fault is missed. Set ``FAULT_THREADS`` 
      - ``+test=steer``, slot 1, src1
      - follower in slot 1 reading the producer's value in src1 issued in C1 with 0 copies,
        expected another cluster and a copy from C1
+   * - readers woken in the first of two back-to-back cancels
+     - safe_broadcast_bit: a safe grant broadcast of sub-queue 0 passes on no bit at j = 0
+     - ``+test=cancel``, reader in src0 of entry 2
+     - producer and its readers in src0 (entry 2) and src1 issued 2, 1 and 1 times, expected 2,
+       2 and 1
+   * - copies reported from every entry of sub-queue 0
+     - report_entry_lost: sub-queue 0 loses the report of a flushed copy that takes entry 2
+     - ``+test=flush``, C0 sub-queue 0
+     - copies reported from every entry of C0 sub-queue 0: 48 readers took 43 copies, expected
+       one each
+   * - copies reported from every entry of sub-queue 1
+     - report_entry_stale: entry 19 of sub-queue 1 keeps its old register and target for a copy
+       flushed before the second insertion cycle
+     - ``+test=flush``, C0 sub-queue 1
+     - copies reported from every entry of C0 sub-queue 1: 48 readers took 9 copies, expected
+       one each
 
 
 Gaps
@@ -257,12 +276,17 @@ The following were not shown or are open. Report them as misses, not passes.
   its own case.
 - The dispatch's mutant with no reset of ``hold_count`` survives. It cannot be seen through the
   top (section Mutants).
+- The cluster's mutants 92 and 103 survive. The first changes no output, and the second cannot
+  be seen through the top (section Mutants).
+- The cluster's ``mutants`` check has not been run with the new cancel and flush cases. Their
+  survivors were run one at a time instead.
+- The back-to-back cancels and the reports from every entry run in C0 only.
 
 Mutants
 -------
 
 Sign-off's ``mutants`` check runs the twelve runs on mutants of each level's RTL. The cluster's
-figures come from the bench of commit ecb847e on the RTL of commit c6836a0. The dispatch's
+figures come from its whole sign-off run on commit 8a647d2. The dispatch's
 come from this command, with ``--out build/signoff/mut0`` at commit 3626b93 (before) and
 ``--out build/signoff/mut2`` at commit 99b94ee (after), on the RTL of commit 3626b93 in both:
 
@@ -273,10 +297,7 @@ come from this command, with ``--out build/signoff/mut0`` at commit 3626b93 (bef
 ==================  ===================  ==================  =================================
 Level               All (bar 85%)        Control (bar 70%)   Survivors
 ==================  ===================  ==================  =================================
-cluster             93.3% (28 of 30)     80% (16 of 20)      cl_source merged_safe of entry
-                                                             15; insertion write_report,
-                                                             write_busy and write_valid terms
-                                                             of cl_sq; fill[11]
+cluster             93.3% (28 of 30)     75% (15 of 20)      the seven below
 dispatch, before    86.7% (26 of 30)     90% (18 of 20)      the six below
 dispatch, after     100% (30 of 30)      95% (19 of 20)      ``hold_count`` reset in
                                                              ``dp_steer``
@@ -306,6 +327,75 @@ Mutant  Change                                           Outcome
                                                          sweep
 102     ``dp_steer`` ``hold_count`` is not reset         left: not observable through the top
 ======  ===============================================  =====================================
+
+The cluster's survivors, and what became of them. Sign-off names the expression of each, and
+the entry of an insertion or fill term is the one whose gate carries the mutant in sign-off's
+mutated netlist, since Yosys keeps one such gate for each entry.
+
+======  ===============================================  =====================================
+Mutant  Change                                           Outcome
+======  ===============================================  =====================================
+25      ``cl_source`` of sub-queue 0, entry 15, src0:    caught by the readers woken in the
+        the safe term of grant broadcast 0 inverted in   first of two back-to-back cancels
+        bit 0 of ``merged_safe``                         (cancel run), reader in src0 of
+                                                         entry 15
+31      ``cl_sq`` sub-queue 0, entry 2:                  caught by the reports from every
+        ``write_report`` inverted in ``insert``, so a    entry (flush run), sub-queue 0
+        flushed copy that takes entry 2 is never
+        reported
+92      ``cl_sq`` sub-queue 1, entry 19:                 equivalent, see below
+        ``write_valid`` stuck at 1 in ``insert``
+95      ``cl_sq`` sub-queue 0, entry 12: ``write_busy``  caught by the reports from every
+        inverted in ``fill``, so a copy flushed before   entry, sub-queue 0
+        the second insertion cycle is reported with the
+        register and target of the cycle before
+97      ``cl_sq`` sub-queue 1, entry 19: ``write_busy``  caught by the reports from every
+        stuck at 0 in ``fill``, so the same report       entry, sub-queue 1
+        carries the entry's old register and target
+98      ``cl_sq`` sub-queue 1, entry 15:                 caught by the reports from every
+        ``write_report`` stuck at 0 in ``insert``        entry, sub-queue 1
+103     ``cl_sq`` sub-queue 1, entry 11: ``load_q``      equivalent in the top, see below
+        loaded in every cycle except its fill cycle
+======  ===============================================  =====================================
+
+The earlier cases reached only the lowest free entries with a report, and no safe broadcast
+carried a bit at j = 0. Each mutant was run on its own, with sign-off's mutated netlist of that
+run built with the bench of commit 714a0fe, selected by its ``+signoff_mutant`` plusarg. The
+five caught ones fail their run with these first lines, and the unmutated netlist passes all
+twelve runs:
+
+.. code-block:: text
+
+   25  cancel  producer and its readers in src0 (entry 15) and src1 issued 2, 1 and 1 times,
+               expected 2, 2 and 1
+   31  flush   copies reported from every entry of C0 sub-queue 0: 48 readers took 43 copies,
+               expected one each
+   95  flush   copies reported from every entry of C0 sub-queue 0: 48 readers took 23 copies,
+               expected one each
+   97  flush   copies reported from every entry of C0 sub-queue 1: 48 readers took 9 copies,
+               expected one each
+   98  flush   copies reported from every entry of C0 sub-queue 1: 48 readers took 17 copies,
+               expected one each
+
+Mutant 92 changes no output. It only differs from the RTL when entry 19 is the first free entry
+and neither ``write_valid`` nor ``write_report`` is set. A free entry has ``valid_q`` and
+``report_q`` low, and both branches then leave them low, because every departure and lost-copy
+term of the other branch is gated by ``valid_q``. The registers that do differ (``issued_q``,
+``flushed_q``, the reorder tag, ``copy_q`` and the source ready and shadow bits) are read only
+through terms gated by ``valid_q`` or by the entry's own next state, and the entry becomes valid
+or reported only by an insertion, which writes all of them. Sign-off proved the same mutant in
+sub-queue 0 (number 106, entry 6) equivalent in the same run, and the proof of 92 did not end.
+All twelve runs pass with it.
+
+Mutant 103 cannot be seen through the top. ``load_q`` of sub-queue 1 is read only by the
+broadcast and delayed kinds of a granted, and therefore valid, entry (``pick_load`` of sub-queue
+1 is left open). Entry 11 becomes valid only in a fill cycle, so the mutant shows only when
+``write_load`` of slot 1 is set in a cycle in which the entry is valid or in the cycle before its
+fill. That flag is the slot's ``load`` two cycles earlier, which ``dp_out`` sets only for a
+micro-op placed in that slot. The port rule in ``dp_steer`` allows a load sub-queue 0 alone, and
+every option needs its sub-queue allowed, so no load is placed in slot 1 and the flag stays low
+after reset. At the cluster's own ports ``dq_s1_load`` is free, which is why sign-off's proof
+keeps the mutant. All twelve runs pass with it.
 
 The ``hold_count`` survivor cannot be caught by any run of the top's bench. Without its reset,
 a flush in one of the last cycles before a core reset leaves a count behind, at most
