@@ -54,11 +54,17 @@ proc balance_clock_input {cell} {
   return $inputs
 }
 
-# Groups of sinks, each with the pin where a delay buffer goes and the late
+# Groups of sinks, each with the pins where a delay buffer goes and the late
 # arrival of its registers: the registers behind each leaf driver of the
-# top, and each partition's clock pin with its own insertion added
+# top, and each partition's clock pin with its own insertion added. A driver
+# that also feeds other clock cells (a long-wire buffer of the tree, say) is
+# not delayed as a whole, since that would move every group below it: its
+# registers alone get the buffer. In the tree stage of commit 9568d40 the
+# groups below such drivers were pushed up to 63 ps past the latest one, and
+# the flush stage's registers there began the hold repair 143 ps short.
 proc balance_groups {} {
   set groups {}
+  set members {}
   foreach pin [all_registers -clock_pins -clock core_clk] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell ref_name] in {tiq_cluster tiq_dispatch}} continue
@@ -67,11 +73,18 @@ proc balance_groups {} {
       error "balance: the clock of [get_full_name $pin] has [llength $driver] drivers"
     }
     dict lappend groups [get_full_name $driver] [balance_arrival $pin]
+    dict lappend members [get_full_name $driver] [get_full_name $pin]
   }
   set found {}
   dict for {driver times} $groups {
-    set input [balance_clock_input [get_cells -of_objects [get_pins $driver]]]
-    dict set found [get_full_name $input] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"]
+    set sinks [dict get $members $driver]
+    if {[llength $loads] == [llength $sinks]} {
+      set where [get_full_name [balance_clock_input [get_cells -of_objects [get_pins $driver]]]]
+    } else {
+      set where $sinks
+    }
+    dict set found $where [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   }
   foreach inst {u_cluster0 u_cluster1 u_cluster2 u_cluster3 u_dispatch} {
     set master [get_property [get_cells $inst] ref_name]
@@ -108,11 +121,14 @@ set target [tcl::mathfunc::max {*}[dict values $groups]]
 set added 0
 for {set round 1} {$round <= 16} {incr round} {
   set moved 0
-  dict for {pin time} $groups {
+  dict for {pins time} $groups {
     if {$target - $time < 9.0} continue
-    set load [get_pins $pin]
-    insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $load]] \
-      -load_pins $load -buffer_name clock_balance_$added
+    set loads [get_pins $pins]
+    set net [lsort -unique [lmap load $loads {get_full_name [get_nets -of_objects $load]}]]
+    if {[llength $net] != 1} {
+      error "balance: the group at [lindex $pins 0] spans [llength $net] nets"
+    }
+    insert_buffer -buffer_cell $cell -net $net -load_pins $loads -buffer_name clock_balance_$added
     incr added
     incr moved
   }
