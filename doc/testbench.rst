@@ -276,17 +276,17 @@ The following were not shown or are open. Report them as misses, not passes.
   its own case.
 - The dispatch's mutant with no reset of ``hold_count`` survives. It cannot be seen through the
   top (section Mutants).
-- The cluster's mutants 92 and 103 survive. The first changes no output, and the second cannot
-  be seen through the top (section Mutants).
-- The cluster's ``mutants`` check has not been run with the new cancel and flush cases. Their
-  survivors were run one at a time instead.
+- The cluster's mutants 92, 103 and 106 survive. The first and third change no output, and the
+  second cannot be seen through the top (section Mutants).
 - The back-to-back cancels and the reports from every entry run in C0 only.
 
 Mutants
 -------
 
 Sign-off's ``mutants`` check runs the twelve runs on mutants of each level's RTL. The cluster's
-figures come from its whole sign-off run on commit 8a647d2. The dispatch's
+figures before come from its whole sign-off run on commit 8a647d2, and those after from
+``signoff run signoff/tiq_cluster.toml --only lock,design,bench,mutants,coverage -j 3`` with the
+bench of commit c2feffd (the same draw of 50 mutants). The dispatch's
 come from this command, with ``--out build/signoff/mut0`` at commit 3626b93 (before) and
 ``--out build/signoff/mut2`` at commit 99b94ee (after), on the RTL of commit 3626b93 in both:
 
@@ -297,7 +297,8 @@ come from this command, with ``--out build/signoff/mut0`` at commit 3626b93 (bef
 ==================  ===================  ==================  =================================
 Level               All (bar 85%)        Control (bar 70%)   Survivors
 ==================  ===================  ==================  =================================
-cluster             93.3% (28 of 30)     75% (15 of 20)      the seven below
+cluster, before     93.3% (28 of 30)     75% (15 of 20)      the seven below
+cluster, after      100% (30 of 30)      85% (17 of 20)      92, 103 and 106
 dispatch, before    86.7% (26 of 30)     90% (18 of 20)      the six below
 dispatch, after     100% (30 of 30)      95% (19 of 20)      ``hold_count`` reset in
                                                              ``dp_steer``
@@ -385,7 +386,9 @@ term of the other branch is gated by ``valid_q``. The registers that do differ (
 through terms gated by ``valid_q`` or by the entry's own next state, and the entry becomes valid
 or reported only by an insertion, which writes all of them. Sign-off proved the same mutant in
 sub-queue 0 (number 106, entry 6) equivalent in the same run, and the proof of 92 did not end.
-All twelve runs pass with it.
+All twelve runs pass with it. In the two later runs (the whole sign-off run on commit 9568d40,
+93.3% and 70%, and the run with the new cases), the proof of 106 did not end either, so it is
+listed as a survivor; the argument above holds for it unchanged.
 
 Mutant 103 cannot be seen through the top. ``load_q`` of sub-queue 1 is read only by the
 broadcast and delayed kinds of a granted, and therefore valid, entry (``pick_load`` of sub-queue
