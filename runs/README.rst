@@ -68,6 +68,14 @@ ECO, clock-buffer swaps    ``tiq_dispatch``     ECO          -27.4     -1.31    
 route, south halo, branch  ``tiq_top``          ECO          22.2      0.0         21.5     0         1      75,800      ``tiq_top-route3.rst``
 ECO, swaps with margin     ``tiq_cluster``      ECO          5.7       0.0         7.8                       7,555       ``eco-skew-margin.rst``
 slack only, swap margin    ``tiq_cluster``      sign-off     5.4       0.0         7.8                       7,555       ``eco-skew-margin.rst``
+ECO, round rule            ``tiq_cluster``      ECO          5.7       0.0         7.8                       7,555       ``eco-skew-margin.rst``
+sign-off, round rule       ``tiq_cluster``      sign-off     5.4       0.0         7.8      0         0      7,555       ``eco-skew-margin.rst``
+ECO, round rule            ``tiq_dispatch``     ECO          -27.4     -1.65       0.6                       8,250       ``eco-skew-margin.rst``
+sign-off, round rule       ``tiq_dispatch``     sign-off     -27.4     -3.38       0.6      0         0      8,250       ``eco-skew-margin.rst``
+clock tree, nested groups  ``tiq_top``          clock tree   -19.2     -0.16       -22.0                                 ``tiq_top-route4.rst``
+clock tree, balance fix    ``tiq_top``          clock tree   -10.2     -0.03       60.0                                  ``tiq_top-route4.rst``
+global route, balance fix  ``tiq_top``          global rt.   -47.4     -0.29       51.2     0                            ``tiq_top-route4.rst``
+route and ECO, bal. fix    ``tiq_top``          ECO          10.3      0.0         21.2              0      75,843      ``tiq_top-route4.rst``
 sign-off, swap margin      ``tiq_cluster``      sign-off     5.4       0.0         7.8      0         0      7,555       ``eco-skew-margin.rst``
 =========================  ===================  ===========  ========  ==========  =======  ========  =====  ==========  ================================
 
@@ -82,3 +90,7 @@ were stopped during setup repair and give the worst slack and TNS that repair ha
 area of a synthesis row is the cell area with macros, and that of a placement row includes taps
 and repair buffers. The top's rows time the partitions by their timing models, in functional
 mode with ``scan_en`` held low, and their area includes the five partitions (61,634 um2).
+The top's clock-tree rows give the worst slack and TNS that the tree stage's setup repair ended
+with, and the hold of the stage's own report. That report's worst setup (-1.52 ns) was not
+traced. A scratch session on the first run's database found ``scan_en``'s paths worst there
+(-702 ps into a clock gate's test enable), and the flow leaves ``scan_en`` free in that stage.

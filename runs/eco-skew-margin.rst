@@ -130,8 +130,68 @@ The cluster's phase ended after its first round on reaching positive slack, whic
 not touch, but the script's content changed, so the cluster's ECO and final stages run again
 under make, and its sign-off run (commit 8a647d2) is on the database before that change.
 
-Not yet run
------------
+The rerun with the round rule
+-----------------------------
 
-The top's slew margin of 35% (commit acf2d3a) has not been through a route: no top was built on
-this machine when this was written.
+``make tiq_cluster-final NUM_CORES=6`` and ``make tiq_dispatch-final NUM_CORES=8`` at commit
+9568d40 ran both ECO and final stages again on the routed databases above, side by side. The
+cluster's ECO repeated its figures to the digit (one round of clock swaps, 7 kept, +5.7 ps with
+the constraints' uncertainty, hold +7.8 ps), in about 11 minutes (04:22 to 04:33). Dispatch's repeated its threshold
+swaps (-35.6 ps, hold +0.5 ps) and then:
+
+.. code-block:: text
+
+   eco: skew round 1 (05:25:16), 168 clock buffer moves tried, 83 kept; worst slack -34.3 ps, ...
+   eco: skew round 2 (05:43:41), 134 clock buffer moves tried, 15 kept; worst slack -31.4 ps, ...
+   eco: skew round 3 (05:59:09), 125 clock buffer moves tried, 3 kept; worst slack -31.4 ps,
+        tns -2867.7 ps, hold 0.6 ps
+   eco: skew, 101 clock buffers swapped in 309 trials; worst slack -27.4 ps with the
+        constraints' uncertainty
+
+The round rule ended the phase after round 3, as expected. The stage took about 1 h 38 min
+(04:21 to 05:59): the threshold swaps about 30 minutes, and the first round of clock swaps 25 to
+33 minutes (its start was not logged), beside the cluster's sign-off run.
+
+The views of both partitions were written from these final databases, one OpenSTA session a
+corner (``make build/views/<level>_<corner>.lib VIEW_STAGE=6_final``).
+
+Whole sign-off runs on this build
+---------------------------------
+
+``signoff run signoff/tiq_cluster.toml -j 4 --record`` on commit 9568d40 gave SIGNOFF PASS
+(27 passed, 1 h 35 min, with a 5-minute pause when memory ran short), with the same figures as
+the run on commit 8a647d2: setup +5.4 ps at SS, hold +7.8 ps at FF, power 11.22 mW, IR 0.376%.
+Its mutants came out at 93.3% and 70.0% (14 of 20 in control, the bar being 70%): mutant 106,
+proved equivalent in the earlier run, was left undecided this time.
+
+``signoff run signoff/tiq_dispatch.toml -j 4 --record`` on commit c2feffd (the same RTL and
+layout, with the bench's new cases) is dispatch's first whole run to end, in 1 h 32 min:
+
+.. code-block:: text
+
+   OPEN  slack  setup/func/SS: -0.027366 ns, u_steer/has_room[5]$_SDFF_PN1_/QN to
+                u_out/slot[493]$_SDFF_PP1_/D; 423 of 8816 endpoints miss, by 3.382 ns in all
+   SIGNOFF OPEN tiq_dispatch (not signed off): 25 passed; open: slack
+
+=============  ==============================================
+Item           Dispatch, this run
+=============  ==============================================
+Setup, SS      -27.4 ps (423 endpoints, 3.38 ns in all)
+Hold           +0.56 ps, the lowest over the modes and corners
+IR drop        VDD 0.437%, VSS 0.452% (limit 0.5%)
+Power          14.02 mW (TT, ``test=workload``)
+Coverage       100% of lines, 98.7% of branches
+Mutants        100% (30 of 30), 95% in control (19 of 20)
+DRC            pass, on 39 of 195 windows
+=============  ==============================================
+
+Every other item passed, so slack is dispatch's one open item (signoff/pending).
+
+The cluster's mutants with the new bench
+----------------------------------------
+
+``signoff run signoff/tiq_cluster.toml --only lock,design,bench,mutants,coverage -j 3`` on commit
+c2feffd, whose cancel and flush runs have the new cases for the seven survivors
+(doc/testbench.rst, section Mutants), drew the same 50 mutants and caught 100% (30 of 30) and 85%
+in control (17 of 20). Mutants 25, 31, 95, 97 and 98 are caught; 92, 103 and 106 survive, and
+doc/testbench.rst gives the reason that none of them can be seen at the top's pins.

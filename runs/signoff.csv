@@ -20,10 +20,10 @@ tiq_dispatch,core_area_um2,17301.4
 tiq_dispatch,die_area_um2,17433
 tiq_dispatch,excepted_endpoints,0
 tiq_dispatch,exceptions,2
-tiq_dispatch,hold_slack_ns,0.000489
+tiq_dispatch,hold_slack_ns,0.000564
 tiq_dispatch,period_ns,1.111
-tiq_dispatch,power_mw,14.0936
-tiq_dispatch,setup_slack_ns,-0.036941
+tiq_dispatch,power_mw,14.025
+tiq_dispatch,setup_slack_ns,-0.027366
 tiq_dispatch,synth_cells,61214
 tiq_dispatch,timed_endpoints,19054
 tiq_dispatch,wire_length_um,650943
