@@ -53,8 +53,28 @@ The detailed route ended clean. The M3 short at dispatch's westmost north pins, 
 commit b1a5381, did not come back, although nothing was changed to remove it: the router's
 other choices left that corner clear this time, so the cause is not shown to be gone.
 
-The ring stations' slew (one pin at 0.352 ns on the route of commit b1a5381) is judged by the
-sign-off run below.
+Sign-off
+--------
+
+A first ``signoff run signoff/tiq_top.toml -j 4 --record`` (commit 9eae101) failed electrical
+only because the pending row for the ring stations' slew had nothing under it ("nothing fails
+under the pending row tiq_top:electrical: remove the row"): the worst slew pin is now
+``wire1644/A`` at 0.283 ns against 0.32. The run was stopped, the top's slew and short rows
+were taken off the pending list (commit 33acbd7), and the whole run was started again on that
+commit. When this was written it had passed, among others:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed (by the partitions' views: setup +6.3 ps at SS,
+                      hold +21.2 ps in its reports)
+   PASS  electrical   13 of 13 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs, power, macros, bench (16 of 16), ir (VDD 1.10%, VSS 0.53%), coverage, gatesim,
+         equiv, rtl, crossings, grid, parasitics, corners, placement, sdc, constrained, exceptions
+
+Its mutants, DRC and levels had not ended. Its levels item needs a passing run of every
+partition on the same GDS, and dispatch's run is OPEN, so the top cannot pass while dispatch's
+setup stays open.
 
 Layout targets
 --------------
@@ -94,3 +114,50 @@ earliest pin is the register port's ``u_regs/counter[171]`` at 700.3 ps and the 
 was not measured, since the run before it was stopped in its tree stage. A balance on the routed
 clock wires, or an ECO on the clock buffers of the latest cluster's branch, would be needed; it
 was not tried.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the final netlists and SPEF of all three levels:
+
+=============  ==============  ==============
+Mode, corner   Setup (ps)      Hold (ps)
+=============  ==============  ==============
+func, SS       -68.4           +0.7
+func, FF       +152.1          +0.6
+shift, SS      +861.2          +0.7
+shift, FF      +992.1          +0.6
+=============  ==============  ==============
+
+The worst path (``build/checks/flat/timing_func_slow.rpt``) is the rename link into dispatch:
+
+.. code-block:: text
+
+   Startpoint: rn_valid[3] (input port clocked by core_clk)
+   Endpoint: u_dispatch/u_inbuf/entry[11][6]$_DFFE_PP_
+                      500.0 1319.6 v input external delay
+       16   11.2   50.1   62.2 1457.5 v u_dispatch/u_inbuf/_14422_/Y (AND2x2_ASAP7_75t_SL)
+       22   25.6  142.7   68.8 1708.0 ^ u_dispatch/u_inbuf/fanout21515/Y (BUFx2_ASAP7_75t_SL)
+       24   25.1  142.8   78.2 1786.1 ^ u_dispatch/u_inbuf/fanout21514/Y (BUFx2_ASAP7_75t_SL)
+                  17.5    0.0 1838.4 ^ u_dispatch/u_inbuf/entry[11][6]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_SL)
+                  19.5    0.5 1823.6 ^ u_dispatch/u_inbuf/entry[11][6]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_SL)
+                               -68.4   slack (VIOLATED)
+
+The input is launched 500 ps after the constraints' mean clock arrival (819.6 ps), and the
+dispatch register takes its clock at 712.6 ps, 107 ps earlier, so the path has 450 ps from the
+die pin to its capture and takes 519. Of the 511 ps after the die pin, 381 ps lie after the
+first gate, in buffers that fan rename's valid out to the input buffer's entries. The port budgets (``build/checks/flat/budgets_func_slow.txt``)
+show the 316 ``rn_`` inputs 166.9 ps late against that budget, 48 of them failing, and the
+clusters' ``res_`` inputs from the die down to -14.8 ps. The same-cycle change to the input buffer
+in runs/tiq_dispatch-rtl-same-cycle.rst gained 57 ps on this path at synthesis, and was not
+merged.
+
+Scan and four-state simulation
+------------------------------
+
+``make scan-sim`` passed on the routed netlists of all three levels: the top's chains 0 to 7 hold
+2,828 to 2,833 flops through all five partitions, and chain 8 76 flops on ``cfg_clk``. ``make
+xsim`` passed: 750 ``core_clk`` and 81 ``cfg_clk`` cycles with no unknown control output.
+
+The top's final netlist holds 15,572 cells of its own, 7,880 of them named ``hold*`` by the hold
+repairs (the tree and global-route stages report 355 and 750 inserted).
