@@ -72,7 +72,7 @@ ECO, round rule            ``tiq_cluster``      ECO          5.7       0.0      
 sign-off, round rule       ``tiq_cluster``      sign-off     5.4       0.0         7.8      0         0      7,555       ``eco-skew-margin.rst``
 ECO, round rule            ``tiq_dispatch``     ECO          -27.4     -1.65       0.6                       8,250       ``eco-skew-margin.rst``
 sign-off, round rule       ``tiq_dispatch``     sign-off     -27.4     -3.38       0.6      0         0      8,250       ``eco-skew-margin.rst``
-clock tree, nested groups  ``tiq_top``          clock tree   -19.2     -0.16       -22.0                                 ``tiq_top-route4.rst``
+clock tree, nested groups  ``tiq_top``          clock tree   -9.3      -0.03       -22.0                                 ``tiq_top-route4.rst``
 clock tree, balance fix    ``tiq_top``          clock tree   -10.2     -0.03       60.0                                  ``tiq_top-route4.rst``
 global route, balance fix  ``tiq_top``          global rt.   -47.4     -0.29       51.2     0                            ``tiq_top-route4.rst``
 route and ECO, bal. fix    ``tiq_top``          ECO          10.3      0.0         21.2              0      75,843      ``tiq_top-route4.rst``
