@@ -131,8 +131,8 @@ Address  Name              Access  Reset        Contents
 0x00     ``CTRL``          RW      0x0000000F   [3:0] ``ENABLE``, clusters that take new
                                                 micro-ops; [4] ``MODE``, 0 affinity, 1 balance
 0x04     ``STATUS``        RW1C    0            [0] ``OVERFLOW``, [1] ``BADCANCEL``
-0x10     ``CNT_DISPATCH``  RW      0            micro-ops dispatched, copies excluded
-0x14     ``CNT_COPY``      RW      0            copies inserted
+0x10     ``CNT_DISPATCH``  RW      0            micro-ops sent on ``dq_``, copies excluded
+0x14     ``CNT_COPY``      RW      0            copies sent on ``dq_``
 0x18     ``CNT_ISSUE``     RW      0            micro-ops issued on all eight ports
 0x1C     ``CNT_CANCEL``    RW      0            load cancels accepted
 0x20     ``CNT_FLUSH``     RW      0            flushes

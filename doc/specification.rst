@@ -101,36 +101,46 @@ leave one cycle of margin.
 Dispatch pipeline
 -----------------
 
-Dispatch has two stages, and the first is the head of the buffer itself.
+Dispatch has three stages, and the first is the head of the buffer itself.
 
 * Lookup (L): the up to four oldest micro-ops in the buffer. In every cycle the copy table is read
   for their eight sources, and the results are captured into S at the end of the cycle if the
   group moves on.
 * Steer (S): the group being dispatched, with the presence and home of each source. In cycle x
   the S stage first corrects the captured lookups with every table write made at the end of
-  cycle x-1 (one-cycle bypass). It then steers, loads the ``dq_`` and ``da_`` output flops at the
-  end of cycle x, and writes the table at the end of cycle x.
+  cycle x-1 and with the copies held in O in cycle x (two-source bypass). It then steers, loads
+  the granted micro-ops and copies into O at the end of cycle x, subtracts their insertions from
+  the free-entry counts, and writes the destinations of the granted micro-ops into the table.
+* Output (O): the micro-ops and copies granted in cycle x, each with its slot, its ``pend``
+  flags and its destination. In cycle x+1 the O stage removes whatever a flush of that cycle
+  removes, forms the eight insertion slots and the ``da_`` bus from the rest, and loads the
+  ``dq_`` and ``da_`` output flops at the end of cycle x+1. The copies that it sends are written
+  into the table at the same edge.
+
+The O stage holds one group at a time and never waits, so it takes a new group in every cycle
+in which S grants anything. It exists because the grant decides every slot's owner, and the
+grant and the slot multiplexers together do not fit in one cycle at SS.
 
 In every cycle in which the group stays in S, the S stage writes its corrected lookups back into
 its register, so that a group waiting two or more cycles never loses a table write. The group in
 S moves on at the end of the first cycle in which none of it is waiting. A micro-op removed by a
 flush is not waiting. Exactly the micro-ops that were in L during that cycle then move into S at
 the same edge, and their buffer slots are freed. A micro-op written into the buffer at that edge
-stays in the buffer. Dispatch therefore holds at most 20
-micro-ops: 16 in the buffer and 4 in S. The output flops are cycle 0 of
+stays in the buffer. Dispatch therefore holds at most 24
+micro-ops: 16 in the buffer, 4 in S and 4 in O. The output flops are cycle 0 of
 "leaving dispatch". A micro-op written into the buffer at the end of cycle n is in L at n+1, in S
-at n+2, and on ``dq_`` in cycle n+3 at the earliest.
+at n+2, in O at n+3, and on ``dq_`` in cycle n+4 at the earliest.
 
 Copy table
 ~~~~~~~~~~
 
 The copy table (``dp_ctab``) holds, for each of the 256 registers, a 4-bit presence vector of the
-clusters that hold or will receive its value, and a 2-bit home cluster. Writes at the end of an S
+clusters that hold or will receive its value, and a 2-bit home cluster. Writes at the end of a
 cycle:
 
-* each dispatched micro-op with ``dst_v``: presence becomes the bit of its cluster alone, home
-  becomes its cluster;
-* each inserted copy of register r to cluster c: presence of r gains bit c;
+* each micro-op granted in S in this cycle with ``dst_v``: presence becomes the bit of its cluster
+  alone, home becomes its cluster;
+* each copy of register r to cluster c that O sends in this cycle: presence of r gains bit c;
 * each flushed-copy report from a cluster (see Flush): presence of the reported register loses the
   reported target bit.
 
@@ -196,7 +206,7 @@ from one home, and the grant never takes a register to one target twice, so one 
 and target is inserted within a group. A copy inserted in the group does not change the choices
 of younger micro-ops of the group: a younger micro-op that would need the same copy collides and
 waits, and in the next cycle it finds the copy's target in the presence
-vector through the one-cycle bypass. No copy is made of a value written in the same group, so a
+vector through the copies held in O. No copy is made of a value written in the same group, so a
 copy's source is never sent pending.
 
 A copy is an insertion with ``copy`` = 1, ``copy_tgt`` = the consumer's cluster, ``src0`` = the
@@ -229,14 +239,16 @@ Sub-queue accounting
 
 Dispatch (``dp_alloc``) keeps a free-entry count for each of the eight sub-queues, ``SQ_ENTRIES``
 at reset. An
-insertion subtracts one at the end of its S cycle. Each cluster returns freed entries on
+insertion subtracts one at the end of its S cycle, and a slot that a flush removes from O adds one back at the end of
+that cycle. Each cluster returns freed entries on
 ``qc_free0`` and ``qc_free1`` (0 to ``SQ_ENTRIES`` each) two cycles after it frees them, and dispatch adds
-them at the end of the cycle they arrive. An entry counts as used from its S cycle until the cluster frees it.
+them at the end of the cycle they arrive. An entry counts as used from its S cycle until the cluster frees it or a flush removes its slot
+from O.
 
 Output stage and allocation bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``dp_out`` drives two insertion slots to every cluster, slot 0 for sub-queue 0 and slot 1 for
+``dp_out`` holds the O stage and drives two insertion slots to every cluster, slot 0 for sub-queue 0 and slot 1 for
 sub-queue 1. In the same cycle it drives ``da_valid[3:0]`` and ``da_tag[31:0]``, the destination
 registers of the micro-ops that leave in that cycle, to all four clusters. Each cluster clears
 these registers from its ready vector and from its pending remote wake-ups at the end of cycle 1.
@@ -408,9 +420,12 @@ Flush
 ``fl_valid`` and ``fl_rob`` are registered once in the top and reach dispatch and all four clusters
 in the next cycle, called the flush cycle f. In cycle f:
 
-* dispatch removes every micro-op younger than ``fl_rob`` from the buffer and S. Only the
-  buffer slots freed this way return credits, since a micro-op in S returned its credit when it
-  left the buffer;
+* dispatch removes every micro-op younger than ``fl_rob`` from the buffer, S and O, and every copy
+  in O whose micro-op is younger. Only the buffer slots freed this way return credits, since a
+  micro-op in S or O returned its credit when it left the buffer. A copy removed from O is not
+  written into the table, and every slot removed from O adds one back to its free-entry count.
+  Because a copy in O was caused by a micro-op older than every micro-op in S and in the buffer,
+  a flush that removes such a copy also removes everything in S and the buffer;
 * each cluster frees every entry younger than ``fl_rob``, drops such slots from its insertion
   stages and from ``dq_`` in that cycle, and returns all of them on ``qc_free``. A copy that is
   marked issued is the exception: it is marked flushed and stays until its shadow closes, since
@@ -424,14 +439,15 @@ a cycle per cluster, on ``qc_fc_valid``, ``qc_fc_tag`` and ``qc_fc_tgt``, from c
 ``qc_fc_busy`` is high from cycle f+1 while more remain or a copy marked flushed is still waiting
 on its shadow, and is already low in the cycle of the last report, so dispatch counts a report as
 busy too. Outside a flush ``qc_fc_busy`` is low. A copy picked in cycle f counts as issued: it lands and is not reported. Dispatch clears those presence bits. The S stage steers nothing in cycles f to f+5, nor until two cycles after the last report has
-arrived, so ``dq_`` and ``da_`` are empty from cycle f+1 until the hold ends. When S is empty
+arrived. The group that O holds in cycle f leaves on ``dq_`` in cycle f+1 without what the flush
+removed, and ``dq_`` and ``da_`` are empty from cycle f+2 until one cycle after the hold ends. When S is empty
 during the hold, the group at the buffer head moves into S as usual. The S stage corrects its
 lookups with every table write in every cycle it waits, the flushed-copy clears included, so it
 steers with current presence vectors when the hold ends.
 
 The hold makes a register freed by the flush safe to reallocate. A copy of it picked up to cycle
 f becomes pending at its target by the end of cycle f+6, a load or three-cycle wake-up by f+3, and
-a history entry closes by f+6, while the first new ``da_`` clear lands at the end of cycle f+8.
+a history entry closes by f+6, while the first new ``da_`` clear lands at the end of cycle f+9.
 The execution side must not present a ``res_`` tag for a micro-op removed by a flush later than
 five cycles after ``fl_valid`` on the pins (cycle f+4). The copy table keeps the presence of copies
 that were already issued, because an issued copy always completes, and drops those of flushed
@@ -493,7 +509,7 @@ Timing figures
 ================================================  =======================================
 Figure                                            Cycles
 ================================================  =======================================
-rename to ``dq_`` (buffer, L, S)                  3
+rename to ``dq_`` (buffer, L, S, O)               4
 ``dq_`` (cycle 0) to pickable                     3, within the 4 the timers assume
 pick to issue port                                1
 pick to consumer pick: one-cycle micro-op         1
@@ -503,5 +519,5 @@ load pick to cancel                               6
 copy pick to ``rg_in`` at distance d              3 + d, at most 6 of the 7 assumed
 copy pick to consumer pick at the target          8 at the earliest
 flush at the pins to flush cycle                  1
-flush cycle to first new ``dq_``                  at least 7
+flush cycle to first new ``dq_``                  at least 8
 ================================================  =======================================
