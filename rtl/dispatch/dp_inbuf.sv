@@ -42,11 +42,15 @@ module dp_inbuf
   logic [PTR_W:0]         left [INBUF_DEPTH];
   logic [INBUF_DEPTH-1:0] tail_onehot;
   logic [GROUP-1:0]       tail_bank;
+  logic [GROUP-1:0]       fits;
   logic [GROUP-1:0]       accepted;
+  (* keep *)
+  logic [INBUF_DEPTH*GROUP-1:0] lane;
+  (* keep *)
+  logic [4*GROUP*GROUP-1:0] lane_at;
   logic [INBUF_DEPTH-1:0] write;
   logic [UOP_KEPT-1:0]    bank_in [GROUP];
   logic [UOP_KEPT-1:0]    bank_out [GROUP];
-  logic [TAG_W-1:0]       src_next [INBUF_DEPTH][2];
   logic [TAG_W-1:0]       src_stay [2*GROUP];
   logic [TAG_W-1:0]       src_move [2*GROUP];
   logic [TAG_W-1:0]       stayed_src [2*GROUP];
@@ -98,9 +102,18 @@ module dp_inbuf
   end
 
   // Accept what fits
+  // The room test and the tail use flops and the flush only, so each entry's write is formed
+  // for every arriving lane ahead of rename's valid. The lanes are kept as nets, so synthesis
+  // leaves rn_valid in the last gates of the write enables.
   always_comb begin
     for (int i = 0; i < GROUP; i++) begin
-      accepted[i] = rn_valid[i] && (count + (PTR_W + 1)'(i) < (PTR_W + 1)'(INBUF_DEPTH));
+      fits[i] = count + (PTR_W + 1)'(i) < (PTR_W + 1)'(INBUF_DEPTH);
+      accepted[i] = rn_valid[i] && fits[i];
+    end
+    for (int e = 0; e < INBUF_DEPTH; e++) begin
+      for (int i = 0; i < GROUP; i++) begin
+        lane[e * GROUP + i] = tail_onehot[(e - i + INBUF_DEPTH) % INBUF_DEPTH] && fits[i];
+      end
     end
   end
 
@@ -117,7 +130,7 @@ module dp_inbuf
     for (int e = 0; e < INBUF_DEPTH; e++) begin
       write[e] = 1'b0;
       for (int i = 0; i < GROUP; i++) begin
-        write[e] |= tail_onehot[(e - i + INBUF_DEPTH) % INBUF_DEPTH] && accepted[i];
+        write[e] |= lane[e * GROUP + i] && rn_valid[i];
       end
     end
   end
@@ -150,22 +163,44 @@ module dp_inbuf
   // Keep the head group's sources in flops
   // The copy table is read with these from the start of the cycle, not through the head
   // select. The sources of both next heads are registered, and only the flop that chooses
-  // between them waits for the late advance.
+  // between them waits for the late advance. Each source is read from the flops and from the
+  // pins apart, and rename's valid picks between them last.
   always_comb begin
-    for (int e = 0; e < INBUF_DEPTH; e++) begin
-      src_next[e][0] = write[e] ? bank_in[e % GROUP][U_SRC0 +: TAG_W] : entry[e][U_SRC0 +: TAG_W];
-      src_next[e][1] = write[e] ? bank_in[e % GROUP][U_SRC1 +: TAG_W] : entry[e][U_SRC1 +: TAG_W];
-    end
     for (int k = 0; k < 2 * GROUP; k++) begin
-      logic [PTR_W-1:0] stay;
-      logic [PTR_W-1:0] move;
-      stay = (rst_n ? head : '0) + PTR_W'(k / 2);
-      move = head + taken[PTR_W-1:0] + PTR_W'(k / 2);
-      src_stay[k] = '0;
-      src_move[k] = '0;
-      for (int e = 0; e < INBUF_DEPTH; e++) begin
-        src_stay[k] |= {TAG_W{stay == PTR_W'(e)}} & src_next[e][k % 2];
-        src_move[k] |= {TAG_W{move == PTR_W'(e)}} & src_next[e][k % 2];
+      logic [PTR_W-1:0] at [2];
+      at[0] = (rst_n ? head : '0) + PTR_W'(k / 2);
+      at[1] = head + taken[PTR_W-1:0] + PTR_W'(k / 2);
+      for (int w = 0; w < 2; w++) begin
+        logic [TAG_W-1:0] held;
+        logic [TAG_W-1:0] arriving;
+        logic             landed;
+
+        // Read the entry and its arriving lane
+        held = '0;
+        for (int i = 0; i < GROUP; i++) begin
+          lane_at[(w * 2 * GROUP + k) * GROUP + i] = 1'b0;
+        end
+        for (int e = 0; e < INBUF_DEPTH; e++) begin
+          held |= {TAG_W{at[w] == PTR_W'(e)}} & entry[e][(k % 2 == 0 ? U_SRC0 : U_SRC1) +: TAG_W];
+          for (int i = 0; i < GROUP; i++) begin
+            lane_at[(w * 2 * GROUP + k) * GROUP + i] |= at[w] == PTR_W'(e) && lane[e * GROUP + i];
+          end
+        end
+
+        // Take the pins when the entry is written now
+        arriving = '0;
+        landed = 1'b0;
+        for (int i = 0; i < GROUP; i++) begin
+          if (lane_at[(w * 2 * GROUP + k) * GROUP + i]) begin
+            arriving |= rn_uop[i * UOP_W + (k % 2 == 0 ? U_SRC0 : U_SRC1) +: TAG_W];
+          end
+          landed |= lane_at[(w * 2 * GROUP + k) * GROUP + i] && rn_valid[i];
+        end
+        if (w == 0) begin
+          src_stay[k] = landed ? arriving : held;
+        end else begin
+          src_move[k] = landed ? arriving : held;
+        end
       end
     end
   end
