@@ -304,6 +304,39 @@ at placement. The changed plan and rule were reviewed again in the same way.
      - The copy of ``src1`` takes the home's other sub-queue when both sources need copies from one home, and the grant refuses a second copy of a register to one target.
      - bench ``test=steer``: both sources in a disabled home, the same with the home enabled in balance mode, and with the home's sub-queue 0 full (RTL since commit 1a7944c). With two sub-queues the grant's second-copy rule is implied by the slot rule, so no case at the pins tells it apart. The dispatch pipeline model checks that the oldest waiting micro-op has an option in every cluster with room for it and its copies, which fails with the rule taken out, and asserts that the second-copy refusal never decides alone.
 
+Review of the output stage
+--------------------------
+
+Dispatch's routed sign-off missed setup at SS by 27.4 ps on steering's grant into the output
+slots, and restructuring at the same cycle timing did not shorten it (P-1). The plan therefore
+gained the O stage between the grant and the ``dq_`` flops, and the changed plan was reviewed
+again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 6 30 30
+
+   * - Id
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - O-1
+     - With copies written when O sends them, a group of 3 micro-ops and 5 copies in O and a group of 4 destinations in S make 9 table writes at one edge, and S corrects each lookup against 14 sources ahead of the grant, the path that missed.
+     - medium
+     - Copies are written at the end of their S cycle as before, and a copy that a flush removes from O has its bit cleared at the end of the flush cycle through the idle copy write ports.
+     - bench ``test=flush``: a flush in the cycle after a group with copies is granted, then a consumer of the same register (not yet)
+   * - O-2
+     - The flush hold of six cycles is one more than the hazards need once O adds a cycle, so every flush costs a cycle.
+     - low
+     - None. The hold stays at six cycles, so that the flush timing checked by the protocol models stays as it was, and the specification says so.
+     - bench ``test=flush``: issue at least 12 cycles after a flush, checked as a bound
+   * - O-3
+     - With a micro-op granted and held in O, ``CNT_STALL`` and ``CNT_DISPATCH`` defined on "undispatched" and ``dq_`` leave it open whether that cycle and a micro-op flushed in O count.
+     - low
+     - Counters defined at the partition edge: a micro-op or copy counts in the cycle it is loaded into the output flops, and a stall is a cycle outside the hold in which the oldest micro-op waiting in S is not granted.
+     - bench ``test=regs``: counters after a flush with a group in O (not yet)
+
 Protocol model counterexamples
 ------------------------------
 

@@ -131,17 +131,20 @@ Address  Name              Access  Reset        Contents
 0x00     ``CTRL``          RW      0x0000000F   [3:0] ``ENABLE``, clusters that take new
                                                 micro-ops; [4] ``MODE``, 0 affinity, 1 balance
 0x04     ``STATUS``        RW1C    0            [0] ``OVERFLOW``, [1] ``BADCANCEL``
-0x10     ``CNT_DISPATCH``  RW      0            micro-ops sent on ``dq_``, copies excluded
-0x14     ``CNT_COPY``      RW      0            copies sent on ``dq_``
+0x10     ``CNT_DISPATCH``  RW      0            micro-ops that leave dispatch for a cluster,
+                                                copies excluded
+0x14     ``CNT_COPY``      RW      0            copies that leave dispatch for a cluster
 0x18     ``CNT_ISSUE``     RW      0            micro-ops issued on all eight ports
 0x1C     ``CNT_CANCEL``    RW      0            load cancels accepted
 0x20     ``CNT_FLUSH``     RW      0            flushes
-0x24     ``CNT_STALL``     RW      0            cycles in which the oldest undispatched
-                                                micro-op found no room
+0x24     ``CNT_STALL``     RW      0            cycles outside the flush hold in which the
+                                                oldest micro-op waiting in steering is
+                                                not granted
 0x28     ``CNT_CYCLE``     RW      0            core cycles since reset
 =======  ================  ======  ===========  ============================================
 
-Unused bits read 0. Counters are 32 bits and wrap. Events reach the counters two cycles after
+A micro-op or copy leaves dispatch in the cycle in which it is loaded into the output flops, and
+it counts then, even when a flush in the next cycle removes it at the cluster. Unused bits read 0. Counters are 32 bits and wrap. Events reach the counters two cycles after
 they happen at the partition's output, so a read reflects events up to that point.
 
 Where requests meet

@@ -108,14 +108,13 @@ Dispatch has three stages, and the first is the head of the buffer itself.
   group moves on.
 * Steer (S): the group being dispatched, with the presence and home of each source. In cycle x
   the S stage first corrects the captured lookups with every table write made at the end of
-  cycle x-1 and with the copies held in O in cycle x (two-source bypass). It then steers, loads
-  the granted micro-ops and copies into O at the end of cycle x, subtracts their insertions from
-  the free-entry counts, and writes the destinations of the granted micro-ops into the table.
+  cycle x-1 (one-cycle bypass). It then steers, loads the granted micro-ops and copies into O at
+  the end of cycle x, subtracts their insertions from the free-entry counts, and writes the table
+  at the end of cycle x.
 * Output (O): the micro-ops and copies granted in cycle x, each with its slot, its ``pend``
   flags and its destination. In cycle x+1 the O stage removes whatever a flush of that cycle
   removes, forms the eight insertion slots and the ``da_`` bus from the rest, and loads the
-  ``dq_`` and ``da_`` output flops at the end of cycle x+1. The copies that it sends are written
-  into the table at the same edge.
+  ``dq_`` and ``da_`` output flops at the end of cycle x+1.
 
 The O stage holds one group at a time and never waits, so it takes a new group in every cycle
 in which S grants anything. It exists because the grant decides every slot's owner, and the
@@ -138,11 +137,16 @@ The copy table (``dp_ctab``) holds, for each of the 256 registers, a 4-bit prese
 clusters that hold or will receive its value, and a 2-bit home cluster. Writes at the end of a
 cycle:
 
-* each micro-op granted in S in this cycle with ``dst_v``: presence becomes the bit of its cluster
-  alone, home becomes its cluster;
-* each copy of register r to cluster c that O sends in this cycle: presence of r gains bit c;
+* each micro-op granted in S with ``dst_v``: presence becomes the bit of its cluster alone, home
+  becomes its cluster;
+* each copy of register r to cluster c granted in S: presence of r gains bit c;
+* each copy of register r to cluster c that a flush removes from O: presence of r loses bit c;
 * each flushed-copy report from a cluster (see Flush): presence of the reported register loses the
   reported target bit.
+
+A copy held in O is live, so its presence bit is set from its S cycle on. The clears of copies
+removed from O use the copy write ports, which are idle at the end of a flush cycle because S
+grants nothing then.
 
 Later writes in the list take effect over earlier ones to the same register only where they
 touch the same bits.
@@ -206,7 +210,7 @@ from one home, and the grant never takes a register to one target twice, so one 
 and target is inserted within a group. A copy inserted in the group does not change the choices
 of younger micro-ops of the group: a younger micro-op that would need the same copy collides and
 waits, and in the next cycle it finds the copy's target in the presence
-vector through the copies held in O. No copy is made of a value written in the same group, so a
+vector through the one-cycle bypass. No copy is made of a value written in the same group, so a
 copy's source is never sent pending.
 
 A copy is an insertion with ``copy`` = 1, ``copy_tgt`` = the consumer's cluster, ``src0`` = the
@@ -422,8 +426,9 @@ in the next cycle, called the flush cycle f. In cycle f:
 
 * dispatch removes every micro-op younger than ``fl_rob`` from the buffer, S and O, and every copy
   in O whose micro-op is younger. Only the buffer slots freed this way return credits, since a
-  micro-op in S or O returned its credit when it left the buffer. A copy removed from O is not
-  written into the table, and every slot removed from O adds one back to its free-entry count.
+  micro-op in S or O returned its credit when it left the buffer. A copy removed from O has its
+  presence bit cleared at the end of cycle f, and every slot removed from O adds one back to its
+  free-entry count.
   Because a copy in O was caused by a micro-op older than every micro-op in S and in the buffer,
   a flush that removes such a copy also removes everything in S and the buffer;
 * each cluster frees every entry younger than ``fl_rob``, drops such slots from its insertion
@@ -440,7 +445,9 @@ a cycle per cluster, on ``qc_fc_valid``, ``qc_fc_tag`` and ``qc_fc_tgt``, from c
 on its shadow, and is already low in the cycle of the last report, so dispatch counts a report as
 busy too. Outside a flush ``qc_fc_busy`` is low. A copy picked in cycle f counts as issued: it lands and is not reported. Dispatch clears those presence bits. The S stage steers nothing in cycles f to f+5, nor until two cycles after the last report has
 arrived. The group that O holds in cycle f leaves on ``dq_`` in cycle f+1 without what the flush
-removed, and ``dq_`` and ``da_`` are empty from cycle f+2 until one cycle after the hold ends. When S is empty
+removed, and ``dq_`` and ``da_`` are empty from cycle f+2 until one cycle after the hold ends.
+The hold was set before the O stage was added, and it is kept at six cycles, although five would
+now be enough, so that the flush timing that the protocol models checked stays as it was. When S is empty
 during the hold, the group at the buffer head moves into S as usual. The S stage corrects its
 lookups with every table write in every cycle it waits, the flushed-copy clears included, so it
 steers with current presence vectors when the hold ends.
