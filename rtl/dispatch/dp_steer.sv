@@ -156,6 +156,7 @@ module dp_steer
   logic [GROUP-1:0]      grant_first;
   logic [GROUP-1:0]      grant_second;
   logic [GROUP-1:0]      granted;
+  logic                  all_granted;
   logic [SLOTS-1:0]      taken [GROUP];
   logic [2*GROUP-1:0]    made;
 
@@ -751,6 +752,27 @@ module dp_steer
     end
   end
 
+  // Test the whole group for a grant
+  // The whole group goes exactly when one way of all its micro-ops holds, so the test is formed
+  // from the free bits beside the grant rather than from the grant bits and their reduction.
+  always_comb begin
+    all_granted = 1'b0;
+    for (int v = 0; v < (1 << GROUP); v++) begin
+      logic way;
+      way = 1'b1;
+      for (int q = 0; q < GROUP; q++) begin
+        logic [GROUP-2:0] older;
+        older = (GROUP - 1)'(v & ((1 << q) - 1));
+        if (((v >> q) & 1) == 1) begin
+          way &= s_valid[q] && free_second[q][older];
+        end else begin
+          way &= !s_valid[q] || free_first[q][older];
+        end
+      end
+      all_granted |= way;
+    end
+  end
+
   // Hold through flushes and reports
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -766,7 +788,11 @@ module dp_steer
     end
   end
 
-  assign go = !fl_valid && hold_count == '0 && !report_seen && (fc_valid | fc_busy) == '0;
+  // Take the reports from the flop alone. A cluster raises qc_fc_busy from the cycle after the
+  // flush, inside the hold, and keeps it or a report up until its last report, so a report or
+  // busy seen now was also seen the cycle before or falls inside the hold. This keeps the
+  // partition inputs off go, which loads the lookup stage.
+  assign go = !fl_valid && hold_count == '0 && !report_seen;
 
   // Place the granted micro-ops
   // Only the valid bits wait for go, so the late flush and report inputs stay off the wide
@@ -806,7 +832,7 @@ module dp_steer
         write_copy_reg[2 * i + s] = group_src[2 * i + s];
       end
     end
-    advance = !fl_valid && (s_valid == '0 || (go && (s_valid & ~granted) == '0));
+    advance = !fl_valid && (s_valid == '0 || (go && all_granted));
   end
 
   // Update the waiting slots
