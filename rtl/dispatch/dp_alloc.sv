@@ -7,6 +7,7 @@ module dp_alloc
   input  logic                     rst_n,
 
   input  logic [2*CLUSTERS-1:0]    insert,
+  input  logic [2*CLUSTERS-1:0]    removed,
   input  logic [SQ_IDX_W:0]        returned [2*CLUSTERS],
   input  logic [CLUSTERS-1:0]      enable,
 
@@ -49,10 +50,12 @@ module dp_alloc
   // Count the free entries
   // The insertion is registered beside the count and taken off in the next cycle, and the
   // steer stage selects between the two room flags. Synthesis would otherwise merge a select
-  // behind the late insertion into the adder.
+  // behind the late insertion into the adder. The registered insertions are those of the
+  // group in the output stage, so a slot that a flush removes there is given back by not
+  // taking its insertion off.
   always_comb begin
     for (int q = 0; q < 2 * CLUSTERS; q++) begin
-      free[q] = held[q] - COUNT_W'(inserted[q]);
+      free[q] = held[q] - COUNT_W'(inserted[q] && !removed[q]);
       sum[q] = SUM_W'(free[q]) + SUM_W'(returned[q]);
       room_kept[q] = sum[q] != '0;
       room_taken[q] = sum[q] > SUM_W'(1);

@@ -16,6 +16,10 @@ module dp_ctab
   input  logic [TAG_W-1:0]       write_copy_reg [2*GROUP],
   input  logic [CLUSTERS-1:0]    write_cluster [GROUP],
 
+  input  logic [2*GROUP-1:0]     remove_copy,
+  input  logic [TAG_W-1:0]       remove_copy_reg [2*GROUP],
+  input  logic [CLUSTERS-1:0]    remove_cluster [GROUP],
+
   input  logic [CLUSTERS-1:0]    fc_valid,
   input  logic [TAG_W-1:0]       fc_tag [CLUSTERS],
   input  logic [1:0]             fc_tgt [CLUSTERS],
@@ -32,6 +36,8 @@ module dp_ctab
   logic [CLUSTERS-1:0]  presence [REGS];
   logic [1:0]           home [REGS];
 
+  logic                 reporting;
+  logic                 removing;
   logic                 clear;
   logic [GROUP-1:0]     port_dst;
   logic [2*GROUP-1:0]   port_copy;
@@ -73,16 +79,35 @@ module dp_ctab
 
   // Choose the write ports
   // Reports reach the table only while dispatch is held, so they borrow the copy ports and
-  // turn them into clears. Report K uses the first copy port of group position K.
+  // turn them into clears. Report K uses the first copy port of group position K. The copies
+  // that a flush removes from the output stage clear their bits through the same ports, since
+  // S grants nothing in a flush cycle. A removal never meets a report: the output stage holds
+  // a group only when go was high in the cycle before, and go waits for the reports.
   always_comb begin
-    clear = report_valid != '0;
+    reporting = report_valid != '0;
+    removing = remove_copy != '0;
+    clear = reporting || removing;
     for (int i = 0; i < GROUP; i++) begin
       port_dst[i] = write_dst[i];
       port_dst_reg[i] = write_dst_reg[i];
-      port_cluster[i] = clear ? CLUSTERS'(1) << report_tgt[i] : write_cluster[i];
+      if (reporting) begin
+        port_cluster[i] = CLUSTERS'(1) << report_tgt[i];
+      end else if (removing) begin
+        port_cluster[i] = remove_cluster[i];
+      end else begin
+        port_cluster[i] = write_cluster[i];
+      end
       for (int s = 0; s < 2; s++) begin
-        port_copy[2 * i + s] = clear ? (s == 0) && report_valid[i] : write_copy[2 * i + s];
-        port_copy_reg[2 * i + s] = clear ? report_tag[i] : write_copy_reg[2 * i + s];
+        if (reporting) begin
+          port_copy[2 * i + s] = (s == 0) && report_valid[i];
+          port_copy_reg[2 * i + s] = report_tag[i];
+        end else if (removing) begin
+          port_copy[2 * i + s] = remove_copy[2 * i + s];
+          port_copy_reg[2 * i + s] = remove_copy_reg[2 * i + s];
+        end else begin
+          port_copy[2 * i + s] = write_copy[2 * i + s];
+          port_copy_reg[2 * i + s] = write_copy_reg[2 * i + s];
+        end
       end
     end
   end

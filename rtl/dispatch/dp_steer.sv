@@ -33,7 +33,6 @@ module dp_steer
 
   output logic [CLUSTERS-1:0]     enable,
   output logic                    advance,
-  output logic [GROUP-1:0]        dispatched,
   output logic                    go,
   output logic [GROUP-1:0]        write_dst,
   output logic [TAG_W-1:0]        write_dst_reg [GROUP],
@@ -41,12 +40,17 @@ module dp_steer
   output logic [TAG_W-1:0]        write_copy_reg [2*GROUP],
   output logic [CLUSTERS-1:0]     cluster [GROUP],
   output logic [2*GROUP-1:0]      pending,
-  output logic [GROUP-1:0]        uop_slot [2*CLUSTERS],
-  output logic [2*GROUP-1:0]      copy_slot [2*CLUSTERS],
   output logic [2*CLUSTERS-1:0]   insert,
 
-  output logic [2:0]              pe_dispatch,
-  output logic [2:0]              pe_copy,
+  output logic [GROUP-1:0]        grant_first,
+  output logic [GROUP-1:0]        grant_second,
+  output logic [2*CLUSTERS-1:0]   first [GROUP],
+  output logic [2*CLUSTERS-1:0]   second [GROUP],
+  output logic [2*CLUSTERS-1:0]   first_copy_slot [2*GROUP],
+  output logic [2*CLUSTERS-1:0]   second_copy_slot [2*GROUP],
+  output logic [CLUSTERS-1:0]     chosen [GROUP],
+  output logic [CLUSTERS-1:0]     second_cluster [GROUP],
+
   output logic                    pe_stall
 );
 
@@ -132,10 +136,6 @@ module dp_steer
   logic [CLUSTERS-1:0]   second_copies [2*GROUP];
   logic [CLUSTERS-1:0]   duplicate [GROUP][GROUP];
 
-  logic [CLUSTERS-1:0]   chosen [GROUP];
-  logic [SLOTS-1:0]      first [GROUP];
-  logic [SLOTS-1:0]      second [GROUP];
-  logic [CLUSTERS-1:0]   second_cluster [GROUP];
   logic [SLOTS-1:0]      first_all [GROUP];
   logic [SLOTS-1:0]      second_all [GROUP];
   logic [GROUP-1:0]      has_first;
@@ -153,15 +153,12 @@ module dp_steer
 
   logic [WAYS-1:0]       free_first [GROUP];
   logic [WAYS-1:0]       free_second [GROUP];
-  logic [GROUP-1:0]      grant_first;
-  logic [GROUP-1:0]      grant_second;
   logic [GROUP-1:0]      granted;
+  logic [GROUP-1:0]      dispatched;
   logic                  all_granted;
-  logic [SLOTS-1:0]      taken [GROUP];
   logic [2*GROUP-1:0]    made;
 
   logic [2:0]            hold_count;
-  logic [2:0]            copy_count;
   logic                  report_seen;
   logic [GROUP-1:0]      flushed;
 
@@ -312,7 +309,8 @@ module dp_steer
   // Form the corrections for both outcomes of go
   // Reports reach the table only in the hold, when nothing is granted, so the corrections are
   // formed for the grant's writes and for the reports apart, and the late go selects at the
-  // registers.
+  // registers. The clears of copies that a flush removes from the output stage are left out:
+  // their micro-ops are older than the group in S, so such a flush empties S.
   always_comb begin
     clear = report_valid != '0;
     for (int i = 0; i < GROUP; i++) begin
@@ -794,14 +792,23 @@ module dp_steer
   // partition inputs off go, which loads the lookup stage.
   assign go = !fl_valid && hold_count == '0 && !report_seen;
 
-  // Place the granted micro-ops
-  // Only the valid bits wait for go, so the late flush and report inputs stay off the wide
-  // slot selects.
+  // Place the copies of both options
+  // The output stage registers these beside the grant bits and selects by them there, so
+  // the grant drives only a few flops and no slot multiplexer.
+  always_comb begin
+    for (int i = 0; i < GROUP; i++) begin
+      first_copy_slot[2 * i] = {SLOTS{first_need[2 * i]}} & home_slot[2 * i];
+      first_copy_slot[2 * i + 1] = {SLOTS{first_need[2 * i + 1]}} & first_pair_slot[i];
+      second_copy_slot[2 * i] = {SLOTS{second_need[2 * i]}} & home_slot[2 * i];
+      second_copy_slot[2 * i + 1] = {SLOTS{second_need[2 * i + 1]}} & second_pair_slot[i];
+    end
+  end
+
+  // Take the granted slots
   always_comb begin
     used = '0;
     for (int i = 0; i < GROUP; i++) begin
       granted[i] = grant_first[i] || grant_second[i];
-      taken[i] = ({SLOTS{grant_first[i]}} & first[i]) | ({SLOTS{grant_second[i]}} & second[i]);
       cluster[i] = ({CLUSTERS{grant_first[i]}} & chosen[i]) | ({CLUSTERS{grant_second[i]}} & second_cluster[i]);
       used |= ({SLOTS{grant_first[i]}} & first_all[i]) | ({SLOTS{grant_second[i]}} & second_all[i]);
       for (int s = 0; s < 2; s++) begin
@@ -809,12 +816,6 @@ module dp_steer
       end
     end
     for (int n = 0; n < SLOTS; n++) begin
-      for (int i = 0; i < GROUP; i++) begin
-        uop_slot[n][i] = taken[i][n];
-        copy_slot[n][2 * i] = made[2 * i] && home_slot[2 * i][n];
-        copy_slot[n][2 * i + 1] = (grant_first[i] && first_need[2 * i + 1] && first_pair_slot[i][n])
-                                  || (grant_second[i] && second_need[2 * i + 1] && second_pair_slot[i][n]);
-      end
       insert[n] = go && used[n];
     end
   end
@@ -852,27 +853,13 @@ module dp_steer
     end
   end
 
-  // Count the events
-  // The copies of each micro-op are counted for both of its options ahead of the grant.
-  always_comb begin
-    copy_count = '0;
-    for (int i = 0; i < GROUP; i++) begin
-      logic [1:0] by_first;
-      logic [1:0] by_second;
-      by_first = 2'(first_need[2 * i]) + 2'(first_need[2 * i + 1]);
-      by_second = 2'(second_need[2 * i]) + 2'(second_need[2 * i + 1]);
-      copy_count += 3'({2{grant_first[i]}} & by_first) + 3'({2{grant_second[i]}} & by_second);
-    end
-  end
-
+  // Count the stalls
+  // The grant goes in age order, so the oldest waiting micro-op misses it exactly when the
+  // whole group does.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pe_dispatch <= '0;
-      pe_copy <= '0;
       pe_stall <= 1'b0;
     end else begin
-      pe_dispatch <= 3'(dispatched[0]) + 3'(dispatched[1]) + 3'(dispatched[2]) + 3'(dispatched[3]);
-      pe_copy <= go ? copy_count : '0;
       pe_stall <= go && s_valid != '0 && dispatched == '0;
     end
   end

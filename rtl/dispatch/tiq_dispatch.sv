@@ -213,10 +213,20 @@ module tiq_dispatch
   logic [2*CLUSTERS-1:0]  insert;
 
   logic                   go;
-  logic [GROUP-1:0]       dispatched;
   logic [2*GROUP-1:0]     pending;
-  logic [GROUP-1:0]       uop_slot [2*CLUSTERS];
-  logic [2*GROUP-1:0]     copy_slot [2*CLUSTERS];
+  logic [GROUP-1:0]       grant_first;
+  logic [GROUP-1:0]       grant_second;
+  logic [2*CLUSTERS-1:0]  first [GROUP];
+  logic [2*CLUSTERS-1:0]  second [GROUP];
+  logic [2*CLUSTERS-1:0]  first_copy_slot [2*GROUP];
+  logic [2*CLUSTERS-1:0]  second_copy_slot [2*GROUP];
+  logic [CLUSTERS-1:0]    first_cluster [GROUP];
+  logic [CLUSTERS-1:0]    second_cluster [GROUP];
+
+  logic [2*CLUSTERS-1:0]  removed;
+  logic [2*GROUP-1:0]     remove_copy;
+  logic [TAG_W-1:0]       remove_copy_reg [2*GROUP];
+  logic [CLUSTERS-1:0]    remove_cluster [GROUP];
   slot_t                  slot [2*CLUSTERS];
 
   assign scan_out = '0;
@@ -246,68 +256,75 @@ module tiq_dispatch
   );
 
   dp_ctab u_ctab (
-    .clk            (core_clk),
-    .rst_n          (rst_n),
-    .lookup_reg     (head_src),
-    .lookup_pres    (lookup_pres),
-    .lookup_home    (lookup_home),
-    .write_dst      (write_dst),
-    .write_dst_reg  (write_dst_reg),
-    .write_copy     (write_copy),
-    .write_copy_reg (write_copy_reg),
-    .write_cluster  (cluster),
-    .fc_valid       (fc_valid),
-    .fc_tag         (fc_tag),
-    .fc_tgt         (fc_tgt),
-    .report_valid   (report_valid),
-    .report_tag     (report_tag),
-    .report_tgt     (report_tgt)
+    .clk             (core_clk),
+    .rst_n           (rst_n),
+    .lookup_reg      (head_src),
+    .lookup_pres     (lookup_pres),
+    .lookup_home     (lookup_home),
+    .write_dst       (write_dst),
+    .write_dst_reg   (write_dst_reg),
+    .write_copy      (write_copy),
+    .write_copy_reg  (write_copy_reg),
+    .write_cluster   (cluster),
+    .remove_copy     (remove_copy),
+    .remove_copy_reg (remove_copy_reg),
+    .remove_cluster  (remove_cluster),
+    .fc_valid        (fc_valid),
+    .fc_tag          (fc_tag),
+    .fc_tgt          (fc_tgt),
+    .report_valid    (report_valid),
+    .report_tag      (report_tag),
+    .report_tgt      (report_tgt)
   );
 
   dp_steer u_steer (
-    .clk            (core_clk),
-    .rst_n          (rst_n),
-    .head_valid     (head_valid),
-    .head_uop       (head_uop),
-    .group_uop      (group_uop),
-    .head_src       (head_src),
-    .lookup_pres    (lookup_pres),
-    .lookup_home    (lookup_home),
-    .report_valid   (report_valid),
-    .report_tag     (report_tag),
-    .report_tgt     (report_tgt),
-    .room_kept      (room_kept),
-    .room_taken     (room_taken),
-    .prefer1        (prefer1),
-    .ranking        (ranking),
-    .cs_enable      (cs_enable),
-    .cs_mode        (cs_mode),
-    .fl_valid       (fl_valid),
-    .fl_rob         (fl_rob),
-    .fc_valid       (fc_valid),
-    .fc_busy        (fc_busy),
-    .enable         (enable),
-    .advance        (advance),
-    .go             (go),
-    .dispatched     (dispatched),
-    .write_dst      (write_dst),
-    .write_dst_reg  (write_dst_reg),
-    .write_copy     (write_copy),
-    .write_copy_reg (write_copy_reg),
-    .cluster        (cluster),
-    .pending        (pending),
-    .uop_slot       (uop_slot),
-    .copy_slot      (copy_slot),
-    .insert         (insert),
-    .pe_dispatch    (pe_dispatch),
-    .pe_copy        (pe_copy),
-    .pe_stall       (pe_stall)
+    .clk              (core_clk),
+    .rst_n            (rst_n),
+    .head_valid       (head_valid),
+    .head_uop         (head_uop),
+    .group_uop        (group_uop),
+    .head_src         (head_src),
+    .lookup_pres      (lookup_pres),
+    .lookup_home      (lookup_home),
+    .report_valid     (report_valid),
+    .report_tag       (report_tag),
+    .report_tgt       (report_tgt),
+    .room_kept        (room_kept),
+    .room_taken       (room_taken),
+    .prefer1          (prefer1),
+    .ranking          (ranking),
+    .cs_enable        (cs_enable),
+    .cs_mode          (cs_mode),
+    .fl_valid         (fl_valid),
+    .fl_rob           (fl_rob),
+    .fc_valid         (fc_valid),
+    .fc_busy          (fc_busy),
+    .enable           (enable),
+    .advance          (advance),
+    .go               (go),
+    .write_dst        (write_dst),
+    .write_dst_reg    (write_dst_reg),
+    .write_copy       (write_copy),
+    .write_copy_reg   (write_copy_reg),
+    .cluster          (cluster),
+    .pending          (pending),
+    .insert           (insert),
+    .grant_first      (grant_first),
+    .grant_second     (grant_second),
+    .first            (first),
+    .second           (second),
+    .first_copy_slot  (first_copy_slot),
+    .second_copy_slot (second_copy_slot),
+    .chosen           (first_cluster),
+    .second_cluster   (second_cluster),
+    .pe_stall         (pe_stall)
   );
 
   dp_alloc u_alloc (
     .clk        (core_clk),
     .rst_n      (rst_n),
     .insert     (insert),
+    .removed    (removed),
     .returned   (returned),
     .enable     (enable),
     .room_kept  (room_kept),
@@ -317,18 +334,30 @@ module tiq_dispatch
   );
 
   dp_out u_out (
-    .clk        (core_clk),
-    .rst_n      (rst_n),
-    .group_uop  (group_uop),
-    .go         (go),
-    .dispatched (dispatched),
-    .cluster    (cluster),
-    .pending    (pending),
-    .uop_slot   (uop_slot),
-    .copy_slot  (copy_slot),
-    .slot       (slot),
-    .da_valid   (da_valid),
-    .da_tag     (da_tag)
+    .clk              (core_clk),
+    .rst_n            (rst_n),
+    .group_uop        (group_uop),
+    .pending          (pending),
+    .go               (go),
+    .grant_first      (grant_first),
+    .grant_second     (grant_second),
+    .first            (first),
+    .second           (second),
+    .first_copy_slot  (first_copy_slot),
+    .second_copy_slot (second_copy_slot),
+    .first_cluster    (first_cluster),
+    .second_cluster   (second_cluster),
+    .fl_valid         (fl_valid),
+    .fl_rob           (fl_rob),
+    .removed          (removed),
+    .remove_copy      (remove_copy),
+    .remove_copy_reg  (remove_copy_reg),
+    .remove_cluster   (remove_cluster),
+    .slot             (slot),
+    .da_valid         (da_valid),
+    .da_tag           (da_tag),
+    .pe_dispatch      (pe_dispatch),
+    .pe_copy          (pe_copy)
   );
 
   // Drive the slot pins, slot 2K + S for slot S of cluster K
