@@ -50,12 +50,10 @@ module dp_alloc
   // Count the free entries
   // The insertion is registered beside the count and taken off in the next cycle, and the
   // steer stage selects between the two room flags. Synthesis would otherwise merge a select
-  // behind the late insertion into the adder. The registered insertions are those of the
-  // group in the output stage, so a slot that a flush removes there is given back by not
-  // taking its insertion off.
+  // behind the late insertion into the adder.
   always_comb begin
     for (int q = 0; q < 2 * CLUSTERS; q++) begin
-      free[q] = held[q] - COUNT_W'(inserted[q] && !removed[q]);
+      free[q] = held[q] - COUNT_W'(inserted[q]);
       sum[q] = SUM_W'(free[q]) + SUM_W'(returned[q]);
       room_kept[q] = sum[q] != '0;
       room_taken[q] = sum[q] > SUM_W'(1);
@@ -123,6 +121,9 @@ module dp_alloc
     end
   end
 
+  // Give back the slots that a flush removes from the output stage
+  // They are added to the count alone, so the late flush compare stays off the room flags
+  // and the ranking. Those lag the count by the flush cycle, which the flush hold covers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int q = 0; q < 2 * CLUSTERS; q++) begin
@@ -135,7 +136,7 @@ module dp_alloc
       end
     end else begin
       for (int q = 0; q < 2 * CLUSTERS; q++) begin
-        held[q] <= COUNT_W'(sum[q]);
+        held[q] <= COUNT_W'(sum[q]) + COUNT_W'(removed[q]);
       end
       inserted <= insert;
       prefer1 <= prefer1_next;
