@@ -11,7 +11,7 @@ type
   cluster_t: 0..1;
   vector_t: 0..4;
   data_t: enum { NONE, SPEC, FINAL };
-  place_t: enum { IDLE, INSERT, QUEUE, ISSUED, DONE, FLUSHED };
+  place_t: enum { IDLE, OUTPUT, INSERT, QUEUE, ISSUED, DONE, FLUSHED };
   op_id_t: enum { X, Y, N, Z, X2 };
 
   -- A vector v > 0 holds the load's bit at position j = v - 1. The load's own
@@ -78,10 +78,11 @@ begin
   entry.place := place;
 end;
 
-procedure insert(var entry: op_t; c: cluster_t; copy: boolean; target: cluster_t;
-                 has_src: boolean; pend: boolean);
+-- Grant into O, which loads the dq_ flops in the next cycle
+procedure grant(var entry: op_t; c: cluster_t; copy: boolean; target: cluster_t;
+                has_src: boolean; pend: boolean);
 begin
-  entry.place := INSERT;
+  entry.place := OUTPUT;
   entry.cluster := c;
   entry.stage := 0;
   entry.copy := copy;
@@ -105,6 +106,12 @@ begin
   return op[i].place = INSERT | op[i].place = QUEUE | op[i].place = ISSUED;
 end;
 
+-- In O or in the cluster
+function outstanding(i: op_id_t): boolean;
+begin
+  return op[i].place = OUTPUT | live(i);
+end;
+
 function hold_over(): boolean;
 begin
   return flush_point != NO_FLUSH & !flush_now & since_flush = HOLD & quiet = 2;
@@ -124,7 +131,7 @@ rule "clock"
   & (result -> result_due & load_age = LANDING_AGE
                & (load_gone -> since_flush <= RES_LIMIT))
   & (broadcast -> pending)
-  & (dispatch_y -> op[Y].place = IDLE & flush_point = NO_FLUSH & !flush)
+  & (dispatch_y -> op[Y].place = IDLE & flush_point = NO_FLUSH)
   & (flush -> flush_point = NO_FLUSH & !flush_now)
   & (flush_all -> flush)
   & (dispatch_z -> op[Z].place = IDLE & hold_over())
@@ -239,7 +246,13 @@ begin
   if flush_now then
     for i: op_id_t do
       if flushed_by(i) then
-        if op[i].place = ISSUED & op[i].copy then
+        if op[i].place = OUTPUT then
+          cover op[i].copy "the flush removes a copy from O";
+          if op[i].copy then
+            presence[op[i].target] := false;
+          endif;
+          leave(op[i], FLUSHED);
+        elsif op[i].place = ISSUED & op[i].copy then
           op[i].marked := true;
         elsif op[i].place = INSERT | op[i].place = QUEUE | op[i].place = ISSUED then
           if op[i].copy then
@@ -350,6 +363,16 @@ begin
     endif;
   endfor;
 
+  -- Load the dq_ flops from O, and start the da_ clear of N
+  for i: op_id_t do
+    if op[i].place = OUTPUT then
+      op[i].place := INSERT;
+      if i = N then
+        clear0 := true;
+      endif;
+    endif;
+  endfor;
+
   -- Producer N
   if picked[N] then
     producer_picked := true;
@@ -389,32 +412,31 @@ begin
     quiet := quiet + 1;
   endif;
 
-  -- Dispatch consumer Y with its copy X
+  -- Grant consumer Y with its copy X
   if dispatch_y then
-    insert(op[Y], 1, false, 0, true, false);
+    grant(op[Y], 1, false, 0, true, false);
     if !presence[1] then
-      insert(op[X], home, true, 1, true, false);
+      grant(op[X], home, true, 1, true, false);
       presence[1] := true;
     endif;
   endif;
 
-  -- Dispatch after the hold, with producer N when r was freed
+  -- Grant after the hold, with producer N when r was freed
   if dispatch_z then
     if flush_point = ALL then
-      insert(op[N], producer_cluster, false, 0, false, false);
+      grant(op[N], producer_cluster, false, 0, false, false);
       presence[producer_cluster] := true;
       presence[1 - producer_cluster] := false;
       home := producer_cluster;
       reused := true;
-      clear0 := true;
       data[0] := NONE;
       data[1] := NONE;
     endif;
     needs_copy := !presence[1];
     source_home := home;
-    insert(op[Z], 1, false, 0, true, flush_point = ALL);
+    grant(op[Z], 1, false, 0, true, flush_point = ALL);
     if needs_copy then
-      insert(op[X2], source_home, true, 1, true, flush_point = ALL);
+      grant(op[X2], source_home, true, 1, true, flush_point = ALL);
       presence[1] := true;
     endif;
   endif;
@@ -471,18 +493,25 @@ invariant "presence only where the value is or will be"
       presence[c] ->
         (data[c] != NONE
          | (c = 0 & !reused)
-         | (reused & live(N) & op[N].cluster = c)
+         | (reused & outstanding(N) & op[N].cluster = c)
          | (exists i: op_id_t do
-              live(i) & op[i].copy & op[i].target = c
+              outstanding(i) & op[i].copy & op[i].target = c
             endexists)
          | (c = 1 & exists i: op_id_t do
                       lane[i].age > 0 & lane[i].reused = reused
                     endexists))
     endforall;
 
+invariant "every copy in O, in the cluster or on the ring holds its presence bit"
+  forall i: op_id_t do
+    (outstanding(i) & op[i].copy -> presence[op[i].target])
+    & (lane[i].age > 0 & lane[i].reused = reused -> presence[1])
+  endforall;
+
+-- N is granted at the reallocation and its da_ clear starts when O sends it
 invariant "the ready vector holds only final values"
   forall c: cluster_t do
-    ready_vector[c] -> data[c] = FINAL | clear0 | clear1
+    ready_vector[c] -> data[c] = FINAL | op[N].place = OUTPUT | clear0 | clear1
   endforall;
 
 liveness "every micro-op issues and dispatch resumes"
