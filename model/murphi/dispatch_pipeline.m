@@ -27,7 +27,7 @@ type
   mask_t: 0..MASKS - 1;
   count_t: 0..ENTRIES;
   kind_t: enum { ALU, COPY };
-  place_t: enum { UNSENT, BUFFER, LOOKUP, STEER, INSERT, QUEUE, FLIGHT, DONE };
+  place_t: enum { UNSENT, BUFFER, LOOKUP, STEER, OUTPUT, INSERT, QUEUE, FLIGHT, DONE };
   verdict_t: enum { OPEN, FIRST, SECOND, HELD };
   presence_t: array [cluster_t] of boolean;
   slots_t: array [cluster_t] of array [queue_t] of boolean;
@@ -106,7 +106,7 @@ end;
 function waiting(i: op_index_t): boolean;
 begin
   return op[i].place = BUFFER | op[i].place = LOOKUP | op[i].place = STEER
-         | in_cluster(i);
+         | op[i].place = OUTPUT | in_cluster(i);
 end;
 
 function reads(i: op_index_t; r: reg_t): boolean;
@@ -130,7 +130,7 @@ begin
     endfor;
   endfor;
   for i: op_index_t do
-    if op[i].place = INSERT | op[i].place = QUEUE then
+    if op[i].place = OUTPUT | in_cluster(i) then
       count[op[i].cluster][op[i].queue] := count[op[i].cluster][op[i].queue] + 1;
     endif;
   endfor;
@@ -475,6 +475,7 @@ var
   arrival: array [cluster_t] of array [reg_t] of 0..COPY_ARRIVAL;
   slot: array [cluster_t] of array [queue_t] of boolean;
   new_alloc: array [reg_t] of boolean;
+  sent_alloc: array [reg_t] of boolean;
   group_writes: array [reg_t] of boolean;
   group_cluster: array [reg_t] of cluster_t;
   group_copies: array [reg_t] of presence_t;
@@ -506,6 +507,7 @@ begin
   endfor;
   for y: reg_t do
     new_alloc[y] := false;
+    sent_alloc[y] := false;
     group_writes[y] := false;
     undefine group_cluster[y];
     for k: cluster_t do
@@ -570,6 +572,10 @@ begin
               op[i].ready[j] := true;
             endif;
           endif;
+          if op[i].place = INSERT & op[i].stage = 1 & !op[i].pend[j] then
+            assert !alloc0[op[i].src[j]] & !alloc1[op[i].src[j]]
+                   "a source reads the ready vector before its producer's da_ clear";
+          endif;
           if op[i].place = INSERT & op[i].stage = 1 & !op[i].pend[j]
              & ready_vector[op[i].cluster][op[i].src[j]] then
             op[i].ready[j] := true;
@@ -593,6 +599,30 @@ begin
       else
         pending[op[i].target][op[i].src[0]] := true;
         retire(op[i], DONE);
+      endif;
+    endif;
+  endfor;
+
+  -- Load the dq_ and da_ flops from O
+  for i: op_index_t do
+    if op[i].place = OUTPUT then
+      for j: source_t do
+        if op[i].has_src[j] then
+          assert op[i].pend[j] = exists v: op_index_t do
+                                   op[v].place = OUTPUT & op[v].kind = ALU & op[v].has_dst
+                                   & op[v].dst = op[i].src[j]
+                                 endexists
+                 "pend differs from a producer leaving dispatch in the same cycle";
+        endif;
+      endfor;
+    endif;
+  endfor;
+  for i: op_index_t do
+    if op[i].place = OUTPUT then
+      op[i].place := INSERT;
+      op[i].stage := 0;
+      if op[i].kind = ALU & op[i].has_dst then
+        sent_alloc[op[i].dst] := true;
       endif;
     endif;
   endfor;
@@ -638,8 +668,7 @@ begin
       assert !slot[c][q] "two insertions in one slot";
       slot[c][q] := true;
 
-      op[u].place := INSERT;
-      op[u].stage := 0;
+      op[u].place := OUTPUT;
       undefine op[u].verdict;
       undefine op[u].look_presence;
       undefine op[u].look_home;
@@ -664,7 +693,8 @@ begin
           r := op[u].src[j];
           h := copy_home[u][j];
           assert forall i: op_index_t do
-                   !((in_cluster(i) | op[i].place = FLIGHT) & op[i].kind = COPY
+                   !((op[i].place = OUTPUT | in_cluster(i) | op[i].place = FLIGHT)
+                     & op[i].kind = COPY
                      & op[i].src[0] = r & op[i].target = c)
                  endforall
                  "second copy of a register to one cluster";
@@ -672,7 +702,7 @@ begin
           slot[h][copy_slot[u][j]] := true;
 
           x := UOPS + SOURCES * u + j;
-          op[x].place := INSERT;
+          op[x].place := OUTPUT;
           op[x].kind := COPY;
           op[x].has_dst := false;
           op[x].has_src[0] := true;
@@ -681,7 +711,6 @@ begin
           op[x].cluster := h;
           op[x].queue := copy_slot[u][j];
           op[x].target := c;
-          op[x].stage := 0;
           op[x].ready[0] := false;
           op[x].pend[0] := same_cycle[u][j];
           group_copies[r][c] := true;
@@ -791,7 +820,7 @@ begin
     endfor;
   endfor;
   alloc1 := alloc0;
-  alloc0 := new_alloc;
+  alloc0 := sent_alloc;
 
   -- Return freed entries to dispatch one cycle after they leave
   for k: cluster_t do
@@ -1023,7 +1052,7 @@ invariant "presence only where the value is or will be"
       presence[y][k] ->
         (landed[k][y] | arriving[k][y] > 0
          | exists i: op_index_t do
-             (in_cluster(i) | op[i].place = FLIGHT)
+             (op[i].place = OUTPUT | in_cluster(i) | op[i].place = FLIGHT)
              & ((op[i].kind != COPY & op[i].has_dst & op[i].dst = y & op[i].cluster = k)
                 | (op[i].kind = COPY & op[i].src[0] = y & op[i].target = k))
            endexists)
