@@ -25,14 +25,18 @@ and reissue after a cancel, the neighbor's ``res_`` tag for a missed load, the r
 its pending wake-up at the target, one flush with its flush point either between L and Y or
 before L, the flushed-copy reports with ``qc_fc_busy``, the dispatch hold, and after the hold
 a consumer Z of r in C1, with a new producer N of r and a ``da_`` clear when the flush freed r.
-The environment chooses when L and X are picked, whether L is cancelled, when ``res_`` comes,
-when the pending wake-up wins its lane, when the flush comes and where N goes.
+Every grant passes through the O stage for one cycle before it reaches ``dq_``. A flush can land
+while X and Y are in O, and it then removes both and clears X's presence bit at the end of the
+flush cycle without a report. The environment chooses when L and X are picked, whether L is
+cancelled, when ``res_`` comes, when the pending wake-up wins its lane, when the flush comes and
+where N goes.
 
 ``model/murphi/dispatch_pipeline.m`` holds the dispatch pipeline cycle by cycle with two
 clusters of two sub-queues. It contains the L stage that reads the copy table every cycle, the
 S stage with its one-cycle bypass and the write-back of its corrected lookups, parallel steering
 with its age-ordered grant, the ``pend`` flag, the free-entry counts with the one-cycle
-``qc_free`` return, the table writes, the ``da_`` clear at the end of cycle 1, and in each
+``qc_free`` return, the table writes, the O stage that holds each granted group for one cycle
+and then loads ``dq_`` and ``da_``, the ``da_`` clear at the end of cycle 1, and in each
 cluster the three insertion cycles, the ready vector, the grant broadcast, the ring delay and the
 pending remote wake-ups on the two delayed wake-up lanes. Rename sends any program of three
 one-cycle micro-ops, each with up to one destination and one source, the last one with up to two
@@ -91,7 +95,11 @@ ownership                        A presence bit is set only where the value is, 
                                  producer or a live copy will bring it, and the home is
                                  always present. ``cl_rdy`` holds a register only when its
                                  current value is final there, except between a ``da_``
-                                 allocation and its clear.
+                                 allocation and its clear. A copy counts as live from
+                                 its grant: in ``copy_protocol`` every copy in O, in the
+                                 cluster or on the ring holds its presence bit, and a
+                                 presence bit is claimed only by a copy that is in O,
+                                 on ``dq_``, in the cluster, on the ring or landed.
 order                            A micro-op that picked a value resting on a load does not
                                  leave its entry before the load's shadow closes, and a
                                  reissued copy never finds its first lane still on the ring.
@@ -125,7 +133,11 @@ messages                         Each of these is an error: a second copy of a r
                                  copy landing after the new producer has written the
                                  register, and a grant that refuses a second copy of a
                                  register to one cluster where the slots alone would
-                                 allow it.
+                                 allow it. In ``dispatch_pipeline`` a ``pend`` flag that
+                                 differs from "a producer leaves O in the same cycle",
+                                 and a source that reads ``cl_rdy`` in its first
+                                 insertion cycle before its producer's ``da_`` clear,
+                                 are errors too.
 coverage                         In ``dispatch_pipeline`` each of these must occur, or
                                  the run fails: a micro-op granted its second option, a
                                  micro-op with an option held by a collision, a follower
@@ -135,7 +147,8 @@ coverage                         In ``dispatch_pipeline`` each of these must occ
                                  sub-queues, an option lost because the home has room for
                                  only one of two copies, three micro-ops leaving in one
                                  cycle, a consumer leaving with its producer, and one
-                                 copy serving both sources.
+                                 copy serving both sources. In ``copy_protocol`` the
+                                 flush must remove the copy from O.
 ===============================  ========================================================
 
 What the models leave out
@@ -146,7 +159,8 @@ order inside a sub-queue and the picker's age matrix are not exercised. Only one
 modelled, in ``copy_protocol``, so shadow vectors hold a single bit and two cancels never
 meet. ``dispatch_pipeline`` has no loads, flushes or cancels, and ``copy_protocol`` has no
 input buffer, L stage or sub-queue accounting, because each model would otherwise pass five
-minutes. On ``dispatch_pipeline`` the liveness search of rumur, with the property that a state
+minutes. In ``dispatch_pipeline`` the O stage is therefore a plain delay, and the free entry
+that a slot removed from O gives back is checked in neither model. On ``dispatch_pipeline`` the liveness search of rumur, with the property that a state
 in which every micro-op sent has left dispatch and issued can be reached from every state,
 passes but takes 490 s with two threads on the model with P-20 (2,362,728 states).
 ``make model`` therefore leaves it out and checks deadlock by the invariants and assertions
@@ -177,10 +191,11 @@ the options in the cluster of the producer's first option. The grant holds it in
 Results
 -------
 
-Each counterexample below is a testbench case. Cycle 1 is the first cycle after rename has
+Each counterexample below is a testbench case. They were found before the O stage was added,
+and their cycles are those of the two-stage pipeline. Cycle 1 is the first cycle after rename has
 sent the micro-ops, which are in L in cycle 2 and in S in cycle 3. "Steered in cycle x" means
-that the S stage dispatched the micro-op in x, so it is on ``dq_`` in x+1. The specification is
-read with these fixes.
+that the S stage dispatched the micro-op in x, so it was on ``dq_`` in x+1; with the O stage it
+is in O in x+1 and on ``dq_`` in x+2. The specification is read with these fixes.
 
 S stage steers on stale lookups
   The S stage corrected its captured lookups only with the table writes of the cycle before,
@@ -216,16 +231,33 @@ Copy picked in the flush cycle
   A copy picked in cycle f must count as issued: it leaves as landed, or stays marked flushed
   while its shadow is open. Only a copy that a cancel hits in cycle f is freed and reported.
 
-With these fixes both models pass. ``copy_protocol`` also passes with a hold of five cycles
-instead of six, and with ``res_`` tags for a flushed load up to cycle f+5, so both figures have
-one cycle of margin. It fails with a hold of three cycles and with ``res_`` tags up to f+6.
+With these fixes both models pass. With the O stage ``copy_protocol`` also passes with a hold of
+five cycles instead of six and with ``res_`` tags for a flushed load up to cycle f+5, and it fails
+with ``res_`` tags up to f+6, as it did before. The model counts the cycles since the flush only
+up to the hold, and the same count limits the ``res_`` tags, so a hold of four or fewer also lifts
+that limit and fails for that reason alone. Shorter holds were therefore run once on a copy whose
+count goes on to eight. That copy passes with a hold of three cycles and fails with two, where the
+two-stage model passed with four and failed with three. The model has no three-cycle wake-ups,
+so this shows only that the O stage adds a cycle to the hold's margin, not that the block could
+take a hold of three.
 
 ===================  =========  =========  ======  ===================================
 Model                States     Rules      Time    Result
 ===================  =========  =========  ======  ===================================
-copy_protocol        1,128      3,464      < 1 s   pass
-dispatch_pipeline    2,362,728  3,902,768  145 s   pass
+copy_protocol        1,271      3,928      1 s     pass
+dispatch_pipeline    3,120,224  4,940,176  281 s   pass
 ===================  =========  =========  ======  ===================================
+
+The O stage adds 143 states to ``copy_protocol`` and 757,496 states (32 %) to
+``dispatch_pipeline``. On the same machine, with a load average of 8 to 10, the models without it
+took 1,128 states in 1 s and 2,362,728 states in 219 s, and ``dispatch_pipeline`` with it took
+274 s and 281 s in two runs. Its run is therefore less than half a minute inside the five-minute
+limit, and ``make model`` fails it when it runs past.
+
+With the clear of a copy removed from O taken out, ``copy_protocol`` fails after 22 states on
+"presence only where the value is or will be". Y and X are granted in the cycle in which the
+flush arrives at the pins, the flush removes both from O in the next cycle, and the presence bit
+of r in C1 stays set with no copy on its way.
 
 The times are for two threads on a shared machine. Before P-20 was added, ``dispatch_pipeline``
 took 2,360,896 states and 3,900,042 rules, and with the machine's load its time ranged over
