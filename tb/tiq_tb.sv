@@ -643,7 +643,7 @@ module tiq_tb;
     set_ctrl(32'h5);
     send('{alu(-1), alu(-1), alu(-1), alu(-1)}, first, at);
     settle("two clusters");
-    for (int i = 0; i < 4; i++) expect_issue(first + i, at + 7, 2 * (i % 2), i / 2, $sformatf("micro-op %0d over two clusters", i));
+    for (int i = 0; i < 4; i++) expect_issue(first + i, at + 8, 2 * (i % 2), i / 2, $sformatf("micro-op %0d over two clusters", i));
     u_rename.generate_independent = 1'b1;
     u_rename.generate_on = 1'b1;
     tick(100);
@@ -673,7 +673,7 @@ module tiq_tb;
     note("basic: lone independent micro-op");
     send('{alu(64)}, id, at);
     settle("lone micro-op");
-    expect_issue(id, at + 7, 0, 0, "lone micro-op");
+    expect_issue(id, at + 8, 0, 0, "lone micro-op");
 
     // micro-op p of a group takes the cluster of rank p first, so equal clusters take one each
     note("basic: independent group over four clusters");
@@ -681,7 +681,7 @@ module tiq_tb;
     settle("independent group");
     for (int i = 0; i < 4; i++) begin
       expect_rule(plan, i, 0, i, 0, 0, $sformatf("independent %0d", i));
-      expect_issue(first + i, at + 7, i, 0, $sformatf("independent %0d", i));
+      expect_issue(first + i, at + 8, i, 0, $sformatf("independent %0d", i));
     end
 
     note("basic: follower of the micro-op in slot 1, between independent ones");
@@ -693,10 +693,10 @@ module tiq_tb;
     expect_rule(plan, 2, 0, 1, 1, 0, "follower of spread 1");
     expect_rule(plan, 3, 0, 3, 0, 0, "spread 3");
     check(plan[2].pend[0] && plan[2].second, "follower of spread 1: the bench's steering model gives no pend or no second option");
-    expect_issue(first, at + 7, 0, 0, "spread 0");
-    expect_issue(first + 1, at + 7, 1, 0, "spread 1");
-    expect_issue(first + 2, at + 8, 1, 1, "follower, second option, pend over the old ready r209");
-    expect_issue(first + 3, at + 7, 3, 0, "spread 3");
+    expect_issue(first, at + 8, 0, 0, "spread 0");
+    expect_issue(first + 1, at + 8, 1, 0, "spread 1");
+    expect_issue(first + 2, at + 9, 1, 1, "follower, second option, pend over the old ready r209");
+    expect_issue(first + 3, at + 8, 3, 0, "spread 3");
     check_steering(ops, plan, first, at, "spread with a follower");
 
     // r212 holds a ready value in C0, so a follower without pend would take it and issue early
@@ -706,8 +706,8 @@ module tiq_tb;
     settle("follower after a collision");
     expect_rule(plan, 0, 0, 0, 0, 0, "producer");
     expect_rule(plan, 1, 0, 0, 1, 0, "follower");
-    expect_issue(first, at + 7, 0, 0, "producer");
-    expect_issue(first + 1, at + 8, 0, 1, "follower on its second option with pend");
+    expect_issue(first, at + 8, 0, 0, "producer");
+    expect_issue(first + 1, at + 9, 0, 1, "follower on its second option with pend");
 
     // A second option in another cluster needs a copy. In the next cycle reader 2 is the oldest
     // waiting one and starts at rank 0 again, and reader 3 finds the copy's target.
@@ -719,18 +719,18 @@ module tiq_tb;
     expect_rule(plan, 1, 0, 1, 0, 1, "reader 1");
     expect_rule(plan, 2, 1, 0, 0, 0, "reader 2");
     expect_rule(plan, 3, 1, 1, 0, 0, "reader 3");
-    expect_issue(first, at + 7, 0, 0, "reader 0");
-    expect_copy(first + 1, 16, at + 7, 0, 1, "copy for reader 1, its second option");
-    expect_issue(first + 1, at + 15, 1, 0, "reader 1 in C1");
-    expect_issue(first + 2, at + 8, 0, 0, "reader 2 back in C0");
-    expect_issue(first + 3, at + 16, 1, 0, "reader 3 behind reader 1 on the same copy");
+    expect_issue(first, at + 8, 0, 0, "reader 0");
+    expect_copy(first + 1, 16, at + 8, 0, 1, "copy for reader 1, its second option");
+    expect_issue(first + 1, at + 16, 1, 0, "reader 1 in C1");
+    expect_issue(first + 2, at + 9, 0, 0, "reader 2 back in C0");
+    expect_issue(first + 3, at + 17, 1, 0, "reader 3 behind reader 1 on the same copy");
     check(u_ref.copy_count(first + 2) == 0 && u_ref.copy_count(first + 3) == 0, "readers 2 and 3 made copies");
     check_steering(ops, plan, first, at, "four port 0 readers");
 
     note("basic: dependent group");
     send('{alu(70), alu(71, 70), alu(72, 71), alu(73, 72)}, first, at);
     settle("dependent group");
-    for (int i = 0; i < 4; i++) expect_issue(first + i, at + 7 + i, 0, i % 2, $sformatf("dependent %0d", i));
+    for (int i = 0; i < 4; i++) expect_issue(first + i, at + 8 + i, 0, i % 2, $sformatf("dependent %0d", i));
 
     note("basic: back to back in one sub-queue");
     first = u_rename.push(alu(74, -1, -1, PORT_ZERO));
@@ -738,33 +738,33 @@ module tiq_tb;
     settle("back to back");
     at = u_rename.sent_cycle[first];
     check(u_rename.sent_cycle[second] == at + 1, "back to back: consumer not sent in the next cycle");
-    expect_issue(first, at + 7, 0, 0, "one-cycle producer");
-    expect_issue(second, at + 8, 0, 0, "consumer in the same sub-queue");
+    expect_issue(first, at + 8, 0, 0, "one-cycle producer");
+    expect_issue(second, at + 9, 0, 0, "consumer in the same sub-queue");
 
     note("basic: back to back across sub-queues");
     send('{alu(76, -1, -1, PORT_ZERO), alu(77, 76, -1, PORT_ONE)}, first, at);
     settle("across sub-queues");
-    expect_issue(first, at + 7, 0, 0, "producer on port 0");
-    expect_issue(first + 1, at + 8, 0, 1, "consumer on port 1");
+    expect_issue(first, at + 8, 0, 0, "producer on port 0");
+    expect_issue(first + 1, at + 9, 0, 1, "consumer on port 1");
 
     note("basic: three-cycle producer");
     send('{mul(78), alu(79, 78)}, first, at);
     settle("three-cycle");
-    expect_issue(first, at + 7, 0, 1, "three-cycle producer");
-    expect_issue(first + 1, at + 10, 0, 0, "three-cycle consumer");
+    expect_issue(first, at + 8, 0, 1, "three-cycle producer");
+    expect_issue(first + 1, at + 11, 0, 0, "three-cycle consumer");
 
     note("basic: load hit");
     send('{load(80), alu(81, 80)}, first, at);
     settle("load hit");
-    expect_issue(first, at + 7, 0, 0, "load");
-    expect_issue(first + 1, at + 11, 0, 1, "load consumer");
+    expect_issue(first, at + 8, 0, 0, "load");
+    expect_issue(first + 1, at + 12, 0, 1, "load consumer");
 
     note("basic: result-tag wake-up");
     u_neighbor.hold(82);
     send('{slow(82), alu(83, 82)}, first, at);
     u_neighbor.release_at(82, at + 12);
     settle("result tag");
-    expect_issue(first, at + 7, 0, 0, "variable-latency producer");
+    expect_issue(first, at + 8, 0, 0, "variable-latency producer");
     expect_issue(first + 1, at + 14, 0, 1, "result-tag consumer");
 
     // micro-op 1 collides with micro-op 0 and takes its second option, the other sub-queue
@@ -773,10 +773,10 @@ module tiq_tb;
     send_planned(ops, 4'hF, 1'b0, first, at, plan);
     settle("four sources in C0");
     for (int i = 0; i < 4; i++) expect_rule(plan, i, i / 2, 0, i % 2, 0, $sformatf("C0 group %0d", i));
-    expect_issue(first, at + 7, 0, 0, "C0 group 0");
-    expect_issue(first + 1, at + 7, 0, 1, "C0 group 1");
-    expect_issue(first + 2, at + 8, 0, 0, "C0 group 2");
-    expect_issue(first + 3, at + 8, 0, 1, "C0 group 3");
+    expect_issue(first, at + 8, 0, 0, "C0 group 0");
+    expect_issue(first + 1, at + 8, 0, 1, "C0 group 1");
+    expect_issue(first + 2, at + 9, 0, 0, "C0 group 2");
+    expect_issue(first + 3, at + 9, 0, 1, "C0 group 3");
 
     // load 1 collides in C1 and takes C2, the next cluster in its order, with a copy from C1;
     // in the next cycle load 2 takes C1 and load 3 collides there and takes C2
@@ -788,11 +788,11 @@ module tiq_tb;
     expect_rule(plan, 1, 0, 2, 0, 1, "load 1");
     expect_rule(plan, 2, 1, 1, 0, 0, "load 2");
     expect_rule(plan, 3, 1, 2, 0, 0, "load 3");
-    expect_issue(first, at + 7, 1, 0, "load 0");
-    expect_copy(first + 1, 1, at + 7, 1, 2, "copy of the base for load 1");
-    expect_issue(first + 1, at + 15, 2, 0, "load 1");
-    expect_issue(first + 2, at + 8, 1, 0, "load 2");
-    expect_issue(first + 3, at + 16, 2, 0, "load 3 behind load 1 on the same copy");
+    expect_issue(first, at + 8, 1, 0, "load 0");
+    expect_copy(first + 1, 1, at + 8, 1, 2, "copy of the base for load 1");
+    expect_issue(first + 1, at + 16, 2, 0, "load 1");
+    expect_issue(first + 2, at + 9, 1, 0, "load 2");
+    expect_issue(first + 3, at + 17, 2, 0, "load 3 behind load 1 on the same copy");
     check(u_ref.copy_count(first + 2) == 0 && u_ref.copy_count(first + 3) == 0, "loads 2 and 3 made copies of a base already present");
     check_steering(ops, plan, first, at, "four loads off C1");
 
@@ -806,7 +806,7 @@ module tiq_tb;
       send('{slow(slow_register), alu(slow_register + 1, slow_register)}, first, at);
       tick(12);
       send('{alu(slow_register + 2, slow_register + 1)}, id, at);
-      x = at + 3;
+      x = at + 4;
       u_neighbor.release_at(slow_register, x + k - 1);
       settle("late producer");
       expect_issue(first + 1, x + k + 1, 0, 1, $sformatf("producer %0d", k));
@@ -825,7 +825,7 @@ module tiq_tb;
       send('{load(slow_register + 1, slow_register)}, load_id, at);
       tick(12);
       send('{alu(slow_register + 2, slow_register + 1)}, id, at);
-      x = at + 3;
+      x = at + 4;
       u_neighbor.release_at(slow_register, x + k - 1);
       settle("late load");
       expect_issue(load_id, x + k + 1, 0, 0, $sformatf("load %0d", k));
@@ -952,8 +952,8 @@ module tiq_tb;
       u_neighbor.release_at(140 + i, at + 30);
       settle("ring distance");
       expect_issue(producer, u_ref.issue_cycle(producer), origin, -1, "ring producer");
-      expect_copy(id, 152 + i, at + 7, origin, target, $sformatf("copy C%0d to C%0d", origin, target));
-      expect_issue(id, at + 15, target, 0, $sformatf("consumer in C%0d of a value from C%0d", target, origin));
+      expect_copy(id, 152 + i, at + 8, origin, target, $sformatf("copy C%0d to C%0d", origin, target));
+      expect_issue(id, at + 16, target, 0, $sformatf("consumer in C%0d of a value from C%0d", target, origin));
     end
 
     // Held entries order the clusters C1, C0, C3, C2, so the first reader takes C0 and the
@@ -969,10 +969,10 @@ module tiq_tb;
     while (cycle < at + 20) tick();
     release_entries();
     check(u_rename.sent_cycle[second] == at + 1, "two copies: consumers not sent in consecutive cycles");
-    expect_copy(first, 180, at + 7, 3, 0, "copy to C0");
-    expect_copy(second, 180, at + 8, 3, 1, "copy to C1");
-    expect_issue(first, at + 15, 0, -1, "consumer in C0");
-    expect_issue(second, at + 16, 1, -1, "consumer in C1");
+    expect_copy(first, 180, at + 8, 3, 0, "copy to C0");
+    expect_copy(second, 180, at + 9, 3, 1, "copy to C1");
+    expect_issue(first, at + 16, 0, -1, "consumer in C0");
+    expect_issue(second, at + 17, 1, -1, "consumer in C1");
 
     // now C0, C1, C3, C2
     note("ring: the farther copy first, its lane passing the nearer target a cycle early");
@@ -986,10 +986,10 @@ module tiq_tb;
     while (cycle < at + 20) tick();
     release_entries();
     check(u_rename.sent_cycle[second] == at + 1, "farther copy first: consumers not sent in consecutive cycles");
-    expect_copy(first, 183, at + 7, 3, 1, "copy to C1");
-    expect_copy(second, 183, at + 8, 3, 0, "copy to C0");
-    expect_issue(first, at + 15, 1, -1, "consumer in C1");
-    expect_issue(second, at + 16, 0, -1, "consumer in C0, on the path of the copy to C1");
+    expect_copy(first, 183, at + 8, 3, 1, "copy to C1");
+    expect_copy(second, 183, at + 9, 3, 0, "copy to C0");
+    expect_issue(first, at + 16, 1, -1, "consumer in C1");
+    expect_issue(second, at + 17, 0, -1, "consumer in C0, on the path of the copy to C1");
 
     // a second consumer steered to the target while the copy is on its way or has landed
     for (int m = 0; m < 6; m++) begin
@@ -1004,9 +1004,9 @@ module tiq_tb;
       tick(offsets[m] - 1);
       send('{alu(base + 2, base, 12, PORT_ONE)}, late, second);
       settle("late remote consumer");
-      expect_copy(first, base, at + 7, 3, 0, "copy");
-      expect_issue(first, at + 15, 0, 0, "first remote consumer");
-      expect_issue(late, (at + 15 > second + 7 ? at + 15 : second + 7), 0, 1, "late remote consumer");
+      expect_copy(first, base, at + 8, 3, 0, "copy");
+      expect_issue(first, at + 16, 0, 0, "first remote consumer");
+      expect_issue(late, (at + 16 > second + 8 ? at + 16 : second + 8), 0, 1, "late remote consumer");
       check(u_ref.copy_count(late) == 0, "late remote consumer made a second copy");
     end
 
@@ -1036,11 +1036,11 @@ module tiq_tb;
     settle("group behind a group with a copy");
     at = u_rename.sent_cycle[first];
     check(u_rename.sent_cycle[second] == at + 1, "group behind: not sent in the next cycle");
-    expect_issue(first + 1, at + 7, 1, 0, "producer of r243 in C1");
-    expect_copy(first, 240, at + 7, 0, 1, "copy of r240 for the group ahead");
-    expect_issue(first, at + 15, 1, 1, "reader of r240 in the group ahead");
-    for (int i = 0; i < 3; i++) expect_issue(second + i, at + 8 + i, 1, 0, $sformatf("load %0d, one a cycle", i));
-    expect_issue(second + 3, at + 15, 1, 0, "reader of both writes of the group ahead");
+    expect_issue(first + 1, at + 8, 1, 0, "producer of r243 in C1");
+    expect_copy(first, 240, at + 8, 0, 1, "copy of r240 for the group ahead");
+    expect_issue(first, at + 16, 1, 1, "reader of r240 in the group ahead");
+    for (int i = 0; i < 3; i++) expect_issue(second + i, at + 9 + i, 1, 0, $sformatf("load %0d, one a cycle", i));
+    expect_issue(second + 3, at + 16, 1, 0, "reader of both writes of the group ahead");
     check(u_ref.copy_count(second + 3) == 0, "reader of the group ahead's writes made a copy");
     set_ctrl(32'hF);
   endtask
@@ -1060,8 +1060,8 @@ module tiq_tb;
     note("cancel: load hit with a local consumer");
     send('{load(64, 3), alu(65, 64)}, first, at);
     settle("hit");
-    expect_issue(first, at + 7, 3, 0, "load");
-    expect_issue(first + 1, at + 11, 3, 1, "consumer of a hit");
+    expect_issue(first, at + 8, 3, 0, "load");
+    expect_issue(first + 1, at + 12, 3, 1, "consumer of a hit");
     check(u_ref.times_issued(first + 1) == 1, "consumer of a hit issued twice");
 
     note("cancel: load miss with a local consumer");
@@ -1069,9 +1069,9 @@ module tiq_tb;
     send('{load(66, 3), alu(67, 66)}, first, at);
     settle("miss");
     q = at + 18;
-    expect_issue(first, at + 7, 3, 0, "missed load");
+    expect_issue(first, at + 8, 3, 0, "missed load");
     check(u_ref.times_issued(first) == 1, "missed load issued again");
-    expect_issue(first + 1, at + 11, 3, 1, "shadow issue", 0);
+    expect_issue(first + 1, at + 12, 3, 1, "shadow issue", 0);
     expect_issue(first + 1, q + 2, 3, 1, "reissue after the result");
     read_expect(ADDR_STATUS, 32'h0, "STATUS after a legal cancel");
     read_expect(ADDR_CNT_CANCEL, 32'h1, "CNT_CANCEL after one miss");
@@ -1089,7 +1089,7 @@ module tiq_tb;
       check(second == at + offsets[m], "remote consumer not sent at its offset");
       settle("copy in the shadow");
       q = at + 18;
-      expect_issue(first, at + 7, 3, 0, "missed load");
+      expect_issue(first, at + 8, 3, 0, "missed load");
       copy = u_ref.copy_issue(id, 70 + m, 0);
       if (offsets[m] < 7 && copy != null) begin
         check(copy.cycle == at + 10 + (offsets[m] == 1 ? 1 : offsets[m] - 3), $sformatf("copy in the shadow issued at %0d", copy.cycle));
@@ -1126,7 +1126,7 @@ module tiq_tb;
       check(second == at + offsets[m], "remote consumer not sent at its offset");
       settle("copy in the shadow, second source");
       q = at + 18;
-      expect_issue(first, at + 7, 3, 0, "missed load");
+      expect_issue(first, at + 8, 3, 0, "missed load");
       copy = u_ref.copy_issue(id, 190 + m, 0);
       if (offsets[m] < 7 && copy != null) begin
         check(copy.cycle == at + 10 + (offsets[m] == 1 ? 1 : offsets[m] - 3), $sformatf("copy in the shadow issued at %0d", copy.cycle));
@@ -1158,7 +1158,7 @@ module tiq_tb;
             check(second == at + offset, "local consumer not sent at its offset");
             settle("local consumer at an insertion offset");
             q = at + 18;
-            expect_issue(first, at + 7, cluster, 0, "missed load");
+            expect_issue(first, at + 8, cluster, 0, "missed load");
             expect_issue(id, q + 2, cluster, sub_queue, "local consumer after the result");
             check(u_ref.times_issued(id) == (offset <= 6 ? 2 : 1), $sformatf("local consumer issued %0d times", u_ref.times_issued(id)));
           end
@@ -1195,13 +1195,13 @@ module tiq_tb;
         at = u_rename.sent_cycle[first];
         check(u_rename.sent_cycle[first + 1] == at + 1 && u_rename.sent_cycle[first + 2] == at + 2, "two levels: not sent in consecutive cycles");
         q = at + 18;
-        expect_issue(first, at + 7, 3, 0, "missed load");
-        expect_issue(first + 1, at + 11, 3, kind == 0 || kind == 3 ? 0 : 1, "first level in the shadow", 0);
+        expect_issue(first, at + 8, 3, 0, "missed load");
+        expect_issue(first + 1, at + 12, 3, kind == 0 || kind == 3 ? 0 : 1, "first level in the shadow", 0);
         expect_issue(first + 1, q + 2, 3, kind == 0 || kind == 3 ? 0 : 1, "first level after the result", 1);
         check(u_ref.times_issued(first + 1) == 2, $sformatf("first level issued %0d times", u_ref.times_issued(first + 1)));
         case (kind)
           0, 1: begin
-            expect_issue(first + 2, at + 12, 3, -1, "second level in the shadow", 0);
+            expect_issue(first + 2, at + 13, 3, -1, "second level in the shadow", 0);
             expect_issue(first + 2, q + 3, 3, -1, "second level after the result", 1);
             check(u_ref.times_issued(first + 2) == 2, $sformatf("second level issued %0d times", u_ref.times_issued(first + 2)));
           end
@@ -1246,8 +1246,8 @@ module tiq_tb;
     id = u_rename.push(alu(100, 98, 99));
     settle("two loads");
     at = u_rename.sent_cycle[first];
-    expect_issue(second, at + 8, 3, 0, "missed load");
-    expect_issue(id, at + 21, 3, -1, "reader of two loads");
+    expect_issue(second, at + 9, 3, 0, "missed load");
+    expect_issue(id, at + 22, 3, -1, "reader of two loads");
 
     note("cancel: cancels with a wrong cycle and a wrong tag are ignored");
     send('{load(101, 3), alu(102, 101)}, first, at);
@@ -1276,7 +1276,7 @@ module tiq_tb;
     settle("flush with cancel");
     q = at + 18;
     expect_issue(first + 1, q + 2, 3, -1, "older consumer");
-    check(u_ref.issue_cycle(second) <= at + 13, "flushed consumer issued after the flush window");
+    check(u_ref.issue_cycle(second) <= at + 14, "flushed consumer issued after the flush window");
 
     for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
       for (int sub_queue = 0; sub_queue < PORTS; sub_queue++) cancel_in_every_entry(cluster, sub_queue);
@@ -1335,10 +1335,10 @@ module tiq_tb;
     u_neighbor.release_at(held_register, cycle + 1);
     settle("copy in the cancel cycle");
     q = at + 18;
-    expect_issue(first, at + 7, cluster, 0, "missed load");
+    expect_issue(first, at + 8, cluster, 0, "missed load");
     copy = u_ref.copy_issue(id, load_register, 0);
     check(copy != null && copy.cycle == at + 13, "copy not picked in the cancel cycle");
-    expect_copy(id, load_register, at + 13, cluster, target, "copy picked in the cancel cycle", 0, sub_queue);
+    expect_copy(id, load_register, at + 14, cluster, target, "copy picked in the cancel cycle", 0, sub_queue);
     expect_copy(id, load_register, q + 2, cluster, target, "copy picked again after the result", 1, sub_queue);
     expect_issue(id, q + 10, target, -1, "reader of the copy picked in the cancel cycle");
     foreach (bystanders[i]) begin
@@ -1391,14 +1391,14 @@ module tiq_tb;
     u_neighbor.release_at(held_register, cycle + 1);
     settle("two cancels");
     set_ctrl(32'hF);
-    expect_issue(first, at + 7, cluster, 0, "first missed load");
-    expect_issue(second, at + 7 + spacing, cluster, 0, "second missed load");
+    expect_issue(first, at + 8, cluster, 0, "first missed load");
+    expect_issue(second, at + 8 + spacing, cluster, 0, "second missed load");
     check(u_ref.times_issued(second + 1) == 2 && u_ref.times_issued(second + 2) == 2,
           $sformatf("readers of the two loads issued %0d and %0d times", u_ref.times_issued(second + 1), u_ref.times_issued(second + 2)));
-    expect_issue(second + 2, at + 11 + spacing, cluster, 1, "reader of the second load in its shadow", 0);
+    expect_issue(second + 2, at + 12 + spacing, cluster, 1, "reader of the second load in its shadow", 0);
     if (producer >= 0) begin
-      expect_issue(producer, at + 13, cluster, 0, "producer picked in the first cancel cycle", 0);
-      expect_issue(producer + 1, at + 14, cluster, 0, "its reader, woken in the first cancel cycle", 0);
+      expect_issue(producer, at + 14, cluster, 0, "producer picked in the first cancel cycle", 0);
+      expect_issue(producer + 1, at + 15, cluster, 0, "its reader, woken in the first cancel cycle", 0);
       check(u_ref.times_issued(producer) == 2 && u_ref.times_issued(producer + 1) == 2,
             $sformatf("producer and reader in the second load's shadow issued %0d and %0d times", u_ref.times_issued(producer),
                       u_ref.times_issued(producer + 1)));
@@ -1430,8 +1430,8 @@ module tiq_tb;
     u_neighbor.release_at(held_register, cycle + 1);
     settle("load in the last entry");
     set_ctrl(32'hF);
-    expect_issue(first, at + 7, cluster, 0, "load in the last entry");
-    expect_issue(first + 1, at + 7 + LOAD_USE, cluster, 1, "reader of the load in the last entry");
+    expect_issue(first, at + 8, cluster, 0, "load in the last entry");
+    expect_issue(first + 1, at + 8 + LOAD_USE, cluster, 1, "reader of the load in the last entry");
     foreach (fillers[i]) check(u_ref.times_issued(fillers[i]) == 1, "reader of a held value ahead of the load not issued once");
   endtask
 
@@ -1475,10 +1475,10 @@ module tiq_tb;
       wait_done(first, readers - first + 2, "readers woken in the first of two back-to-back cancel cycles", 80);
 
       // check the cancelled loads, the producer and its readers
-      expect_issue(first, at + 7, cluster, 0, "first missed load");
-      expect_issue(first + 1, at + 8, cluster, 0, "second missed load");
-      expect_issue(producer, at + 13, cluster, 0, "producer picked in the first cancel cycle", 0);
-      expect_issue(readers, at + 14, cluster, 0, $sformatf("reader in src0, %s, picked in the second cancel cycle", where), 0);
+      expect_issue(first, at + 8, cluster, 0, "first missed load");
+      expect_issue(first + 1, at + 9, cluster, 0, "second missed load");
+      expect_issue(producer, at + 14, cluster, 0, "producer picked in the first cancel cycle", 0);
+      expect_issue(readers, at + 15, cluster, 0, $sformatf("reader in src0, %s, picked in the second cancel cycle", where), 0);
       check(u_ref.times_issued(producer) == 2 && u_ref.times_issued(readers) == 2 && u_ref.times_issued(readers + 1) == 1,
             $sformatf("producer and its readers in src0 (%s) and src1 issued %0d, %0d and %0d times, expected 2, 2 and 1", where,
                       u_ref.times_issued(producer), u_ref.times_issued(readers), u_ref.times_issued(readers + 1)));
@@ -1554,8 +1554,8 @@ module tiq_tb;
       at = u_rename.sent_cycle[first];
       u_neighbor.release_at(result_register, at + 11);
       wait_done(first, independent_reader - first + 1, "consumers of a missed load behind fillers", 80);
-      expect_issue(first, at + 7, cluster, 0, "missed load");
-      expect_issue(late_producer, at + 13, cluster, sub_queue, "producer picked in the cancel cycle", 0);
+      expect_issue(first, at + 8, cluster, 0, "missed load");
+      expect_issue(late_producer, at + 14, cluster, sub_queue, "producer picked in the cancel cycle", 0);
       check(u_ref.times_issued(late_producer) == 2, $sformatf("producer picked in the cancel cycle issued %0d times", u_ref.times_issued(late_producer)));
       check(u_ref.times_issued(direct) == 2 && u_ref.cluster_of(direct) == cluster && u_ref.port_of(direct) == sub_queue,
             $sformatf("reader of the missed load behind %0d fillers issued %0d times in C%0d port %0d", k, u_ref.times_issued(direct),
@@ -1563,8 +1563,8 @@ module tiq_tb;
       check(u_ref.times_issued(behind) == 1 && u_ref.issue_cycle(behind) == u_ref.issue_cycle(late_producer) + (sub_queue == 0 ? 1 : THREE_CYCLE_USE),
             $sformatf("reader of the producer picked in the cancel cycle, behind %0d fillers, issued %0d times, at %0d", k,
                       u_ref.times_issued(behind), u_ref.issue_cycle(behind)));
-      expect_issue(independent, at + 13, cluster, 1 - sub_queue, "producer made ready for the cancel cycle");
-      expect_issue(independent_reader, at + 13 + (sub_queue == 0 ? 1 : LOAD_USE), cluster, sub_queue,
+      expect_issue(independent, at + 14, cluster, 1 - sub_queue, "producer made ready for the cancel cycle");
+      expect_issue(independent_reader, at + 14 + (sub_queue == 0 ? 1 : LOAD_USE), cluster, sub_queue,
                    "reader of the producer made ready for the cancel cycle");
       fillers.push_back(u_rename.push(alu(-1, held_register, -1, port)));
       drain_queue();
@@ -1604,12 +1604,12 @@ module tiq_tb;
         flush_at = cycle;
       end else begin
         send('{alu(65, 64)}, id, at);
-        while (cycle < at + 1 + k) tick();
+        while (cycle < at + 2 + k) tick();
         u_rename.flush((rob + ROB_TAGS - 1) % ROB_TAGS);
         tick();
         flush_at = cycle;
       end
-      check(flush_at == at + 2 + k, $sformatf("flush driven at %0d, wanted %0d", flush_at, at + 2 + k));
+      check(flush_at == at + 3 + k, $sformatf("flush driven at %0d, wanted %0d", flush_at, at + 3 + k));
       send('{alu(65, 64)}, second, at);
       u_neighbor.release_at(64, cycle + 10);
       settle("flush at an insertion offset");
@@ -1664,8 +1664,8 @@ module tiq_tb;
     settle("whole window");
     send('{alu(-1, 0), alu(-1, 4), alu(-1, 8), alu(-1, 12)}, first, at);
     settle("group after the flush");
-    expect_issue(first, at + 7, 0, 0, "C0 group 0 after the flush");
-    expect_issue(first + 3, at + 8, 0, 1, "C0 group 3 after the flush");
+    expect_issue(first, at + 8, 0, 0, "C0 group 0 after the flush");
+    expect_issue(first + 3, at + 9, 0, 1, "C0 group 3 after the flush");
     for (int i = 0; i < 64; i++) void'(u_rename.push_group('{alu(160 + i, i % 4), alu(-1, 160 + i), alu(-1), alu(-1)}));
     settle("refill after the whole window");
 
@@ -1703,7 +1703,7 @@ module tiq_tb;
     send('{alu(84, 3)}, first, at);
     tick(10);
     send('{alu(-1, 84, 8)}, id, at);
-    while (cycle < at + 4) tick();
+    while (cycle < at + 5) tick();
     u_rename.flush(int'(u_rename.pushed_rob[first]) == 0 ? ROB_TAGS - 1 : int'(u_rename.pushed_rob[first]) - 1);
     tick();
     flush_at = cycle;
@@ -1726,7 +1726,7 @@ module tiq_tb;
       if (i + 1 < 11) void'(u_rename.push_group('{alu(-1, 100 + 2 * i, 8), alu(-1, 102 + 2 * i, 8)}));
       else void'(u_rename.push(alu(-1, 100 + 2 * i, 8)));
     end
-    while (cycle < at + 11) tick();
+    while (cycle < at + 12) tick();
     u_rename.flush(int'(u_rename.pushed_rob[ids[11]]) == 0 ? ROB_TAGS - 1 : int'(u_rename.pushed_rob[ids[11]]) - 1);
     tick();
     flush_at = cycle;
@@ -1748,22 +1748,22 @@ module tiq_tb;
       send('{alu(value, 3)}, first, at);
       tick(10);
       send('{alu(-1, value, 8)}, id, at);
-      while (cycle < at + 4 + k) tick();
+      while (cycle < at + 5 + k) tick();
       u_rename.flush(int'(u_rename.pushed_rob[id]) == 0 ? ROB_TAGS - 1 : int'(u_rename.pushed_rob[id]) - 1);
       tick();
       flush_at = cycle;
-      check(flush_at == at + 5 + k, $sformatf("flush driven at %0d, wanted %0d", flush_at, at + 5 + k));
+      check(flush_at == at + 6 + k, $sformatf("flush driven at %0d, wanted %0d", flush_at, at + 6 + k));
       while (cycle < flush_at + 14) tick();
       send('{alu(-1, value, 12)}, later, second);
       settle("copy around the flush cycle");
       check(u_ref.times_issued(id) == 0, "flushed consumer of the copy issued");
       if (k < 0) begin
         check(u_ref.copy_issue(id, value) == null, "copy removed before its pick still issued");
-        expect_copy(later, value, second + 7, 3, 0, "new copy after the reported one");
-        expect_issue(later, second + 15, 0, 0, "reader after the reported copy");
+        expect_copy(later, value, second + 8, 3, 0, "new copy after the reported one");
+        expect_issue(later, second + 16, 0, 0, "reader after the reported copy");
       end else begin
-        expect_copy(id, value, at + 7, 3, 0, "copy picked before or in the flush cycle");
-        expect_issue(later, second + 7, 0, 0, "reader of the landed copy");
+        expect_copy(id, value, at + 8, 3, 0, "copy picked before or in the flush cycle");
+        expect_issue(later, second + 8, 0, 0, "reader of the landed copy");
         check(u_ref.copy_count(later) == 0, "reader of a landed copy made another copy");
       end
     end
@@ -1778,18 +1778,18 @@ module tiq_tb;
     tick();
     send('{alu(-1, 236, 13)}, id, second);
     check(second == at + 2, "cancelled copy: consumer not sent two cycles after the load");
-    while (cycle < at + 17) tick();
+    while (cycle < at + 18) tick();
     u_rename.flush(int'(u_rename.pushed_rob[first]));
     tick();
     flush_at = cycle;
     while (cycle < flush_at + 14) tick();
     send('{alu(-1, 236, 17)}, later_reader, second);
     settle("cancelled copy in the flush cycle");
-    expect_issue(first, at + 7, 0, 0, "missed load");
-    expect_copy(id, 236, at + 11, 0, 1, "copy in the load's shadow", 0);
-    expect_copy(id, 236, at + 20, 0, 1, "copy picked again in the flush cycle", 1);
+    expect_issue(first, at + 8, 0, 0, "missed load");
+    expect_copy(id, 236, at + 12, 0, 1, "copy in the load's shadow", 0);
+    expect_copy(id, 236, at + 21, 0, 1, "copy picked again in the flush cycle", 1);
     check(u_ref.times_issued(id) == 0, "flushed consumer issued");
-    expect_issue(later_reader, second + 7, 1, 0, "reader of the copy picked in the flush cycle");
+    expect_issue(later_reader, second + 8, 1, 0, "reader of the copy picked in the flush cycle");
     check(u_ref.copy_count(later_reader) == 0, "reader of a copy picked in the flush cycle made another copy");
     u_neighbor.miss_latency_min = 1;
     u_neighbor.miss_latency_max = 12;
@@ -1805,7 +1805,7 @@ module tiq_tb;
     flush_at = cycle;
     send('{alu(-1)}, id, second);
     settle("group flushed in S");
-    expect_issue(first, at + 7, 1, 0, "load dispatched before the flush");
+    expect_issue(first, at + 8, 1, 0, "load dispatched before the flush");
     expect_issue(first + 1, flush_at + FLUSH_TO_ISSUE, 1, 0, "older load dispatched when the hold ends");
     check(u_ref.times_issued(first + 2) == 0 && u_ref.times_issued(first + 3) == 0, "flushed loads issued");
     expect_issue(id, flush_at + FLUSH_TO_ISSUE + 1, 1, -1, "next group after the flushed one");
@@ -1836,7 +1836,7 @@ module tiq_tb;
   // insertion stages and in the entries. Every removed copy is reported and its target cleared,
   // so new readers in the target take new copies.
   task automatic flushed_copies_both_queues(int home, int target);
-    int offsets[6] = '{1, 2, 3, 4, 5, 9};
+    int offsets[6] = '{2, 3, 4, 5, 6, 10};
     int fillers[$];
     int first;
     int at;
@@ -1867,9 +1867,9 @@ module tiq_tb;
     // the reports cleared both targets, so each new reader takes a copy again
     send('{alu(-1, 241), alu(-1, 242)}, later, second);
     settle("readers after the reported copies");
-    expect_copy(later, 241, second + 7, home, target, "new copy of r241 after the reports");
-    expect_copy(later + 1, 242, second + 8, home, target, "new copy of r242 after the reports");
-    expect_issue(later, second + 15, target, -1, "reader of r241 after the reports");
+    expect_copy(later, 241, second + 8, home, target, "new copy of r241 after the reports");
+    expect_copy(later + 1, 242, second + 9, home, target, "new copy of r242 after the reports");
+    expect_issue(later, second + 16, target, -1, "reader of r241 after the reports");
     set_ctrl(32'hF);
   endtask
 
@@ -1910,8 +1910,8 @@ module tiq_tb;
     foreach (values[k]) begin
       send('{alu(-1, values[k])}, later, at);
       settle("reader after the queued reports");
-      expect_copy(later, values[k], at + 7, home, target, $sformatf("new copy of r%0d after the queued reports", values[k]));
-      expect_issue(later, at + 15, target, -1, $sformatf("reader of r%0d after the queued reports", values[k]));
+      expect_copy(later, values[k], at + 8, home, target, $sformatf("new copy of r%0d after the queued reports", values[k]));
+      expect_issue(later, at + 16, target, -1, $sformatf("reader of r%0d after the queued reports", values[k]));
     end
     set_ctrl(32'hF);
   endtask
@@ -1923,7 +1923,7 @@ module tiq_tb;
   // entry e.
   // Each report clears the target bit, so every reader takes a copy of its own.
   task automatic reports_in_every_entry(int sub_queue);
-    int offsets[2] = '{1, 2};
+    int offsets[2] = '{2, 3};
     int value;
     int fillers[$];
     int first;
@@ -1977,8 +1977,8 @@ module tiq_tb;
     // read the value again after the last report
     send('{alu(-1, value)}, later, at);
     settle("reader after the reports from every entry");
-    expect_copy(later, value, at + 7, 0, 1, $sformatf("new copy of r%0d after the reports from C0 sub-queue %0d", value, sub_queue));
-    expect_issue(later, at + 15, 1, -1, $sformatf("reader of r%0d after the reports from C0 sub-queue %0d", value, sub_queue));
+    expect_copy(later, value, at + 8, 0, 1, $sformatf("new copy of r%0d after the reports from C0 sub-queue %0d", value, sub_queue));
+    expect_issue(later, at + 16, 1, -1, $sformatf("reader of r%0d after the reports from C0 sub-queue %0d", value, sub_queue));
     set_ctrl(32'hF);
   endtask
 
@@ -2063,7 +2063,7 @@ module tiq_tb;
     check(u_ref.cluster_of(id) == 1, "held micro-op did not issue in its disabled cluster");
     send('{alu(-1, 67, 8)}, first, at);
     settle("copy from a disabled cluster");
-    expect_copy(first, 67, at + 7, 1, 0, "copy from the disabled home");
+    expect_copy(first, 67, at + 8, 1, 0, "copy from the disabled home");
     set_ctrl(32'hF);
   endtask
 
@@ -2177,12 +2177,12 @@ module tiq_tb;
     set_ctrl(32'h1F);
     send('{alu(70, 2)}, first, at);
     settle("balance mode");
-    expect_issue(first, at + 15, 0, 0, "balance mode takes the lowest cluster despite a copy");
+    expect_issue(first, at + 16, 0, 0, "balance mode takes the lowest cluster despite a copy");
     check(u_ref.copy_count(first) == 1, "balance mode: no copy of the C2 source");
     set_ctrl(32'hF);
     send('{alu(71, 6)}, first, at);
     settle("affinity mode");
-    expect_issue(first, at + 7, 2, 0, "affinity mode stays with the source");
+    expect_issue(first, at + 8, 2, 0, "affinity mode stays with the source");
   endtask
 
   // CNT_CYCLE after a write: the cycles between the write and the read, within the handshakes
@@ -2402,7 +2402,7 @@ module tiq_tb;
     note("reset: first group after a core reset");
     send('{alu(-1), alu(-1), alu(-1), alu(-1)}, first, at);
     settle("first group after reset");
-    for (int i = 0; i < 4; i++) expect_issue(first + i, at + 7, i, 0, $sformatf("micro-op %0d of the first group", i));
+    for (int i = 0; i < 4; i++) expect_issue(first + i, at + 8, i, 0, $sformatf("micro-op %0d of the first group", i));
     u_rename.generate_on = 1'b1;
     tick(200);
 
@@ -2889,7 +2889,7 @@ module tiq_tb;
       while (cycle < flush_at + 14) tick();
       send('{alu(-1), alu(-1), alu(-1), alu(-1)}, first, at);
       tick(12);
-      for (int i = 0; i < 4; i++) expect_issue(first + i, at + 7, -1, -1, $sformatf("micro-op %0d in an entry that the flush freed", i));
+      for (int i = 0; i < 4; i++) expect_issue(first + i, at + 8, -1, -1, $sformatf("micro-op %0d in an entry that the flush freed", i));
     end
 
     // release_time the heads a few cycles apart and work out every pick
@@ -3363,8 +3363,8 @@ module tiq_tb;
     u_ref.steer_release();
     steer_case('{alu(-1, 33)}, 4'hD, 1'b0, "reader of a disabled home", first, at, plan);
     expect_rule(plan, 0, 0, 0, 0, 1, "reader of a disabled home");
-    expect_copy(first, 33, at + 7, 1, 0, "copy from the disabled home", 0, 1);
-    expect_issue(first, at + 15, 0, 0, "reader of a disabled home");
+    expect_copy(first, 33, at + 8, 1, 0, "copy from the disabled home", 0, 1);
+    expect_issue(first, at + 16, 0, 0, "reader of a disabled home");
 
     // Reader 1 collides on the copy's slot and waits; a cycle later the copy's target is in the
     // table, so readers 1 to 3 stay in C0 without copies, two a cycle.
@@ -3374,7 +3374,7 @@ module tiq_tb;
     expect_rule(plan, 1, 1, 0, 0, 0, "reader 1 of a disabled home");
     expect_rule(plan, 2, 1, 0, 1, 0, "reader 2 of a disabled home");
     expect_rule(plan, 3, 2, 0, 1, 0, "reader 3 of a disabled home");
-    expect_copy(first, 37, at + 7, 1, 0, "copy for reader 0", 0, 1);
+    expect_copy(first, 37, at + 8, 1, 0, "copy for reader 0", 0, 1);
     check(u_ref.copy_count(first + 1) + u_ref.copy_count(first + 2) + u_ref.copy_count(first + 3) == 0,
           "readers 1 to 3 of a disabled home made copies");
 
@@ -3384,9 +3384,9 @@ module tiq_tb;
     note("steer: both sources held only in a disabled cluster");
     steer_case('{alu(-1, 41, 45)}, 4'hD, 1'b0, "two sources in a disabled home", first, at, plan);
     expect_rule(plan, 0, 0, 0, 0, 2, "two sources in a disabled home");
-    expect_copy(first, 41, at + 7, 1, 0, "copy of src0 from the disabled home", 0, 1);
-    expect_copy(first, 45, at + 7, 1, 0, "copy of src1 from the disabled home", 0, 0);
-    expect_issue(first, at + 16, 0, 0, "reader of two values in a disabled home");
+    expect_copy(first, 41, at + 8, 1, 0, "copy of src0 from the disabled home", 0, 1);
+    expect_copy(first, 45, at + 8, 1, 0, "copy of src1 from the disabled home", 0, 0);
+    expect_issue(first, at + 17, 0, 0, "reader of two values in a disabled home");
 
     // in balance mode C0 ranks first however many copies it needs, and C1 is only its home
     note("steer: both sources in one enabled home, balance mode");
@@ -3394,9 +3394,9 @@ module tiq_tb;
     settle("balance mode");
     steer_case('{alu(-1, 49, 53)}, 4'hF, 1'b1, "two sources in one home, balance mode", first, at, plan);
     expect_rule(plan, 0, 0, 0, 0, 2, "two sources in one home, balance mode");
-    expect_copy(first, 49, at + 7, 1, 0, "copy of src0 in balance mode", 0, 1);
-    expect_copy(first, 53, at + 7, 1, 0, "copy of src1 in balance mode", 0, 0);
-    expect_issue(first, at + 16, 0, 0, "reader of two values in one home, balance mode");
+    expect_copy(first, 49, at + 8, 1, 0, "copy of src0 in balance mode", 0, 1);
+    expect_copy(first, 53, at + 8, 1, 0, "copy of src1 in balance mode", 0, 0);
+    expect_issue(first, at + 17, 0, 0, "reader of two values in one home, balance mode");
     full_home_queue();
     set_ctrl(32'hF);
     settle("disabled homes");

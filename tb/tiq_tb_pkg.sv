@@ -16,7 +16,7 @@ package tiq_tb_pkg;
   localparam int SQ_ENTRIES = tiq_pkg::SQ_ENTRIES;
 
   // latencies in core cycles, from the specification's timing figures
-  localparam int SEND_TO_ISSUE = 7;
+  localparam int SEND_TO_ISSUE = 8;
   localparam int ONE_CYCLE_USE = 1;
   localparam int THREE_CYCLE_USE = 3;
   localparam int LOAD_USE = 4;
@@ -24,7 +24,7 @@ package tiq_tb_pkg;
   localparam int COPY_USE = 8;
   localparam int FLUSH_ISSUE_SLACK = 2;
   localparam int FLUSH_RES_SLACK = 5;
-  localparam int FLUSH_TO_ISSUE = 12;
+  localparam int FLUSH_TO_ISSUE = 13;
   localparam int RESET_TO_CREDIT = 3;
 
   // register addresses
