@@ -1811,6 +1811,7 @@ module tiq_tb;
     expect_issue(id, flush_at + FLUSH_TO_ISSUE + 1, 1, -1, "next group after the flushed one");
     set_ctrl(32'hF);
 
+    output_stage_copy(3, 1);
     flushed_copies_both_queues(3, 1);
     flushed_copies_both_queues(0, 1);
     queued_reports(0, 1);
@@ -1829,6 +1830,47 @@ module tiq_tb;
     u_rename.generate_on = 1'b0;
     u_neighbor.miss_percent = 0;
     settle("mid-traffic flushes");
+  endtask
+
+  // A flush in the cycle after a group is granted meets the group in O. Its older micro-op
+  // leaves, and the younger reader and the reader's copy from the home are removed, the copy's
+  // target bit with it. A later reader in the same target must therefore take a copy of its own,
+  // and the removed copy must never issue beside it.
+  task automatic output_stage_copy(int home, int target);
+    int value;
+    int first;
+    int at;
+    int group;
+    int flush_at;
+    int later;
+    int second;
+
+    note($sformatf("flush: a reader and its copy from C%0d removed from the output stage", home));
+    value = 232;
+    set_ctrl(32'(1 << home));
+    send('{alu(value)}, first, at);
+    settle("value in the home");
+    set_ctrl(32'(1 << target));
+    send('{alu(-1), alu(-1, value)}, group, at);
+    while (cycle < at + 1) tick();
+    u_rename.flush(int'(u_rename.pushed_rob[group]));
+    tick();
+    flush_at = cycle;
+    check(flush_at == at + 2, $sformatf("flush driven at %0d, wanted %0d", flush_at, at + 2));
+    while (cycle < flush_at + 14) tick();
+    send('{alu(-1, value)}, later, second);
+    settle("reader after the copy removed from O");
+
+    // the older micro-op leaves O on time, the reader and its copy never
+    expect_issue(group, at + SEND_TO_ISSUE, target, -1, "older micro-op of the group in O");
+    check(u_ref.times_issued(group + 1) == 0, "reader removed from O issued");
+    check(u_ref.copy_issue(group + 1, value) == null, $sformatf("copy of r%0d removed from O issued", value));
+
+    // one new copy for the later reader
+    check(u_ref.copy_count(later) == 1, $sformatf("reader after the copy removed from O made %0d copies, expected 1", u_ref.copy_count(later)));
+    expect_copy(later, value, second + SEND_TO_ISSUE, home, target, $sformatf("new copy of r%0d after the one removed from O", value));
+    expect_issue(later, second + SEND_TO_ISSUE + COPY_USE, target, -1, $sformatf("reader of r%0d after the copy removed from O", value));
+    set_ctrl(32'hF);
   endtask
 
   // Two copies of held values wait in their home for readers in the target, one in each
