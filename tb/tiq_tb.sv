@@ -1918,13 +1918,16 @@ module tiq_tb;
   // Four copies wait in the middle of both sub-queues of their home, behind readers of a held
   // value, when a flush removes the two readers that caused them. Each reader takes its second
   // copy into sub-queue 0, so the reports queue up in both sub-queues and leave one a cycle.
-  // Every target bit is cleared, so each new reader takes a new copy.
+  // Readers sent right after the flush wait in S through the hold and the reports, and each of
+  // them must take new copies, since dispatch steers only once the last report has cleared its
+  // target bit.
   task automatic queued_reports(int home, int target);
     int values[4] = '{244, 245, 246, 247};
     int fillers[$];
     int first;
     int at;
     int readers;
+    int waiting;
     int later;
 
     note($sformatf("flush: four waiting copies in C%0d, reported one a cycle", home));
@@ -1943,17 +1946,29 @@ module tiq_tb;
     while (cycle < at + 14) tick();
     check(u_ref.copy_count(readers) == 0 && u_ref.copy_count(readers + 1) == 0, "queued reports: a copy of a held value issued");
     u_rename.flush((int'(u_rename.pushed_rob[readers]) + ROB_TAGS - 1) % ROB_TAGS);
+    tick();
+    waiting = u_rename.push_group('{alu(-1, values[0], values[1]), alu(-1, values[2], values[3])});
     tick(30);
     foreach (values[k]) u_neighbor.release_at(values[k], cycle + 1);
     settle("queued reports");
     check(u_ref.times_issued(readers) == 0 && u_ref.times_issued(readers + 1) == 0, "queued reports: flushed readers issued");
     foreach (fillers[i]) check(u_ref.times_issued(fillers[i]) == 1 && u_ref.cluster_of(fillers[i]) == home, "queued reports: filler left its home");
 
+    // readers sent in the hold steer only once every report has cleared its target bit
+    check(u_ref.copy_count(waiting) == 2 && u_ref.copy_count(waiting + 1) == 2,
+          $sformatf("readers waiting in S through the queued reports made %0d and %0d copies, expected 2 each",
+                    u_ref.copy_count(waiting), u_ref.copy_count(waiting + 1)));
+    for (int i = 0; i < 2; i++) begin
+      check(u_ref.times_issued(waiting + i) == 1 && u_ref.cluster_of(waiting + i) == target,
+            $sformatf("reader %0d waiting in S through the queued reports issued %0d times in C%0d", i, u_ref.times_issued(waiting + i), u_ref.cluster_of(waiting + i)));
+    end
+
+    // their copies have landed, so later readers take none
     foreach (values[k]) begin
       send('{alu(-1, values[k])}, later, at);
       settle("reader after the queued reports");
-      expect_copy(later, values[k], at + 8, home, target, $sformatf("new copy of r%0d after the queued reports", values[k]));
-      expect_issue(later, at + 16, target, -1, $sformatf("reader of r%0d after the queued reports", values[k]));
+      check(u_ref.copy_count(later) == 0, $sformatf("reader of r%0d after the queued reports made a copy of a landed value", values[k]));
+      expect_issue(later, at + SEND_TO_ISSUE, target, -1, $sformatf("reader of r%0d after the queued reports", values[k]));
     end
     set_ctrl(32'hF);
   endtask
