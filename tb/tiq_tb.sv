@@ -2187,6 +2187,8 @@ module tiq_tb;
     read_expect(ADDR_CNT_CANCEL, 32'h5 + 1, "CNT_CANCEL");
     read_expect(ADDR_CNT_FLUSH, 32'h7 + 2, "CNT_FLUSH");
 
+    output_stage_counters();
+
     note("regs: a counter wraps");
     u_cfg.write(ADDR_CNT_CYCLE, 32'hFFFF_FFF0);
     tick(100);
@@ -2240,6 +2242,44 @@ module tiq_tb;
     send('{alu(71, 6)}, first, at);
     settle("affinity mode");
     expect_issue(first, at + 8, 2, 0, "affinity mode stays with the source");
+  endtask
+
+  // A group of an independent micro-op and a reader that needs a copy from C3 goes to C1. A
+  // flush that removes the reader one cycle after the grant meets the group in O, so the reader
+  // and its copy never leave dispatch and are not counted. A flush one cycle later meets the
+  // group on dq_: it has left and counts, although the cluster drops the reader and the copy.
+  // Neither group waits in S, and neither the cycle in O nor the hold is a stall.
+  task automatic output_stage_counters();
+    int first;
+    int at;
+    int flush_at;
+
+    note("regs: CNT_DISPATCH, CNT_COPY and CNT_STALL across flushes with a group in O and on dq_");
+    set_ctrl(32'h8);
+    send('{alu(250)}, first, at);
+    settle("value for the counted copies");
+    set_ctrl(32'h2);
+    u_cfg.write(ADDR_CNT_DISPATCH, 32'h0);
+    u_cfg.write(ADDR_CNT_COPY, 32'h0);
+    u_cfg.write(ADDR_CNT_STALL, 32'h0);
+    for (int k = 0; k < 2; k++) begin
+      send('{alu(-1), alu(-1, 250)}, first, at);
+      while (cycle < at + 1 + k) tick();
+      u_rename.flush(int'(u_rename.pushed_rob[first]));
+      tick();
+      flush_at = cycle;
+      check(flush_at == at + 2 + k, $sformatf("flush driven at %0d, wanted %0d", flush_at, at + 2 + k));
+      settle(k == 0 ? "group flushed in O" : "group flushed on dq_");
+      check(u_ref.times_issued(first) == 1 && u_ref.times_issued(first + 1) == 0 && u_ref.copy_count(first + 1) == 0,
+            $sformatf("group flushed %0d cycles after its grant: issued %0d and %0d times with %0d copies, expected 1, 0 and 0",
+                      k + 1, u_ref.times_issued(first), u_ref.times_issued(first + 1), u_ref.copy_count(first + 1)));
+    end
+
+    // one micro-op from O, two micro-ops and a copy from dq_
+    read_expect(ADDR_CNT_DISPATCH, 32'd3, "CNT_DISPATCH after a flush with a group in O and one with a group on dq_");
+    read_expect(ADDR_CNT_COPY, 32'd1, "CNT_COPY after a flush with a group in O and one with a group on dq_");
+    read_expect(ADDR_CNT_STALL, 32'd0, "CNT_STALL after a flush with a group in O and one with a group on dq_");
+    set_ctrl(32'hF);
   endtask
 
   // CNT_CYCLE after a write: the cycles between the write and the read, within the handshakes
