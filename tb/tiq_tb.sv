@@ -1832,10 +1832,12 @@ module tiq_tb;
     settle("mid-traffic flushes");
   endtask
 
-  // A flush in the cycle after a group is granted meets the group in O. Its older micro-op
-  // leaves, and the younger reader and the reader's copy from the home are removed, the copy's
-  // target bit with it. A later reader in the same target must therefore take a copy of its own,
-  // and the removed copy must never issue beside it.
+  // A flush in the cycle after a group is granted meets the group in O: a reader with its copy
+  // from the home, and an independent micro-op that takes the target's other sub-queue in the
+  // same cycle. Both are removed, and the copy's target bit with them. A later reader in the same
+  // target must therefore take a copy of its own, and the removed copy must never issue beside it.
+  // The reader goes first, since a younger reader would find its copy's slot taken by the first
+  // option of the micro-op ahead and wait a cycle in S.
   task automatic output_stage_copy(int home, int target);
     int value;
     int first;
@@ -1851,9 +1853,9 @@ module tiq_tb;
     send('{alu(value)}, first, at);
     settle("value in the home");
     set_ctrl(32'(1 << target));
-    send('{alu(-1), alu(-1, value)}, group, at);
+    send('{alu(-1, value), alu(-1)}, group, at);
     while (cycle < at + 1) tick();
-    u_rename.flush(int'(u_rename.pushed_rob[group]));
+    u_rename.flush((int'(u_rename.pushed_rob[group]) + ROB_TAGS - 1) % ROB_TAGS);
     tick();
     flush_at = cycle;
     check(flush_at == at + 2, $sformatf("flush driven at %0d, wanted %0d", flush_at, at + 2));
@@ -1861,10 +1863,9 @@ module tiq_tb;
     send('{alu(-1, value)}, later, second);
     settle("reader after the copy removed from O");
 
-    // the older micro-op leaves O on time, the reader and its copy never
-    expect_issue(group, at + SEND_TO_ISSUE, target, -1, "older micro-op of the group in O");
-    check(u_ref.times_issued(group + 1) == 0, "reader removed from O issued");
-    check(u_ref.copy_issue(group + 1, value) == null, $sformatf("copy of r%0d removed from O issued", value));
+    // nothing of the group leaves O
+    check(u_ref.times_issued(group) == 0 && u_ref.times_issued(group + 1) == 0, "micro-op removed from O issued");
+    check(u_ref.copy_issue(group, value) == null, $sformatf("copy of r%0d removed from O issued", value));
 
     // one new copy for the later reader
     check(u_ref.copy_count(later) == 1, $sformatf("reader after the copy removed from O made %0d copies, expected 1", u_ref.copy_count(later)));
@@ -2244,11 +2245,11 @@ module tiq_tb;
     expect_issue(first, at + 8, 2, 0, "affinity mode stays with the source");
   endtask
 
-  // A group of an independent micro-op and a reader that needs a copy from C3 goes to C1. A
-  // flush that removes the reader one cycle after the grant meets the group in O, so the reader
-  // and its copy never leave dispatch and are not counted. A flush one cycle later meets the
-  // group on dq_: it has left and counts, although the cluster drops the reader and the copy.
-  // Neither group waits in S, and neither the cycle in O nor the hold is a stall.
+  // A group of a reader that needs a copy from C3 and an independent micro-op goes to C1 in one
+  // S cycle. A flush that removes the group one cycle after the grant meets it in O, so neither
+  // micro-op nor the copy leaves dispatch, and none counts. A flush one cycle later meets the
+  // group on dq_: it has left and counts, although the cluster drops all of it. Neither group
+  // waits in S, and neither the cycle in O nor the hold is a stall.
   task automatic output_stage_counters();
     int first;
     int at;
@@ -2263,20 +2264,20 @@ module tiq_tb;
     u_cfg.write(ADDR_CNT_COPY, 32'h0);
     u_cfg.write(ADDR_CNT_STALL, 32'h0);
     for (int k = 0; k < 2; k++) begin
-      send('{alu(-1), alu(-1, 250)}, first, at);
+      send('{alu(-1, 250), alu(-1)}, first, at);
       while (cycle < at + 1 + k) tick();
-      u_rename.flush(int'(u_rename.pushed_rob[first]));
+      u_rename.flush((int'(u_rename.pushed_rob[first]) + ROB_TAGS - 1) % ROB_TAGS);
       tick();
       flush_at = cycle;
       check(flush_at == at + 2 + k, $sformatf("flush driven at %0d, wanted %0d", flush_at, at + 2 + k));
       settle(k == 0 ? "group flushed in O" : "group flushed on dq_");
-      check(u_ref.times_issued(first) == 1 && u_ref.times_issued(first + 1) == 0 && u_ref.copy_count(first + 1) == 0,
-            $sformatf("group flushed %0d cycles after its grant: issued %0d and %0d times with %0d copies, expected 1, 0 and 0",
-                      k + 1, u_ref.times_issued(first), u_ref.times_issued(first + 1), u_ref.copy_count(first + 1)));
+      check(u_ref.times_issued(first) == 0 && u_ref.times_issued(first + 1) == 0 && u_ref.copy_count(first) == 0,
+            $sformatf("group flushed %0d cycles after its grant: issued %0d and %0d times with %0d copies, expected none",
+                      k + 1, u_ref.times_issued(first), u_ref.times_issued(first + 1), u_ref.copy_count(first)));
     end
 
-    // one micro-op from O, two micro-ops and a copy from dq_
-    read_expect(ADDR_CNT_DISPATCH, 32'd3, "CNT_DISPATCH after a flush with a group in O and one with a group on dq_");
+    // nothing from O, two micro-ops and a copy from dq_
+    read_expect(ADDR_CNT_DISPATCH, 32'd2, "CNT_DISPATCH after a flush with a group in O and one with a group on dq_");
     read_expect(ADDR_CNT_COPY, 32'd1, "CNT_COPY after a flush with a group in O and one with a group on dq_");
     read_expect(ADDR_CNT_STALL, 32'd0, "CNT_STALL after a flush with a group in O and one with a group on dq_");
     set_ctrl(32'hF);
