@@ -1836,8 +1836,9 @@ module tiq_tb;
   // from the home, and an independent micro-op that takes the target's other sub-queue in the
   // same cycle. Both are removed, and the copy's target bit with them. A later reader in the same
   // target must therefore take a copy of its own, and the removed copy must never issue beside it.
-  // The reader goes first, since a younger reader would find its copy's slot taken by the first
-  // option of the micro-op ahead and wait a cycle in S.
+  // The reader goes first. Behind another micro-op for the same cluster its first option would
+  // collide, and it would have no second option, since every other option needs the same copy
+  // slot, so it would wait a cycle in S.
   task automatic output_stage_copy(int home, int target);
     int value;
     int first;
