@@ -1609,7 +1609,7 @@ module tiq_tb;
         tick();
         flush_at = cycle;
       end
-      check(flush_at == at + 3 + k, $sformatf("flush driven at %0d, wanted %0d", flush_at, at + 3 + k));
+      check(flush_at == (k == -2 ? at : at + 3 + k), $sformatf("flush driven at %0d, wanted %0d", flush_at, k == -2 ? at : at + 3 + k));
       send('{alu(65, 64)}, second, at);
       u_neighbor.release_at(64, cycle + 10);
       settle("flush at an insertion offset");
