@@ -41,6 +41,11 @@ against the model's own plan of each group (``check_steering``), which follows t
 rule of the specification (section Steering), P-20 included. Steering failures are counted apart
 and only the first 30 are printed.
 
+The latencies follow the specification's timing figures with the O stage: a micro-op sent in
+cycle n issues at n+8 at the earliest (``SEND_TO_ISSUE``), and one sent after a flush at the pins
+in cycle p issues at p+13 at the earliest (``FLUSH_TO_ISSUE``). The directed cases expect their
+exact cycles from the same figures, except where the section Gaps says otherwise.
+
 A run passes when its last line is ``BENCH PASS``. Every failed check prints a line that begins
 with ``BENCH FAIL``, and the run goes on, so one fault can print many lines. A group that the
 design never dispatches is flushed after its checks have failed, so that the rest of the run
@@ -62,11 +67,15 @@ Plusargs                  What the run covers
                           entry, readers woken in the first of two back-to-back cancels (C0
                           sub-queue 0, src0 in entries 2 to 20)
 ``+test=flush``           flushes at every insertion offset, across the tag wrap, of the whole
-                          window, flushed copies and their reports, copies flushed in the
-                          first and second insertion cycles and reported from every entry of
-                          both sub-queues of C0, random flushes in traffic
+                          window, flushed copies and their reports, readers that wait in S
+                          through queued reports, a reader and its copy removed from O (review
+                          row O-1), copies flushed in the first and second insertion cycles
+                          and reported from every entry of both sub-queues of C0, random
+                          flushes in traffic
 ``+test=credits``         credits, full buffer and sub-queues, disabled clusters
-``+test=regs``            register port: reset values, decoding, counters, requests that meet
+``+test=regs``            register port: reset values, decoding, counters, counters across
+                          flushes with a group in O and on ``dq_`` (review row O-3), requests
+                          that meet
 ``+test=reset``           each reset alone in mid-traffic, short resets, accesses around them,
                           every register back in its home after a core reset, lookups of
                           groups that waited in the buffer from all 16 entries, every register
@@ -124,7 +133,7 @@ prints the case in which the check first failed, writes ``build/faults/summary.t
 with 1 when the unchanged RTL fails or a fault is missed. Set ``FAULT_THREADS`` for the build
 (3 by default) and ``FAULT_WORK`` for another folder.
 
-.. list-table:: Faults of scripts/bench_faults.sh. The first 21 ran at commit ecb847e (three parts in parallel, one thread each), where the unchanged RTL passed cancel, fill, flush, reset and steer. The next six ran with FAULT_CLEAN=1 and FAULT_THREADS=4, the reset faults on the bench of commit 99b94ee and the steer faults on that of commit e67bf09, whose steer cases have not changed since; the unchanged RTL passed reset and steer. The last three ran on the bench of commit 014c78c with FAULT_THREADS=3 and without FAULT_CLEAN; the unchanged RTL passed all twelve runs in sign-off's bench check of each level on the same cases
+.. list-table:: Faults of scripts/bench_faults.sh. The first 21 ran at commit ecb847e (three parts in parallel, one thread each), where the unchanged RTL passed cancel, fill, flush, reset and steer. The next six ran with FAULT_CLEAN=1 and FAULT_THREADS=4, the reset faults on the bench of commit 99b94ee and the steer faults on that of commit e67bf09, whose steer cases have not changed since; the unchanged RTL passed reset and steer. The last three ran on the bench of commit 014c78c with FAULT_THREADS=3 and without FAULT_CLEAN; the unchanged RTL passed all twelve runs in sign-off's bench check of each level on the same cases. The report gap ran on the RTL of commit 964e362, without the O stage, with FAULT_THREADS=2 and the waiting readers of commit 987642c
    :header-rows: 1
    :widths: 26 30 20 34
 
@@ -261,6 +270,11 @@ with 1 when the unchanged RTL fails or a fault is missed. Set ``FAULT_THREADS`` 
      - ``+test=flush``, C0 sub-queue 1
      - copies reported from every entry of C0 sub-queue 1: 48 readers took 9 copies, expected
        one each
+   * - readers waiting in S through the queued reports
+     - report_gap: reports leave every other cycle and ``qc_fc_busy`` stays low, so a report
+       after the hold follows a quiet cycle
+     - ``+test=flush``, four waiting copies in C0
+     - readers waiting in S through the queued reports made 1 and 1 copies, expected 2 each
 
 
 Gaps
@@ -279,6 +293,19 @@ The following were not shown or are open. Report them as misses, not passes.
 - The cluster's mutants 92, 103 and 106 survive. The first and third change no output, and the
   second cannot be seen through the top (section Mutants).
 - The back-to-back cancels and the reports from every entry run in C0 only.
+- Dispatch's ``go`` takes the clusters' reports from a flop, so it needs a report or
+  ``qc_fc_busy`` in the cycle before every report outside the hold. The bench cannot watch
+  ``qc_fc_valid`` and ``qc_fc_busy`` where dispatch takes them: sign-off's design check fails a
+  bench that reaches inside ``dut``, and the gate-level runs flatten the partitions. It checks
+  the consequence at the pins instead, in the flush run only: readers that wait in S through
+  queued reports must each take new copies. An assertion at dispatch's inputs belongs in the RTL.
+- No RTL with the O stage has run the bench yet. On the RTL of commit 964e362 every run fails,
+  since its micro-ops issue seven cycles after rename; there the counters across flushes fail as
+  well (4 and 2 for ``CNT_DISPATCH`` and ``CNT_COPY``, expected 2 and 1), since that RTL counts at
+  the grant.
+- The cancel run's exact cycles that count from a send were moved one cycle later, but its cases
+  that aim a consumer or a copy at a cycle of a load's shadow were not moved, so the run does not
+  yet follow the O stage.
 
 Mutants
 -------
