@@ -325,17 +325,17 @@ again in the same way.
      - With copies written when O sends them, a group of 3 micro-ops and 5 copies in O and a group of 4 destinations in S make 9 table writes at one edge, and S corrects each lookup against 14 sources ahead of the grant, the path that missed.
      - medium
      - Copies are written at the end of their S cycle as before, and a copy that a flush removes from O has its bit cleared at the end of the flush cycle through the idle copy write ports.
-     - bench ``test=flush``: a flush in the cycle after a group with copies is granted, then a consumer of the same register (not yet)
+     - bench ``test=flush``: a reader and its copy removed from O by a flush the cycle after the grant, then a later reader in the same target makes exactly one new copy; copy protocol model (a copy in O holds its presence bit, and the flush clears it)
    * - O-2
      - The flush hold of six cycles is one more than the hazards need once O adds a cycle, so every flush costs a cycle.
      - low
      - None. The hold stays at six cycles, so that the flush timing checked by the protocol models stays as it was, and the specification says so.
-     - bench ``test=flush``: issue at least 12 cycles after a flush, checked as a bound
+     - bench ``test=flush``: issue at least 13 cycles after a flush, checked as a bound
    * - O-3
      - With a micro-op granted and held in O, ``CNT_STALL`` and ``CNT_DISPATCH`` defined on "undispatched" and ``dq_`` leave it open whether that cycle and a micro-op flushed in O count.
      - low
      - Counters defined at the partition edge: a micro-op or copy counts in the cycle it is loaded into the output flops, and a stall is a cycle outside the hold in which the oldest micro-op waiting in S is not granted.
-     - bench ``test=regs``: counters after a flush with a group in O (not yet)
+     - bench ``test=regs``: ``CNT_DISPATCH``, ``CNT_COPY`` and ``CNT_STALL`` read exactly after a group is flushed once in O and once on ``dq_``
 
 Protocol model counterexamples
 ------------------------------
