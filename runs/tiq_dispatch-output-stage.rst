@@ -1,0 +1,91 @@
+Dispatch: the output stage
+==========================
+
+Dispatch's whole sign-off run on commit c2feffd was OPEN on setup alone, -27.4 ps at SS. A
+scratch OpenROAD session on its routed database (with its SPEF, not committed) split the failing
+register-to-register endpoints by start and end:
+
+.. code-block:: text
+
+   WORST slot        -27.4 ps  from u_steer/has_room[5]  to u_out/slot[493]      128 failing endpoints
+   WORST group_uop    -8.1 ps  from u_steer/keep_home[5] to u_inbuf/group_uop[301]  28 failing endpoints
+   WORST s_valid      -1.6 ps  from u_steer/has_room[5]  to u_steer/s_valid[0]      2 failing endpoints
+   WORST count        +2.4 ps, head +3.8 ps, rn_credit +6.7 ps
+
+The rest of the 423 endpoints started at ports: 202 at ``qc_c3_fc_busy`` through ``go`` into the
+lookup stage (-21.8 ps) and 59 at ``rn_valid`` into the input buffer (-19.3 ps). The
+same-cycle restructuring of runs/tiq_dispatch-rtl-same-cycle.rst had not shortened the grant,
+so the plan changed.
+
+Changes
+-------
+
+- The plan gained an output stage O between steering's grant and the ``dq_`` flops (the
+  specification's Dispatch pipeline section). Rename to ``dq_`` takes 4 cycles instead of 3,
+  the timers' figures from ``dq_`` on are unchanged, and a flush removes younger micro-ops and
+  copies from O, gives their entries back and clears the removed copies' presence bits. The
+  changed plan was reviewed again, and its three findings and their fixes are rows O-1 to O-3 of
+  the design review. The main one moved the copies' table writes back to their S cycle, which
+  kept a second bypass out of the grant's path.
+- ``go`` takes the clusters' flushed-copy reports from its report flop alone (commit 964e362).
+  The bench checks the reliance at the pins with readers that wait through queued reports, and
+  the planted fault ``report_gap`` is caught (doc/testbench.rst).
+- ``advance`` takes the all-granted test from the free bits beside the grant (commit 964e362).
+  A Yosys equivalence check of ``dp_steer`` with and without this change alone (``equiv_simple
+  -seq 1``, ``equiv_status -assert``, outside the repository) passed.
+- The input buffer forms each entry's write for every lane ahead of ``rn_valid`` (commit 20a9411).
+- The O stage itself: commits 5186951 and 940b321. Both protocol models hold the O stage and pass
+  (doc/protocol_models.rst), and the bench moved its timing by one cycle (doc/testbench.rst).
+
+Synthesis
+---------
+
+Slack in ps at SS from a scratch OpenSTA script on ``1_2_yosys.v`` (LVT, RVT and SLVT, ideal
+clocks, no wires), as in runs/tiq_dispatch-rtl-same-cycle.rst, whose "Input only" column was the
+same RTL as commit 20a9411. These figures are about 130 ps
+below the routed ones on the grant's path, and differences under 25 ps are noise.
+
+===============================  ==============  ==============  ==============
+Path                             commit 20a9411  commit 964e362  commit 940b321
+                                 (input buffer)  (go, advance)   (O stage)
+===============================  ==============  ==============  ==============
+has_room to u_out/slot           -177.9          -169.2          +82.2 into O
+keep_home to u_out/slot          -184.0          -183.7          +78.8 into O
+O registers to u_out/slot        n/a             n/a             +611.4
+register to u_inbuf/group_uop    -199.0          -223.2          -136.1
+register to u_inbuf/count        n/a             -213.3          -120.6
+qc_c3_fc_busy to group_uop       -10.3           no path         no path
+rn_valid to u_inbuf/entry        +189.5          +189.5          n/a
+Cells                            63,606          63,832          64,959
+===============================  ==============  ==============  ==============
+
+The grant now ends at a few flops of O, and the slot multiplexers sit after them. The path into
+the lookup stage's registers through ``advance`` is the worst left at synthesis.
+
+Placement
+---------
+
+``make tiq_dispatch-final NUM_CORES=6`` on commit 940b321 in a build folder of its own. The
+placement repair's last row, against that of the routed build of commit 9568d40:
+
+.. code-block:: text
+
+   O stage:  final | 0 | 2152 | 99 | 6 | 152 | +0.2% | -10.551 | -27526.6 | -212.4 |   85 | u_inbuf/entry\[5\]\[62\]$_DFFE_PP_/D
+   9568d40:  final | 0 | 2179 | 77 | 7 |  95 | +0.2% | -62.115 | -34318.8 | -48590.1 | 1861 | u_ctab/home\[114\]\[0\]$_SDFFCE_PN0P_/D
+   Design area 8459 um^2 49% utilization   (9568d40: 8048 um^2, 47%)
+
+At placement the worst setup slack rose from -62.1 to -10.6 ps and the failing endpoints fell
+from 1,861 to 85. The worst is now rename's data into the input buffer's entries. The tree,
+routing, ECO and sign-off of this build had not ended when this was written, so dispatch's
+sign-off figures in the README are still those of commit c2feffd, and the RTL is not frozen.
+
+Not done
+--------
+
+- The bench's cancel run still aims some cases at load-shadow cycles by the old dispatch timing
+  and fails on the O-stage RTL (15 of 16 items at the top, ``signoff run --only
+  lock,design,bench``); the other eleven runs pass.
+- Neither protocol model checks the entries that a flush gives back from O. The pipeline model
+  has no flush, and the copy protocol model has no sub-queue accounting.
+- The new pipeline model checks of ``pend`` and of the ready vector before a ``da_`` clear were
+  not shown to fail on a bad input.
