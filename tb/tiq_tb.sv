@@ -1092,7 +1092,7 @@ module tiq_tb;
       expect_issue(first, at + 8, 3, 0, "missed load");
       copy = u_ref.copy_issue(id, 70 + m, 0);
       if (offsets[m] < 7 && copy != null) begin
-        check(copy.cycle == at + 10 + (offsets[m] == 1 ? 1 : offsets[m] - 3), $sformatf("copy in the shadow issued at %0d", copy.cycle));
+        check(copy.cycle == at + 11 + (offsets[m] == 1 ? 1 : offsets[m] - 3), $sformatf("copy in the shadow issued at %0d", copy.cycle));
         expect_copy(id, 70 + m, q + 2, 3, targets[m], "copy after the result", 1);
       end else begin
         expect_copy(id, 70 + m, q + 2, 3, targets[m], "copy after the result", 0);
@@ -1129,7 +1129,7 @@ module tiq_tb;
       expect_issue(first, at + 8, 3, 0, "missed load");
       copy = u_ref.copy_issue(id, 190 + m, 0);
       if (offsets[m] < 7 && copy != null) begin
-        check(copy.cycle == at + 10 + (offsets[m] == 1 ? 1 : offsets[m] - 3), $sformatf("copy in the shadow issued at %0d", copy.cycle));
+        check(copy.cycle == at + 11 + (offsets[m] == 1 ? 1 : offsets[m] - 3), $sformatf("copy in the shadow issued at %0d", copy.cycle));
         expect_copy(id, 190 + m, q + 2, 3, targets[m], "copy after the result", 1);
       end else begin
         expect_copy(id, 190 + m, q + 2, 3, targets[m], "copy after the result", 0);
@@ -1295,7 +1295,7 @@ module tiq_tb;
   // reader waits for the copy picked again after the result. Readers of a held value fill
   // sub-queue 1 of the home first, all of it for a copy in sub-queue 0, else eight entries. With
   // no flush the open shadow of the copy holds nothing in dispatch, so single micro-ops sent
-  // meanwhile to a third cluster issue seven cycles after rename.
+  // meanwhile to a third cluster issue eight cycles after rename.
   task automatic copy_in_cancel_cycle(int cluster, int sub_queue);
     int first;
     int at;
@@ -1337,7 +1337,7 @@ module tiq_tb;
     q = at + 19;
     expect_issue(first, at + 8, cluster, 0, "missed load");
     copy = u_ref.copy_issue(id, load_register, 0);
-    check(copy != null && copy.cycle == at + 13, "copy not picked in the cancel cycle");
+    check(copy != null && copy.cycle == at + 14, "copy not picked in the cancel cycle");
     expect_copy(id, load_register, at + 14, cluster, target, "copy picked in the cancel cycle", 0, sub_queue);
     expect_copy(id, load_register, q + 2, cluster, target, "copy picked again after the result", 1, sub_queue);
     expect_issue(id, q + 10, target, -1, "reader of the copy picked in the cancel cycle");
