@@ -1552,7 +1552,7 @@ module tiq_tb;
       independent_reader = u_rename.push(alu(-1, 235, -1, port));
       while (!u_rename.sent_cycle.exists(first)) tick();
       at = u_rename.sent_cycle[first];
-      u_neighbor.release_at(result_register, at + 11);
+      u_neighbor.release_at(result_register, at + 12);
       wait_done(first, independent_reader - first + 1, "consumers of a missed load behind fillers", 80);
       expect_issue(first, at + 8, cluster, 0, "missed load");
       expect_issue(late_producer, at + 14, cluster, sub_queue, "producer picked in the cancel cycle", 0);
