@@ -1251,11 +1251,11 @@ module tiq_tb;
 
     note("cancel: cancels with a wrong cycle and a wrong tag are ignored");
     send('{load(101, 3), alu(102, 101)}, first, at);
-    u_neighbor.inject_bad_cancel(3, at + 12, at + 12, 101 ^ 1);
+    u_neighbor.inject_bad_cancel(3, at + 13, at + 13, 101 ^ 1);
     settle("wrong tag");
     check(u_ref.times_issued(first + 1) == 1, "a cancel with the wrong tag voided a consumer");
     send('{load(103, 3), alu(104, 103)}, first, at);
-    u_neighbor.inject_bad_cancel(3, at + 11, at + 11, 103);
+    u_neighbor.inject_bad_cancel(3, at + 12, at + 12, 103);
     settle("wrong cycle");
     check(u_ref.times_issued(first + 1) == 1, "a cancel in the wrong cycle voided a consumer");
     read_expect(ADDR_STATUS, 32'h2, "BADCANCEL set");
