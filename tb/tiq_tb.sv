@@ -1271,7 +1271,7 @@ module tiq_tb;
     second = u_rename.push(alu(107, 105));
     while (!u_rename.sent_cycle.exists(second)) tick();
     at = u_rename.sent_cycle[first];
-    while (cycle < at + 10) tick();
+    while (cycle < at + 11) tick();
     u_rename.flush(int'(u_rename.pushed_rob[first + 1]));
     settle("flush with cancel");
     q = at + 19;
