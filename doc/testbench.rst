@@ -46,6 +46,13 @@ cycle n issues at n+8 at the earliest (``SEND_TO_ISSUE``), and one sent after a 
 in cycle p issues at p+13 at the earliest (``FLUSH_TO_ISSUE``). The directed cases expect their
 exact cycles from the same figures, except where the section Gaps says otherwise.
 
+In the cancel run a load sent in cycle n issues at n+8 and is cancelled at n+13, and a miss
+returns its result at n+19. A reader sent some cycles after the load keeps its place in the
+shadow, since both pass through the O stage. What the bench drives at a fixed cycle of the shadow
+is moved with it instead: the result tag that makes a producer ready for the cancel cycle
+(released at n+12), the cancels with a wrong tag (n+13) and in a wrong cycle (n+12), and the
+flush whose flush cycle is the cancel cycle (at the pins in n+12).
+
 A run passes when its last line is ``BENCH PASS``. Every failed check prints a line that begins
 with ``BENCH FAIL``, and the run goes on, so one fault can print many lines. A group that the
 design never dispatches is flushed after its checks have failed, so that the rest of the run
@@ -96,7 +103,7 @@ You run the bench in sign-off, which builds it and runs all twelve runs:
 
 Its log of each run is ``bench/run.NAME.log`` under the ``--out`` folder, with the command that
 repeats it beside it. The build takes about nine minutes on three threads, and the twelve runs
-take about 35 s together.
+took about 35 s together before the O stage (see section Gaps for the figures with it).
 
 Start-up and reset
 ------------------
@@ -299,13 +306,10 @@ The following were not shown or are open. Report them as misses, not passes.
   bench that reaches inside ``dut``, and the gate-level runs flatten the partitions. It checks
   the consequence at the pins instead, in the flush run only: readers that wait in S through
   queued reports must each take new copies. An assertion at dispatch's inputs belongs in the RTL.
-- No RTL with the O stage has run the bench yet. On the RTL of commit 964e362 every run fails,
-  since its micro-ops issue seven cycles after rename; there the counters across flushes fail as
-  well (4 and 2 for ``CNT_DISPATCH`` and ``CNT_COPY``, expected 2 and 1), since that RTL counts at
-  the grant.
-- The cancel run's exact cycles that count from a send were moved one cycle later, but its cases
-  that aim a consumer or a copy at a cycle of a load's shadow were not moved, so the run does not
-  yet follow the O stage.
+- The RTL of commit faef1e0, the first with the O stage, passes all twelve runs in sign-off's
+  bench check of the top and of dispatch. The runs took 47 s and 43 s together there, over the
+  40 s budget, on a machine with a load average of about nine on 15 cores. The cancel run took
+  9.8 s of each; moving its cases left its length at 26 us of simulated time.
 
 Mutants
 -------
