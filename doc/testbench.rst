@@ -283,6 +283,12 @@ with 1 when the unchanged RTL fails or a fault is missed. Set ``FAULT_THREADS`` 
      - ``+test=flush``, four waiting copies in C0
      - readers waiting in S through the queued reports made 1 and 1 copies, expected 2 each
 
+With the O stage, on the RTL of commit faef1e0 and the bench of commit 1eba699, two of the cancel
+run's faults were run again (``FAULT_THREADS=3``, without ``FAULT_CLEAN``, since sign-off's bench
+check had passed the unchanged RTL) and were caught: cancel_voids_safe with "reader of the
+producer made ready for the cancel cycle: issued at -1, expected 6089" and ring_kill with "reader
+of the copy picked in the cancel cycle: issued at 16194, expected 16201". The other 29 faults have
+not run with the O stage.
 
 Gaps
 ----
