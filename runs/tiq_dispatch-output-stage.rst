@@ -79,13 +79,20 @@ from 1,861 to 85. The worst is now rename's data into the input buffer's entries
 routing, ECO and sign-off of this build had not ended when this was written, so dispatch's
 sign-off figures in the README are still those of commit c2feffd, and the RTL is not frozen.
 
+Bench
+-----
+
+On the merged branch (commit 8aefea9), ``signoff run ... --only lock,design,bench`` passed at the
+top (16 of 16 items). The bench's twelve runs took 41 to 47 s against the 40 s that sign-off
+notes as its budget, on a machine running two flows beside them, and the time of a quiet run was
+not measured. Two of the planted faults were run again on the O stage and caught
+(``cancel_voids_safe`` and ``ring_kill``), and the other 29 were not run again.
+
 Not done
 --------
 
-- The bench's cancel run still aims some cases at load-shadow cycles by the old dispatch timing
-  and fails on the O-stage RTL (15 of 16 items at the top, ``signoff run --only
-  lock,design,bench``); the other eleven runs pass.
 - Neither protocol model checks the entries that a flush gives back from O. The pipeline model
   has no flush, and the copy protocol model has no sub-queue accounting.
 - The new pipeline model checks of ``pend`` and of the ready vector before a ``da_`` clear were
   not shown to fail on a bad input.
+- A removed slot still loads its fields into the ``dq_`` flops with its valid bit low.
