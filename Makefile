@@ -109,7 +109,7 @@ $(B)/$(1)/route.done: $(B)/$(1)/route.key $(B)/$(1)/cts.done
 	$$(call orfs,$(1)) do-route $$(route_settings) $$(route_settings_$(1))
 	@touch $$@
 
-$(B)/$(1)/eco.key: $(B)/$(1)/route.key flow/lib/eco.tcl flow/lib/eco_skew.tcl FORCE
+$(B)/$(1)/eco.key: $(B)/$(1)/route.key flow/lib/eco.tcl flow/lib/eco_skew.tcl $(wildcard flow/$(1)/eco_balance.tcl) FORCE
 	$$(write_key)
 
 $(B)/$(1)/eco.done: $(B)/$(1)/eco.key $(B)/$(1)/route.done
@@ -221,6 +221,13 @@ endef
 
 $(foreach P,$(PARTITIONS),$(foreach C,$(VIEW_CORNERS),$(eval $(call view_rules,$(P),$(C)))))
 
+# Mean clock insertion of each routed partition at SS, for the top's balance
+$(B)/views/%_insertion.txt: $(B)/views/%_slow.lib flow/lib/insertion.tcl
+	@echo "== $*: mean clock insertion"
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/lib/insertion.tcl RUN_LOG_NAME_STEM=$*_insertion \
+	  LOG_DIR=$(CURDIR)/$(B)/views/logs VIEW_DIR=$(CURDIR)/$(B)/views
+	@test -s $@
+
 # The abstract is written in the slow session.
 $(B)/views/%.lef: $(B)/views/%_slow.lib
 	@test -s $@
@@ -240,8 +247,10 @@ partition-views: $(PARTITION_VIEWS)
 # scan scripts beyond those that level_rules lists.
 $(B)/tiq_top/synth.key: $(PARTITION_VIEWS)
 $(B)/tiq_top/floorplan.key: flow/tiq_top/scan.tcl flow/tiq_top/pdn.tcl
-$(B)/tiq_top/cts.key: flow/tiq_top/clock.tcl flow/tiq_top/clock_balance.tcl
+$(B)/tiq_top/cts.key: flow/tiq_top/clock.tcl flow/tiq_top/clock_balance.tcl flow/tiq_top/balance.tcl \
+  $(foreach P,$(PARTITIONS),$(B)/views/$(P)_insertion.txt)
 $(B)/tiq_top/route.key: flow/tiq_top/route_pre.tcl flow/tiq_top/route_post.tcl
+$(B)/tiq_top/eco.key: flow/tiq_top/balance.tcl
 
 # Worst path of each crossing between partitions in the placed top
 tiq_top-crossings: $(B)/tiq_top/place.done

@@ -27,6 +27,12 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
 
+# Balance a level's tree on the routed wires where the level has a script for it
+set balance $::env(PROJECT_ROOT)/flow/$::env(DESIGN_NAME)/eco_balance.tcl
+if {[file exists $balance]} {
+  source $balance
+}
+
 # Note each cell's master and place, fillers aside
 proc logic_insts {block} {
   lmap inst [$block getInsts] {
