@@ -19,9 +19,10 @@ balance_report $groups "after the tree"
 # the tree left it. A BUFx2 there adds about 18 ps at SS, so a group stops
 # within half of that on either side. A target that followed the latest
 # group crept up 8 ps a round, from the groups that a buffer took past it.
-# The first buffer of a group of registers drives them all, so it is a
-# BUFx4f: a BUFx2 there gave the ring's registers a clock slew of 73 ps at TT
-# (sign-off's limit is 60 ps), on 15 fF. Later rounds delay that buffer's input.
+# The first buffer of a group drives its registers or a partition's clock
+# pin, so it is a BUFx4f: a BUFx2 there gave the ring's registers a clock slew
+# of 73 ps at TT (sign-off's limit is 60 ps), on 15 fF, and dispatch's pin 65 ps.
+# Later rounds delay that buffer's input with BUFx2s.
 set target [tcl::mathfunc::max {*}[dict values $groups]]
 set added 0
 for {set round 1} {$round <= 16} {incr round} {
@@ -33,7 +34,13 @@ for {set round 1} {$round <= 16} {incr round} {
     if {[llength $net] != 1} {
       error "balance: the group at [lindex $pins 0] spans [llength $net] nets"
     }
-    set cell [expr {[llength $loads] > 1 ? "BUFx4f_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    set cell BUFx4f_ASAP7_75t_L
+    if {[llength $loads] == 1} {
+      set master [get_lib_cells -of_objects [get_cells -of_objects $loads]]
+      if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+        set cell BUFx2_ASAP7_75t_L
+      }
+    }
     insert_buffer -buffer_cell $cell -net $net -load_pins $loads -buffer_name clock_balance_$added
     incr added
     incr moved

@@ -56,6 +56,11 @@ dict for {pins time} $groups {
     set cell [get_cells $buffer]
     set master [get_property $cell ref_name]
     set way [expr {$off < 0 ? "later" : "earlier"}]
+
+    # Keep the buffer that drives the sinks at least as strong as it was.
+    # On the build of commit 911e857 the RVT BUFx2 left at dispatch's clock
+    # pin gave it 65.1 ps of slew at TT, over sign-off's 60 ps.
+    if {$way eq "later" && $buffer eq [lindex $chain 0]} continue
     if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base flavour]} continue
     set order {R L SL}
     set index [expr {[lsearch $order $flavour] + ($way eq "later" ? -1 : 1)}]
