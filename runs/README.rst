@@ -77,6 +77,9 @@ clock tree, balance fix    ``tiq_top``          clock tree   -10.2     -0.03    
 global route, balance fix  ``tiq_top``          global rt.   -47.4     -0.29       51.2     0                            ``tiq_top-route4.rst``
 route and ECO, bal. fix    ``tiq_top``          ECO          10.3      0.0         21.2              0      75,843      ``tiq_top-route4.rst``
 sign-off, swap margin      ``tiq_cluster``      sign-off     5.4       0.0         7.8      0         0      7,555       ``eco-skew-margin.rst``
+clock tree, mean insertion ``tiq_top``          clock tree   -9.4      -0.03       3.7                                   ``tiq_top-route5.rst``
+global route, mean insert. ``tiq_top``          global rt.   -46.9     -0.30       49.0     0                            ``tiq_top-route5.rst``
+route and ECO, routed bal. ``tiq_top``          ECO          7.6       0.0         26.6              0      75,863      ``tiq_top-route5.rst``
 =========================  ===================  ===========  ========  ==========  =======  ========  =====  ==========  ================================
 
 Rows from the clock tree on are timed with the propagated clock. From the rows of this

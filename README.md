@@ -45,19 +45,19 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | Top own cells | 8,000 planned, with about 1,300 hold buffers | 15,572 cells in the final top as the layout check counts them, 7,880 of them named as hold buffers (the flow's stages report 355 and 750 inserted) | `make checks` on the build of commit 9eae101 (runs/tiq_top-route4.rst) |
 | Cluster setup slack | -55 ps for this pass | +5.4 ps in sign-off after the ECO whose clock-buffer swaps aim 4 ps past zero; hold +7.8 ps at FF | `signoff run --record` on commit 9568d40 (runs/eco-skew-margin.rst); the same figures on commit 8a647d2 |
 | Dispatch setup slack | -55 ps for this pass | -27.4 ps in sign-off (423 endpoints, 3.38 ns in all) after the ECO with clock-buffer swaps; hold +0.6 ps | its whole run, `signoff run --record` on commit c2feffd (runs/eco-skew-margin.rst) |
-| Top setup slack | -55 ps for this pass | timed by the partitions' views: +6.3 ps setup at SS and +21.2 ps hold in the reports of its sign-off run, slack item passing; flat, all levels: -68.4 ps at SS on the rename link into dispatch | `signoff run --record` on commit 33acbd7 (build of commit 9eae101), `make flat-timing`, runs/tiq_top-route4.rst |
+| Top setup slack | -55 ps for this pass | timed by the partitions' views: +7.6 ps setup and +26.6 ps hold after the ECO, the sign-off slack item passing; flat, all levels: -36.2 ps at SS on the rename link into dispatch | the whole sign-off run on the build of commit 911e857, `make flat-timing`, runs/tiq_top-route5.rst |
 | SLVT share | at most 28% of cells | cluster 7.3% (4,381 of 59,725), dispatch 15.9% (10,362 of 65,231), top 3.3% (516 of 15,572) | `make checks` on the final databases of commits 9568d40 and 9eae101 |
 | Utilization | cluster 48%, dispatch 52% | cluster 53.8% routed, a miss (48 within 3 points); dispatch 47.7% routed, a miss (the 114.696 um outline gave 49% but placed 200 ps slower) | `make checks`, runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst, signoff/pending |
 | Outline | about 3:1 | 561.6 x 180.4 um, 3.11:1 | `make checks` (tiq_top layout targets), doc/floorplan.rst |
 | Channels | at most 12 um | 4.32 um, no cells in them | the same run |
 | Global-route overflow | none | 0 at every level | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst, runs/tiq_top-route4.rst |
-| Router violations | none | 0 at every level: cluster (1 h 14 min alone, 6 threads, 20.3 GB), dispatch (1 h 14 min alone, 8 threads, 24.6 GB), top (40 min, 6 threads, 12.0 GB); the M3 short of the top's route before did not recur | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst, runs/tiq_top-route4.rst |
+| Router violations | none | 0 at every level: cluster (1 h 14 min alone, 6 threads, 20.3 GB), dispatch (1 h 14 min alone, 8 threads, 24.6 GB), top (40 min, 6 threads, 12.0 GB, on two builds); the M3 short of an earlier top route did not recur | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst, runs/tiq_top-route5.rst |
 | SRAM power in sign-off | exactly 1.2 mW each | 1.200000 mW each (1.33 mW in the first run, from the kit's leakage) | `make sram-power` on runs/tiq_cluster-signoff2.rst |
 | Sign-off verdicts | SIGNOFF PASS | cluster SIGNOFF PASS; dispatch SIGNOFF OPEN, slack its one open item; top: every item that had ended passed (slack, electrical, routing, LVS, IR, power, bench, coverage, gatesim and the rest), with mutants, DRC and levels not ended when this was written, and levels cannot pass while dispatch is open | `signoff run --record` on commits 9568d40 (cluster), c2feffd (dispatch) and 33acbd7 (top) |
 | IR drop | 0.5% in a partition, 1.5% at the top | cluster 0.376%; dispatch 0.452% (VSS), 0.437% (VDD); top VDD 1.10%, VSS 0.53% | the same runs; the top's from its `ir` folder, the item passing |
 | DRC | none | cluster and dispatch pass (dispatch's deck on 39 of 195 windows); the top's had not ended when this was written | the same runs |
-| Skew across levels | at most 100 ps, aim 30 ps | flat on final netlists: 114.1 ps at SS, a miss, and 77.9 ps at FF; the top's own registers from 700.3 ps, C0's to 814.4 ps (100.2 ps on the top before) | `make clock-skew` on the build of commit 9eae101, runs/tiq_top-route4.rst |
-| Flat timing | the specification's | setup -68.4 ps at SS in functional mode (rename link into dispatch, 166.9 ps late against its budget), +152.1 ps at FF; hold +0.7 ps SS, +0.6 ps FF; shift mode passes (setup +861.2 ps SS, hold +0.7 and +0.6 ps) | `make flat-timing` on the build of commit 9eae101, runs/tiq_top-route4.rst |
+| Skew across levels | at most 100 ps, aim 30 ps | flat on final netlists: 81.0 ps at SS and 89.9 ps at FF, the partitions' means within 9.1 ps of each other; each partition's own spread (63.1 ps cluster, 57.1 ps dispatch) sets most of it (114.1 ps at SS on the build before) | `make clock-skew` on the build of commit 911e857, runs/tiq_top-route5.rst |
+| Flat timing | the specification's | setup -36.2 ps at SS in functional mode (rename link into dispatch, 133.9 ps late against its budget; the clusters' result tags -5.1 to -14.0 ps), hold +0.7 ps at SS (-68.4 ps setup on the build before) | `make flat-timing` on the build of commit 911e857, runs/tiq_top-route5.rst |
 
 ## Status
 
