@@ -13,16 +13,17 @@ each.
 ![The routed top, with the four clusters and dispatch as hardened blocks](runs/tiq_top-routed.png)
 
 **The design is not signed off.** The cluster is: SIGNOFF PASS in its whole run on commit
-9568d40, setup +5.4 ps at SS and hold +7.8 ps at FF. Dispatch's first whole run to end (commit
-c2feffd) is OPEN on setup alone, -27.4 ps at SS on steering's grant into the output slots; the
-same-cycle RTL restructuring that was tried did not shorten it (runs/tiq_dispatch-rtl-same-cycle.rst),
-so it needs a change of the plan. The top was built on both partitions' routed views with a
-corrected tree balance and routes clean (runs/tiq_top-route4.rst); every item of its sign-off
-run that had ended when this was written passed, including slack, slew, routing, LVS and IR
-drop. Across the levels, flat timing misses setup by 68.4 ps at SS on the rename link into
-dispatch and meets hold (+0.6 ps at FF), and the flat clock skew is 114.1 ps at SS against 100
-ps. Every scan chain shifts through all five partitions on the routed netlists. The table says
-what has been measured, and by which run.
+9568d40, setup +5.4 ps at SS and hold +7.8 ps at FF. Dispatch's whole run (commit c2feffd) is
+OPEN on setup alone, -27.4 ps at SS on steering's grant into the output slots. The plan
+therefore gained an output stage between the grant and the slots, reviewed before it was built
+and now in the RTL, the bench and both protocol models (runs/tiq_dispatch-output-stage.rst). Its
+placement repair ended at -10.6 ps with 85 failing endpoints, against -62.1 ps and 1,861 on the
+build before, and its tree, route and sign-off had not ended when this was written. The top was
+rebuilt with its clock balanced on the partitions' mean insertion and again on the routed wires
+(runs/tiq_top-route5.rst). It routes clean, and the flat clock skew now passes at 81.0 ps at SS
+and 89.9 ps at FF. Flat timing still misses setup by 36.2 ps at SS on the rename link into
+dispatch, and meets hold. Every scan chain shifts through all five partitions on the routed
+netlists. The table says what has been measured, and by which run.
 
 ## Targets and results
 
@@ -34,17 +35,17 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 |---|---|---|---|
 | Dispatch throughput | 4.0 a cycle | 4.00 | bench `test=workload`, `signoff run --only lock,design,bench,mutants,coverage`, commit 7e818df |
 | Issue throughput | 8.0 in a burst | 8.00 | the same run |
-| Bench runs | all pass | 12 of 12 at every level (15 of 15 items in the partitions' runs, 16 of 16 at the top) | the whole runs of commits 9568d40 (cluster), c2feffd (dispatch) and 33acbd7 (top) |
+| Bench runs | all pass | 12 of 12 at every level (15 of 15 items in the partitions' runs, 16 of 16 at the top); with the output stage, 16 of 16 at the top and 15 of 15 at dispatch, in 41 to 47 s against sign-off's 40 s note, on a loaded machine | the whole runs of commits 9568d40 (cluster), c2feffd (dispatch) and 33acbd7 (top); `signoff run --only lock,design,bench` on commit 8aefea9 |
 | Mutants caught | 85% of 30, 70% of 20 in control | cluster 100% and 85% (30 of 30, 17 of 20) with the bench's new cancel and flush cases (five of its seven survivors caught; 92, 103 and 106 cannot be seen at the pins, doc/testbench.rst), 93.3% and 70% in its whole run before them; dispatch 100% and 95% (30 of 30, 19 of 20); top: its whole run on commit 33acbd7 had not reached mutants when this was written (86.7% and 80% on commit da6058f) | cluster: `signoff run --only lock,design,bench,mutants,coverage` on commit c2feffd and the whole run on commit 9568d40 (runs/eco-skew-margin.rst); dispatch: its whole run on commit c2feffd |
 | Coverage | 90% of lines and branches | lines 100% at each level; branches cluster 97.8%, dispatch 98.7%; the top passes (its run on commit 33acbd7) | the same runs |
-| Protocol models | no error | both pass, the pipeline model with review row P-20 (2,362,728 states in 145 s) | `make model`, doc/protocol_models.rst |
+| Protocol models | no error | both pass with the output stage: copy protocol 1,271 states, dispatch pipeline 3,120,224 states in 281 s, within 19 s of its five-minute limit on a loaded machine | `make model` on the output stage's branch, doc/protocol_models.rst |
 | Four-state reset | no unknown control output | 750 `core_clk` and 81 `cfg_clk` cycles, none unknown | `make xsim` on commit 33acbd7 |
 | Scan chains | every chain shifts | cluster 8 chains (4,338 flops) and dispatch 8 chains (4,408 flops) on their routed netlists; the top's 9 chains through all five partitions (up to 2,833 flops) on the routed netlists of all levels | `make scan-sim LEVEL=...` on the builds of commits 9568d40 (partitions) and 9eae101 (top), runs/tiq_top-route4.rst |
 | Cluster cells | 23,000 planned | 49,352 synthesized at `SQ_ENTRIES` = 24 | `signoff run --record` on commit deba04b (runs/signoff.csv, runs/tiq_cluster-route4.rst) |
 | Dispatch cells | 22,000 planned | 61,214 synthesized, 65,231 placed on the second route | `signoff run --record` on commit 111ec6a (runs/signoff.csv, runs/tiq_dispatch-route2.rst) |
 | Top own cells | 8,000 planned, with about 1,300 hold buffers | 15,572 cells in the final top as the layout check counts them, 7,880 of them named as hold buffers (the flow's stages report 355 and 750 inserted) | `make checks` on the build of commit 9eae101 (runs/tiq_top-route4.rst) |
 | Cluster setup slack | -55 ps for this pass | +5.4 ps in sign-off after the ECO whose clock-buffer swaps aim 4 ps past zero; hold +7.8 ps at FF | `signoff run --record` on commit 9568d40 (runs/eco-skew-margin.rst); the same figures on commit 8a647d2 |
-| Dispatch setup slack | -55 ps for this pass | -27.4 ps in sign-off (423 endpoints, 3.38 ns in all) after the ECO with clock-buffer swaps; hold +0.6 ps | its whole run, `signoff run --record` on commit c2feffd (runs/eco-skew-margin.rst) |
+| Dispatch setup slack | -55 ps for this pass | -27.4 ps in sign-off (423 endpoints, 3.38 ns in all) after the ECO with clock-buffer swaps; hold +0.6 ps. With the output stage: -10.6 ps after placement repair (85 endpoints), the rest of its build not ended | its whole run, `signoff run --record` on commit c2feffd (runs/eco-skew-margin.rst); runs/tiq_dispatch-output-stage.rst |
 | Top setup slack | -55 ps for this pass | timed by the partitions' views: +7.6 ps setup and +26.6 ps hold after the ECO, the sign-off slack item passing; flat, all levels: -36.2 ps at SS on the rename link into dispatch | the whole sign-off run on the build of commit 911e857, `make flat-timing`, runs/tiq_top-route5.rst |
 | SLVT share | at most 28% of cells | cluster 7.3% (4,381 of 59,725), dispatch 15.9% (10,362 of 65,231), top 3.3% (516 of 15,572) | `make checks` on the final databases of commits 9568d40 and 9eae101 |
 | Utilization | cluster 48%, dispatch 52% | cluster 53.8% routed, a miss (48 within 3 points); dispatch 47.7% routed, a miss (the 114.696 um outline gave 49% but placed 200 ps slower) | `make checks`, runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst, signoff/pending |
@@ -53,7 +54,7 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | Global-route overflow | none | 0 at every level | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst, runs/tiq_top-route4.rst |
 | Router violations | none | 0 at every level: cluster (1 h 14 min alone, 6 threads, 20.3 GB), dispatch (1 h 14 min alone, 8 threads, 24.6 GB), top (40 min, 6 threads, 12.0 GB, on two builds); the M3 short of an earlier top route did not recur | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst, runs/tiq_top-route5.rst |
 | SRAM power in sign-off | exactly 1.2 mW each | 1.200000 mW each (1.33 mW in the first run, from the kit's leakage) | `make sram-power` on runs/tiq_cluster-signoff2.rst |
-| Sign-off verdicts | SIGNOFF PASS | cluster SIGNOFF PASS; dispatch SIGNOFF OPEN, slack its one open item; top: every item that had ended passed (slack, electrical, routing, LVS, IR, power, bench, coverage, gatesim and the rest), with mutants, DRC and levels not ended when this was written, and levels cannot pass while dispatch is open | `signoff run --record` on commits 9568d40 (cluster), c2feffd (dispatch) and 33acbd7 (top) |
+| Sign-off verdicts | SIGNOFF PASS | cluster SIGNOFF PASS; dispatch SIGNOFF OPEN, slack its one open item; top, whole run on the build of commit 911e857: size, structure, placement, design, equiv, rtl, crossings, grid, routing, parasitics, electrical, slack, corners, macros and power had passed when this was written, its clocks item shows the 65.1 ps slew at TT in its timing folder, and levels cannot pass while dispatch is open (the top's run before, on commit 33acbd7, passed every item that ended, and its clocks item failed on the ring's 73 ps slew) | `signoff run --record` on commits 9568d40 (cluster) and c2feffd (dispatch); `signoff run` on commit 911e857 (top) |
 | IR drop | 0.5% in a partition, 1.5% at the top | cluster 0.376%; dispatch 0.452% (VSS), 0.437% (VDD); top VDD 1.10%, VSS 0.53% | the same runs; the top's from its `ir` folder, the item passing |
 | DRC | none | cluster and dispatch pass (dispatch's deck on 39 of 195 windows); the top's had not ended when this was written | the same runs |
 | Skew across levels | at most 100 ps, aim 30 ps | flat on final netlists: 81.0 ps at SS and 89.9 ps at FF, the partitions' means within 9.1 ps of each other; each partition's own spread (63.1 ps cluster, 57.1 ps dispatch) sets most of it (114.1 ps at SS on the build before) | `make clock-skew` on the build of commit 911e857, runs/tiq_top-route5.rst |
@@ -105,20 +106,25 @@ Closed, with the run that showed it:
   (doc/testbench.rst, section Mutants).
 - Dispatch's first whole sign-off run ended, OPEN on slack alone (runs/eco-skew-margin.rst).
 
+- Flat clock skew, 114.1 ps to 81.0 ps at SS: each partition's clock pin is balanced by its mean
+  insertion from its routed database, and the ECO balances the groups again on the routed wires
+  by threshold swaps on their delay buffers (runs/tiq_top-route5.rst).
+- The top's clock slew at the ring stations (73 ps at TT): the first delay buffer of a group is a
+  BUFx4f (runs/tiq_top-route5.rst).
+
 Open, with the cause:
 
 - Dispatch setup, -27.4 ps at SS in its whole sign-off run (commit c2feffd), the run's one open
-  item: steering's grant into the output slots (`has_room`, 30 or more cells deep), then a
-  cluster's flushed-copy busy into the input buffer (-21.8 ps). Restructuring the RTL at the same
-  cycle timing did not shorten the grant at synthesis (runs/tiq_dispatch-rtl-same-cycle.rst), so
-  the fix is a pipeline cut or a decision taken a cycle earlier. That changes the plan and needs
-  its review first, so the RTL is not frozen.
-- Flat setup, -68.4 ps at SS on the rename link into dispatch: dispatch's registers take their
-  clock 107 ps before the mean arrival that the inputs are timed from, and rename's valid fans
-  out through 381 ps of buffers to the input buffer (runs/tiq_top-route4.rst).
-- Flat skew, 114.1 ps at SS against 100 ps (77.9 ps at FF): the top's balance works on placement
-  estimates, and on the routed wires the clusters' registers differ by 32 ps in their mean and the
-  top's own registers spread over 66 ps (runs/tiq_top-route4.rst).
+  item: steering's grant into the output slots. The plan's output stage cuts that path and the
+  lookup stage no longer waits for the clusters' report inputs (runs/tiq_dispatch-output-stage.rst).
+  Its build had reached the clock tree when this was written, so the RTL is not frozen, and the
+  top must be built again on its views.
+- The top's clock slew at TT, 65.1 ps at dispatch's clock pin against 60 ps, in its whole run on
+  the build of commit 911e857: the routed-wire balance slowed the buffer that drives the pin. The
+  fix (commit bcc3e4c) was shown on a scratch ECO of the same database and waits for the next
+  build of the top.
+- Flat setup, -36.2 ps at SS on the rename link into dispatch (133.9 ps late against its port
+  budget), and the clusters' result-tag inputs by 5.1 to 14.0 ps (runs/tiq_top-route5.rst).
 - Utilization: dispatch 47.7% against 52% and the cluster 53.8% against 48%, both outside 3
   points (runs/tiq_dispatch-route.rst, runs/tiq_cluster-route5.rst).
 - Sizing and buffering on the routed databases was tried and not kept: repair's buffering stopped
