@@ -80,6 +80,8 @@ sign-off, swap margin      ``tiq_cluster``      sign-off     5.4       0.0      
 clock tree, mean insertion ``tiq_top``          clock tree   -9.4      -0.03       3.7                                   ``tiq_top-route5.rst``
 global route, mean insert. ``tiq_top``          global rt.   -46.9     -0.30       49.0     0                            ``tiq_top-route5.rst``
 route and ECO, routed bal. ``tiq_top``          ECO          7.6       0.0         26.6              0      75,863      ``tiq_top-route5.rst``
+place, output stage        ``tiq_dispatch``     placement    -10.6     -0.21                                 8,459       ``tiq_dispatch-output-stage.rst``
+clock tree, output stage   ``tiq_dispatch``     clock tree   -13.5     -1.50       10.0                                  ``tiq_dispatch-output-stage.rst``
 =========================  ===================  ===========  ========  ==========  =======  ========  =====  ==========  ================================
 
 Rows from the clock tree on are timed with the propagated clock. From the rows of this

@@ -75,9 +75,21 @@ placement repair's last row, against that of the routed build of commit 9568d40:
    Design area 8459 um^2 49% utilization   (9568d40: 8048 um^2, 47%)
 
 At placement the worst setup slack rose from -62.1 to -10.6 ps and the failing endpoints fell
-from 1,861 to 85. The worst is now rename's data into the input buffer's entries. The tree,
-routing, ECO and sign-off of this build had not ended when this was written, so dispatch's
-sign-off figures in the README are still those of commit c2feffd, and the RTL is not frozen.
+from 1,861 to 85. The worst is now rename's data into the input buffer's entries.
+
+The tree stage took 37 minutes on 6 threads (1 h 34 min on 8 before, when its repair had far
+more to do). Its setup repair's last row, against that of commit 9568d40:
+
+.. code-block:: text
+
+   O stage:  final | 0 |  752 | 27 | 4 | 108 | +0.0% | -13.520 | -40687.3 |  -1503.7 |  278 | u_inbuf/group_uop\[207\]$_DFFE_PP_/D
+   9568d40:  final | 0 | 1269 | 68 | 9 | 210 | +0.1% | -40.783 | -44422.2 | -28414.0 | 1470 | u_out/slot\[493\]$_SDFF_PP1_/D
+   worst slack min 10.0
+
+The worst path left is the lookup stage's load through ``advance``, the path that synthesis had
+shown. Routing, the ECO and sign-off of this build had not ended when this was written, so
+dispatch's sign-off figures in the README are still those of commit c2feffd, and the RTL is not
+frozen.
 
 Bench
 -----
