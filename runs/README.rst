@@ -56,12 +56,12 @@ sign-off, ECO trial        ``tiq_dispatch``     sign-off     -39.9     -7.455   
 place, new budgets         ``tiq_dispatch``     placement    -62.0     -49.1       -9.4                      8,048       ``tiq_dispatch-route2.rst``
 clock tree, new budgets    ``tiq_dispatch``     clock tree   -40.8     -44.4       10.0                      8,188       ``tiq_dispatch-route2.rst``
 global route, new budgets  ``tiq_dispatch``     global rt.   -67.7     -51.2       10.0     0                            ``tiq_dispatch-route2.rst``
-route and ECO, new budgets ``tiq_dispatch``     ECO          -35.6     -5.74       0.5               0      8,250       ``tiq_dispatch-route2.rst``
-global route, routed views ``tiq_top``          global rt.   -31.7     -1.40       57.5     0                            ``tiq_top-route2.rst``
-route and ECO, routed view ``tiq_top``          ECO          14.5      0.0         21.1              0      75,743      ``tiq_top-route2.rst``
-sign-off, first routed top ``tiq_top``          sign-off     12.4                  21.1     0         0      75,743      ``tiq_top-route2.rst``
+route, ECO, new budgets    ``tiq_dispatch``     ECO          -35.6     -5.74       0.5                0      8,250       ``tiq_dispatch-route2.rst``
+global rt., routed views   ``tiq_top``          global rt.   -31.7     -1.40       57.5     0                            ``tiq_top-route2.rst``
+route, ECO, routed views   ``tiq_top``          ECO          14.5      0.0         21.1               0      75,743      ``tiq_top-route2.rst``
+sign-off, 1st routed top   ``tiq_top``          sign-off     12.4                  21.1     0         0      75,743      ``tiq_top-route2.rst``
 sign-off, second route     ``tiq_dispatch``     sign-off     -36.9     -6.72       0.5      0         0      8,250       ``tiq_dispatch-route2.rst``
-route, dispatch 2nd views  ``tiq_top``          ECO          10.9      0.0         27.1              0      75,803      ``tiq_top-route2.rst``
+route, dispatch 2nd views  ``tiq_top``          ECO          10.9      0.0         27.1               0      75,803      ``tiq_top-route2.rst``
 ECO, clock-buffer swaps    ``tiq_cluster``      ECO          1.0       0.0         7.8                       7,555       ``eco-clock-skew.rst``
 sign-off, clock-skew ECO   ``tiq_cluster``      sign-off     -0.8      -0.001      7.8      0         0      7,555       ``eco-clock-skew.rst``
 ECO, clock-buffer swaps    ``tiq_dispatch``     ECO          -27.4     -1.31       0.7                       8,250       ``eco-clock-skew.rst``
@@ -75,11 +75,11 @@ sign-off, round rule       ``tiq_dispatch``     sign-off     -27.4     -3.38    
 clock tree, nested groups  ``tiq_top``          clock tree   -9.3      -0.03       -22.0                                 ``tiq_top-route4.rst``
 clock tree, balance fix    ``tiq_top``          clock tree   -10.2     -0.03       60.0                                  ``tiq_top-route4.rst``
 global route, balance fix  ``tiq_top``          global rt.   -47.4     -0.29       51.2     0                            ``tiq_top-route4.rst``
-route and ECO, bal. fix    ``tiq_top``          ECO          10.3      0.0         21.2              0      75,843      ``tiq_top-route4.rst``
+route and ECO, bal. fix    ``tiq_top``          ECO          10.3      0.0         21.2               0      75,843      ``tiq_top-route4.rst``
 sign-off, swap margin      ``tiq_cluster``      sign-off     5.4       0.0         7.8      0         0      7,555       ``eco-skew-margin.rst``
-clock tree, mean insertion ``tiq_top``          clock tree   -9.4      -0.03       3.7                                   ``tiq_top-route5.rst``
-global route, mean insert. ``tiq_top``          global rt.   -46.9     -0.30       49.0     0                            ``tiq_top-route5.rst``
-route and ECO, routed bal. ``tiq_top``          ECO          7.6       0.0         26.6              0      75,863      ``tiq_top-route5.rst``
+clock tree, mean insert.   ``tiq_top``          clock tree   -9.4      -0.03       3.7                                   ``tiq_top-route5.rst``
+global rt., mean insert.   ``tiq_top``          global rt.   -46.9     -0.30       49.0     0                            ``tiq_top-route5.rst``
+route, ECO, routed bal.    ``tiq_top``          ECO          7.6       0.0         26.6               0      75,863      ``tiq_top-route5.rst``
 place, output stage        ``tiq_dispatch``     placement    -10.6     -0.21                                 8,459       ``tiq_dispatch-output-stage.rst``
 clock tree, output stage   ``tiq_dispatch``     clock tree   -13.5     -1.50       10.0                                  ``tiq_dispatch-output-stage.rst``
 =========================  ===================  ===========  ========  ==========  =======  ========  =====  ==========  ================================
