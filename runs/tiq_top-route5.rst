@@ -97,5 +97,29 @@ flat skew, and the top's registers still sit about 20 ps before the partitions' 
 their delay buffers ran out of flavours to swap. The skew at FF rose by 12 ps, since the balance
 aims at SS only. Flat setup still misses on the rename link into dispatch and on the
 clusters' result-tag inputs (-5.1 to -14.0 ps), and the tree stage's hold repair ended short of
-its margin, though at positive slack. The clock slew at TT is judged by sign-off's clocks item
-in the whole run below.
+its margin, though at positive slack.
+
+Sign-off
+--------
+
+``signoff run signoff/tiq_top.toml --out build/signoff/tiq_top.full -j 4`` on commit 911e857
+passed size, structure, placement, design, equiv, rtl, crossings, grid, routing, parasitics,
+electrical, slack (36 of 36), corners, macros and power. About 45 minutes in, with the dispatch
+flow's global route and several bench builds running beside it, the kernel ended the sign-off
+process (``Out of memory: Killed process 17640 (python3) ... anon-rss:13908184kB``) during its
+DRC, so the run has no verdict, and its IR, LVS, bench, coverage, gatesim, mutants, DRC, clocks
+and levels items did not report. Its timing folder at TT gives the clock slew that the clocks
+item judges:
+
+.. code-block:: text
+
+   u_dispatch/core_clk   65.1 ps at TT (103.1 ps at SS), sign-off's limit 60 ps
+   u_cluster2/core_clk   56.2 ps at TT
+   u_ring registers      47.1 ps at TT at worst (72.9 ps on the build before)
+
+The ring's registers pass now. Dispatch's pin fails because the routed-wire balance made it later
+by swapping the BUFx2 that drives it to RVT. From commit bcc3e4c that buffer is never made slower,
+and the tree stage puts a BUFx4f at each partition pin. A scratch ECO of the same routed database
+with the new rule gave 84.6 ps at SS at worst over the clock pins, about 56 ps at TT at this run's
+ratio, with partitions from 798.0 to 800.6 ps, setup +5.4 ps and hold +24.9 ps. The top was not
+built again with it.

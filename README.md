@@ -54,7 +54,7 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | Global-route overflow | none | 0 at every level | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst, runs/tiq_top-route4.rst |
 | Router violations | none | 0 at every level: cluster (1 h 14 min alone, 6 threads, 20.3 GB), dispatch (1 h 14 min alone, 8 threads, 24.6 GB), top (40 min, 6 threads, 12.0 GB, on two builds); the M3 short of an earlier top route did not recur | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst, runs/tiq_top-route5.rst |
 | SRAM power in sign-off | exactly 1.2 mW each | 1.200000 mW each (1.33 mW in the first run, from the kit's leakage) | `make sram-power` on runs/tiq_cluster-signoff2.rst |
-| Sign-off verdicts | SIGNOFF PASS | cluster SIGNOFF PASS; dispatch SIGNOFF OPEN, slack its one open item; top, whole run on the build of commit 911e857: size, structure, placement, design, equiv, rtl, crossings, grid, routing, parasitics, electrical, slack, corners, macros and power had passed when this was written, its clocks item shows the 65.1 ps slew at TT in its timing folder, and levels cannot pass while dispatch is open (the top's run before, on commit 33acbd7, passed every item that ended, and its clocks item failed on the ring's 73 ps slew) | `signoff run --record` on commits 9568d40 (cluster) and c2feffd (dispatch); `signoff run` on commit 911e857 (top) |
+| Sign-off verdicts | SIGNOFF PASS | cluster SIGNOFF PASS; dispatch SIGNOFF OPEN, slack its one open item; top, whole run on the build of commit 911e857: size, structure, placement, design, equiv, rtl, crossings, grid, routing, parasitics, electrical, slack, corners, macros and power passed, and then the kernel's out-of-memory killer ended the run during its DRC, so it has no verdict; its timing folder shows the 65.1 ps slew at TT that its clocks item would judge, and levels cannot pass while dispatch is open (the top's run before, on commit 33acbd7, passed every item that ended, and its clocks item failed on the ring's 73 ps slew) | `signoff run --record` on commits 9568d40 (cluster) and c2feffd (dispatch); `signoff run` on commit 911e857 (top) |
 | IR drop | 0.5% in a partition, 1.5% at the top | cluster 0.376%; dispatch 0.452% (VSS), 0.437% (VDD); top VDD 1.10%, VSS 0.53% | the same runs; the top's from its `ir` folder, the item passing |
 | DRC | none | cluster and dispatch pass (dispatch's deck on 39 of 195 windows); the top's had not ended when this was written | the same runs |
 | Skew across levels | at most 100 ps, aim 30 ps | flat on final netlists: 81.0 ps at SS and 89.9 ps at FF, the partitions' means within 9.1 ps of each other; each partition's own spread (63.1 ps cluster, 57.1 ps dispatch) sets most of it (114.1 ps at SS on the build before) | `make clock-skew` on the build of commit 911e857, runs/tiq_top-route5.rst |
