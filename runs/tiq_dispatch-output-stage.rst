@@ -41,13 +41,16 @@ Synthesis
 ---------
 
 Slack in ps at SS from a scratch OpenSTA script on ``1_2_yosys.v`` (LVT, RVT and SLVT, ideal
-clocks, no wires), as in runs/tiq_dispatch-rtl-same-cycle.rst, whose "Input only" column was the
-same RTL as commit 20a9411. These figures are about 130 ps
-below the routed ones on the grant's path, and differences under 25 ps are noise.
+clocks, no wires), as in runs/tiq_dispatch-rtl-same-cycle.rst. The first column is that
+record's "Input only" synthesis of commit 55b3398 on an unmerged branch, whose RTL commit 20a9411
+took over unchanged. The second is a synthesis of commit 20a9411 with ``go`` taken from the
+report flop and without the all-granted test, a step that no commit holds alone (commit 964e362
+added both). The third is commit 940b321. These figures are about 130 ps below the routed ones on
+the grant's path, and differences under 25 ps are noise.
 
 ===============================  ==============  ==============  ==============
-Path                             commit 20a9411  commit 964e362  commit 940b321
-                                 (input buffer)  (go, advance)   (O stage)
+Path                             55b3398         20a9411 and go  commit 940b321
+                                 (input buffer)  from the flop   (O stage)
 ===============================  ==============  ==============  ==============
 has_room to u_out/slot           -177.9          -169.2          +82.2 into O
 keep_home to u_out/slot          -184.0          -183.7          +78.8 into O
@@ -94,10 +97,10 @@ frozen.
 Bench
 -----
 
-On the merged branch (commit 8aefea9), ``signoff run ... --only lock,design,bench`` passed at the
-top (16 of 16 items). The bench's twelve runs took 41 to 47 s against the 40 s that sign-off
-notes as its budget, on a machine running two flows beside them, and the time of a quiet run was
-not measured. Two of the planted faults were run again on the O stage and caught
+On the merged branch (commit 281cef0), ``signoff run ... --only lock,design,bench`` passed at the
+top (16 of 16 items, within the 40 s that sign-off notes as the bench's budget) and at dispatch
+(15 of 15, whose twelve runs took 51 s). Other runs of the same bench took 43 to 50 s. All ran
+beside two flows, and the time of a quiet run was not measured. Two of the planted faults were run again on the O stage and caught
 (``cancel_voids_safe`` and ``ring_kill``), and the other 29 were not run again.
 
 Not done
