@@ -2542,7 +2542,8 @@ module tiq_tb;
 
   // After a core reset in mid-traffic every register lives only in cluster r mod 4 again, so a
   // reader goes to that home without a copy, and with the home disabled it takes a copy from it.
-  // The register sweep before it left every register written outside its reset home.
+  // Random traffic can write a register back into its reset home, so every register is written
+  // outside it just before the reset, and the reset lands among writes that keep it outside.
   task automatic homes_after_reset();
     int first;
     int at;
@@ -2552,8 +2553,23 @@ module tiq_tb;
     u_rename.generate_on = 1'b1;
     tick(200);
     u_rename.generate_on = 1'b0;
+    settle("random traffic before the homes move");
+
+    // residues 0 and 3 into C1 and C2, residues 1 and 2 into C0 and C3
+    for (int pass = 0; pass < 3; pass++) begin
+      int residues[2];
+      residues = pass == 0 ? '{0, 3} : '{1, 2};
+      if (pass < 2) set_ctrl(pass == 0 ? 32'h6 : 32'h9);
+      for (int r = 0; r < REGISTERS; r += 4) begin
+        if (pass == 2 && r >= 64) break;
+        void'(u_rename.push_group('{alu(r + residues[0]), alu(r + residues[1])}));
+      end
+      if (pass < 2) settle("every register written outside its reset home");
+    end
+    tick(6);
     core_reset(4);
     tick(10);
+    set_ctrl(32'hF);
     for (int r = 0; r < REGISTERS; r += 4) readers.push_back(u_rename.push_group('{alu(-1, r), alu(-1, r + 1), alu(-1, r + 2), alu(-1, r + 3)}));
     settle("readers of every register");
     foreach (readers[g]) begin
