@@ -1504,7 +1504,9 @@ module tiq_tb;
   // after the producer issues again. One reads a producer in the other sub-queue that a result
   // tag makes ready for the cancel cycle, which wakes it all the same. With the consumers in
   // sub-queue 1 the two producers are a three-cycle micro-op and a load, whose wake-ups come
-  // from the delay lines.
+  // from the delay lines. One more reader of the load, sent four cycles after it, is woken in
+  // its second insertion cycle and enters its entry with the load's shadow already set. It is
+  // left out when the fillers leave no spare entry for it.
   task automatic cancel_in_every_entry(int cluster, int sub_queue);
     int fillers[$];
     int first;
@@ -1518,6 +1520,7 @@ module tiq_tb;
     int behind;
     int independent;
     int independent_reader;
+    int entering_reader;
     logic [1:0] port;
     logic [1:0] other_port;
 
@@ -1543,26 +1546,37 @@ module tiq_tb;
       void'(u_rename.push(alu(231, load_register, -1, port)));
       if (sub_queue == 0) begin
         late_producer = u_rename.push(alu(late_register, load_register, -1, port));
-        independent = u_rename.push(alu(235, result_register, -1, other_port));
       end else begin
         late_producer = u_rename.push(mul(late_register, load_register));
-        independent = u_rename.push(load(235, result_register));
       end
+      entering_reader = k + 7 <= SQ_ENTRIES ? u_rename.push(alu(-1, load_register, -1, port)) : -1;
+      if (sub_queue == 0) independent = u_rename.push(alu(235, result_register, -1, other_port));
+      else independent = u_rename.push(load(235, result_register));
       behind = u_rename.push(alu(-1, late_register, -1, port));
       independent_reader = u_rename.push(alu(-1, 235, -1, port));
       while (!u_rename.sent_cycle.exists(first)) tick();
       at = u_rename.sent_cycle[first];
       u_neighbor.release_at(result_register, at + 12);
       wait_done(first, independent_reader - first + 1, "consumers of a missed load behind fillers", 80);
+      if (entering_reader >= 0) check(u_rename.sent_cycle[entering_reader] == at + 4, "reader woken in its second insertion cycle: not sent at the load plus four");
       expect_issue(first, at + 8, cluster, 0, "missed load");
       expect_issue(late_producer, at + 14, cluster, sub_queue, "producer picked in the cancel cycle", 0);
       check(u_ref.times_issued(late_producer) == 2, $sformatf("producer picked in the cancel cycle issued %0d times", u_ref.times_issued(late_producer)));
       check(u_ref.times_issued(direct) == 2 && u_ref.cluster_of(direct) == cluster && u_ref.port_of(direct) == sub_queue,
             $sformatf("reader of the missed load behind %0d fillers issued %0d times in C%0d port %0d", k, u_ref.times_issued(direct),
                       u_ref.cluster_of(direct), u_ref.port_of(direct)));
-      check(u_ref.times_issued(behind) == 1 && u_ref.issue_cycle(behind) == u_ref.issue_cycle(late_producer) + (sub_queue == 0 ? 1 : THREE_CYCLE_USE),
+
+      // In sub-queue 0 the reader that entered in the wake-up is older than the producer's
+      // reader and takes the cycle after the producer, which delays that reader by one.
+      check(u_ref.times_issued(behind) == 1 &&
+            u_ref.issue_cycle(behind) == u_ref.issue_cycle(late_producer) + (sub_queue == 0 ? 1 + (entering_reader >= 0) : THREE_CYCLE_USE),
             $sformatf("reader of the producer picked in the cancel cycle, behind %0d fillers, issued %0d times, at %0d", k,
                       u_ref.times_issued(behind), u_ref.issue_cycle(behind)));
+      if (entering_reader >= 0) begin
+        check(u_ref.times_issued(entering_reader) == 1 && u_ref.issue_cycle(entering_reader) == u_ref.issue_cycle(late_producer) + 1,
+              $sformatf("reader of the missed load woken in its second insertion cycle, entry %0d, issued %0d times, at %0d, expected once at %0d",
+                        k + 3, u_ref.times_issued(entering_reader), u_ref.issue_cycle(entering_reader), u_ref.issue_cycle(late_producer) + 1));
+      end
       expect_issue(independent, at + 14, cluster, 1 - sub_queue, "producer made ready for the cancel cycle");
       expect_issue(independent_reader, at + 14 + (sub_queue == 0 ? 1 : LOAD_USE), cluster, sub_queue,
                    "reader of the producer made ready for the cancel cycle");
