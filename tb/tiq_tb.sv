@@ -3083,15 +3083,14 @@ module tiq_tb;
     int values[$];
     int consumers[$];
     int copy_issue_at[$];
-    int arrival[$];
-    int served[$];
     int locals[$];
     uop_t ops[$];
     int release_time;
-    int last;
-    int remaining;
     int first;
     int at;
+    int pointer_register;
+    int pointer_reader;
+    issue_record pointer_copy;
 
     note($sformatf("fill: copies of registers %0d to %0d of parity %0d from C%0d fill it, their consumers fill C%0d",
                    base + parity, base + 4 * SQ_ENTRIES - 2 + parity, parity, origin, target));
@@ -3107,11 +3106,15 @@ module tiq_tb;
         ops.delete();
       end
     end
+    pointer_register = (base + 4 * SQ_ENTRIES) % REGISTERS + 1 - parity;
+    void'(u_rename.push(alu(pointer_register)));
     drain_queue();
     tick(30);
 
-    // local second sources, written in the target outside the range of the copied registers
+    // A lone copy of the other parity, just past the range, leaves that lane's rotation pointer
+    // on one side of every copied register.
     set_ctrl(32'(1 << target));
+    pointer_reader = u_rename.push(alu(-1, pointer_register));
     for (int k = 0; k < 8; k++) locals.push_back((base >= 128 ? 8 : 248) + k);
     for (int k = 0; k < 8; k += 4) void'(u_rename.push_group('{alu(locals[k]), alu(locals[k + 1]), alu(locals[k + 2]), alu(locals[k + 3])}));
     foreach (values[i]) begin
@@ -3126,10 +3129,16 @@ module tiq_tb;
     tick(2 * SQ_ENTRIES + 20);
     foreach (consumers[i]) check(u_ref.times_issued(consumers[i]) == 0, "storm consumer issued before its value");
 
-    // results all at once, or two a cycle from the highest register down
+    // Results come two a cycle, one for the copies in each sub-queue of the origin, so that both
+    // streams of copies land together and the lower ones meet higher ones in every cycle. The
+    // middle range comes from the highest register down instead.
     release_time = cycle + 2;
-    foreach (values[i]) u_neighbor.release_at(values[i], descending ? release_time + (values.size() - 1 - i) / 2 : release_time);
+    foreach (values[i]) u_neighbor.release_at(values[i], descending ? release_time + (values.size() - 1 - i) / 2 : release_time + i % SQ_ENTRIES);
     settle("wake-up storm");
+    pointer_copy = u_ref.copy_issue(pointer_reader, pointer_register);
+    check(pointer_copy != null && u_ref.issue_cycle(pointer_reader) == pointer_copy.cycle + COPY_USE,
+          $sformatf("reader of r%0d from C%0d ahead of the storm issued at %0d, expected its copy plus %0d", pointer_register, origin,
+                    u_ref.issue_cycle(pointer_reader), COPY_USE));
 
     // copies: sub-queue 1 of the origin until it is full, then sub-queue 0; oldest ready first
     begin
@@ -3166,14 +3175,27 @@ module tiq_tb;
       end
     end
 
-    // one wake-up a cycle on the lane, the next pending register after the last one served
+    check_rotation(values, consumers, copy_issue_at);
+  endtask
+
+  // exact: the remote wake-ups of one lane leave one a cycle from the cycle after their copies
+  // land, the next pending register after the last one served first
+  function automatic void check_rotation(int values[$], int consumers[$], int copy_issue_at[$]);
+    int arrival[$];
+    int served[$];
+    int last;
+    int remaining;
+    int start;
+
+    start = 1 << 30;
     foreach (values[i]) begin
       arrival.push_back(copy_issue_at[i] < 0 ? 1 << 30 : copy_issue_at[i] + COPY_USE - 2);
       served.push_back(-1);
+      if (arrival[i] < start) start = arrival[i];
     end
     last = -1;
     remaining = values.size();
-    for (int t = release_time; t < release_time + 600 && remaining > 0; t++) begin
+    for (int t = start; t < start + 600 && remaining > 0; t++) begin
       int chosen;
       int best;
       chosen = -1;
@@ -3197,6 +3219,45 @@ module tiq_tb;
       check(u_ref.issue_cycle(consumers[i]) == served[i] + 2,
             $sformatf("consumer of r%0d issued at %0d; its copy pending from %0d, served in rotating order at %0d, issues at %0d",
                       values[i], u_ref.issue_cycle(consumers[i]), arrival[i], served[i], served[i] + 2));
+    end
+  endfunction
+
+  // Every register is written in two clusters and read once in each of the other two, two
+  // readers a group from the highest register down. Each copy then lands alone on its lane
+  // after the lane served the register above it, so the full search of the lane, not the one
+  // past the rotation, finds every register on its own.
+  task automatic lone_wakeups(int writers);
+    note($sformatf("fill: lone remote wake-ups of every register, written in the clusters of mask %0h", writers));
+    set_ctrl(32'(writers));
+    for (int r = 0; r < REGISTERS; r += 4) void'(u_rename.push_group('{alu(r), alu(r + 1), alu(r + 2), alu(r + 3)}));
+    settle("every register written");
+
+    for (int target = 0; target < CLUSTERS; target++) begin
+      int readers[$];
+      int values[2][$];
+      int consumers[2][$];
+      int copy_issue_at[2][$];
+      if (writers[target]) continue;
+      set_ctrl(32'(1) << target);
+      for (int r = REGISTERS - 1; r > 0; r -= 2) readers.push_back(u_rename.push_group('{alu(-1, r, -1, PORT_ONE), alu(-1, r - 1, -1, PORT_ZERO)}));
+      settle("lone remote wake-ups");
+      foreach (readers[g]) begin
+        for (int i = 0; i < 2; i++) begin
+          int register_number;
+          int parity;
+          issue_record copy;
+          register_number = REGISTERS - 1 - 2 * g - i;
+          parity = register_number % 2;
+          copy = u_ref.copy_issue(readers[g] + i, register_number);
+          check(copy != null && copy.target == target && u_ref.cluster_of(readers[g] + i) == target && u_ref.copy_count(readers[g] + i) == 1,
+                $sformatf("reader of r%0d in C%0d issued in C%0d with %0d copies, the first to C%0d", register_number, target,
+                          u_ref.cluster_of(readers[g] + i), u_ref.copy_count(readers[g] + i), copy == null ? -1 : copy.target));
+          values[parity].push_back(register_number);
+          consumers[parity].push_back(readers[g] + i);
+          copy_issue_at[parity].push_back(copy == null ? -1 : copy.cycle);
+        end
+      end
+      for (int parity = 0; parity < 2; parity++) check_rotation(values[parity], consumers[parity], copy_issue_at[parity]);
     end
   endtask
 
@@ -3232,6 +3293,8 @@ module tiq_tb;
         foreach (bases[k]) storm((target + 1 + (parity + k) % 3) % CLUSTERS, target, parity, bases[k], k == 1);
       end
     end
+    lone_wakeups(4'h3);
+    lone_wakeups(4'hC);
     set_ctrl(32'hF);
   endtask
 
