@@ -72,7 +72,8 @@ Plusargs                  What the run covers
                           the cancel cycle, second-level dependents, consumers in every entry
                           and insertion cycle, two cancels close together, a load in the last
                           entry, readers woken in the first of two back-to-back cancels (C0
-                          sub-queue 0, src0 in entries 2 to 20)
+                          sub-queue 0, src0 in entries 2 to 20), readers woken in their second
+                          insertion cycle (every sub-queue, entries 3 to 20)
 ``+test=flush``           flushes at every insertion offset, across the tag wrap, of the whole
                           window, flushed copies and their reports, readers that wait in S
                           through queued reports, a reader and its copy removed from O (review
@@ -84,7 +85,8 @@ Plusargs                  What the run covers
                           flushes with a group in O and on ``dq_`` (review row O-3), requests
                           that meet
 ``+test=reset``           each reset alone in mid-traffic, short resets, accesses around them,
-                          every register back in its home after a core reset, lookups of
+                          every register back in its home after a core reset that lands
+                          while every home is moved, lookups of
                           groups that waited in the buffer from all 16 entries, every register
                           written outside its reset home and copied through every copy port
 ``+test=random +seed=N``  random traffic with misses, flushes and ``CTRL`` changes (seeds 1, 2)
@@ -93,6 +95,8 @@ Plusargs                  What the run covers
                           two copies from one home, followers left behind by their producer
 ``+test=fill``            full sub-queues, age order with out-of-order fills over every index
                           bit, wake-up storms of remote copies over the whole register file
+                          with the other lane's pointer set apart, a lone remote wake-up of
+                          every register in every cluster
 ========================  ==================================================================
 
 You run the bench in sign-off, which builds it and runs all twelve runs:
@@ -125,7 +129,8 @@ fail on a fault planted in a copy of the RTL, and to pass on the unchanged RTL. 
 patch in ``tb/faults/``, whose header names it, the run that must catch it (``test:``) and the
 text of the check that must fail (``says:``). The patches are in the form that sign-off's
 ``[[fault]]`` entries take (``patch -p1``, first line ``deliberate test bug``), but no sign-off
-configuration lists them.
+configuration lists them. The cases added for the top's mutants have no patch. Each was seen to
+fail on its mutant in sign-off's mutated netlist instead (section Mutants).
 
 ::
 
@@ -306,6 +311,12 @@ The following were not shown or are open. Report them as misses, not passes.
 - The cluster's mutants 92, 103 and 106 survive. The first and third change no output, and the
   second cannot be seen through the top (section Mutants).
 - The back-to-back cancels and the reports from every entry run in C0 only.
+- The top's mutants 19, 101 and 109 change no output, and 104 cannot be seen through the top
+  (section Mutants). They are left as survivors.
+- The lone remote wake-ups run from the highest register down only. They test the full search
+  of each lane for every register alone, but not the search past the pointer.
+- The readers woken in their second insertion cycle reach entries 3 to 20 of each sub-queue and
+  read the load in src0 only.
 - Dispatch's ``go`` takes the clusters' reports from a flop, so it needs a report or
   ``qc_fc_busy`` in the cycle before every report outside the hold. The bench cannot watch
   ``qc_fc_valid`` and ``qc_fc_busy`` where dispatch takes them: sign-off's design check fails a
@@ -316,6 +327,11 @@ The following were not shown or are open. Report them as misses, not passes.
   bench check of the top and of dispatch. The runs took 47 s and 43 s together there, over the
   40 s budget, on a machine with a load average of about nine on 15 cores. The cancel run took
   9.8 s of each; moving its cases left its length at 26 us of simulated time.
+- With the cases for the top's mutants, the twelve runs took 45 s together in sign-off's bench
+  check of the top (``--only lock,design,bench,mutants --out build/signoff/top-mut -j 2``, bench
+  of commit d229a04, load average about eleven), against 50 s in the run on commit 29c2b33
+  before them. That is still over the 40 s budget. The fill run grew from 18 to 19 us of
+  simulated time, and the cancel and reset runs kept 26 and 22 us.
 
 Mutants
 -------
@@ -325,7 +341,11 @@ figures before come from its whole sign-off run on commit 8a647d2, and those aft
 ``signoff run signoff/tiq_cluster.toml --only lock,design,bench,mutants,coverage -j 3`` with the
 bench of commit c2feffd (the same draw of 50 mutants). The dispatch's
 come from this command, with ``--out build/signoff/mut0`` at commit 3626b93 (before) and
-``--out build/signoff/mut2`` at commit 99b94ee (after), on the RTL of commit 3626b93 in both:
+``--out build/signoff/mut2`` at commit 99b94ee (after), on the RTL of commit 3626b93 in both.
+The top's figures before come from ``signoff run signoff/tiq_top.toml --only
+lock,design,bench,mutants`` on commit 29c2b33, and those after from the same command with
+``--out build/signoff/top-mut -j 2`` and the bench of commit d229a04, whose RTL has not changed
+since 29c2b33 (the same draw of 50 mutants):
 
 ::
 
@@ -339,6 +359,8 @@ cluster, after      100% (30 of 30)      85% (17 of 20)      92, 103 and 106
 dispatch, before    86.7% (26 of 30)     90% (18 of 20)      the six below
 dispatch, after     100% (30 of 30)      95% (19 of 20)      ``hold_count`` reset in
                                                              ``dp_steer``
+top, before         86.7% (26 of 30)     75% (15 of 20)      the nine below
+top, after          TOPALL               TOPCTL              19, 101, 104 and 109
 ==================  ===================  ==================  =================================
 
 The dispatch's survivors before, and what became of them:
@@ -458,3 +480,100 @@ of 30 caught`` and ``95 % (at least 70), 19 of 20 caught (1 others proved equiva
 check itself fails in both runs on its third item alone, "nothing fails under the pending row
 tiq_dispatch:mutants: remove the row", so that row is stale. The cluster's pending row for
 mutants no longer has a failure under it either.
+
+The top's survivors, and what became of them:
+
+======  ===============================================  =====================================
+Mutant  Change                                           Outcome
+======  ===============================================  =====================================
+3       ``cl_delay`` of C3, even lane: the rotation      caught by the wake-up storms (fill
+        test of r6 (``after_pointer[3]``) reads the      run), whose copies now land two a
+        odd lane's pointer                               cycle after a lone copy of the other
+                                                         parity has set that lane's pointer
+15      ``cl_first`` in the full search of C0's even     caught by the lone remote wake-ups
+        lane: ``node_found[0][60]`` stuck at 1 in the    (fill run), r122 in C0
+        index select, so r122 alone is found as r120
+19      ``tiq_clkgate``: ``SE`` of the read clock gate   equivalent, see below
+        of C1 sub-queue 1's payload SRAM stuck at 1
+27      ``cl_sq`` of C0 sub-queue 1, entry 20: bit 2 of  caught by the readers woken in their
+        src0's shadow written as 0 by an insertion       second insertion cycle (cancel run),
+        from slot 1                                      entry 20
+90      ``cl_first`` in the full search of C2's odd      caught by the lone remote wake-ups,
+        lane: ``node_found[1][60]`` stuck at 0, so       r243 in C2
+        r241 or r243 alone is never found
+94      ``dp_ctab``: the home of r87 is not reset        caught by the reset-home case once
+                                                         every home is moved just before the
+                                                         reset
+101     ``cl_sq`` of C3 sub-queue 0: ``write_held |      equivalent, see below
+        write_busy`` stuck at 1 in ``fill``
+104     ``cl_sq`` of C3 sub-queue 1, entry 20:           not observable through the top, see
+        ``load_q`` loaded in every cycle                 below
+109     ``cl_sq`` of C0 sub-queue 0, one entry: the      equivalent, see below
+        same term stuck at 1 in its ``fill``
+======  ===============================================  =====================================
+
+Each new case was run on its own on sign-off's mutated netlist of the run on commit 29c2b33,
+built with the bench of commit d229a04 and selected by ``+signoff_mutant``. The unmutated netlist
+(``+signoff_mutant=150``) passes all twelve runs, and the five mutants fail their run with these
+lines (for mutant 15 the model's source check comes first, then the case's own):
+
+.. code-block:: text
+
+   3   fill    consumer of r6 issued at 13971; its copy pending from 13945, served in rotating
+               order at 13945, issues at 13947
+   15  fill    micro-op 4819 (tag 353) picked in C0 at 17106 before source r120 was usable there
+               consumer of r122 issued at 17108; its copy pending from 17105, served in rotating
+               order at 17105, issues at 17107
+   27  cancel  reader of the missed load woken in its second insertion cycle, entry 20, issued 1
+               times, at 8274, expected once at 8283
+   90  fill    consumer of r243 issued at 16394; its copy pending from 16388, served in rotating
+               order at 16388, issues at 16390
+   94  reset   reader of r87, home C3 disabled, made 0 copies, the first from C-1
+
+The storms missed mutant 3 because the neighbour returns two results a cycle in the order of
+issue. The copies of the lowest registers therefore landed one a cycle, each alone on its lane,
+and r6 never met another pending register. The mutant changes only the rotation test of r6, and
+only while the two lanes' pointers lie on either side of it. Each storm now first sends a lone
+copy of the other parity from just past its range, and releases its results one for each
+sub-queue of copies in the origin, so that the two streams of copies land together and every
+lower register meets higher ones.
+
+The full search of a lane (``u_any``) decides only when no pending register lies at or past the
+rotation pointer. The storms reached it with several registers pending, so a fault that shows
+for one register alone went unseen (mutants 15 and 90). The lone remote wake-ups write every
+register in C0 and C1 and read each once in C2 and in C3, two readers a group from r255 down,
+and then do the same with the two pairs swapped. Each copy then lands alone on its lane just
+after the lane served the register above it.
+
+The reset-home case already read every register after a core reset, but 200 cycles of random
+traffic ran between the register sweep and the reset and wrote r87 back into C3, its reset
+home, so the stale home matched. The case now writes residues 0 and 3 in C1 and C2 and
+residues 1 and 2 in C0 and C3, and the reset lands among a further round of the latter.
+
+The cancel run had readers in every insertion cycle only in empty sub-queues, and its readers in
+every entry were all inserted before the load's wake-up. A reader sent four cycles after the
+load is in its second insertion cycle when the wake-up is broadcast, so it enters its entry with
+shadow bit 2 set. With the bit lost, the cancel leaves it ready and it issues before the
+result. In sub-queue 0 this reader is older than the reader of the producer picked in the cancel
+cycle, which therefore issues two cycles after the producer instead of one. The last round,
+with 18 fillers, leaves no spare entry and runs without it.
+
+Mutant 19 changes no output. The read gate only stops the clock of the macro's read port, and
+the macro reads on an edge only when its own read enable (``ren_in``) is high, which is the same
+``pick_valid`` that enables the gate. The extra edges leave ``rdata_out`` as it was, so only the
+clock power of the port changes.
+
+Mutants 101 and 109 change no output. With the term stuck at 1, the first free entry takes the
+fill fields (``dst_q``, ``dst_v_q``, ``load_q``, ``lat_q``, ``copy_tgt_q`` and ``src_tag_q``)
+and is ordered after every other entry in every cycle, not only when a slot arrives. In the RTL
+every insertion is already a fill, because ``write_valid`` implies ``write_held`` and
+``write_report`` implies ``write_busy``, so the entry that becomes valid or reported is written
+and ordered in the same cycle as before. A free entry's fields are read only through the grant
+or the report select, which need ``valid_q`` or ``report_q``, and its age bits are all rewritten
+by its next fill. Mutant 101 has the term of every entry of C3 sub-queue 0, and mutant 109 that
+of one entry of C0 sub-queue 0.
+
+Mutant 104 cannot be seen through the top, for the reason given above for the cluster's mutant
+103. ``load_q`` of sub-queue 1 is read only for a granted entry, and ``write_load`` of slot 1
+stays low after reset, because the port rule never places a load in sub-queue 1. Loading it in
+every cycle therefore loads the same 0 that the fill loads.
