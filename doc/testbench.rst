@@ -554,9 +554,13 @@ The cancel run had readers in every insertion cycle only in empty sub-queues, an
 every entry were all inserted before the load's wake-up. A reader sent four cycles after the
 load is in its second insertion cycle when the wake-up is broadcast, so it enters its entry with
 shadow bit 2 set. With the bit lost, the cancel leaves it ready and it issues before the
-result. In sub-queue 0 this reader is older than the reader of the producer picked in the cancel
-cycle, which therefore issues two cycles after the producer instead of one. The last round,
-with 18 fillers, leaves no spare entry and runs without it.
+result. It is sent in one group with the producer that a result tag makes ready for the cancel
+cycle, so that the readers after it keep their timing. In sub-queue 0 it is older than the
+reader of the producer picked in the cancel cycle, which therefore issues two cycles after the
+producer instead of one. It takes the entry above that producer, which moves the two readers
+after it up by one. The round without fillers therefore runs twice, once without it, and the
+last round, with 18 fillers, leaves no spare entry and runs without it, so that those readers
+still reach every entry from 3 and 4 up.
 
 Mutant 19 changes no output. The read gate only stops the clock of the macro's read port, and
 the macro reads on an edge only when its own read enable (``ren_in``) is high, which is the same

@@ -1504,9 +1504,10 @@ module tiq_tb;
   // after the producer issues again. One reads a producer in the other sub-queue that a result
   // tag makes ready for the cancel cycle, which wakes it all the same. With the consumers in
   // sub-queue 1 the two producers are a three-cycle micro-op and a load, whose wake-ups come
-  // from the delay lines. One more reader of the load, sent four cycles after it, is woken in
-  // its second insertion cycle and enters its entry with the load's shadow already set. It is
-  // left out when the fillers leave no spare entry for it.
+  // from the delay lines. One more reader of the load, sent four cycles after it with the
+  // independent producer, is woken in its second insertion cycle and enters its entry with the
+  // load's shadow already set. The first round, without fillers, and the last, whose fillers
+  // leave no spare entry, run without it, so that the readers behind it still reach every entry.
   task automatic cancel_in_every_entry(int cluster, int sub_queue);
     int fillers[$];
     int first;
@@ -1536,7 +1537,10 @@ module tiq_tb;
     send('{slow(held_register)}, first, at);
     tick(10);
 
-    for (int k = 0; k + 6 <= SQ_ENTRIES; k++) begin
+    for (int step = 0; step < SQ_ENTRIES - 4; step++) begin
+      int k;
+      uop_t independent_op;
+      k = step == 0 ? 0 : step - 1;
       u_neighbor.hold(result_register);
       send('{slow(result_register)}, first, at);
       tick(8);
@@ -1549,9 +1553,14 @@ module tiq_tb;
       end else begin
         late_producer = u_rename.push(mul(late_register, load_register));
       end
-      entering_reader = k + 7 <= SQ_ENTRIES ? u_rename.push(alu(-1, load_register, -1, port)) : -1;
-      if (sub_queue == 0) independent = u_rename.push(alu(235, result_register, -1, other_port));
-      else independent = u_rename.push(load(235, result_register));
+      independent_op = sub_queue == 0 ? alu(235, result_register, -1, other_port) : load(235, result_register);
+      if (step > 0 && k + 7 <= SQ_ENTRIES) begin
+        independent = u_rename.push_group('{independent_op, alu(-1, load_register, -1, port)});
+        entering_reader = independent + 1;
+      end else begin
+        independent = u_rename.push(independent_op);
+        entering_reader = -1;
+      end
       behind = u_rename.push(alu(-1, late_register, -1, port));
       independent_reader = u_rename.push(alu(-1, 235, -1, port));
       while (!u_rename.sent_cycle.exists(first)) tick();
@@ -1580,7 +1589,7 @@ module tiq_tb;
       expect_issue(independent, at + 14, cluster, 1 - sub_queue, "producer made ready for the cancel cycle");
       expect_issue(independent_reader, at + 14 + (sub_queue == 0 ? 1 : LOAD_USE), cluster, sub_queue,
                    "reader of the producer made ready for the cancel cycle");
-      fillers.push_back(u_rename.push(alu(-1, held_register, -1, port)));
+      if (step > 0) fillers.push_back(u_rename.push(alu(-1, held_register, -1, port)));
       drain_queue();
       tick(4);
     end
