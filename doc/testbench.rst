@@ -327,11 +327,15 @@ The following were not shown or are open. Report them as misses, not passes.
   bench check of the top and of dispatch. The runs took 47 s and 43 s together there, over the
   40 s budget, on a machine with a load average of about nine on 15 cores. The cancel run took
   9.8 s of each; moving its cases left its length at 26 us of simulated time.
-- With the cases for the top's mutants, the twelve runs took 45 s together in sign-off's bench
-  check of the top (``--only lock,design,bench,mutants --out build/signoff/top-mut -j 2``, bench
-  of commit d229a04, load average about eleven), against 50 s in the run on commit 29c2b33
-  before them. That is still over the 40 s budget. The fill run grew from 18 to 19 us of
-  simulated time, and the cancel and reset runs kept 26 and 22 us.
+- With the cases for the top's mutants, on the bench of commit c582cc0, the twelve runs took
+  56 s together in sign-off's bench check of the top (``--only lock,design,bench,mutants
+  --out build/signoff/top-mut -j 2``), 49 s in that of dispatch (``--only lock,design,bench --out
+  build/signoff/dp-bench -j 1``) and 44 s in that of the cluster (``--out build/signoff/cl-bench
+  -j 1``), all three at once on a machine with a load average of about twelve and two fault
+  builds beside them. The run on commit 29c2b33 before them took 50 s, and the top's run on
+  commit d229a04, with less beside it, took 45 s. That is still over the 40 s budget. The fill run grew from 18
+  to 19 us of simulated time, and the cancel and reset runs kept 26 and 22 us. All three checks
+  passed every item (16, 15 and 15).
 
 Mutants
 -------
@@ -344,7 +348,7 @@ come from this command, with ``--out build/signoff/mut0`` at commit 3626b93 (bef
 ``--out build/signoff/mut2`` at commit 99b94ee (after), on the RTL of commit 3626b93 in both.
 The top's figures before come from ``signoff run signoff/tiq_top.toml --only
 lock,design,bench,mutants`` on commit 29c2b33, and those after from the same command with
-``--out build/signoff/top-mut -j 2`` and the bench of commit d229a04, whose RTL has not changed
+``--out build/signoff/top-mut -j 2`` and the bench of commit c582cc0, whose RTL has not changed
 since 29c2b33 (the same draw of 50 mutants):
 
 ::
@@ -360,7 +364,7 @@ dispatch, before    86.7% (26 of 30)     90% (18 of 20)      the six below
 dispatch, after     100% (30 of 30)      95% (19 of 20)      ``hold_count`` reset in
                                                              ``dp_steer``
 top, before         86.7% (26 of 30)     75% (15 of 20)      the nine below
-top, after          TOPALL               TOPCTL              19, 101, 104 and 109
+top, after          96.7% (29 of 30)     85% (17 of 20)      19, 101, 104 and 109
 ==================  ===================  ==================  =================================
 
 The dispatch's survivors before, and what became of them:
@@ -513,9 +517,10 @@ Mutant  Change                                           Outcome
 ======  ===============================================  =====================================
 
 Each new case was run on its own on sign-off's mutated netlist of the run on commit 29c2b33,
-built with the bench of commit d229a04 and selected by ``+signoff_mutant``. The unmutated netlist
-(``+signoff_mutant=150``) passes all twelve runs, and the five mutants fail their run with these
-lines (for mutant 15 the model's source check comes first, then the case's own):
+built with the bench of commit d229a04 (mutants 3, 15, 90 and 94) or c582cc0 (mutant 27) and
+selected by ``+signoff_mutant``. The unmutated netlist (``+signoff_mutant=150``) passes all twelve
+runs with the first and the cancel run with the second, and the five mutants fail their run with
+these lines (for mutant 15 the model's source check comes first, then the case's own):
 
 .. code-block:: text
 
@@ -525,7 +530,7 @@ lines (for mutant 15 the model's source check comes first, then the case's own):
                consumer of r122 issued at 17108; its copy pending from 17105, served in rotating
                order at 17105, issues at 17107
    27  cancel  reader of the missed load woken in its second insertion cycle, entry 20, issued 1
-               times, at 8274, expected once at 8283
+               times, at 8382, expected once at 8391
    90  fill    consumer of r243 issued at 16394; its copy pending from 16388, served in rotating
                order at 16388, issues at 16390
    94  reset   reader of r87, home C3 disabled, made 0 copies, the first from C-1
@@ -553,14 +558,17 @@ residues 1 and 2 in C0 and C3, and the reset lands among a further round of the 
 The cancel run had readers in every insertion cycle only in empty sub-queues, and its readers in
 every entry were all inserted before the load's wake-up. A reader sent four cycles after the
 load is in its second insertion cycle when the wake-up is broadcast, so it enters its entry with
-shadow bit 2 set. With the bit lost, the cancel leaves it ready and it issues before the
-result. It is sent in one group with the producer that a result tag makes ready for the cancel
-cycle, so that the readers after it keep their timing. In sub-queue 0 it is older than the
-reader of the producer picked in the cancel cycle, which therefore issues two cycles after the
-producer instead of one. It takes the entry above that producer, which moves the two readers
-after it up by one. The round without fillers therefore runs twice, once without it, and the
-last round, with 18 fillers, leaves no spare entry and runs without it, so that those readers
-still reach every entry from 3 and 4 up.
+shadow bit 2 set. With the bit lost, the cancel leaves it ready and it issues before the result.
+It is sent in one group with the producer that a result tag makes ready for the cancel cycle, so
+that the readers sent after it keep their timing. Sent alone a cycle before that producer, it
+delayed the producer's reader by a cycle, so that reader was woken in its insertion stage and not
+in its entry, and mutant 7 survived (src0 of C2 sub-queue 0, entry 18, never takes sub-queue 1's
+grant broadcast as safe). In sub-queue 0 the new reader is older than the reader of the producer
+picked in the cancel cycle, which therefore issues two cycles after that producer instead of
+one. It also takes the entry after that producer, which moves the two readers sent after it up by
+one entry. The round without fillers therefore runs twice, once without it, and the last round,
+with 18 fillers, leaves no spare entry and runs without it, so that those two readers still reach
+entries 3 to 21 and 4 to 22.
 
 Mutant 19 changes no output. The read gate only stops the clock of the macro's read port, and
 the macro reads on an edge only when its own read enable (``ren_in``) is high, which is the same
@@ -581,3 +589,9 @@ Mutant 104 cannot be seen through the top, for the reason given above for the cl
 103. ``load_q`` of sub-queue 1 is read only for a granted entry, and ``write_load`` of slot 1
 stays low after reset, because the port rule never places a load in sub-queue 1. Loading it in
 every cycle therefore loads the same 0 that the fill loads.
+
+The run after them ends with ``96.667 % (at least 85), 29 of 30 caught (0 others proved
+equivalent)`` and ``85 % (at least 70), 17 of 20 caught (0 others proved equivalent)``, and its
+bench check passed all 16 items. Neither of its two proofs over the survivors finished within 15
+minutes, so mutant 19 is counted as a survivor. An earlier run of the same check with the bench
+of commit d229a04 proved it equivalent, but left mutant 7 alive for the reason given above.
