@@ -292,8 +292,141 @@ With the O stage, on the RTL of commit faef1e0 and the bench of commit 1eba699, 
 run's faults were run again (``FAULT_THREADS=3``, without ``FAULT_CLEAN``, since sign-off's bench
 check had passed the unchanged RTL) and were caught: cancel_voids_safe with "reader of the
 producer made ready for the cancel cycle: issued at -1, expected 6089" and ring_kill with "reader
-of the copy picked in the cancel cycle: issued at 16194, expected 16201". The other 29 faults have
-not run with the O stage.
+of the copy picked in the cancel cycle: issued at 16194, expected 16201".
+
+The other 29 faults ran with the O stage on the RTL and bench of commit 27743b6, which are those
+of commit f7595cf with the stay_lookup patch ported. That patch no longer applied, because the
+input buffer now reads each head source from the entries and from the pins apart. The port drops
+entry 6 from both reads of src1 of slot 1, as the old patch dropped it from the one read. The
+faults ran from a copy of that commit in ``build/snap``, in parts side by side, each with its own
+``FAULT_WORK`` (``build/faults/part1`` to ``part4``) and ``FAULT_THREADS=1`` (2 for table_reset
+alone in the last part), and without ``FAULT_CLEAN``, since sign-off's bench check had passed the
+unchanged RTL with the same bench (the top's run on commit 29c2b33). For example:
+
+::
+
+   cd build/snap
+   FAULT_WORK=$PWD/../faults/part1 FAULT_THREADS=1 sh scripts/bench_faults.sh age_distance cancel_later_bits
+
+Each fault took about 18 to 21 minutes to build on one thread. 25 of them ran and 24 were caught.
+table_reset was missed: its run fails, but not with its named check (table below). The four
+faults second_copy_slot, stage_report_queue0, waiting_copy_bypass and waiting_home did not run
+before the results were recorded and stay open. The bench gained the
+cases for the top's mutants after these runs (commits 4477926 to c582cc0). Those keep every check
+that these faults fail, but the storms now release their results one for each sub-queue of
+copies, and remote_rotation was not run against that.
+
+.. list-table:: Faults with the O stage, RTL and bench of commit 27743b6
+   :header-rows: 1
+   :widths: 24 16 10 50
+
+   * - Fault
+     - Run
+     - Result
+     - Message seen
+   * - age_distance
+     - ``+test=fill``
+     - caught
+     - reader 0 in age order: issued at -1, expected 4363
+   * - busy_open_shadow
+     - ``+test=cancel``
+     - caught
+     - micro-op 6 sent while the copy waits: issued at 16212, expected 16211
+   * - cancel_later_bits
+     - ``+test=cancel``
+     - caught
+     - readers of the two loads issued 2 and 1 times
+   * - copy_queue_order
+     - ``+test=steer``
+     - caught
+     - copy from the disabled home: copy on port 0, expected 1
+   * - copy_row_lost
+     - ``+test=reset``
+     - caught
+     - round 1, second reader of r88 and r76, copied to C1 through ports 2 and 3, issued in C1 with 1 copies, expected none
+   * - core_ack_in_reset
+     - ``+test=reset``
+     - caught
+     - cfg_ack rose while the core domain was in reset
+   * - credit_in_reset
+     - ``+test=reset``
+     - caught
+     - credits during core reset
+   * - disabled_home_copy
+     - ``+test=steer``
+     - caught
+     - reader of a disabled home: group of micro-op 827 not done within 80 cycles
+   * - exposed_broadcast
+     - ``+test=cancel``
+     - caught
+     - reader of the producer picked in the cancel cycle, behind 0 fillers, issued 1 times, at 6089
+   * - home_kept
+     - ``+test=reset``
+     - caught
+     - round 0, copy of r77, written in C2, came from C-1
+   * - home_reset_kept
+     - ``+test=reset``
+     - caught
+     - reader of r219, home C3 disabled, made 0 copies, the first from C-1
+   * - insertion_cancel
+     - ``+test=cancel``
+     - caught
+     - local consumer after the result: issued at 1374, expected 1380
+   * - last_entry_load
+     - ``+test=cancel``
+     - caught
+     - reader of the load in the last entry: issued at 17321, expected 17324
+   * - paired_copies
+     - ``+test=steer``
+     - caught
+     - two sources in a disabled home: group of micro-op 832 not done within 80 cycles
+   * - paired_room
+     - ``+test=steer``
+     - caught
+     - reader of two values in a disabled home left dispatch while the home's sub-queue 0 was full
+   * - port_ack_reset
+     - ``+test=reset``
+     - caught
+     - cfg_ack high during the register-port reset
+   * - remote_rotation
+     - ``+test=fill``
+     - caught
+     - consumer of r96 issued at 6826; its copy pending from 6824, served in rotating order at 6825, issues at 6827
+   * - report_both_taken
+     - ``+test=flush``
+     - caught
+     - reader after the queued reports: micro-ops still not done after 1500 cycles
+   * - report_entry_lost
+     - ``+test=flush``
+     - caught
+     - copies reported from every entry of C0 sub-queue 0: 48 readers took 43 copies, expected one each
+   * - report_entry_stale
+     - ``+test=flush``
+     - caught
+     - copies reported from every entry of C0 sub-queue 1: 48 readers took 9 copies, expected one each
+   * - report_gap
+     - ``+test=flush``
+     - caught
+     - readers waiting in S through the queued reports made 1 and 1 copies, expected 2 each
+   * - report_queue0
+     - ``+test=flush``
+     - caught
+     - new copy of r242 after the reports: no copy of r242
+   * - safe_broadcast_bit
+     - ``+test=cancel``
+     - caught
+     - producer and its readers in src0 (entry 2) and src1 issued 2, 1 and 1 times, expected 2, 2 and 1
+   * - stay_lookup
+     - ``+test=reset``
+     - caught
+     - waiting group 4, reader 1 of r138 and r142 held in C2: issued in C-1 with 1 copies, expected its home without one
+   * - table_reset
+     - ``+test=reset``
+     - missed
+     - the run fails from "before the reset: micro-ops still not done after 1500 cycles" on, but its
+       settle time-outs use up the cycles and the watchdog ends it at cycle 40001, before the
+       reset-home case prints "disabled, made"
+
 
 Gaps
 ----
@@ -311,6 +444,9 @@ The following were not shown or are open. Report them as misses, not passes.
 - The cluster's mutants 92, 103 and 106 survive. The first and third change no output, and the
   second cannot be seen through the top (section Mutants).
 - The back-to-back cancels and the reports from every entry run in C0 only.
+- The faults second_copy_slot, stage_report_queue0, waiting_copy_bypass and waiting_home did not
+  run with the O stage, and table_reset was missed with it, because the reset run reaches the
+  watchdog before its named check (section Checks shown to fail).
 - The top's mutants 19, 101 and 109 change no output, and 104 cannot be seen through the top
   (section Mutants). They are left as survivors.
 - The lone remote wake-ups run from the highest register down only. They test the full search
