@@ -36,7 +36,7 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | Dispatch throughput | 4.0 a cycle | 4.00 | bench `test=workload`, `signoff run --only lock,design,bench,mutants,coverage`, commit 7e818df |
 | Issue throughput | 8.0 in a burst | 8.00 | the same run |
 | Bench runs | all pass | 12 of 12 at every level (15 of 15 items in the partitions' runs, 16 of 16 at the top); with the output stage, 16 of 16 at the top and 15 of 15 at dispatch, the dispatch run's twelve runs in 51 s against sign-off's 40 s note, on a loaded machine | the whole runs of commits 9568d40 (cluster), c2feffd (dispatch) and 33acbd7 (top); `signoff run --only lock,design,bench` on commit 281cef0 |
-| Mutants caught | 85% of 30, 70% of 20 in control | cluster 100% and 85% (30 of 30, 17 of 20) with the bench's new cancel and flush cases (five of its seven survivors caught; 92, 103 and 106 cannot be seen at the pins, doc/testbench.rst), 93.3% and 70% in its whole run before them; dispatch 100% and 95% (30 of 30, 19 of 20); top with the output stage 86.7% and 75% (26 of 30, 15 of 20; survivors 3, 15, 19, 27, 90, 94, 101, 104 and 109 not yet given tests), 86.7% and 80% on commit da6058f | cluster: `signoff run --only lock,design,bench,mutants,coverage` on commit c2feffd and the whole run on commit 9568d40 (runs/eco-skew-margin.rst); dispatch: its whole run on commit c2feffd; top: `signoff run --only lock,design,bench,mutants` on commit 29c2b33 |
+| Mutants caught | 85% of 30, 70% of 20 in control | cluster 100% and 85% (30 of 30, 17 of 20) with the bench's new cancel and flush cases (five of its seven survivors caught; 92, 103 and 106 cannot be seen at the pins, doc/testbench.rst), 93.3% and 70% in its whole run before them; dispatch 100% and 95% (30 of 30, 19 of 20); top with the output stage 96.7% and 85% (29 of 30, 17 of 20) with the bench's new storm, insertion-cycle and reset-home cases (86.7% and 75% before them); its survivors 19, 101, 104 and 109 change no output or cannot be seen at the top's pins (doc/testbench.rst, section Mutants) | cluster: `signoff run --only lock,design,bench,mutants,coverage` on commit c2feffd and the whole run on commit 9568d40 (runs/eco-skew-margin.rst); dispatch: its whole run on commit c2feffd; top: `signoff run --only lock,design,bench,mutants` on commits 29c2b33 (before) and c582cc0 (after) |
 | Coverage | 90% of lines and branches | lines 100% at each level; branches cluster 97.8%, dispatch 98.7%; the top passes (its run on commit 33acbd7) | the same runs |
 | Protocol models | no error | both pass with the output stage: copy protocol 1,271 states, dispatch pipeline 3,120,224 states in 281 s, within 19 s of its five-minute limit on a loaded machine | `make model` on commit c4ff0bf, doc/protocol_models.rst |
 | Four-state reset | no unknown control output | 750 `core_clk` and 81 `cfg_clk` cycles, none unknown | `make xsim` on commit 33acbd7 |
@@ -125,9 +125,16 @@ Open, with the cause:
   build of the top.
 - Flat setup, -36.2 ps at SS on the rename link into dispatch (133.9 ps late against its port
   budget), and the clusters' result-tag inputs by 5.1 to 14.0 ps (runs/tiq_top-route5.rst).
-- The top's mutants with the output stage pass (86.7% and 75%), but nine survive without a better
-  test yet: 3, 15, 19, 27, 90, 94, 101, 104 and 109. Sign-off's proofs of their equivalence did not
-  end within its time-out, so none is shown unobservable.
+- The top's mutants 19, 101, 104 and 109 survive (96.7% and 85% caught on commit c582cc0). By
+  reading the RTL, none of them changes an output or can be seen at the top's pins
+  (doc/testbench.rst, section Mutants), but sign-off's proofs of their equivalence did not end
+  within its time-out, so none is shown unobservable.
+- Planted faults with the output stage: 24 of 25 run were caught on commit 27743b6. table_reset
+  is a miss, since its reset run reaches the watchdog before the check that it names. Four faults
+  (second_copy_slot, stage_report_queue0, waiting_copy_bypass, waiting_home) did not run, and
+  remote_rotation was not run again on the bench's changed storms (doc/testbench.rst).
+- The bench's twelve runs take longer than sign-off's 40 s note: 56 s at the top, 49 s at dispatch
+  and 44 s in the cluster on commit c582cc0, with the three runs side by side at a load of about 12.
 - Utilization: dispatch 47.7% against 52% and the cluster 53.8% against 48%, both outside 3
   points (runs/tiq_dispatch-route.rst, runs/tiq_cluster-route5.rst).
 - Sizing and buffering on the routed databases was tried and not kept: repair's buffering stopped
