@@ -309,12 +309,41 @@ unchanged RTL with the same bench (the top's run on commit 29c2b33). For example
    FAULT_WORK=$PWD/../faults/part1 FAULT_THREADS=1 sh scripts/bench_faults.sh age_distance cancel_later_bits
 
 Each fault took about 18 to 21 minutes to build on one thread. 25 of them ran and 24 were caught.
-table_reset was missed: its run fails, but not with its named check (table below). The four
-faults second_copy_slot, stage_report_queue0, waiting_copy_bypass and waiting_home did not run
-before the results were recorded and stay open. The bench gained the
-cases for the top's mutants after these runs (commits 4477926 to c582cc0). Those keep every check
-that these faults fail, but the storms now release their results one for each sub-queue of
-copies, and remote_rotation was not run against that.
+table_reset was missed: its run fails, but not with its named check (table below). The bench
+gained the cases for the top's mutants after these runs (commits 4477926 to c582cc0). The four
+faults that had not run, second_copy_slot, stage_report_queue0, waiting_copy_bypass and
+waiting_home, then ran on the RTL and bench of commit 7449a62 (the bench of commit c582cc0), each
+in its own ``FAULT_WORK`` with ``FAULT_THREADS=1``, with remote_rotation again, since the storms
+now release their results one for each sub-queue of copies. All five were caught:
+
+.. list-table:: Faults with the O stage, RTL and bench of commit 7449a62
+   :header-rows: 1
+   :widths: 24 16 10 50
+
+   * - Fault
+     - Run
+     - Result
+     - Message seen
+   * - second_copy_slot
+     - ``+test=steer``
+     - caught
+     - micro-op behind the fillers after the second options' copies: group of micro-op 891 not done within 200 cycles
+   * - stage_report_queue0
+     - ``+test=flush``
+     - caught
+     - new copy of r242 after the reports: no copy of r242
+   * - waiting_copy_bypass
+     - ``+test=steer``
+     - caught
+     - readers 1 to 3 of a disabled home made copies
+   * - waiting_home
+     - ``+test=steer``
+     - caught
+     - follower in slot 1 reading the producer's value in src1 issued in C1 with 0 copies, expected another cluster and a copy from C1
+   * - remote_rotation
+     - ``+test=fill``
+     - caught
+     - consumer of r96 issued at 6836; its copy pending from 6834, served in rotating order at 6835, issues at 6837
 
 .. list-table:: Faults with the O stage, RTL and bench of commit 27743b6
    :header-rows: 1
@@ -444,9 +473,10 @@ The following were not shown or are open. Report them as misses, not passes.
 - The cluster's mutants 92, 103 and 106 survive. The first and third change no output, and the
   second cannot be seen through the top (section Mutants).
 - The back-to-back cancels and the reports from every entry run in C0 only.
-- The faults second_copy_slot, stage_report_queue0, waiting_copy_bypass and waiting_home did not
-  run with the O stage, and table_reset was missed with it, because the reset run reaches the
-  watchdog before its named check (section Checks shown to fail).
+- table_reset was missed with the O stage, because the reset run reaches the watchdog before its
+  named check (section Checks shown to fail). The other 24 faults of that rerun were caught on
+  the bench of commit 27743b6, and only five of them (those of the table for commit 7449a62) ran
+  again on the bench with the cases for the top's mutants.
 - The top's mutants 19, 101 and 109 change no output, and 104 cannot be seen through the top
   (section Mutants). They are left as survivors.
 - The lone remote wake-ups run from the highest register down only. They test the full search

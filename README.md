@@ -129,10 +129,9 @@ Open, with the cause:
   reading the RTL, none of them changes an output or can be seen at the top's pins
   (doc/testbench.rst, section Mutants), but sign-off's proofs of their equivalence did not end
   within its time-out, so none is shown unobservable.
-- Planted faults with the output stage: 24 of 25 run were caught on commit 27743b6. table_reset
-  is a miss, since its reset run reaches the watchdog before the check that it names. Four faults
-  (second_copy_slot, stage_report_queue0, waiting_copy_bypass, waiting_home) did not run, and
-  remote_rotation was not run again on the bench's changed storms (doc/testbench.rst).
+- Planted faults with the output stage: 28 of 29 were caught (24 of 25 on commit 27743b6, and the
+  other four with remote_rotation again on commit 7449a62). table_reset is a miss, since its reset
+  run reaches the watchdog before the check that it names (doc/testbench.rst).
 - The bench's twelve runs take longer than sign-off's 40 s note: 56 s at the top, 49 s at dispatch
   and 44 s in the cluster on commit c582cc0, with the three runs side by side at a load of about 12.
 - Utilization: dispatch 47.7% against 52% and the cluster 53.8% against 48%, both outside 3
