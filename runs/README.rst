@@ -82,6 +82,8 @@ global rt., mean insert.   ``tiq_top``          global rt.   -46.9     -0.30    
 route, ECO, routed bal.    ``tiq_top``          ECO          7.6       0.0         26.6               0      75,863      ``tiq_top-route5.rst``
 place, output stage        ``tiq_dispatch``     placement    -10.6     -0.21                                 8,459       ``tiq_dispatch-output-stage.rst``
 clock tree, output stage   ``tiq_dispatch``     clock tree   -13.5     -1.50       10.0                                  ``tiq_dispatch-output-stage.rst``
+global rt., output stage   ``tiq_dispatch``     global rt.   -25.3     -8.53       10.0     0                            ``tiq_dispatch-output-stage.rst``
+route, ECO, output stage   ``tiq_dispatch``     ECO          4.1       0.0         2.1                0                  ``tiq_dispatch-output-stage.rst``
 =========================  ===================  ===========  ========  ==========  =======  ========  =====  ==========  ================================
 
 Rows from the clock tree on are timed with the propagated clock. From the rows of this

@@ -90,9 +90,54 @@ more to do). Its setup repair's last row, against that of commit 9568d40:
    worst slack min 10.0
 
 The worst path left is the lookup stage's load through ``advance``, the path that synthesis had
-shown. Routing, the ECO and sign-off of this build had not ended when this was written, so
-dispatch's sign-off figures in the README are still those of commit c2feffd, and the RTL is not
-frozen.
+shown.
+
+Routing and ECO
+---------------
+
+Global routing had no overflow. Its setup repair ended at -25.3 ps with 642 failing endpoints
+(TNS -8.53 ns), the worst again the lookup stage's load (``u_inbuf/group_uop``), and hold at
++10.0 ps. A probe of ``5_1_grt.odb`` split the misses by endpoint group:
+
+.. code-block:: text
+
+   WORST group_uop    -26.2 ps  from u_steer/has_room[1]$_SDFF_PN1_/QN to u_inbuf/group_uop[117]$_DFFE_PP_/D   286 failing
+   WORST steer        -23.3 ps  from u_steer/has_room[3]$_SDFF_PN1_/QN to u_steer/add_home[6][3]$_SDFFE_PP0N_/D  184 failing
+   WORST ctab         -21.3 ps  from u_steer/has_room[7]$_SDFF_PN1_/QN to u_ctab/last_cluster[4]$_DFF_P_/D       35 failing
+   WORST inbuf_entry  -16.8 ps  from rn_valid[2] to u_inbuf/entry[4][9]$_DFFE_PP_/D                          122 failing
+   WORST slot          42.1 ps  (the output stage's slots no longer fail)
+
+The first detailed route was ended by the kernel's out-of-memory killer at 24.3 GB, with a bench
+build and two of sign-off's equivalence proofs (12.6 and 6.3 GB) beside it. It was run again from
+the saved global route (``do-5_2_route`` onward) and ended with 0 violations after 2 h 57 min on 8
+threads, at a peak of 24.7 GB.
+
+The routed database read -71.0 ps of setup slack (TNS -8.56 ns) and +6.9 ps of hold in the ECO's
+own extraction. Its threshold swaps took the slack to +3.7 ps in twelve rounds, 2,636 cells in
+the first. The clock-buffer swaps, aimed 4 ps past zero, kept one of four trials:
+
+.. code-block:: text
+
+   eco: round 1, 2636 cells to SLVT, worst slack -16.1 ps
+   eco: round 12, 13 cells to SLVT, worst slack 3.7 ps
+   eco: skew, 1 clock buffers swapped in 4 trials; worst slack 4.1 ps with the constraints' uncertainty
+   eco: hold slack 2.1 ps after the clock swaps
+   eco: 2952 cells swapped to another threshold flavour
+
+=====================================  ==================  ==================
+Figure                                 commit 9568d40      output stage
+=====================================  ==================  ==================
+setup after the tree, ps               -40.8               -13.5
+setup after global route, ps                               -25.3
+setup, routed, before the ECO, ps                          -71.0
+setup after the ECO, ps                -27.4               +4.1
+hold after the ECO, ps                 +0.6                +2.1
+detailed route                         0 violations        0 violations
+=====================================  ==================  ==================
+
+The first column is from dispatch's whole sign-off run on commit c2feffd (runs/eco-skew-margin.rst).
+The ECO's slack is the flow's own extraction, which read 1.8 ps more than sign-off did on the
+cluster.
 
 Bench
 -----

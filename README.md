@@ -18,7 +18,8 @@ OPEN on setup alone, -27.4 ps at SS on steering's grant into the output slots. T
 therefore gained an output stage between the grant and the slots, reviewed before it was built
 and now in the RTL, the bench and both protocol models (runs/tiq_dispatch-output-stage.rst). Its
 placement repair ended at -10.6 ps with 85 failing endpoints, against -62.1 ps and 1,861 on the
-build before, and its tree, route and sign-off had not ended when this was written. The top was
+build before. It routed with no violations, and its ECO ended at +4.1 ps setup and +2.1 ps hold in
+the flow's own extraction. Its whole sign-off run had not ended when this was written. The top was
 rebuilt with its clock balanced on the partitions' mean insertion and again on the routed wires
 (runs/tiq_top-route5.rst). It routes clean, and the flat clock skew now passes at 81.0 ps at SS
 and 89.9 ps at FF. Flat timing still misses setup by 36.2 ps at SS on the rename link into
@@ -45,7 +46,7 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | Dispatch cells | 22,000 planned | 61,214 synthesized, 65,231 placed on the second route | `signoff run --record` on commit 111ec6a (runs/signoff.csv, runs/tiq_dispatch-route2.rst) |
 | Top own cells | 8,000 planned, with about 1,300 hold buffers | 15,572 cells in the final top as the layout check counts them, 7,880 of them named as hold buffers (the flow's stages report 355 and 750 inserted) | `make checks` on the build of commit 9eae101 (runs/tiq_top-route4.rst) |
 | Cluster setup slack | -55 ps for this pass | +5.4 ps in sign-off after the ECO whose clock-buffer swaps aim 4 ps past zero; hold +7.8 ps at FF | `signoff run --record` on commit 9568d40 (runs/eco-skew-margin.rst); the same figures on commit 8a647d2 |
-| Dispatch setup slack | -55 ps for this pass | -27.4 ps in sign-off (423 endpoints, 3.38 ns in all) after the ECO with clock-buffer swaps; hold +0.6 ps. With the output stage: -10.6 ps after placement repair (85 endpoints), the rest of its build not ended | its whole run, `signoff run --record` on commit c2feffd (runs/eco-skew-margin.rst); runs/tiq_dispatch-output-stage.rst |
+| Dispatch setup slack | -55 ps for this pass | -27.4 ps in sign-off (423 endpoints, 3.38 ns in all) after the ECO with clock-buffer swaps; hold +0.6 ps. With the output stage: -10.6 ps after placement repair (85 endpoints), routed with 0 violations, +4.1 ps setup and +2.1 ps hold after the ECO in the flow's own extraction (-71.0 ps before it); its sign-off not ended | its whole run, `signoff run --record` on commit c2feffd (runs/eco-skew-margin.rst); runs/tiq_dispatch-output-stage.rst |
 | Top setup slack | -55 ps for this pass | timed by the partitions' views: +7.6 ps setup and +26.6 ps hold after the ECO, the sign-off slack item passing; flat, all levels: -36.2 ps at SS on the rename link into dispatch | the whole sign-off run on the build of commit 911e857, `make flat-timing`, runs/tiq_top-route5.rst |
 | SLVT share | at most 28% of cells | cluster 7.3% (4,381 of 59,725), dispatch 15.9% (10,362 of 65,231), top 3.3% (516 of 15,572) | `make checks` on the final databases of commits 9568d40 and 9eae101 |
 | Utilization | cluster 48%, dispatch 52% | cluster 53.8% routed, a miss (48 within 3 points); dispatch 47.7% routed, a miss (the 114.696 um outline gave 49% but placed 200 ps slower) | `make checks`, runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst, signoff/pending |
@@ -117,14 +118,20 @@ Open, with the cause:
 - Dispatch setup, -27.4 ps at SS in its whole sign-off run (commit c2feffd), the run's one open
   item: steering's grant into the output slots. The plan's output stage cuts that path and the
   lookup stage no longer waits for the clusters' report inputs (runs/tiq_dispatch-output-stage.rst).
-  Its build had reached the clock tree when this was written, so the RTL is not frozen, and the
-  top must be built again on its views.
+  Its build routed clean and its ECO ended at +4.1 ps, but its whole sign-off run had not ended
+  when this was written, so the RTL is not frozen, and the top must be built again on its views.
 - The top's clock slew at TT, 65.1 ps at dispatch's clock pin against 60 ps, in its whole run on
   the build of commit 911e857: the routed-wire balance slowed the buffer that drives the pin. The
   fix (commit bcc3e4c) was shown on a scratch ECO of the same database and waits for the next
   build of the top.
 - Flat setup, -36.2 ps at SS on the rename link into dispatch (133.9 ps late against its port
-  budget), and the clusters' result-tag inputs by 5.1 to 14.0 ps (runs/tiq_top-route5.rst).
+  budget), and the clusters' result-tag inputs by 5.1 to 14.0 ps (runs/tiq_top-route5.rst). Only
+  paths from die pins miss. Each is launched at the reference register's late clock arrival and
+  captured at the early one, and the 5% derates on about 775 ps of clock latency that the two do
+  not share cost about 75 ps that the port budgets leave out. It needs a die budget with that
+  margin, a register stage at dispatch's rename pins, or a shorter tree
+  (runs/flat-port-derate.rst). The output stage's input buffer already misses by 16.8 ps on rename's
+  pins in dispatch's own timing at global route, so this miss will grow.
 - The top's mutants 19, 101, 104 and 109 survive (96.7% and 85% caught on commit c582cc0). By
   reading the RTL, none of them changes an output or can be seen at the top's pins
   (doc/testbench.rst, section Mutants), but sign-off's proofs of their equivalence did not end
