@@ -40,9 +40,11 @@ carry 270 to 350 ps of delay buffers more, which match the top's register tree a
 What it needs
 -------------
 
-Dispatch's own timing cannot absorb it. With the output stage, the rename inputs into the input
-buffer already miss by 16.8 ps in dispatch's own constraints at global route (probe on
-``5_1_grt.odb`` of the output-stage build), so the flat miss on the rename link will grow. One
+Dispatch's own timing cannot absorb it. In the flat run, rename's pins had 97.7 ps to spare inside
+dispatch. With the output stage, the rename inputs into the input buffer missed by 16.8 ps in
+dispatch's own constraints at global route (probe on ``5_1_grt.odb`` of the output-stage build),
+and the ECO left at most 4.1 ps anywhere, so the flat miss on the rename link is expected to
+grow. One
 of these is needed, and none was made in this pass:
 
 - a die budget for the rename link and the result tags that leaves the derate on the unshared

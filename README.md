@@ -130,8 +130,8 @@ Open, with the cause:
   captured at the early one, and the 5% derates on about 775 ps of clock latency that the two do
   not share cost about 75 ps that the port budgets leave out. It needs a die budget with that
   margin, a register stage at dispatch's rename pins, or a shorter tree
-  (runs/flat-port-derate.rst). The output stage's input buffer already misses by 16.8 ps on rename's
-  pins in dispatch's own timing at global route, so this miss will grow.
+  (runs/flat-port-derate.rst). Rename's pins had about 98 ps to spare inside dispatch on the build
+  before, and at most the ECO's 4.1 ps with the output stage, so this miss is expected to grow.
 - The top's mutants 19, 101, 104 and 109 survive (96.7% and 85% caught on commit c582cc0). By
   reading the RTL, none of them changes an output or can be seen at the top's pins
   (doc/testbench.rst, section Mutants), but sign-off's proofs of their equivalence did not end
