@@ -139,6 +139,17 @@ The first column is from dispatch's whole sign-off run on commit c2feffd (runs/e
 The ECO's slack is the flow's own extraction, which read 1.8 ps more than sign-off did on the
 cluster.
 
+``make tiq_dispatch-layout-check`` on the final database:
+
+.. code-block:: text
+
+   layout: PASS utilization 50.2% (8682 of 17301 um2) for a target of 52%
+   layout: PASS all 1197 ports on their edges
+   layout: PASS SLVT 8.8% of 67674 cells (L 60891, SL 5986, R 797), limit 28%
+
+The build before was at 47.7%, outside the target's 3 points. The layout picture
+(runs/tiq_dispatch-output-stage.png) is the flow's own image of the routed database.
+
 Bench
 -----
 

@@ -48,8 +48,8 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | Cluster setup slack | -55 ps for this pass | +5.4 ps in sign-off after the ECO whose clock-buffer swaps aim 4 ps past zero; hold +7.8 ps at FF | `signoff run --record` on commit 9568d40 (runs/eco-skew-margin.rst); the same figures on commit 8a647d2 |
 | Dispatch setup slack | -55 ps for this pass | -27.4 ps in sign-off (423 endpoints, 3.38 ns in all) after the ECO with clock-buffer swaps; hold +0.6 ps. With the output stage: -10.6 ps after placement repair (85 endpoints), routed with 0 violations, +4.1 ps setup and +2.1 ps hold after the ECO in the flow's own extraction (-71.0 ps before it); its sign-off not ended | its whole run, `signoff run --record` on commit c2feffd (runs/eco-skew-margin.rst); runs/tiq_dispatch-output-stage.rst |
 | Top setup slack | -55 ps for this pass | timed by the partitions' views: +7.6 ps setup and +26.6 ps hold after the ECO, the sign-off slack item passing; flat, all levels: -36.2 ps at SS on the rename link into dispatch | the whole sign-off run on the build of commit 911e857, `make flat-timing`, runs/tiq_top-route5.rst |
-| SLVT share | at most 28% of cells | cluster 7.3% (4,381 of 59,725), dispatch 15.9% (10,362 of 65,231), top 3.3% (516 of 15,572) | `make checks` on the final databases of commits 9568d40 and 9eae101 |
-| Utilization | cluster 48%, dispatch 52% | cluster 53.8% routed, a miss (48 within 3 points); dispatch 47.7% routed, a miss (the 114.696 um outline gave 49% but placed 200 ps slower) | `make checks`, runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst, signoff/pending |
+| SLVT share | at most 28% of cells | cluster 7.3% (4,381 of 59,725), dispatch 15.9% (10,362 of 65,231), 8.8% (5,986 of 67,674) with the output stage, top 3.3% (516 of 15,572) | `make checks` on the final databases of commits 9568d40 and 9eae101 |
+| Utilization | cluster 48%, dispatch 52% | cluster 53.8% routed, a miss (48 within 3 points); dispatch 50.2% routed with the output stage (8,682 of 17,301 um2), a pass (47.7% on the build before) | `make checks`, runs/tiq_cluster-route5.rst; `make tiq_dispatch-layout-check` on the output-stage build, runs/tiq_dispatch-output-stage.rst; signoff/pending |
 | Outline | about 3:1 | 561.6 x 180.4 um, 3.11:1 | `make checks` (tiq_top layout targets), doc/floorplan.rst |
 | Channels | at most 12 um | 4.32 um, no cells in them | the same run |
 | Global-route overflow | none | 0 at every level | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst, runs/tiq_top-route4.rst |
@@ -141,8 +141,8 @@ Open, with the cause:
   run reaches the watchdog before the check that it names (doc/testbench.rst).
 - The bench's twelve runs take longer than sign-off's 40 s note: 56 s at the top, 49 s at dispatch
   and 44 s in the cluster on commit c582cc0, with the three runs side by side at a load of about 12.
-- Utilization: dispatch 47.7% against 52% and the cluster 53.8% against 48%, both outside 3
-  points (runs/tiq_dispatch-route.rst, runs/tiq_cluster-route5.rst).
+- Utilization: the cluster 53.8% against 48%, outside 3 points (runs/tiq_cluster-route5.rst).
+  Dispatch's output-stage build reaches 50.2% and passes.
 - Sizing and buffering on the routed databases was tried and not kept: repair's buffering stopped
   on the first routed net (RSZ-0074), and sizing alone gained 1.9 ps in the cluster and nothing
   in dispatch (runs/eco-clock-skew.rst).
