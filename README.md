@@ -41,7 +41,7 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | Coverage | 90% of lines and branches | lines 100% at each level; branches cluster 97.8%, dispatch 98.7%; the top passes (its run on commit 33acbd7) | the same runs |
 | Protocol models | no error | both pass with the output stage: copy protocol 1,271 states, dispatch pipeline 3,120,224 states in 281 s, within 19 s of its five-minute limit on a loaded machine | `make model` on commit c4ff0bf, doc/protocol_models.rst |
 | Four-state reset | no unknown control output | 750 `core_clk` and 81 `cfg_clk` cycles, none unknown | `make xsim` on commit 33acbd7 |
-| Scan chains | every chain shifts | cluster 8 chains (4,338 flops) and dispatch 8 chains (4,408 flops) on their routed netlists; the top's 9 chains through all five partitions (up to 2,833 flops) on the routed netlists of all levels | `make scan-sim LEVEL=...` on the builds of commits 9568d40 (partitions) and 9eae101 (top), runs/tiq_top-route4.rst |
+| Scan chains | every chain shifts | cluster 8 chains (4,338 flops) and dispatch 8 chains (4,408 flops; 4,952 with the output stage, `make scan-sim LEVEL=tiq_dispatch` on its routed netlist, commit 667b880) on their routed netlists; the top's 9 chains through all five partitions (up to 2,833 flops) on the routed netlists of all levels | `make scan-sim LEVEL=...` on the builds of commits 9568d40 (partitions) and 9eae101 (top), runs/tiq_top-route4.rst |
 | Cluster cells | 23,000 planned | 49,352 synthesized at `SQ_ENTRIES` = 24 | `signoff run --record` on commit deba04b (runs/signoff.csv, runs/tiq_cluster-route4.rst) |
 | Dispatch cells | 22,000 planned | 61,214 synthesized, 65,231 placed on the second route | `signoff run --record` on commit 111ec6a (runs/signoff.csv, runs/tiq_dispatch-route2.rst) |
 | Top own cells | 8,000 planned, with about 1,300 hold buffers | 15,572 cells in the final top as the layout check counts them, 7,880 of them named as hold buffers (the flow's stages report 355 and 750 inserted) | `make checks` on the build of commit 9eae101 (runs/tiq_top-route4.rst) |
