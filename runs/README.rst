@@ -84,6 +84,8 @@ place, output stage        ``tiq_dispatch``     placement    -10.6     -0.21    
 clock tree, output stage   ``tiq_dispatch``     clock tree   -13.5     -1.50       10.0                                  ``tiq_dispatch-output-stage.rst``
 global rt., output stage   ``tiq_dispatch``     global rt.   -25.3     -8.53       10.0     0                            ``tiq_dispatch-output-stage.rst``
 route, ECO, output stage   ``tiq_dispatch``     ECO          4.1       0.0         2.1                0                  ``tiq_dispatch-output-stage.rst``
+global rt., O-stage views  ``tiq_top``          global rt.   -31.5     -0.12       60.0     0                            ``tiq_top-route6.rst``
+route, ECO, O-stage views  ``tiq_top``          ECO          11.4      0.0         30.3               0      75,847      ``tiq_top-route6.rst``
 =========================  ===================  ===========  ========  ==========  =======  ========  =====  ==========  ================================
 
 Rows from the clock tree on are timed with the propagated clock. From the rows of this

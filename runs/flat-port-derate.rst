@@ -43,8 +43,9 @@ What it needs
 Dispatch's own timing cannot absorb it. In the flat run, rename's pins had 97.7 ps to spare inside
 dispatch. With the output stage, the rename inputs into the input buffer missed by 16.8 ps in
 dispatch's own constraints at global route (probe on ``5_1_grt.odb`` of the output-stage build),
-and the ECO left at most 4.1 ps anywhere, so the flat miss on the rename link is expected to
-grow. One
+and the ECO left at most 4.1 ps anywhere, so the flat miss on the rename link was expected to
+grow. On the top built on that dispatch it fell instead, to -20.7 ps (runs/tiq_top-route6.rst),
+with the rename link still 138.3 ps late against its budget, and the result tags at -19.8 ps. One
 of these is needed, and none was made in this pass:
 
 - a die budget for the rename link and the result tags that leaves the derate on the unshared
@@ -56,5 +57,5 @@ of these is needed, and none was made in this pass:
 Not checked
 -----------
 
-The figures come from one flat run at SS in functional mode, on partitions older than dispatch's
-output stage. The result-tag paths were not expanded, only counted in the budget table.
+The figures above the last section come from one flat run at SS in functional mode, on partitions
+older than dispatch's output stage. The result-tag paths were not expanded, only counted in the budget table.

@@ -167,3 +167,23 @@ Not done
 - The new pipeline model checks of ``pend`` and of the ready vector before a ``da_`` clear were
   not shown to fail on a bad input.
 - A removed slot still loads its fields into the ``dq_`` flops with its valid bit low.
+
+Sign-off
+--------
+
+``signoff run signoff/tiq_dispatch.toml --out build/signoff/tiq_dispatch.full -j 4`` ran on
+commit bccb6c7 with this build. Every timing item passed, setup +1.5 ps at SS and hold +2.1 ps at
+FF in functional mode, so the slack item failed only on the pending row that the run before had
+needed:
+
+.. code-block:: text
+
+   FAIL  slack        30 of 31 items passed, 2962 s
+         fail pending/*: nothing fails under the pending row tiq_dispatch:slack: remove the row
+
+That row was removed in commit 70c9004. Lock, placement, size, structure, design, grid, LVS,
+equiv, crossings, electrical, parasitics, corners, coverage, exceptions, constrained, clocks,
+sdc, routing and bench (15 of 15, runs 49 s) passed. After 1 h 17 min, with the top's six flat
+timing sessions started beside it, the kernel's out-of-memory killer ended the run (``Killed
+process 19468 (python3) ... anon-rss:22137104kB``), so gatesim, mutants, DRC, IR, power and the
+items after them have no result, and the run has no verdict.

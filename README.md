@@ -13,17 +13,18 @@ each.
 ![The routed top, with the four clusters and dispatch as hardened blocks](runs/tiq_top-routed.png)
 
 **The design is not signed off.** The cluster is: SIGNOFF PASS in its whole run on commit
-9568d40, setup +5.4 ps at SS and hold +7.8 ps at FF. Dispatch's whole run (commit c2feffd) is
-OPEN on setup alone, -27.4 ps at SS on steering's grant into the output slots. The plan
-therefore gained an output stage between the grant and the slots, reviewed before it was built
-and now in the RTL, the bench and both protocol models (runs/tiq_dispatch-output-stage.rst). Its
-placement repair ended at -10.6 ps with 85 failing endpoints, against -62.1 ps and 1,861 on the
-build before. It routed with no violations, and its ECO ended at +4.1 ps setup and +2.1 ps hold in
-the flow's own extraction. Its whole sign-off run had not ended when this was written. The top was
-rebuilt with its clock balanced on the partitions' mean insertion and again on the routed wires
-(runs/tiq_top-route5.rst). It routes clean, and the flat clock skew now passes at 81.0 ps at SS
-and 89.9 ps at FF. Flat timing still misses setup by 36.2 ps at SS on the rename link into
-dispatch, and meets hold. Every scan chain shifts through all five partitions on the routed
+9568d40, setup +5.4 ps at SS and hold +7.8 ps at FF. Dispatch's whole run on commit c2feffd was
+OPEN on setup, -27.4 ps at SS on steering's grant into the output slots, so the plan gained an
+output stage between the grant and the slots, reviewed before it was built and now in the RTL,
+the bench and both protocol models (runs/tiq_dispatch-output-stage.rst). That build routed clean,
+and in its whole sign-off run on commit bccb6c7 every timing item passed (setup +1.5 ps at SS,
+hold +2.1 ps at FF). That run has no verdict: the slack item failed only on a pending row that
+was no longer needed, and the kernel's out-of-memory killer ended the run before its gatesim,
+mutants, DRC, IR and power items. The top, built again on that dispatch
+(runs/tiq_top-route6.rst), routes clean, its flat clock skew passes at 71.7 ps at SS and 80.7 ps
+at FF, and flat timing meets hold but misses setup by 20.7 ps at SS on paths from die pins
+(runs/flat-port-derate.rst). Its whole sign-off run has not been made. Every scan chain shifts
+through all five partitions on the routed
 netlists. The table says what has been measured, and by which run.
 
 ## Targets and results
@@ -46,8 +47,8 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | Dispatch cells | 22,000 planned | 61,214 synthesized, 65,231 placed on the second route | `signoff run --record` on commit 111ec6a (runs/signoff.csv, runs/tiq_dispatch-route2.rst) |
 | Top own cells | 8,000 planned, with about 1,300 hold buffers | 15,572 cells in the final top as the layout check counts them, 7,880 of them named as hold buffers (the flow's stages report 355 and 750 inserted) | `make checks` on the build of commit 9eae101 (runs/tiq_top-route4.rst) |
 | Cluster setup slack | -55 ps for this pass | +5.4 ps in sign-off after the ECO whose clock-buffer swaps aim 4 ps past zero; hold +7.8 ps at FF | `signoff run --record` on commit 9568d40 (runs/eco-skew-margin.rst); the same figures on commit 8a647d2 |
-| Dispatch setup slack | -55 ps for this pass | -27.4 ps in sign-off (423 endpoints, 3.38 ns in all) after the ECO with clock-buffer swaps; hold +0.6 ps. With the output stage: -10.6 ps after placement repair (85 endpoints), routed with 0 violations, +4.1 ps setup and +2.1 ps hold after the ECO in the flow's own extraction (-71.0 ps before it); its sign-off not ended | its whole run, `signoff run --record` on commit c2feffd (runs/eco-skew-margin.rst); runs/tiq_dispatch-output-stage.rst |
-| Top setup slack | -55 ps for this pass | timed by the partitions' views: +7.6 ps setup and +26.6 ps hold after the ECO, the sign-off slack item passing; flat, all levels: -36.2 ps at SS on the rename link into dispatch | the whole sign-off run on the build of commit 911e857, `make flat-timing`, runs/tiq_top-route5.rst |
+| Dispatch setup slack | -55 ps for this pass | -27.4 ps in sign-off (423 endpoints, 3.38 ns in all) after the ECO with clock-buffer swaps; hold +0.6 ps. With the output stage: routed with 0 violations, +4.1 ps after the ECO in the flow's own extraction (-71.0 ps before it), and in sign-off +1.5 ps setup at SS and +2.1 ps hold at FF, every timing item passing | its whole run, `signoff run --record` on commit c2feffd (runs/eco-skew-margin.rst); the whole run on commit bccb6c7, ended by the out-of-memory killer after its timing items (runs/tiq_dispatch-output-stage.rst) |
+| Top setup slack | -55 ps for this pass | timed by the partitions' views: +11.4 ps setup and +30.3 ps hold after the ECO on the output-stage views, in the flow's own extraction (+7.6 and +26.6 ps on the build of commit 911e857, whose sign-off slack item passed); flat, all levels: -20.7 ps at SS on paths from die pins | the build of commit bccb6c7 (runs/tiq_top-route6.rst); the whole sign-off run on the build of commit 911e857 (runs/tiq_top-route5.rst) |
 | SLVT share | at most 28% of cells | cluster 7.3% (4,381 of 59,725), dispatch 15.9% (10,362 of 65,231), 8.8% (5,986 of 67,674) with the output stage, top 3.3% (516 of 15,572) | `make checks` on the final databases of commits 9568d40 and 9eae101 |
 | Utilization | cluster 48%, dispatch 52% | cluster 53.8% routed, a miss (48 within 3 points); dispatch 50.2% routed with the output stage (8,682 of 17,301 um2), a pass (47.7% on the build before) | `make checks`, runs/tiq_cluster-route5.rst; `make tiq_dispatch-layout-check` on the output-stage build, runs/tiq_dispatch-output-stage.rst; signoff/pending |
 | Outline | about 3:1 | 561.6 x 180.4 um, 3.11:1 | `make checks` (tiq_top layout targets), doc/floorplan.rst |
@@ -55,11 +56,11 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | Global-route overflow | none | 0 at every level | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst, runs/tiq_top-route4.rst |
 | Router violations | none | 0 at every level: cluster (1 h 14 min alone, 6 threads, 20.3 GB), dispatch (1 h 14 min alone, 8 threads, 24.6 GB), top (40 min, 6 threads, 12.0 GB, on two builds); the M3 short of an earlier top route did not recur | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst, runs/tiq_top-route5.rst |
 | SRAM power in sign-off | exactly 1.2 mW each | 1.200000 mW each (1.33 mW in the first run, from the kit's leakage) | `make sram-power` on runs/tiq_cluster-signoff2.rst |
-| Sign-off verdicts | SIGNOFF PASS | cluster SIGNOFF PASS; dispatch SIGNOFF OPEN, slack its one open item; top, whole run on the build of commit 911e857: size, structure, placement, design, equiv, rtl, crossings, grid, routing, parasitics, electrical, slack, corners, macros and power passed, and then the kernel's out-of-memory killer ended the run during its DRC, so it has no verdict; its timing folder shows the 65.1 ps slew at TT that its clocks item would judge, and levels cannot pass while dispatch is open (the top's run before, on commit 33acbd7, passed every item that ended, and its clocks item failed on the ring's 73 ps slew) | `signoff run --record` on commits 9568d40 (cluster) and c2feffd (dispatch); `signoff run` on commit 911e857 (top) |
+| Sign-off verdicts | SIGNOFF PASS | cluster SIGNOFF PASS; dispatch SIGNOFF OPEN on commit c2feffd, slack its one open item, and no verdict with the output stage on commit bccb6c7 (every item that ended passed but slack, which failed only on a stale pending row, before the out-of-memory killer ended the run); top, whole run on the build of commit 911e857: size, structure, placement, design, equiv, rtl, crossings, grid, routing, parasitics, electrical, slack, corners, macros and power passed, and then the kernel's out-of-memory killer ended the run during its DRC, so it has no verdict; its timing folder shows the 65.1 ps slew at TT that its clocks item would judge, and levels cannot pass while dispatch is open (the top's run before, on commit 33acbd7, passed every item that ended, and its clocks item failed on the ring's 73 ps slew) | `signoff run --record` on commits 9568d40 (cluster) and c2feffd (dispatch); `signoff run` on commit 911e857 (top) |
 | IR drop | 0.5% in a partition, 1.5% at the top | cluster 0.376%; dispatch 0.452% (VSS), 0.437% (VDD); top VDD 1.10%, VSS 0.53% | the same runs; the top's from its `ir` folder, the item passing |
 | DRC | none | cluster and dispatch pass (dispatch's deck on 39 of 195 windows); the top's had not ended when this was written | the same runs |
-| Skew across levels | at most 100 ps, aim 30 ps | flat on final netlists: 81.0 ps at SS and 89.9 ps at FF, the partitions' means within 9.1 ps of each other; each partition's own spread (63.1 ps cluster, 57.1 ps dispatch) sets most of it (114.1 ps at SS on the build before) | `make clock-skew` on the build of commit 911e857, runs/tiq_top-route5.rst |
-| Flat timing | the specification's | setup -36.2 ps at SS in functional mode (rename link into dispatch, 133.9 ps late against its budget; the clusters' result tags -5.1 to -14.0 ps), hold +0.7 ps at SS (-68.4 ps setup on the build before) | `make flat-timing` on the build of commit 911e857, runs/tiq_top-route5.rst |
+| Skew across levels | at most 100 ps, aim 30 ps | flat on final netlists: 71.7 ps at SS and 80.7 ps at FF on the top built on the output-stage dispatch, whose own spread fell to 30.9 ps; the cluster's own 63.1 ps sets most of it (81.0 and 89.9 ps on the build of commit 911e857, 114.1 ps at SS before that) | `scripts/clock_skew.tcl` as `make clock-skew` runs it, on the build of commit bccb6c7 (runs/tiq_top-route6.rst); runs/tiq_top-route5.rst |
+| Flat timing | the specification's | setup -20.7 ps at SS in functional mode, only on paths from die pins (the rename link into dispatch, 138.3 ps late against its budget, and the clusters' result tags, -4.6 to -19.8 ps); hold +2.1 ps at FF; shift mode passes (-36.2 ps setup on the build of commit 911e857) | `scripts/flat_timing.tcl` as `make flat-timing` runs it, on the build of commit bccb6c7 (runs/tiq_top-route6.rst, runs/flat-port-derate.rst) |
 
 ## Status
 
@@ -118,20 +119,21 @@ Open, with the cause:
 - Dispatch setup, -27.4 ps at SS in its whole sign-off run (commit c2feffd), the run's one open
   item: steering's grant into the output slots. The plan's output stage cuts that path and the
   lookup stage no longer waits for the clusters' report inputs (runs/tiq_dispatch-output-stage.rst).
-  Its build routed clean and its ECO ended at +4.1 ps, but its whole sign-off run had not ended
-  when this was written, so the RTL is not frozen, and the top must be built again on its views.
+  Its build routed clean, and every timing item of its whole sign-off run passed, but the
+  kernel's out-of-memory killer ended that run before gatesim, mutants, DRC, IR and power, so it
+  has no verdict (runs/tiq_dispatch-output-stage.rst). The RTL is not frozen until dispatch's and
+  the top's whole runs end.
 - The top's clock slew at TT, 65.1 ps at dispatch's clock pin against 60 ps, in its whole run on
   the build of commit 911e857: the routed-wire balance slowed the buffer that drives the pin. The
   fix (commit bcc3e4c) was shown on a scratch ECO of the same database and waits for the next
   build of the top.
-- Flat setup, -36.2 ps at SS on the rename link into dispatch (133.9 ps late against its port
-  budget), and the clusters' result-tag inputs by 5.1 to 14.0 ps (runs/tiq_top-route5.rst). Only
+- Flat setup, -20.7 ps at SS on the rename link into dispatch (138.3 ps late against its port
+  budget), and the clusters' result-tag inputs by 4.6 to 19.8 ps (runs/tiq_top-route6.rst). Only
   paths from die pins miss. Each is launched at the reference register's late clock arrival and
   captured at the early one, and the 5% derates on about 775 ps of clock latency that the two do
   not share cost about 75 ps that the port budgets leave out. It needs a die budget with that
   margin, a register stage at dispatch's rename pins, or a shorter tree
-  (runs/flat-port-derate.rst). Rename's pins had about 98 ps to spare inside dispatch on the build
-  before, and at most the ECO's 4.1 ps with the output stage, so this miss is expected to grow.
+  (runs/flat-port-derate.rst).
 - The top's mutants 19, 101, 104 and 109 survive (96.7% and 85% caught on commit c582cc0). By
   reading the RTL, none of them changes an output or can be seen at the top's pins
   (doc/testbench.rst, section Mutants), but sign-off's proofs of their equivalence did not end
