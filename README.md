@@ -10,7 +10,7 @@ levels: `tiq_top`, with the ring stations, cancel and flush distribution and a r
 `tiq_dispatch`, placed once; and `tiq_cluster`, placed four times with two 32x46 payload SRAMs
 each.
 
-![The routed top, with the four clusters and dispatch as hardened blocks](runs/tiq_top-routed.png)
+![The routed top, with the four clusters and dispatch as hardened blocks](runs/tiq_top-route6.png)
 
 **The design is not signed off.** The cluster is: SIGNOFF PASS in its whole run on commit
 9568d40, setup +5.4 ps at SS and hold +7.8 ps at FF. Dispatch's whole run on commit c2feffd was
