@@ -59,6 +59,21 @@ Not done
 
 The flat sessions ran beside dispatch's whole sign-off run, which the kernel's out-of-memory
 killer then ended (runs/tiq_dispatch-output-stage.rst, section Sign-off). The top's whole sign-off
-run on this build was not started. Its clocks item was run alone (``signoff run
-signoff/tiq_top.toml --only clocks``), with the result in the README. The layout picture is
-runs/tiq_top-route6.png.
+run on this build was not started. The layout picture is runs/tiq_top-route6.png.
+
+Clocks in sign-off
+------------------
+
+``signoff run signoff/tiq_top.toml --only clocks --out build/signoff/top-clocks -j 3`` on commit
+70c9004 passed every clock item, and failed only on the pending row of the build before:
+
+.. code-block:: text
+
+   slew/func/TT pass 37.563 ps (at most 60), u_ring/rg_in_tgt[14]$_DFF_P_/CLK; 0 of 960 pins over
+   port_skew/func/FF/core_clk pass 0.03704 ns (at most 0.05555), u_flush/flush_rob[6]$_DFF_P_/CLK
+   FAIL  clocks       16 of 17 items passed, 250 s
+         fail pending/*: nothing fails under the pending row tiq_top:clocks: remove the row
+
+The slew at dispatch's clock pin was 65.1 ps at TT on the build of commit 911e857, so commit
+bcc3e4c (the first buffer of a group never made slower, a BUFx4f at each partition pin) closes
+it. The row was removed.

@@ -113,6 +113,11 @@ Closed, with the run that showed it:
   by threshold swaps on their delay buffers (runs/tiq_top-route5.rst).
 - The top's clock slew at the ring stations (73 ps at TT): the first delay buffer of a group is a
   BUFx4f (runs/tiq_top-route5.rst).
+- The top's clock slew at dispatch's pin (65.1 ps at TT on the build of commit 911e857): the
+  routed-wire balance never slows the first buffer, and each partition pin gets a BUFx4f. On the
+  build of commit bccb6c7 the worst clock pin is at 37.6 ps at TT, and every other item of
+  sign-off's clocks check passes (`signoff run signoff/tiq_top.toml --only clocks`,
+  runs/tiq_top-route6.rst).
 
 Open, with the cause:
 
@@ -123,10 +128,6 @@ Open, with the cause:
   kernel's out-of-memory killer ended that run before gatesim, mutants, DRC, IR and power, so it
   has no verdict (runs/tiq_dispatch-output-stage.rst). The RTL is not frozen until dispatch's and
   the top's whole runs end.
-- The top's clock slew at TT, 65.1 ps at dispatch's clock pin against 60 ps, in its whole run on
-  the build of commit 911e857: the routed-wire balance slowed the buffer that drives the pin. The
-  fix (commit bcc3e4c) was shown on a scratch ECO of the same database and waits for the next
-  build of the top.
 - Flat setup, -20.7 ps at SS on the rename link into dispatch (138.3 ps late against its port
   budget), and the clusters' result-tag inputs by 4.6 to 19.8 ps (runs/tiq_top-route6.rst). Only
   paths from die pins miss. Each is launched at the reference register's late clock arrival and
