@@ -187,3 +187,14 @@ sdc, routing and bench (15 of 15, runs 49 s) passed. After 1 h 17 min, with the 
 timing sessions started beside it, the kernel's out-of-memory killer ended the run (``Killed
 process 19468 (python3) ... anon-rss:22137104kB``), so gatesim, mutants, DRC, IR, power and the
 items after them have no result, and the run has no verdict.
+
+With the row removed, ``signoff run signoff/tiq_dispatch.toml --only slack --out
+build/signoff/dp-slack -j 4`` on commit 70c9004 and the same build passed:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 472 s
+   figures: period_ns=1.111 setup_slack_ns=0.001541 hold_slack_ns=0.002128
+
+Dispatch's setup is therefore closed in sign-off. Its gatesim, mutants, DRC, IR and power items
+still need a run that ends.

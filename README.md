@@ -18,8 +18,8 @@ OPEN on setup, -27.4 ps at SS on steering's grant into the output slots, so the 
 output stage between the grant and the slots, reviewed before it was built and now in the RTL,
 the bench and both protocol models (runs/tiq_dispatch-output-stage.rst). That build routed clean,
 and in its whole sign-off run on commit bccb6c7 every timing item passed (setup +1.5 ps at SS,
-hold +2.1 ps at FF). That run has no verdict: the slack item failed only on a pending row that
-was no longer needed, and the kernel's out-of-memory killer ended the run before its gatesim,
+hold +2.1 ps at FF). That run has no verdict: its slack item failed only on a pending row that
+was no longer needed (alone without the row it passes, 30 of 30), and the kernel's out-of-memory killer ended the run before its gatesim,
 mutants, DRC, IR and power items. The top, built again on that dispatch
 (runs/tiq_top-route6.rst), routes clean, its flat clock skew passes at 71.7 ps at SS and 80.7 ps
 at FF, and flat timing meets hold but misses setup by 20.7 ps at SS on paths from die pins
@@ -47,7 +47,7 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | Dispatch cells | 22,000 planned | 61,214 synthesized, 65,231 placed on the second route | `signoff run --record` on commit 111ec6a (runs/signoff.csv, runs/tiq_dispatch-route2.rst) |
 | Top own cells | 8,000 planned, with about 1,300 hold buffers | 15,572 cells in the final top as the layout check counts them, 7,880 of them named as hold buffers (the flow's stages report 355 and 750 inserted) | `make checks` on the build of commit 9eae101 (runs/tiq_top-route4.rst) |
 | Cluster setup slack | -55 ps for this pass | +5.4 ps in sign-off after the ECO whose clock-buffer swaps aim 4 ps past zero; hold +7.8 ps at FF | `signoff run --record` on commit 9568d40 (runs/eco-skew-margin.rst); the same figures on commit 8a647d2 |
-| Dispatch setup slack | -55 ps for this pass | -27.4 ps in sign-off (423 endpoints, 3.38 ns in all) after the ECO with clock-buffer swaps; hold +0.6 ps. With the output stage: routed with 0 violations, +4.1 ps after the ECO in the flow's own extraction (-71.0 ps before it), and in sign-off +1.5 ps setup at SS and +2.1 ps hold at FF, every timing item passing | its whole run, `signoff run --record` on commit c2feffd (runs/eco-skew-margin.rst); the whole run on commit bccb6c7, ended by the out-of-memory killer after its timing items (runs/tiq_dispatch-output-stage.rst) |
+| Dispatch setup slack | -55 ps for this pass | -27.4 ps in sign-off (423 endpoints, 3.38 ns in all) after the ECO with clock-buffer swaps; hold +0.6 ps. With the output stage: routed with 0 violations, +4.1 ps after the ECO in the flow's own extraction (-71.0 ps before it), and in sign-off +1.5 ps setup at SS and +2.1 ps hold at FF, every timing item passing; `--only slack` PASS, 30 of 30 items, on commit 70c9004 | its whole run, `signoff run --record` on commit c2feffd (runs/eco-skew-margin.rst); the whole run on commit bccb6c7, ended by the out-of-memory killer after its timing items (runs/tiq_dispatch-output-stage.rst) |
 | Top setup slack | -55 ps for this pass | timed by the partitions' views: +11.4 ps setup and +30.3 ps hold after the ECO on the output-stage views, in the flow's own extraction (+7.6 and +26.6 ps on the build of commit 911e857, whose sign-off slack item passed); flat, all levels: -20.7 ps at SS on paths from die pins | the build of commit bccb6c7 (runs/tiq_top-route6.rst); the whole sign-off run on the build of commit 911e857 (runs/tiq_top-route5.rst) |
 | SLVT share | at most 28% of cells | cluster 7.3% (4,381 of 59,725), dispatch 15.9% (10,362 of 65,231), 8.8% (5,986 of 67,674) with the output stage, top 3.3% (516 of 15,572) | `make checks` on the final databases of commits 9568d40 and 9eae101 |
 | Utilization | cluster 48%, dispatch 52% | cluster 53.8% routed, a miss (48 within 3 points); dispatch 50.2% routed with the output stage (8,682 of 17,301 um2), a pass (47.7% on the build before) | `make checks`, runs/tiq_cluster-route5.rst; `make tiq_dispatch-layout-check` on the output-stage build, runs/tiq_dispatch-output-stage.rst; signoff/pending |
