@@ -121,13 +121,11 @@ Closed, with the run that showed it:
 
 Open, with the cause:
 
-- Dispatch setup, -27.4 ps at SS in its whole sign-off run (commit c2feffd), the run's one open
-  item: steering's grant into the output slots. The plan's output stage cuts that path and the
-  lookup stage no longer waits for the clusters' report inputs (runs/tiq_dispatch-output-stage.rst).
-  Its build routed clean, and every timing item of its whole sign-off run passed, but the
-  kernel's out-of-memory killer ended that run before gatesim, mutants, DRC, IR and power, so it
-  has no verdict (runs/tiq_dispatch-output-stage.rst). The RTL is not frozen until dispatch's and
-  the top's whole runs end.
+- Dispatch's whole sign-off run with the output stage (commit bccb6c7) has no verdict. Its
+  setup, -27.4 ps in the run on commit c2feffd, is closed: the slack check passes alone, +1.5 ps
+  at SS and +2.1 ps hold at FF. But the kernel's out-of-memory killer ended the whole run before
+  gatesim, mutants, DRC, IR and power (runs/tiq_dispatch-output-stage.rst). The top's whole run on
+  the build of commit bccb6c7 has not been made. The RTL is not frozen until both have ended.
 - Flat setup, -20.7 ps at SS on the rename link into dispatch (138.3 ps late against its port
   budget), and the clusters' result-tag inputs by 4.6 to 19.8 ps (runs/tiq_top-route6.rst). Only
   paths from die pins miss. Each is launched at the reference register's late clock arrival and
