@@ -32,10 +32,11 @@ budgets in doc/floorplan.rst (section Partition budgets) count from the mean arr
 derates, so every path from a die pin into a partition loses about 75 ps that no level's own
 timing sees. Paths between partitions are credited for the shared trunk, and none of them misses setup.
 
-The clock's insertion is about 775 ps, 70% of the period. The top's register tree carries 280 ps
+The clock's insertion is about 775 ps, 70% of the period. The top's register tree carries 264 ps
 of delay buffers that match the partitions' own trees, and the routes to the partitions' pins
 carry 270 to 350 ps of delay buffers more, which match the top's register tree along its strips
-(a probe of the top's final database).
+(a probe of the top's final database for the register tree, and the clock paths of the report above
+for the partitions).
 
 What it needs
 -------------

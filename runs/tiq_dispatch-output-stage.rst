@@ -137,7 +137,7 @@ detailed route                         0 violations        0 violations
 
 The first column is from dispatch's whole sign-off run on commit c2feffd (runs/eco-skew-margin.rst).
 The ECO's slack is the flow's own extraction, which read 1.8 ps more than sign-off did on the
-cluster.
+cluster, and here 2.6 ps more (+4.1 against sign-off's +1.5 ps, section Sign-off).
 
 ``make tiq_dispatch-layout-check`` on the final database:
 

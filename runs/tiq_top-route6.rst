@@ -2,7 +2,8 @@ Top on the output-stage dispatch
 ================================
 
 The top was built again from synthesis on the views of dispatch's output-stage build
-(runs/tiq_dispatch-output-stage.rst), with ``make tiq_top-final NUM_CORES=8`` on commit bccb6c7.
+(runs/tiq_dispatch-output-stage.rst), with ``make tiq_top-final NUM_CORES=8`` on commit 667b880, whose flow, RTL and constraints are
+those of commit bccb6c7.
 Dispatch's views were written one corner a session from its routed database, as before. This
 build is the first with commit bcc3e4c, whose tree stage puts a BUFx4f at each partition's clock
 pin and whose routed-wire balance never makes that buffer slower.
@@ -38,7 +39,7 @@ inputs and settings as the make targets, and ``make tiq_top-layout-check``:
    layout: tiq_top PASS
 
 =====================================  ==================  ==================
-Figure                                 build of 911e857    build of bccb6c7
+Figure                                 build of 911e857    build of 667b880
 =====================================  ==================  ==================
 flat skew at SS, ps                    81.0                71.7
 flat skew at FF, ps                    89.9                80.7

@@ -48,8 +48,8 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | Top own cells | 8,000 planned, with about 1,300 hold buffers | 15,572 cells in the final top as the layout check counts them, 7,880 of them named as hold buffers (the flow's stages report 355 and 750 inserted) | `make checks` on the build of commit 9eae101 (runs/tiq_top-route4.rst) |
 | Cluster setup slack | -55 ps for this pass | +5.4 ps in sign-off after the ECO whose clock-buffer swaps aim 4 ps past zero; hold +7.8 ps at FF | `signoff run --record` on commit 9568d40 (runs/eco-skew-margin.rst); the same figures on commit 8a647d2 |
 | Dispatch setup slack | -55 ps for this pass | -27.4 ps in sign-off (423 endpoints, 3.38 ns in all) after the ECO with clock-buffer swaps; hold +0.6 ps. With the output stage: routed with 0 violations, +4.1 ps after the ECO in the flow's own extraction (-71.0 ps before it), and in sign-off +1.5 ps setup at SS and +2.1 ps hold at FF, every timing item passing; `--only slack` PASS, 30 of 30 items, on commit 70c9004 | its whole run, `signoff run --record` on commit c2feffd (runs/eco-skew-margin.rst); the whole run on commit bccb6c7, ended by the out-of-memory killer after its timing items (runs/tiq_dispatch-output-stage.rst) |
-| Top setup slack | -55 ps for this pass | timed by the partitions' views: +11.4 ps setup and +30.3 ps hold after the ECO on the output-stage views, in the flow's own extraction (+7.6 and +26.6 ps on the build of commit 911e857, whose sign-off slack item passed); flat, all levels: -20.7 ps at SS on paths from die pins | the build of commit bccb6c7 (runs/tiq_top-route6.rst); the whole sign-off run on the build of commit 911e857 (runs/tiq_top-route5.rst) |
-| SLVT share | at most 28% of cells | cluster 7.3% (4,381 of 59,725), dispatch 15.9% (10,362 of 65,231), 8.8% (5,986 of 67,674) with the output stage, top 3.3% (516 of 15,572) | `make checks` on the final databases of commits 9568d40 and 9eae101 |
+| Top setup slack | -55 ps for this pass | timed by the partitions' views: +11.4 ps setup and +30.3 ps hold after the ECO on the output-stage views, in the flow's own extraction (+7.6 and +26.6 ps on the build of commit 911e857, whose sign-off slack item passed); flat, all levels: -20.7 ps at SS on paths from die pins | the build of commit 667b880 (runs/tiq_top-route6.rst); the whole sign-off run on the build of commit 911e857 (runs/tiq_top-route5.rst) |
+| SLVT share | at most 28% of cells | cluster 7.3% (4,381 of 59,725), dispatch 15.9% (10,362 of 65,231), 8.8% (5,986 of 67,674) with the output stage, top 3.3% (516 of 15,572) | `make checks` on the final databases of commits 9568d40 and 9eae101; `make tiq_dispatch-layout-check` on dispatch's output-stage build (runs/tiq_dispatch-output-stage.rst) |
 | Utilization | cluster 48%, dispatch 52% | cluster 53.8% routed, a miss (48 within 3 points); dispatch 50.2% routed with the output stage (8,682 of 17,301 um2), a pass (47.7% on the build before) | `make checks`, runs/tiq_cluster-route5.rst; `make tiq_dispatch-layout-check` on the output-stage build, runs/tiq_dispatch-output-stage.rst; signoff/pending |
 | Outline | about 3:1 | 561.6 x 180.4 um, 3.11:1 | `make checks` (tiq_top layout targets), doc/floorplan.rst |
 | Channels | at most 12 um | 4.32 um, no cells in them | the same run |
@@ -59,8 +59,8 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | Sign-off verdicts | SIGNOFF PASS | cluster SIGNOFF PASS; dispatch SIGNOFF OPEN on commit c2feffd, slack its one open item, and no verdict with the output stage on commit bccb6c7 (every item that ended passed but slack, which failed only on a stale pending row, before the out-of-memory killer ended the run); top, whole run on the build of commit 911e857: size, structure, placement, design, equiv, rtl, crossings, grid, routing, parasitics, electrical, slack, corners, macros and power passed, and then the kernel's out-of-memory killer ended the run during its DRC, so it has no verdict; its timing folder shows the 65.1 ps slew at TT that its clocks item would judge, and levels cannot pass while dispatch is open (the top's run before, on commit 33acbd7, passed every item that ended, and its clocks item failed on the ring's 73 ps slew) | `signoff run --record` on commits 9568d40 (cluster) and c2feffd (dispatch); `signoff run` on commit 911e857 (top) |
 | IR drop | 0.5% in a partition, 1.5% at the top | cluster 0.376%; dispatch 0.452% (VSS), 0.437% (VDD); top VDD 1.10%, VSS 0.53% | the same runs; the top's from its `ir` folder, the item passing |
 | DRC | none | cluster and dispatch pass (dispatch's deck on 39 of 195 windows); the top's had not ended when this was written | the same runs |
-| Skew across levels | at most 100 ps, aim 30 ps | flat on final netlists: 71.7 ps at SS and 80.7 ps at FF on the top built on the output-stage dispatch, whose own spread fell to 30.9 ps; the cluster's own 63.1 ps sets most of it (81.0 and 89.9 ps on the build of commit 911e857, 114.1 ps at SS before that) | `scripts/clock_skew.tcl` as `make clock-skew` runs it, on the build of commit bccb6c7 (runs/tiq_top-route6.rst); runs/tiq_top-route5.rst |
-| Flat timing | the specification's | setup -20.7 ps at SS in functional mode, only on paths from die pins (the rename link into dispatch, 138.3 ps late against its budget, and the clusters' result tags, -4.6 to -19.8 ps); hold +2.1 ps at FF; shift mode passes (-36.2 ps setup on the build of commit 911e857) | `scripts/flat_timing.tcl` as `make flat-timing` runs it, on the build of commit bccb6c7 (runs/tiq_top-route6.rst, runs/flat-port-derate.rst) |
+| Skew across levels | at most 100 ps, aim 30 ps | flat on final netlists: 71.7 ps at SS and 80.7 ps at FF on the top built on the output-stage dispatch, whose own spread fell to 30.9 ps; the cluster's own 63.1 ps sets most of it (81.0 and 89.9 ps on the build of commit 911e857, 114.1 ps at SS before that) | `scripts/clock_skew.tcl` as `make clock-skew` runs it, on the build of commit 667b880 (runs/tiq_top-route6.rst); runs/tiq_top-route5.rst |
+| Flat timing | the specification's | setup -20.7 ps at SS in functional mode, only on paths from die pins (the rename link into dispatch, 138.3 ps late against its budget, and the clusters' result tags, -4.6 to -19.8 ps); hold +2.1 ps at FF; shift mode passes (-36.2 ps setup on the build of commit 911e857) | `scripts/flat_timing.tcl` as `make flat-timing` runs it, on the build of commit 667b880 (runs/tiq_top-route6.rst, runs/flat-port-derate.rst) |
 
 ## Status
 
@@ -115,7 +115,7 @@ Closed, with the run that showed it:
   BUFx4f (runs/tiq_top-route5.rst).
 - The top's clock slew at dispatch's pin (65.1 ps at TT on the build of commit 911e857): the
   routed-wire balance never slows the first buffer, and each partition pin gets a BUFx4f. On the
-  build of commit bccb6c7 the worst clock pin is at 37.6 ps at TT, and every other item of
+  build of commit 667b880 the worst clock pin is at 37.6 ps at TT, and every other item of
   sign-off's clocks check passes (`signoff run signoff/tiq_top.toml --only clocks`,
   runs/tiq_top-route6.rst).
 
@@ -125,7 +125,7 @@ Open, with the cause:
   setup, -27.4 ps in the run on commit c2feffd, is closed: the slack check passes alone, +1.5 ps
   at SS and +2.1 ps hold at FF. But the kernel's out-of-memory killer ended the whole run before
   gatesim, mutants, DRC, IR and power (runs/tiq_dispatch-output-stage.rst). The top's whole run on
-  the build of commit bccb6c7 has not been made. The RTL is not frozen until both have ended.
+  the build of commit 667b880 has not been made. The RTL is not frozen until both have ended.
 - Flat setup, -20.7 ps at SS on the rename link into dispatch (138.3 ps late against its port
   budget), and the clusters' result-tag inputs by 4.6 to 19.8 ps (runs/tiq_top-route6.rst). Only
   paths from die pins miss. Each is launched at the reference register's late clock arrival and
