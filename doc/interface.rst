@@ -21,7 +21,8 @@ Pin                            Dir   Width  Clock     Meaning
 ``fl_rob``                     in    9      core      flush every micro-op younger than this tag
 ``iss_cK_pP_valid``            out   1      core      a micro-op issues on this port
 ``iss_cK_pP_payload``          out   46     core      payload from the SRAM
-``iss_cK_pP_dst``              out   8      core      destination register
+``iss_cK_pP_dst``              out   8      core      destination register, as sent, also when
+                                                        the micro-op writes none
 ``iss_cK_pP_src0``             out   8      core      first source register, 0 when unused
 ``iss_cK_pP_src1``             out   8      core      second source register, 0 when unused
 ``iss_cK_pP_copy``             out   1      core      the micro-op is a copy
@@ -93,8 +94,8 @@ Loads
 
 A load granted in cycle g (``ld_cK_grant`` high) may be cancelled only in cycle g+5, with its tag
 on ``ld_cK_cancel_tag``. A cancel in any other cycle, or with another tag, is ignored and sets
-``STATUS.BADCANCEL``. After a cancel the load is not issued again, and its data must later come on
-``res_cK``.
+``STATUS.BADCANCEL``. A load issue that the execution side discards is never cancelled. After a
+cancel the load is not issued again, and its data must later come on ``res_cK``.
 
 Flush
 -----
@@ -134,7 +135,9 @@ Address  Name              Access  Reset        Contents
 0x10     ``CNT_DISPATCH``  RW      0            micro-ops that leave dispatch for a cluster,
                                                 copies excluded
 0x14     ``CNT_COPY``      RW      0            copies that leave dispatch for a cluster
-0x18     ``CNT_ISSUE``     RW      0            micro-ops issued on all eight ports
+0x18     ``CNT_ISSUE``     RW      0            issue-port cycles with valid high, over all
+                                                eight ports, copies, reissues and flushed
+                                                micro-ops included
 0x1C     ``CNT_CANCEL``    RW      0            load cancels accepted
 0x20     ``CNT_FLUSH``     RW      0            flushes
 0x24     ``CNT_STALL``     RW      0            cycles outside the flush hold in which the

@@ -91,7 +91,8 @@ gives ``min(count, 7)`` to the ``rn_credit`` flop and keeps the rest.
 Reset sets the owed count to 16 and the credit flop to 0, so rename must start with zero credits
 whenever the core domain is reset and gets 7, 7 and 2 in the first three cycles after reset ends.
 During reset dispatch ignores ``rn_valid``. A micro-op sent without room in the buffer is dropped
-and sets the sticky status bit ``OVERFLOW``.
+and sets the sticky status bit ``OVERFLOW``. Room is counted at the start of the cycle, so a slot
+that leaves at the same edge is not room, and the oldest micro-ops of the group that fit are kept.
 
 The credit loop is three cycles. A slot written at the end of cycle n can move into the S stage
 at the end of cycle n+1, its credit is on ``rn_credit`` in cycle n+2, and rename can reuse it
@@ -120,15 +121,15 @@ The O stage holds one group at a time and never waits, so it takes a new group i
 in which S grants anything. It exists because the grant decides every slot's owner, and the
 grant and the slot multiplexers together do not fit in one cycle at SS.
 
-In every cycle in which the group stays in S, the S stage writes its corrected lookups back into
-its register, so that a group waiting two or more cycles never loses a table write. The group in
-S moves on at the end of the first cycle in which none of it is waiting. A micro-op removed by a
-flush is not waiting. Exactly the micro-ops that were in L during that cycle then move into S at
-the same edge, and their buffer slots are freed. A micro-op written into the buffer at that edge
-stays in the buffer. Dispatch therefore holds at most 24
-micro-ops: 16 in the buffer, 4 in S and 4 in O. The output flops are cycle 0 of
-"leaving dispatch". A micro-op written into the buffer at the end of cycle n is in L at n+1, in S
-at n+2, in O at n+3, and on ``dq_`` in cycle n+4 at the earliest.
+In every cycle in which the group stays in S, the S stage writes its corrected lookups back into its
+register, so that a group waiting two or more cycles never loses a table write. The group in S moves
+on at the end of the first cycle, other than a flush cycle, in which none of it is waiting. A
+micro-op removed by a flush is not waiting. Exactly the micro-ops that were in L during that cycle
+then move into S at the same edge, and their buffer slots are freed. A micro-op written into the
+buffer at that edge stays in the buffer. Dispatch therefore holds at most 24 micro-ops: 16 in the
+buffer, 4 in S and 4 in O. The output flops are cycle 0 of "leaving dispatch". A micro-op written
+into the buffer at the end of cycle n is in L at n+1, in S at n+2, in O at n+3, and on ``dq_`` in
+cycle n+4 at the earliest.
 
 Copy table
 ~~~~~~~~~~
@@ -177,12 +178,12 @@ needs there. It exists when all of the following hold:
 Options are ranked as follows. In affinity mode (``CTRL.MODE`` = 0) fewer copies rank first; in
 balance mode (``MODE`` = 1) the number of copies is ignored. Then the cluster order decides. The
 ranking register orders the E enabled clusters by free entries, the most first and the
-lower-numbered first on a tie, and the disabled clusters after them. With k waiting micro-ops of
-the group older than p, micro-op p takes the enabled clusters from rank (k mod E) on, that is
-ranks k, k+1 and so on modulo E. Then, where both sub-queues of the cluster are allowed, the one
-with more free entries ranks first, sub-queue 0 on a tie. The micro-op's *first option* is its
-best option. Its *second option* is its best option that uses none of the first option's slots.
-Either may be missing.
+lower-numbered first on a tie, and the disabled clusters after them, in the same order. With k
+waiting micro-ops of the group older than p, micro-op p takes the enabled clusters from rank (k mod
+E) on, that is ranks k, k+1 and so on modulo E. Then, where both sub-queues of the cluster are
+allowed, the one with more free entries ranks first, sub-queue 0 on a tie. The micro-op's *first
+option* is its best option. Its *second option* is its best option that uses none of the first
+option's slots. Either may be missing.
 
 A micro-op *follows* q when one of its valid sources names the destination of q, q has ``dst_v``
 = 1, and q is an older micro-op still waiting in S at the start of the cycle. The *leaders* of a
@@ -241,13 +242,12 @@ sub-queues. A disabled home still issues and drains, so this holds for a disable
 Sub-queue accounting
 ~~~~~~~~~~~~~~~~~~~~
 
-Dispatch (``dp_alloc``) keeps a free-entry count for each of the eight sub-queues, ``SQ_ENTRIES``
-at reset. An
-insertion subtracts one at the end of its S cycle, and a slot that a flush removes from O adds one back at the end of
-that cycle. Each cluster returns freed entries on
-``qc_free0`` and ``qc_free1`` (0 to ``SQ_ENTRIES`` each) two cycles after it frees them, and dispatch adds
-them at the end of the cycle they arrive. An entry counts as used from its S cycle until the cluster frees it or a flush removes its slot
-from O.
+Dispatch (``dp_alloc``) keeps a free-entry count for each of the eight sub-queues, ``SQ_ENTRIES`` at
+reset. An insertion subtracts one at the end of its S cycle, and a slot that a flush removes from O
+adds one back at the end of that cycle. Each cluster returns freed entries on ``qc_free0`` and
+``qc_free1`` (0 to ``SQ_ENTRIES`` each): an entry freed at the end of cycle t is counted on
+``qc_free`` in cycle t+2, and dispatch adds the counts at the end of the cycle they arrive. An entry
+counts as used from its S cycle until the cluster frees it or a flush removes its slot from O.
 
 Output stage and allocation bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,16 +305,18 @@ the wake-up's shadow vector into the source's.
   even register.
 * Delayed wake-up 1 carries the destination of a three-cycle micro-op in cycle t+2 for a pick in
   cycle t, with the OR of its source vectors. When none is due it carries a pending remote wake-up of an odd register.
+* A load or three-cycle wake-up that a cancel drops in the cycle before it is due leaves its lane
+  empty in its due cycle. One dropped earlier leaves the lane to a pending remote wake-up.
 * ``res_`` tags are not speculative and carry an empty shadow vector. The execution side
   returns a ``res_`` tag no earlier than two cycles after the micro-op appears on its issue port,
   by which time every shadow it was picked under has closed.
 
 The grant, the destination-tag read and the broadcast to both sub-queues close in one cycle.
 
-A picked micro-op leaves its entry at the end of the pick cycle when its sources' shadow vectors
-are empty. Otherwise the entry is marked issued and stays until the vectors are empty, so that a
-cancel can make it ready again. A variable-latency micro-op broadcasts nothing; its consumers
-wait for its tag on ``res_``.
+A picked micro-op leaves its entry at the end of the pick cycle when its sources' shadow vectors are
+empty. Otherwise the entry is marked issued and leaves at the edge that empties its vectors, so that
+a cancel can make it ready again until then. A variable-latency micro-op broadcasts nothing; its
+consumers wait for its tag on ``res_``.
 
 Issue
 ~~~~~
@@ -410,13 +412,13 @@ carries an empty vector, and the later stations and ``rg_in`` carry none.
 
 Each cluster takes from ``rg_in`` only lanes whose target is itself. A lane from distance d waits
 3-d cycles, so every copy's wake-up becomes pending at its target at the end of cycle t+6, and is
-broadcast from cycle t+7 on as a delayed wake-up. The pending wake-ups are a 256-bit vector, so
-they never overflow and two copies of one register merge. Even registers are served on delayed
-wake-up 0 and odd ones on delayed wake-up 1, each in rotating order of register number when the
-cluster's own delayed wake-ups leave the lane free. A late wake-up only delays its consumers, so eight cycles from a copy's pick to its consumer's
-pick is the earliest, not a fixed figure: three copies of even registers picked together for one
-cluster wake their consumers at t+8, t+9 and t+10, and a load wake-up in the same cycle comes
-first.
+broadcast from cycle t+7 on as a delayed wake-up. The pending wake-ups are a 256-bit vector, so they
+never overflow and two copies of one register merge. Even registers are served on delayed wake-up 0
+and odd ones on delayed wake-up 1, each in rotating order of register number, starting after the
+register served last, when the cluster's own delayed wake-ups leave the lane free. A late wake-up
+only delays its consumers, so eight cycles from a copy's pick to its consumer's pick is the
+earliest, not a fixed figure: three copies of even registers picked together for one cluster wake
+their consumers at t+8, t+9 and t+10, and a load wake-up in the same cycle comes first.
 
 Flush
 -----
@@ -439,18 +441,22 @@ in the next cycle, called the flush cycle f. In cycle f:
 * an entry picked in cycle f may still issue in cycle f+1; the execution side discards issued
   micro-ops younger than the flush.
 
-Copies that a flush removes without their having issued report their register and target, one
-a cycle per cluster, on ``qc_fc_valid``, ``qc_fc_tag`` and ``qc_fc_tgt``, from cycle f+2 on.
-``qc_fc_busy`` is high from cycle f+1 while more remain or a copy marked flushed is still waiting
-on its shadow, and is already low in the cycle of the last report, so dispatch counts a report as
-busy too. Outside a flush ``qc_fc_busy`` is low. A copy picked in cycle f counts as issued: it lands and is not reported. Dispatch clears those presence bits. The S stage steers nothing in cycles f to f+5, nor until two cycles after the last report has
-arrived. The group that O holds in cycle f leaves on ``dq_`` in cycle f+1 without what the flush
-removed, and ``dq_`` and ``da_`` are empty from cycle f+2 until one cycle after the hold ends.
-The hold was set before the O stage was added, and it is kept at six cycles, although five would
-now be enough, so that the flush timing that the protocol models checked stays as it was. When S is empty
-during the hold, the group at the buffer head moves into S as usual. The S stage corrects its
-lookups with every table write in every cycle it waits, the flushed-copy clears included, so it
-steers with current presence vectors when the hold ends.
+Copies that a flush removes without their having issued report their register and target, one a
+cycle per cluster, on ``qc_fc_valid``, ``qc_fc_tag`` and ``qc_fc_tgt``, from cycle f+2 on. A copy
+flushed in an entry or in insertion cycle 2 can be reported from cycle f+2, one in insertion cycle 1
+from f+3 and one on ``dq_`` from f+4. A cluster reports one copy in every cycle in which it has one.
+``qc_fc_busy`` is high from cycle f+1 while more remain or a copy marked flushed is still waiting on
+its shadow, and is already low in the cycle of the last report, so dispatch counts a report as busy
+too. Outside a flush ``qc_fc_busy`` is low. A copy picked in cycle f counts as issued: it lands and
+is not reported. Dispatch clears those presence bits. The S stage steers nothing in cycles f to f+5,
+nor up to the cycle after the last report, so that for a last report in cycle a it steers again from
+a+2. The group that O holds in cycle f leaves on ``dq_`` in cycle f+1 without what the flush
+removed, and ``dq_`` and ``da_`` are empty from cycle f+2 until one cycle after the hold ends. The
+hold was set before the O stage was added, and it is kept at six cycles, although five would now be
+enough, so that the flush timing that the protocol models checked stays as it was. S takes no new
+group in cycle f. When S is empty later in the hold, the group at the buffer head moves into S as
+usual. The S stage corrects its lookups with every table write in every cycle it waits, the
+flushed-copy clears included, so it steers with current presence vectors when the hold ends.
 
 The hold makes a register freed by the flush safe to reallocate. A copy of it picked up to cycle
 f becomes pending at its target by the end of cycle f+6, a load or three-cycle wake-up by f+3, and
@@ -497,17 +503,18 @@ synchronous ``rst_n``.
   already performed is not repeated; its acknowledge completes normally, and a write performed
   just before the reset is overwritten by the reset.
 * Register-port reset alone: the ``cfg_clk`` flops clear and ``cfg_ack`` stays low. The core side
-  sees the request drop and returns to idle. The scheduler keeps running.
+  sees the request drop and returns to idle. An access that the core side has already taken is
+  still performed, and its acknowledge is lost. The scheduler keeps running.
 
 While either domain is in reset the port acknowledges nothing new.
 
 Scan
 ----
 
-Every flop except the synchronizers' first stages is on a scan chain. Each partition has eight
-chains on ``core_clk``. Top chain k (0 to 7) runs through C0, C1, dispatch, C2 and C3, then
-through segment k of the top's own ``core_clk`` flops, and returns to the west edge. Top chain 8
-holds the ``cfg_clk`` flops. In shift mode ``scan_en`` is 1 and
+Every flop except the synchronizers' first stages and the flops of the two reset synchronizers is on
+a scan chain. Each partition has eight chains on ``core_clk``. Top chain k (0 to 7) runs through C0,
+C1, dispatch, C2 and C3, then through segment k of the top's own ``core_clk`` flops, and returns to
+the west edge. Top chain 8 holds the ``cfg_clk`` flops. In shift mode ``scan_en`` is 1 and
 ``core_clk`` runs at 10 ns.
 
 Timing figures
