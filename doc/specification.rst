@@ -444,19 +444,21 @@ in the next cycle, called the flush cycle f. In cycle f:
 Copies that a flush removes without their having issued report their register and target, one a
 cycle per cluster, on ``qc_fc_valid``, ``qc_fc_tag`` and ``qc_fc_tgt``, from cycle f+2 on. A copy
 flushed in an entry or in insertion cycle 2 can be reported from cycle f+2, one in insertion cycle 1
-from f+3 and one on ``dq_`` from f+4. A cluster reports one copy in every cycle in which it has one.
-``qc_fc_busy`` is high from cycle f+1 while more remain or a copy marked flushed is still waiting on
-its shadow, and is already low in the cycle of the last report, so dispatch counts a report as busy
-too. Outside a flush ``qc_fc_busy`` is low. A copy picked in cycle f counts as issued: it lands and
-is not reported. Dispatch clears those presence bits. The S stage steers nothing in cycles f to f+5,
-nor up to the cycle after the last report, so that for a last report in cycle a it steers again from
-a+2. The group that O holds in cycle f leaves on ``dq_`` in cycle f+1 without what the flush
-removed, and ``dq_`` and ``da_`` are empty from cycle f+2 until one cycle after the hold ends. The
-hold was set before the O stage was added, and it is kept at six cycles, although five would now be
-enough, so that the flush timing that the protocol models checked stays as it was. S takes no new
-group in cycle f. When S is empty later in the hold, the group at the buffer head moves into S as
-usual. The S stage corrects its lookups with every table write in every cycle it waits, the
-flushed-copy clears included, so it steers with current presence vectors when the hold ends.
+from f+3 and one on ``dq_`` from f+4. A copy marked flushed that a cancel hits in cycle c can be
+reported from c+2. A cluster reports one copy in every cycle in which it has one. ``qc_fc_busy`` is
+high from cycle f+1 while more remain or a copy marked flushed is still waiting on its shadow, and
+is already low in the cycle of the last report, so dispatch counts a report as busy too. Outside a
+flush ``qc_fc_busy`` is low. A copy picked in cycle f counts as issued: unless a cancel hits it, it
+lands and is not reported. Dispatch clears the presence bit of each copy reported. The S stage
+steers nothing in cycles f to f+5, nor up to the cycle after the last report, so that for a last
+report in cycle a it steers again from a+2. The group that O holds in cycle f leaves on ``dq_`` in
+cycle f+1 without what the flush removed, and ``dq_`` and ``da_`` are empty from cycle f+2 until one
+cycle after the hold ends. The hold was set before the O stage was added, and it is kept at six
+cycles, although five would now be enough, so that the flush timing that the protocol models checked
+stays as it was. S takes no new group in cycle f. When S is empty later in the hold, the group at
+the buffer head moves into S as usual. The S stage corrects its lookups with every table write in
+every cycle it waits, the flushed-copy clears included, so it steers with current presence vectors
+when the hold ends.
 
 The hold makes a register freed by the flush safe to reallocate. A copy of it picked up to cycle
 f becomes pending at its target by the end of cycle f+6, a load or three-cycle wake-up by f+3, and
