@@ -20,7 +20,8 @@ Module                 Role
                        and plans groups by the steering rule
 ``tiq_rename``         rename driver: credits, groups, flushes and the random generator
 ``tiq_neighbor``       execution side: result tags of variable-latency micro-ops, load hits and
-                       misses, cancels five cycles after each grant, held results
+                       misses, the cancel of each missed load five cycles after its grant (none
+                       for a discarded issue), held results
 ``tiq_cfg``            register-port requester with the four-phase handshake checks
 ``tiq_tb_pkg``         sizes, the latencies of the specification's timing figures, micro-op
                        builders and the model's records

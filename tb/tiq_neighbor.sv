@@ -122,24 +122,29 @@ module tiq_neighbor
     end
   endtask
 
-  // cancel five cycles after the grant: every miss, and every load whose issue was voided
+  // Cancel every missed load five cycles after its grant, unless the execution side has
+  // discarded that issue: one voided by an earlier cancel, or one younger than a flush on the
+  // pins by then. A discarded load issue is never cancelled (interface description, section
+  // Loads), and then it gets no result on res_ either.
   task automatic drive_cancels();
     ld_cancel = '0;
     ld_cancel_tag = '0;
     for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
       issue_record appearance;
+      int flush_cycle;
+      bit discarded;
       if (!planned_cancel[cluster].exists(cycle)) continue;
       appearance = tiq_tb.u_ref.issue(planned_cancel[cluster][cycle]);
       planned_cancel[cluster].delete(cycle);
       if (!appearance.resolved) $display("BENCH FAIL cycle %0d: load shadow still open at its cancel", cycle);
-      if (appearance.is_void || planned_miss[appearance.id]) begin
+      flush_cycle = tiq_tb.u_ref.uop_flush_cycle(appearance.uop_id);
+      discarded = appearance.is_void || (flush_cycle >= 0 && flush_cycle <= cycle);
+      if (!discarded && planned_miss[appearance.id]) begin
         ld_cancel[cluster] = 1'b1;
         ld_cancel_tag[cluster] = 8'(appearance.dst);
         cancels_sent++;
-        if (!appearance.is_void) begin
-          pending_issue.push_back(appearance.id);
-          pending_due.push_back(cycle + pick_between(miss_latency_min, miss_latency_max));
-        end
+        pending_issue.push_back(appearance.id);
+        pending_due.push_back(cycle + pick_between(miss_latency_min, miss_latency_max));
       end
     end
     if (cycle >= bad_cancel_cycle && cycle <= bad_cancel_last && !ld_cancel[bad_cancel_cluster]) begin
