@@ -38,7 +38,7 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | Dispatch throughput | 4.0 a cycle | 4.00 | bench `test=workload`, `signoff run --only lock,design,bench,mutants,coverage`, commit 7e818df |
 | Issue throughput | 8.0 in a burst | 8.00 | the same run |
 | Bench runs | all pass | 12 of 12 at every level (15 of 15 items in the partitions' runs, 16 of 16 at the top); with the output stage, 16 of 16 at the top and 15 of 15 at dispatch, the dispatch run's twelve runs in 51 s against sign-off's 40 s note, on a loaded machine | the whole runs of commits 9568d40 (cluster), c2feffd (dispatch) and 33acbd7 (top); `signoff run --only lock,design,bench` on commit 281cef0 |
-| Mutants caught | 85% of 30, 70% of 20 in control | cluster 100% and 85% (30 of 30, 17 of 20) with the bench's new cancel and flush cases (five of its seven survivors caught; 92, 103 and 106 cannot be seen at the pins, doc/testbench.rst), 93.3% and 70% in its whole run before them; dispatch 100% and 95% (30 of 30, 19 of 20); top with the output stage 96.7% and 85% (29 of 30, 17 of 20) with the bench's new storm, insertion-cycle and reset-home cases (86.7% and 75% before them); its survivors 19, 101, 104 and 109 change no output or cannot be seen at the top's pins (doc/testbench.rst, section Mutants) | cluster: `signoff run --only lock,design,bench,mutants,coverage` on commit c2feffd and the whole run on commit 9568d40 (runs/eco-skew-margin.rst); dispatch: its whole run on commit c2feffd; top: `signoff run --only lock,design,bench,mutants` on commits 29c2b33 (before) and c582cc0 (after) |
+| Mutants caught | 85% of 30, 70% of 20 in control | cluster 100% and 85% (30 of 30, 17 of 20) with the bench's new cancel and flush cases (five of its seven survivors caught; 92, 103 and 106 cannot be seen at the pins, doc/testbench.rst), 93.3% and 70% in its whole run before them; dispatch 100% and 95% (30 of 30, 19 of 20) before the output stage; top with the output stage 96.7% and 85% (29 of 30, 17 of 20) with the bench's new storm, insertion-cycle and reset-home cases (86.7% and 75% before them); its survivors 19, 101, 104 and 109 change no output or cannot be seen at the top's pins (doc/testbench.rst, section Mutants); with the bench that sends no cancel for a discarded load issue, cluster 100% and 90% (30 of 30, 18 of 20), dispatch with the output stage 90% and 85% (27 of 30, 17 of 20, the same as with the bench before), top 100% and 85% (30 of 30, 17 of 20, 19 proved equivalent) | cluster: `signoff run --only lock,design,bench,mutants,coverage` on commit c2feffd and the whole run on commit 9568d40 (runs/eco-skew-margin.rst); dispatch: its whole run on commit c2feffd; top: `signoff run --only lock,design,bench,mutants` on commits 29c2b33 (before) and c582cc0 (after); the last three: the same command on commit 15d3d55, and dispatch's also on commit c6799cd (runs/bench-discarded-cancels.rst) |
 | Coverage | 90% of lines and branches | lines 100% at each level; branches cluster 97.8%, dispatch 98.7%; the top passes (its run on commit 33acbd7) | the same runs |
 | Protocol models | no error | both pass with the output stage: copy protocol 1,271 states, dispatch pipeline 3,120,224 states in 281 s, within 19 s of its five-minute limit on a loaded machine | `make model` on commit c4ff0bf, doc/protocol_models.rst |
 | Four-state reset | no unknown control output | 750 `core_clk` and 81 `cfg_clk` cycles, none unknown | `make xsim` on commit 33acbd7 |
@@ -136,12 +136,20 @@ Open, with the cause:
 - The top's mutants 19, 101, 104 and 109 survive (96.7% and 85% caught on commit c582cc0). By
   reading the RTL, none of them changes an output or can be seen at the top's pins
   (doc/testbench.rst, section Mutants), but sign-off's proofs of their equivalence did not end
-  within its time-out, so none is shown unobservable.
+  within its time-out, so none is shown unobservable. On commit 15d3d55 sign-off proved 19
+  equivalent. 101, 104 and 109 still survive and are not shown equivalent
+  (runs/bench-discarded-cancels.rst).
+- Dispatch's mutants 5, 14, 21, 91, 101 and 102 survive on the RTL with the output stage (90%
+  and 85% caught on commits c6799cd and 15d3d55, runs/bench-discarded-cancels.rst). They have no
+  new test yet.
 - Planted faults with the output stage: 28 of 29 were caught (24 of 25 on commit 27743b6, and the
-  other four with remote_rotation again on commit 7449a62). table_reset is a miss, since its reset
-  run reaches the watchdog before the check that it names (doc/testbench.rst).
+  other four with remote_rotation again on commit 7449a62), and 30 of 31 on commit 15d3d55
+  (runs/bench-discarded-cancels.rst). table_reset is a miss, since its reset run reaches the
+  watchdog before the check that it names (doc/testbench.rst).
 - The bench's twelve runs take longer than sign-off's 40 s note: 56 s at the top, 49 s at dispatch
   and 44 s in the cluster on commit c582cc0, with the three runs side by side at a load of about 12.
+  On commit 15d3d55, with other jobs running beside them, they took 33.5 s, 35.5 s and 34.1 s
+  (runs/bench-discarded-cancels.rst), so the time depends on the machine's load.
 - Utilization: the cluster 53.8% against 48%, outside 3 points (runs/tiq_cluster-route5.rst).
   Dispatch's output-stage build reaches 50.2% and passes.
 - Sizing and buffering on the routed databases was tried and not kept: repair's buffering stopped
@@ -156,7 +164,8 @@ Open, with the cause:
 - Weakness: the M3 short at dispatch's westmost north pins on the top's route before did not
   come back on this route, but nothing was changed to remove it.
 - The cluster's mutants 92, 103 and 106 survive; doc/testbench.rst gives why none can be seen at
-  the top's pins.
+  the top's pins. On commit 15d3d55 sign-off proved 106 equivalent, and 92 and 103 still survive
+  (runs/bench-discarded-cancels.rst).
 
 ## Tools
 
