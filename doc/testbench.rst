@@ -86,7 +86,9 @@ Plusargs                  What the run covers
                           flushes with a group in O and on ``dq_`` (review row O-3), requests
                           that meet
 ``+test=reset``           each reset alone in mid-traffic, short resets, accesses around them,
-                          every register back in its home after a core reset that lands
+                          a core reset in the cycle after a flush that drops slots of C0
+                          sub-queue 0, followed by readers that fill that sub-queue, every
+                          register back in its home after a core reset that lands
                           while every home is moved, lookups of
                           groups that waited in the buffer from all 16 entries, every register
                           written outside its reset home and copied through every copy port
@@ -122,6 +124,36 @@ quiet in a core reset starts from the second sampled cycle of the reset, and a f
 time 0 closes no cycle. Every variable that a check reads is set at time 0, so that no check
 relies on the simulator's start-up values.
 
+A core reset must also clear what a flush leaves in the cycle before it. Each sub-queue counts
+the slots that a flush drops from ``dq_`` and from its two insertion stages at the end of the
+flush cycle, and moves the count to ``qc_free`` at the next edge. The reset run's case
+``reset_after_flush`` places a core reset on that edge:
+
+=====  ==================================================================================
+Cycle  What happens
+=====  ==================================================================================
+n      four port-0 micro-ops leave rename together, with only C0 enabled
+n+4    micro-op 0 is on ``dq_`` of C0 sub-queue 0, and micro-ops 1 to 3 follow one a cycle
+n+6    ``fl_valid`` at the pins, with the tag of micro-op 0
+n+7    flush cycle: micro-op 3 is dropped from ``dq_``, 2 and 1 from the insertion stages
+n+8    ``rst_n`` falls, and micro-op 0 is on C0 port 0. The partitions reset at the end of
+       the cycle, on the edge that would move the count of three into ``qc_free``
+=====  ==================================================================================
+
+A reset that falls one cycle earlier comes before the count exists, and one cycle later comes
+after the count has reached ``qc_free``, so only this cycle shows a count that the reset fails to
+clear. The bench's Verilator build starts every flop at 0, so the first reset cannot show it
+either.
+
+After the reset the case fills C0 sub-queue 0 with ``SQ_ENTRIES`` + 4 readers of a held value and
+then releases the value. Dispatch counts ``SQ_ENTRIES`` free entries after a reset, and a
+sub-queue with no free entry takes no insertion (specification, sections Sub-queue accounting and
+Steering), so the readers beyond ``SQ_ENTRIES`` wait in S and every reader issues once. A count
+that survives the reset lets dispatch insert up to three readers into the full sub-queue, where
+they are lost. The case also checks that the flush was on the pins in n+6 and micro-op 0 on C0
+port 0 in n+8, so that a change in the pipeline's timing fails the case instead of moving the
+reset off its cycle.
+
 Checks shown to fail
 --------------------
 
@@ -146,7 +178,7 @@ prints the case in which the check first failed, writes ``build/faults/summary.t
 with 1 when the unchanged RTL fails or a fault is missed. Set ``FAULT_THREADS`` for the build
 (3 by default) and ``FAULT_WORK`` for another folder.
 
-.. list-table:: Faults of scripts/bench_faults.sh. The first 21 ran at commit ecb847e (three parts in parallel, one thread each), where the unchanged RTL passed cancel, fill, flush, reset and steer. The next six ran with FAULT_CLEAN=1 and FAULT_THREADS=4, the reset faults on the bench of commit 99b94ee and the steer faults on that of commit e67bf09, whose steer cases have not changed since; the unchanged RTL passed reset and steer. The last three ran on the bench of commit 014c78c with FAULT_THREADS=3 and without FAULT_CLEAN; the unchanged RTL passed all twelve runs in sign-off's bench check of each level on the same cases. The report gap ran on the RTL of commit 964e362, without the O stage, with FAULT_THREADS=2 and the waiting readers of commit 987642c
+.. list-table:: Faults of scripts/bench_faults.sh. The first 21 ran at commit ecb847e (three parts in parallel, one thread each), where the unchanged RTL passed cancel, fill, flush, reset and steer. The next six ran with FAULT_CLEAN=1 and FAULT_THREADS=4, the reset faults on the bench of commit 99b94ee and the steer faults on that of commit e67bf09, whose steer cases have not changed since; the unchanged RTL passed reset and steer. The last three ran on the bench of commit 014c78c with FAULT_THREADS=3 and without FAULT_CLEAN; the unchanged RTL passed all twelve runs in sign-off's bench check of each level on the same cases. The report gap ran on the RTL of commit 964e362, without the O stage, with FAULT_THREADS=2 and the waiting readers of commit 987642c. The reset after a flush ran on the working tree of commit 12a3ccb with its case added, with FAULT_CLEAN=1 and FAULT_THREADS=3, where the unchanged RTL passed reset
    :header-rows: 1
    :widths: 26 30 20 34
 
@@ -288,6 +320,11 @@ with 1 when the unchanged RTL fails or a fault is missed. Set ``FAULT_THREADS`` 
        after the hold follows a quiet cycle
      - ``+test=flush``, four waiting copies in C0
      - readers waiting in S through the queued reports made 1 and 1 copies, expected 2 each
+   * - core reset in the cycle after a flush that drops slots of C0 sub-queue 0
+     - dropped_reset: a core reset leaves the count of slots that a flush dropped from the
+       insertion stages, so it reaches ``qc_free`` after the reset
+     - ``+test=reset``, core reset in the cycle after a flush
+     - readers filling C0 sub-queue 0 after the reset: 25 of 28 issued once, expected all
 
 With the O stage, on the RTL of commit faef1e0 and the bench of commit 1eba699, two of the cancel
 run's faults were run again (``FAULT_THREADS=3``, without ``FAULT_CLEAN``, since sign-off's bench
@@ -457,6 +494,19 @@ now release their results one for each sub-queue of copies. All five were caught
        settle time-outs use up the cycles and the watchdog ends it at cycle 40001, before the
        reset-home case prints "disabled, made"
 
+dropped_reset ran on the working tree of commit 12a3ccb with the reset-after-flush case added,
+with this command:
+
+::
+
+   FAULT_WORK=build/bench-dropped/faults FAULT_THREADS=3 FAULT_CLEAN=1 sh scripts/bench_faults.sh dropped_reset
+
+Each of the two builds took about six minutes (363 s and 358 s). The unchanged RTL passed the
+reset run, and the fault was caught with the message in the table above, first seen in the case
+"core reset in the cycle after a flush that drops slots of C0 sub-queue 0". The run also printed
+the case's time-out for the same readers and the flush that lets the run go on, and it reached
+the end of the reset run at cycle 20,326. The other 31 faults did not run on this bench.
+
 
 Gaps
 ----
@@ -474,6 +524,27 @@ The following were not shown or are open. Report them as misses, not passes.
 - The cluster's mutants 92, 103 and 106 survive. The first and third change no output, and the
   second cannot be seen through the top (section Mutants).
 - The back-to-back cancels and the reports from every entry run in C0 only.
+- The reset after a flush runs in C0 sub-queue 0 only, with three dropped slots, and its reset
+  must fall in the one cycle named in section Start-up and reset. A bench that reaches inside
+  ``dut`` fails sign-off's design check, so the case cannot watch the count itself. It checks the
+  flush and the issue of micro-op 0 at the pins, which hold the group to its timing.
+- The four-state reset simulation (``make xsim``) does not catch dropped_reset. With the patch
+  applied to a copy of ``rtl/`` in ``build/bench-dropped/xsim/fault-src``, ``make xsim
+  SIM_WORK=build/bench-dropped/xsim/fault XSIM_RTL=build/bench-dropped/xsim/fault-src/rtl``
+  printed ``xsim: PASS`` on the working tree of commit 12a3ccb. The count starts unknown, passes
+  through the reset and leaves the free-entry count of C0 sub-queue 0 in dispatch, and the room
+  flags of all eight sub-queues, unknown for the rest of the run, as probes in a copy of its
+  testbench showed. xsim sends no micro-op, so no control output that it checks depends on
+  them. On the unchanged RTL, ``make xsim SIM_WORK=build/bench-dropped/xsim/clean`` passed in
+  2 min 42 s (49 s in Yosys, 104 s to compile with Icarus and 9 s to simulate).
+- With the reset-after-flush case, ``signoff run signoff/tiq_top.toml --only lock,design,bench``
+  passed 16 of 16 bench items, its twelve runs taking 33.9 s against sign-off's 40 s note, with
+  two place-and-route builds beside it. The case adds 386 cycles to the reset run (19,859 to
+  20,245). The bench checks of ``tiq_cluster`` and ``tiq_dispatch``, the mutants and the other 31
+  planted faults did not run on this bench.
+- A sub-queue discards an insertion when it has no free entry, without any signal, and nothing
+  compares dispatch's free count with the sub-queue's size. The bench sees such a loss only as a
+  micro-op that never issues.
 - table_reset was missed with the O stage, because the reset run reaches the watchdog before its
   named check (section Checks shown to fail). The other 24 faults of that rerun were caught on
   the bench of commit 27743b6, and only five of them (those of the table for commit 7449a62) ran

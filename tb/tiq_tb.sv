@@ -2558,6 +2558,7 @@ module tiq_tb;
       short_port_reset(10.0 * length);
     end
     u_neighbor.miss_percent = 0;
+    reset_after_flush();
     lookups_while_waiting();
     table_sweep();
     homes_after_reset();
@@ -2620,6 +2621,67 @@ module tiq_tb;
       end
     end
     set_ctrl(32'hF);
+  endtask
+
+  // A group of four port-0 micro-ops sent in cycle n with only C0 enabled enters C0 sub-queue 0
+  // one a cycle, on dq_ from n+4 to n+7. A flush of micro-ops 1 to 3 at the pins in n+6 drops
+  // one slot from dq_ and one from each insertion stage in the flush cycle n+7. The cluster holds
+  // that count for a cycle before it adds it to qc_free, and rst_n falls in n+8, so the reset
+  // lands on the held count. A reset one cycle earlier or later never meets it. Readers of a held
+  // value, one group more than the sub-queue holds, then fill it, and each must issue once the
+  // value arrives.
+  task automatic reset_after_flush();
+    uop_t op;
+    uop_t reader;
+    int first;
+    int id;
+    int at;
+    int flush_at;
+    int readers;
+    int issued;
+
+    note("reset: core reset in the cycle after a flush that drops slots of C0 sub-queue 0");
+    set_ctrl(32'h1);
+
+    // drop three slots in the flush cycle
+    op = alu(-1, -1, -1, PORT_ZERO);
+    send('{op, op, op, op}, first, at);
+    while (cycle < at + 5) tick();
+    u_rename.flush(int'(u_rename.pushed_rob[first]));
+    tick();
+    flush_at = cycle;
+    check(flush_at == at + 6, $sformatf("flush driven at %0d, wanted %0d", flush_at, at + 6));
+
+    // reset in the cycle after the flush cycle, as micro-op 0 issues
+    tick(2);
+    check(iss_valid[0] && int'(iss_payload[0][45:9]) == first,
+          $sformatf("micro-op 0 of the flushed group not on C0 P0 at %0d, %0d cycles after its send", cycle, cycle - at));
+    core_reset(4);
+    tick(10);
+
+    // fill C0 sub-queue 0 with readers of a held value
+    set_ctrl(32'h1);
+    u_neighbor.hold(100);
+    send('{slow(100, -1, -1, PORT_ONE)}, id, at);
+    reader = alu(-1, 100, -1, PORT_ZERO);
+    readers = 4 * (SQ_ENTRIES / 4 + 1);
+    first = u_rename.push_group('{reader, reader, reader, reader});
+    for (int g = 1; g < readers / 4; g++) void'(u_rename.push_group('{reader, reader, reader, reader}));
+    drain_queue();
+    tick(SQ_ENTRIES + 8);
+
+    // release the value
+    u_neighbor.release_at(100, cycle + 1);
+    wait_done(first, readers, "readers filling C0 sub-queue 0", 100);
+
+    // check that no reader was lost
+    issued = 0;
+    for (int i = 0; i < readers; i++) issued += u_ref.times_issued(first + i) == 1 ? 1 : 0;
+    check(issued == readers, $sformatf("readers filling C0 sub-queue 0 after the reset: %0d of %0d issued once, expected all",
+                                       issued, readers));
+    flush_if_stuck(first, readers, "readers filling C0 sub-queue 0");
+    set_ctrl(32'hF);
+    settle("reset after a flush");
   endtask
 
   // A group that waits in the buffer behind a group still in S is looked up again from the
