@@ -4,12 +4,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 
-# Read the constraints with the tree built, as the tree's repair did
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_SDC)
-set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports scan_en]
-
 # Extract the routed wires in a session of its own, then read them at each
 # corner. Extraction rewrites the database's wires, and a database written
 # after it lost 7 M2 wires in the GDS.
@@ -20,6 +14,20 @@ if {$::env(ECO_STEP) eq "extract"} {
   write_spef $spef
   exit
 }
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# Read the constraints with the tree built, as the tree's repair did
+# The wires are read first, as sign-off reads them. The port budgets count from
+# the register whose clock arrival is nearest the mean when the SDC is read,
+# and without wires that register's routed arrival lies off the mean.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports scan_en]
+
+# Read the wires again, since a net timed before set_load keeps its old model
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
