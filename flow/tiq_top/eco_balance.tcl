@@ -80,3 +80,16 @@ dict for {pins time} $groups {
 }
 set groups [balance_groups]
 balance_report $groups "routed, $swaps delay buffers swapped, $kept_back put back"
+
+# Count the port budgets from the balanced tree
+# The swaps move the registers' mean clock arrival, by 16.4 ps at SS on the
+# build of commit 8a6d4bf, and the budgets would still count from the register
+# chosen before them. That one lay 18.6 ps before the new mean, so every path
+# from a die pin read that much better here than in sign-off.
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports scan_en]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max -digits 1
