@@ -537,7 +537,7 @@ The following were not shown or are open. Report them as misses, not passes.
   testbench showed. xsim sends no micro-op, so no control output that it checks depends on
   them. On the unchanged RTL, ``make xsim SIM_WORK=build/bench-dropped/xsim/clean`` passed in
   2 min 42 s (49 s in Yosys, 104 s to compile with Icarus and 9 s to simulate).
-- With the reset-after-flush case, ``signoff run signoff/tiq_top.toml --only lock,design,bench``
+- On the bench of commit 42864ee, ``signoff run signoff/tiq_top.toml --only lock,design,bench``
   passed 16 of 16 bench items, its twelve runs taking 33.9 s against sign-off's 40 s note, with
   two place-and-route builds beside it. The case adds 386 cycles to the reset run (19,859 to
   20,245). The bench checks of ``tiq_cluster`` and ``tiq_dispatch``, the mutants and the other 31

@@ -86,6 +86,8 @@ global rt., output stage   ``tiq_dispatch``     global rt.   -25.3     -8.53    
 route, ECO, output stage   ``tiq_dispatch``     ECO          4.1       0.0         2.1                0                  ``tiq_dispatch-output-stage.rst``
 global rt., O-stage views  ``tiq_top``          global rt.   -31.5     -0.12       60.0     0                            ``tiq_top-route6.rst``
 route, ECO, O-stage views  ``tiq_top``          ECO          11.4      0.0         30.3               0      75,847      ``tiq_top-route6.rst``
+route, ECO, stale budgets  ``tiq_top``          ECO          11.6      0.0         24.1               0                  ``tiq_top-port-reference.rst``
+route, ECO, rebalanced     ``tiq_top``          ECO          23.4      0.0         39.0               0                  ``tiq_top-port-reference.rst``
 =========================  ===================  ===========  ========  ==========  =======  ========  =====  ==========  ================================
 
 Rows from the clock tree on are timed with the propagated clock. From the rows of this

@@ -23,7 +23,9 @@ was no longer needed (alone without the row it passes, 30 of 30), and the kernel
 mutants, DRC, IR and power items. The top, built again on that dispatch
 (runs/tiq_top-route6.rst), routes clean, its flat clock skew passes at 71.7 ps at SS and 80.7 ps
 at FF, and flat timing meets hold but misses setup by 20.7 ps at SS on paths from die pins
-(runs/flat-port-derate.rst). Its whole sign-off run has not been made. Every scan chain shifts
+(runs/flat-port-derate.rst). Its sign-off slack item passes on the build of commit 4a210d1,
++25.7 ps setup at SS and +37.6 ps hold at FF (runs/tiq_top-port-reference.rst), but its whole
+sign-off run has not been made. Every scan chain shifts
 through all five partitions on the routed
 netlists. The table says what has been measured, and by which run.
 
@@ -37,7 +39,7 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 |---|---|---|---|
 | Dispatch throughput | 4.0 a cycle | 4.00 | bench `test=workload`, `signoff run --only lock,design,bench,mutants,coverage`, commit 7e818df |
 | Issue throughput | 8.0 in a burst | 8.00 | the same run |
-| Bench runs | all pass | 12 of 12 at every level (15 of 15 items in the partitions' runs, 16 of 16 at the top); with the output stage, 16 of 16 at the top and 15 of 15 at dispatch, the dispatch run's twelve runs in 51 s against sign-off's 40 s note, on a loaded machine | the whole runs of commits 9568d40 (cluster), c2feffd (dispatch) and 33acbd7 (top); `signoff run --only lock,design,bench` on commit 281cef0 |
+| Bench runs | all pass | 12 of 12 at every level (15 of 15 items in the partitions' runs, 16 of 16 at the top); with the output stage, 16 of 16 at the top and 15 of 15 at dispatch, the dispatch run's twelve runs in 51 s against sign-off's 40 s note, on a loaded machine; with the reset-after-flush case, 16 of 16 at the top, its twelve runs in 33.9 s | the whole runs of commits 9568d40 (cluster), c2feffd (dispatch) and 33acbd7 (top); `signoff run --only lock,design,bench` on commits 281cef0 and 42864ee (top) |
 | Mutants caught | 85% of 30, 70% of 20 in control | cluster 100% and 85% (30 of 30, 17 of 20) with the bench's new cancel and flush cases (five of its seven survivors caught; 92, 103 and 106 cannot be seen at the pins, doc/testbench.rst), 93.3% and 70% in its whole run before them; dispatch 100% and 95% (30 of 30, 19 of 20) before the output stage; top with the output stage 96.7% and 85% (29 of 30, 17 of 20) with the bench's new storm, insertion-cycle and reset-home cases (86.7% and 75% before them); its survivors 19, 101, 104 and 109 change no output or cannot be seen at the top's pins (doc/testbench.rst, section Mutants); with the bench that sends no cancel for a discarded load issue, cluster 100% and 90% (30 of 30, 18 of 20), dispatch with the output stage 90% and 85% (27 of 30, 17 of 20, the same as with the bench before), top 100% and 85% (30 of 30, 17 of 20, 19 proved equivalent) | cluster: `signoff run --only lock,design,bench,mutants,coverage` on commit c2feffd and the whole run on commit 9568d40 (runs/eco-skew-margin.rst); dispatch: its whole run on commit c2feffd; top: `signoff run --only lock,design,bench,mutants` on commits 29c2b33 (before) and c582cc0 (after); the last three: the same command on commit 15d3d55, and dispatch's also on commit c6799cd (runs/bench-discarded-cancels.rst) |
 | Coverage | 90% of lines and branches | lines 100% at each level; branches cluster 97.8%, dispatch 98.7%; the top passes (its run on commit 33acbd7) | the same runs |
 | Protocol models | no error | both pass with the output stage: copy protocol 1,271 states, dispatch pipeline 3,120,224 states in 281 s, within 19 s of its five-minute limit on a loaded machine | `make model` on commit c4ff0bf, doc/protocol_models.rst |
@@ -46,9 +48,9 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | Cluster cells | 23,000 planned | 49,352 synthesized at `SQ_ENTRIES` = 24 | `signoff run --record` on commit deba04b (runs/signoff.csv, runs/tiq_cluster-route4.rst) |
 | Dispatch cells | 22,000 planned | 61,214 synthesized, 65,231 placed on the second route | `signoff run --record` on commit 111ec6a (runs/signoff.csv, runs/tiq_dispatch-route2.rst) |
 | Top own cells | 8,000 planned, with about 1,300 hold buffers | 15,572 cells in the final top as the layout check counts them, 7,880 of them named as hold buffers (the flow's stages report 355 and 750 inserted) | `make checks` on the build of commit 9eae101 (runs/tiq_top-route4.rst) |
-| Cluster setup slack | -55 ps for this pass | +5.4 ps in sign-off after the ECO whose clock-buffer swaps aim 4 ps past zero; hold +7.8 ps at FF | `signoff run --record` on commit 9568d40 (runs/eco-skew-margin.rst); the same figures on commit 8a647d2 |
-| Dispatch setup slack | -55 ps for this pass | -27.4 ps in sign-off (423 endpoints, 3.38 ns in all) after the ECO with clock-buffer swaps; hold +0.6 ps. With the output stage: routed with 0 violations, +4.1 ps after the ECO in the flow's own extraction (-71.0 ps before it), and in sign-off +1.5 ps setup at SS and +2.1 ps hold at FF, every timing item passing; `--only slack` PASS, 30 of 30 items, on commit 70c9004 | its whole run, `signoff run --record` on commit c2feffd (runs/eco-skew-margin.rst); the whole run on commit bccb6c7, ended by the out-of-memory killer after its timing items (runs/tiq_dispatch-output-stage.rst) |
-| Top setup slack | -55 ps for this pass | timed by the partitions' views: +11.4 ps setup and +30.3 ps hold after the ECO on the output-stage views, in the flow's own extraction (+7.6 and +26.6 ps on the build of commit 911e857, whose sign-off slack item passed); flat, all levels: -20.7 ps at SS on paths from die pins | the build of commit 667b880 (runs/tiq_top-route6.rst); the whole sign-off run on the build of commit 911e857 (runs/tiq_top-route5.rst) |
+| Cluster setup slack | -55 ps for this pass | +5.4 ps in sign-off after the ECO whose clock-buffer swaps aim 4 ps past zero; hold +7.8 ps at FF; the same on the build of commit 8a6d4bf, rebuilt from an empty folder | `signoff run --record` on commit 9568d40 (runs/eco-skew-margin.rst); the same figures on commit 8a647d2; runs/tiq_top-port-reference.rst |
+| Dispatch setup slack | -55 ps for this pass | -27.4 ps in sign-off (423 endpoints, 3.38 ns in all) after the ECO with clock-buffer swaps; hold +0.6 ps. With the output stage: routed with 0 violations, +4.1 ps after the ECO in the flow's own extraction (-71.0 ps before it), and in sign-off +1.5 ps setup at SS and +2.1 ps hold at FF, every timing item passing; `--only slack` PASS, 30 of 30 items, on commit 70c9004; rebuilt from an empty folder on commit 8a6d4bf, +4.1 ps setup at SS and +2.1 ps hold at FF in sign-off's slack item | its whole run, `signoff run --record` on commit c2feffd (runs/eco-skew-margin.rst); the whole run on commit bccb6c7, ended by the out-of-memory killer after its timing items (runs/tiq_dispatch-output-stage.rst); `signoff run --only ...,slack,... --record` on the build of commit 8a6d4bf (runs/tiq_top-port-reference.rst) |
+| Top setup slack | -55 ps for this pass | timed by the partitions' views: sign-off's slack item +25.7 ps setup at SS and +37.6 ps hold at FF, once the ECO counts the port budgets from the balanced tree (-9.4 ps at SS on die-pin paths before, where the ECO had read +11.6 ps; +11.4 and +30.3 ps in the ECO on the build of commit 667b880, whose sign-off slack was not run here); flat, all levels: -20.7 ps at SS on paths from die pins, on the build of commit 667b880 | `signoff run signoff/tiq_top.toml --only slack` on the builds of commits 8a6d4bf and 4a210d1 (runs/tiq_top-port-reference.rst); runs/tiq_top-route6.rst |
 | SLVT share | at most 28% of cells | cluster 7.3% (4,381 of 59,725), dispatch 15.9% (10,362 of 65,231), 8.8% (5,986 of 67,674) with the output stage, top 3.3% (516 of 15,572) | `make checks` on the final databases of commits 9568d40 and 9eae101; `make tiq_dispatch-layout-check` on dispatch's output-stage build (runs/tiq_dispatch-output-stage.rst) |
 | Utilization | cluster 48%, dispatch 52% | cluster 53.8% routed, a miss (48 within 3 points); dispatch 50.2% routed with the output stage (8,682 of 17,301 um2), a pass (47.7% on the build before) | `make checks`, runs/tiq_cluster-route5.rst; `make tiq_dispatch-layout-check` on the output-stage build, runs/tiq_dispatch-output-stage.rst; signoff/pending |
 | Outline | about 3:1 | 561.6 x 180.4 um, 3.11:1 | `make checks` (tiq_top layout targets), doc/floorplan.rst |
@@ -60,7 +62,7 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | IR drop | 0.5% in a partition, 1.5% at the top | cluster 0.376%; dispatch 0.452% (VSS), 0.437% (VDD); top VDD 1.10%, VSS 0.53% | the same runs; the top's from its `ir` folder, the item passing |
 | DRC | none | cluster and dispatch pass (dispatch's deck on 39 of 195 windows); the top's had not ended when this was written | the same runs |
 | Skew across levels | at most 100 ps, aim 30 ps | flat on final netlists: 71.7 ps at SS and 80.7 ps at FF on the top built on the output-stage dispatch, whose own spread fell to 30.9 ps; the cluster's own 63.1 ps sets most of it (81.0 and 89.9 ps on the build of commit 911e857, 114.1 ps at SS before that) | `scripts/clock_skew.tcl` as `make clock-skew` runs it, on the build of commit 667b880 (runs/tiq_top-route6.rst); runs/tiq_top-route5.rst |
-| Flat timing | the specification's | setup -20.7 ps at SS in functional mode, only on paths from die pins (the rename link into dispatch, 138.3 ps late against its budget, and the clusters' result tags, -4.6 to -19.8 ps); hold +2.1 ps at FF; shift mode passes (-36.2 ps setup on the build of commit 911e857) | `scripts/flat_timing.tcl` as `make flat-timing` runs it, on the build of commit 667b880 (runs/tiq_top-route6.rst, runs/flat-port-derate.rst) |
+| Flat timing | the specification's | setup -19.2 ps at SS in functional mode and hold +2.1 ps at FF on the build of commit 4a210d1 (`make -k checks`, runs/tiq_top-port-reference.rst); on the build of commit 667b880, setup -20.7 ps at SS in functional mode, only on paths from die pins (the rename link into dispatch, 138.3 ps late against its budget, and the clusters' result tags, -4.6 to -19.8 ps); hold +2.1 ps at FF; shift mode passes (-36.2 ps setup on the build of commit 911e857) | `scripts/flat_timing.tcl` as `make flat-timing` runs it, on the build of commit 667b880 (runs/tiq_top-route6.rst, runs/flat-port-derate.rst) |
 
 ## Status
 
@@ -107,6 +109,10 @@ Closed, with the run that showed it:
 - Five of the cluster's seven surviving mutants are caught by new cancel and flush cases
   (doc/testbench.rst, section Mutants).
 - Dispatch's first whole sign-off run ended, OPEN on slack alone (runs/eco-skew-margin.rst).
+- The top's slack item on die-pin paths (-9.4 ps at SS where the ECO had read +11.6 ps): the
+  routed-wire balance moved the registers' mean clock arrival by 16.4 ps, and the port budgets
+  still counted from the register chosen before it. The balance now reads the constraints again
+  once its swaps are made (runs/tiq_top-port-reference.rst).
 
 - Flat clock skew, 114.1 ps to 81.0 ps at SS: each partition's clock pin is balanced by its mean
   insertion from its routed database, and the ECO balances the groups again on the routed wires
@@ -145,7 +151,12 @@ Open, with the cause:
 - Planted faults with the output stage: 28 of 29 were caught (24 of 25 on commit 27743b6, and the
   other four with remote_rotation again on commit 7449a62), and 30 of 31 on commit 15d3d55
   (runs/bench-discarded-cancels.rst). table_reset is a miss, since its reset run reaches the
-  watchdog before the check that it names (doc/testbench.rst).
+  watchdog before the check that it names (doc/testbench.rst). dropped_reset, a core reset that
+  leaves the cluster's count of slots dropped by a flush, is caught by the reset run's case of a
+  reset in the cycle after such a flush (commit 42864ee). The other 31 did not run on that bench.
+- A sub-queue discards an insertion when it has no free entry, without a signal, and nothing
+  compares dispatch's free count with the sub-queue's size. The bench sees such a loss only as a
+  micro-op that never issues.
 - The bench's twelve runs take longer than sign-off's 40 s note: 56 s at the top, 49 s at dispatch
   and 44 s in the cluster on commit c582cc0, with the three runs side by side at a load of about 12.
   On commit 15d3d55, with other jobs running beside them, they took 33.5 s, 35.5 s and 34.1 s
