@@ -127,11 +127,32 @@ utilization miss, which has its own pending row) gave:
    flat: u_cluster3  res_    input     18       505     -24.8     -26.2     -19.2     105.8  res_tag[9]
 
 Flat setup still misses only on die-pin paths, for the cause in runs/flat-port-derate.rst, and
-the pending row ``flat_setup`` now gives this build's figures. The shift mode's flat sessions
-had not ended when this record was written.
+the pending row ``flat_setup`` now gives this build's figures. Shift mode passes, setup +864.1
+ps at SS and hold +2.1 ps at FF. The SRAM power check failed, since it reads the cluster's
+whole sign-off run, which was not made.
+
+Whole run at the top
+--------------------
+
+``signoff run signoff/tiq_top.toml --out build/signoff/tiq_top.full -j 8`` on this build after
+commit 4a210d1 ended OPEN, with levels as its one open item:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 37 s
+   PASS  power        4 of 4 items passed, 665 s
+   PASS  mutants      2 of 2 items passed, 3076 s
+   PASS  drc          3 of 3 items passed, 3471 s
+   OPEN  levels       0 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN tiq_top (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults
+
+IR drop was 1.08% on VDD and 0.56% on VSS, and mutants 100% and 85% (30 of 30, 17 of 20, with
+101, 104 and 109 surviving). Levels found only the partitions' ``--only power,lvs`` runs, which
+are PARTIAL.
 
 Not run
 -------
 
-No whole sign-off run was made on this build, at any level. Gatesim, mutants at the partitions,
-DRC, IR, equivalence, structure, crossings, clocks at the partitions and levels did not run.
+No whole sign-off run was made at the partitions on this build. Their gatesim, mutants, DRC,
+IR, equivalence, structure, crossings and clocks did not run.

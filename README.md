@@ -23,9 +23,10 @@ was no longer needed (alone without the row it passes, 30 of 30), and the kernel
 mutants, DRC, IR and power items. The top, built again on that dispatch
 (runs/tiq_top-route6.rst), routes clean, its flat clock skew passes at 71.7 ps at SS and 80.7 ps
 at FF, and flat timing meets hold but misses setup by 20.7 ps at SS on paths from die pins
-(runs/flat-port-derate.rst). Its sign-off slack item passes on the build of commit 4a210d1,
-+25.7 ps setup at SS and +37.6 ps hold at FF (runs/tiq_top-port-reference.rst), but its whole
-sign-off run has not been made. Every scan chain shifts
+(runs/flat-port-derate.rst). Its whole sign-off run on the build of commit 4a210d1 is SIGNOFF
+OPEN, 29 checks passing (setup +25.7 ps at SS, hold +37.6 ps at FF, DRC, LVS, IR 1.08%, mutants
+100% and 85%) and only levels open, since the partitions' whole runs on this build were not made
+(runs/tiq_top-port-reference.rst). Every scan chain shifts
 through all five partitions on the routed
 netlists. The table says what has been measured, and by which run.
 
@@ -58,7 +59,7 @@ typical-only SRAM view, derated 10%, and are estimates until sign-off.
 | Global-route overflow | none | 0 at every level | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst, runs/tiq_top-route4.rst |
 | Router violations | none | 0 at every level: cluster (1 h 14 min alone, 6 threads, 20.3 GB), dispatch (1 h 14 min alone, 8 threads, 24.6 GB), top (40 min, 6 threads, 12.0 GB, on two builds); the M3 short of an earlier top route did not recur | runs/tiq_cluster-route5.rst, runs/tiq_dispatch-route2.rst, runs/tiq_top-route5.rst |
 | SRAM power in sign-off | exactly 1.2 mW each | 1.200000 mW each (1.33 mW in the first run, from the kit's leakage) | `make sram-power` on runs/tiq_cluster-signoff2.rst |
-| Sign-off verdicts | SIGNOFF PASS | cluster SIGNOFF PASS; dispatch SIGNOFF OPEN on commit c2feffd, slack its one open item, and no verdict with the output stage on commit bccb6c7 (every item that ended passed but slack, which failed only on a stale pending row, before the out-of-memory killer ended the run); top, whole run on the build of commit 911e857: size, structure, placement, design, equiv, rtl, crossings, grid, routing, parasitics, electrical, slack, corners, macros and power passed, and then the kernel's out-of-memory killer ended the run during its DRC, so it has no verdict; its timing folder shows the 65.1 ps slew at TT that its clocks item would judge, and levels cannot pass while dispatch is open (the top's run before, on commit 33acbd7, passed every item that ended, and its clocks item failed on the ring's 73 ps slew) | `signoff run --record` on commits 9568d40 (cluster) and c2feffd (dispatch); `signoff run` on commit 911e857 (top) |
+| Sign-off verdicts | SIGNOFF PASS | top, whole run on the build of commit 4a210d1: SIGNOFF OPEN, 29 checks passed and levels open, since neither partition has a whole run on that build; earlier: cluster SIGNOFF PASS; dispatch SIGNOFF OPEN on commit c2feffd, slack its one open item, and no verdict with the output stage on commit bccb6c7 (every item that ended passed but slack, which failed only on a stale pending row, before the out-of-memory killer ended the run); top, whole run on the build of commit 911e857: size, structure, placement, design, equiv, rtl, crossings, grid, routing, parasitics, electrical, slack, corners, macros and power passed, and then the kernel's out-of-memory killer ended the run during its DRC, so it has no verdict; its timing folder shows the 65.1 ps slew at TT that its clocks item would judge, and levels cannot pass while dispatch is open (the top's run before, on commit 33acbd7, passed every item that ended, and its clocks item failed on the ring's 73 ps slew) | `signoff run signoff/tiq_top.toml --out build/signoff/tiq_top.full` on the build of commit 4a210d1 (runs/tiq_top-port-reference.rst); `signoff run --record` on commits 9568d40 (cluster) and c2feffd (dispatch); `signoff run` on commit 911e857 (top) |
 | IR drop | 0.5% in a partition, 1.5% at the top | cluster 0.376%; dispatch 0.452% (VSS), 0.437% (VDD); top VDD 1.10%, VSS 0.53% | the same runs; the top's from its `ir` folder, the item passing |
 | DRC | none | cluster and dispatch pass (dispatch's deck on 39 of 195 windows); the top's had not ended when this was written | the same runs |
 | Skew across levels | at most 100 ps, aim 30 ps | flat on final netlists: 71.7 ps at SS and 80.7 ps at FF on the top built on the output-stage dispatch, whose own spread fell to 30.9 ps; the cluster's own 63.1 ps sets most of it (81.0 and 89.9 ps on the build of commit 911e857, 114.1 ps at SS before that) | `scripts/clock_skew.tcl` as `make clock-skew` runs it, on the build of commit 667b880 (runs/tiq_top-route6.rst); runs/tiq_top-route5.rst |
@@ -130,8 +131,10 @@ Open, with the cause:
 - Dispatch's whole sign-off run with the output stage (commit bccb6c7) has no verdict. Its
   setup, -27.4 ps in the run on commit c2feffd, is closed: the slack check passes alone, +1.5 ps
   at SS and +2.1 ps hold at FF. But the kernel's out-of-memory killer ended the whole run before
-  gatesim, mutants, DRC, IR and power (runs/tiq_dispatch-output-stage.rst). The top's whole run on
-  the build of commit 667b880 has not been made. The RTL is not frozen until both have ended.
+  gatesim, mutants, DRC, IR and power (runs/tiq_dispatch-output-stage.rst). On the rebuild of
+  commit 4a210d1 the top's whole run is OPEN on levels alone, and neither partition has a whole
+  run on that build (runs/tiq_top-port-reference.rst). The RTL is not frozen until they have
+  ended.
 - Flat setup, -20.7 ps at SS on the rename link into dispatch (138.3 ps late against its port
   budget), and the clusters' result-tag inputs by 4.6 to 19.8 ps (runs/tiq_top-route6.rst). Only
   paths from die pins miss. Each is launched at the reference register's late clock arrival and
