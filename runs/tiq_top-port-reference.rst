@@ -6,14 +6,15 @@ tiq_dispatch-final`` (8 threads each, side by side), ``make partition-views VIEW
 and ``make tiq_top-final``, on the flow, RTL and constraints of commit 8a6d4bf. These are the
 steps that ``make signoff`` takes. Both partitions' detailed routes ended with 0 violations, the
 cluster's in 1 h 22 min (20.2 GB) and dispatch's in 1 h 34 min (24.7 GB), with the two runs side
-by side and a swap file that was never used. The top's detailed route ended with 0 violations in
+by side and a swap file whose use read 0 at every reading taken. The top's detailed route ended with 0 violations in
 19 min (12.7 GB).
 
 Cause
 -----
 
 ``make signoff`` from a clean checkout of commit 12a3ccb failed the top's slack item on paths
-from die pins, -1.2 ps at SS from ``fl_valid``, although the top's ECO had ended at +11.4 ps.
+from die pins, -1.2 ps at SS from ``fl_valid``. On the build of commit 667b880 the top's ECO had
+ended at +11.4 ps, and that build's slack item was not run.
 This build shows the same miss, larger. The ECO read +11.6 ps before its swaps and made none,
 and sign-off read -9.4 ps:
 
@@ -39,7 +40,7 @@ mean clock arrival of the top's registers, ps  752.2           768.6
 
 So every die-pin path read 18.6 ps better in the ECO than in sign-off, which chooses the
 register on the final database (``u_cancel/tag_history[101]`` in its report). The path above
-runs through the 17 hold buffers that the tree stage put on it (the top repairs hold 60 ps over
+runs through the 16 hold buffers that the tree stage put on it (the top repairs hold 60 ps over
 the mark), so it has no slack to spare.
 
 Fix
@@ -69,7 +70,7 @@ ECO's own setup, ps                 +11.6               +23.4
 ECO's own hold, ps                  +24.1               +39.0
 cells swapped by the ECO            0                   180
 sign-off setup at SS, ps            -9.4                +25.7
-sign-off hold at FF, ps             not run             +37.6
+sign-off hold at FF, ps             +40.2               +37.6
 ==================================  ==================  ==================
 
 Commit 8a6d4bf had already made the ECO read the wires before the SDC, as sign-off does. Alone
@@ -86,11 +87,12 @@ The record item compares a run's main figures with runs/signoff.csv, and ``make 
 failed it at the top (cell area 1675.9 against 1631.9 um2, power 66.567 against 49.644 mW). The
 file still held the top's figures committed in 65fa320, and dispatch's committed in 4f657a1 and
 33acbd7, before the output stage. The cluster's power had moved from 11.223 to 11.519 mW with
-the bench of commit 15d3d55 (its figure was committed in 701386e), whose workload run no longer cancels discarded load issues (its
-record item failed in ``--only placement,power,record``). Each level's figures were renewed
+the bench of commit 15d3d55 (its figure was committed in 701386e), whose workload run no
+longer cancels discarded load issues (its record item failed in ``--only
+placement,power,record``). Each level's figures were renewed
 with ``signoff run signoff/LEVEL.toml --only
 bench,size,placement,routing,power,slack,sdc,constrained,exceptions --record`` (at the top with
-electrical and clocks too), on this build after commit 4a210d1. Every check in those runs passed.
+electrical and clocks too), on this build, the top's after commit 4a210d1. Every check in those runs passed.
 
 At the top, power counts each hardened partition at the power of its own best earlier run on
 the same GDS. The recording run found none, since no partition run had yet read the GDS, and it

@@ -136,7 +136,9 @@ Open, with the cause:
   run on that build (runs/tiq_top-port-reference.rst). The RTL is not frozen until they have
   ended.
 - Flat setup, -20.7 ps at SS on the rename link into dispatch (138.3 ps late against its port
-  budget), and the clusters' result-tag inputs by 4.6 to 19.8 ps (runs/tiq_top-route6.rst). Only
+  budget), and the clusters' result-tag inputs by 4.6 to 19.8 ps (runs/tiq_top-route6.rst). On
+  the build of commit 4a210d1 it is -19.2 ps, on cluster 3's result tags, with the rename link at
+  -15.2 ps (runs/tiq_top-port-reference.rst). Only
   paths from die pins miss. Each is launched at the reference register's late clock arrival and
   captured at the early one, and the 5% derates on about 775 ps of clock latency that the two do
   not share cost about 75 ps that the port budgets leave out. It needs a die budget with that
